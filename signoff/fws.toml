@@ -2,7 +2,7 @@
 # fws.toml   Sign-off configuration of the flush write scheduler
 # ==========================================================================
 
-include = "signoff/fws.limits.toml"
+include = ["signoff/fws.limits.toml", "signoff/fws_constraints.toml"]
 design  = "design.json"
 
 [files]

@@ -1,0 +1,3 @@
+# ==========================================================================
+# fws_constraints.toml   Crossings, inserted logic and timing entries
+# ==========================================================================
