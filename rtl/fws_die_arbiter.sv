@@ -1,0 +1,145 @@
+// ============================================================================
+// fws_die_arbiter.sv   One-cycle token-bucket die pick
+// ============================================================================
+
+module fws_die_arbiter
+  import fws_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  input  logic [7:0]                            token_rate,
+  input  logic [TOKEN_W-2:0]                    token_cap,
+  input  logic [CHARGE_W-1:0]                   charge_init,
+  input  logic [NUM_DIES-1:0]                   die_load,
+
+  input  logic [NUM_DIES-1:0]                   die_enabled,
+  input  logic [NUM_DIES-1:0]                   die_retired,
+  input  logic [CHANNELS-1:0]                   queue_room,
+  input  logic [NUM_DIES-1:0]                   exclude,
+  input  logic                                  take_request,
+
+  input  logic [CHANNELS-1:0]                   charge_valid,
+  input  logic [CHANNELS-1:0][LOCAL_DIE_W-1:0]  charge_die,
+  input  logic [CHANNELS-1:0][CHARGE_W-1:0]     charge_value,
+
+  output logic                                  pick_taken,
+  output logic [DIE_W-1:0]                      pick_die,
+  output logic [NUM_DIES-1:0][TOKEN_W-1:0]      tokens,
+  output logic [NUM_DIES-1:0][CHARGE_W-1:0]     charge
+);
+
+  // --------------------------------------------------------------------------
+  // Bucket arithmetic, both outcomes ahead of the pick
+  // --------------------------------------------------------------------------
+
+  logic [NUM_DIES-1:0][TOKEN_W-1:0] refilled;
+  logic [NUM_DIES-1:0][TOKEN_W-1:0] charged;
+
+  always_comb begin
+    for (int d = 0; d < NUM_DIES; d++) begin
+      logic signed [TOKEN_W:0] sum;
+      logic signed [TOKEN_W:0] cap;
+      sum = $signed({tokens[d][TOKEN_W-1], tokens[d]}) + $signed({{(TOKEN_W-7){1'b0}}, token_rate});
+      cap = $signed({2'b00, token_cap});
+      refilled[d] = (sum > cap) ? {1'b0, token_cap} : sum[TOKEN_W-1:0];
+      charged[d]  = refilled[d] - {{(TOKEN_W-CHARGE_W){1'b0}}, charge[d]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Eligibility
+  // --------------------------------------------------------------------------
+
+  logic [NUM_DIES-1:0] eligible;
+
+  always_comb begin
+    for (int d = 0; d < NUM_DIES; d++) begin
+      eligible[d] = die_enabled[d]
+                  & ~die_retired[d]
+                  & ~tokens[d][TOKEN_W-1]
+                  & queue_room[d % CHANNELS]
+                  & ~exclude[d];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Round robin from the die after the last taken pick
+  // --------------------------------------------------------------------------
+
+  logic [DIE_W-1:0]    pointer;
+  logic [NUM_DIES-1:0] above_pointer;
+  logic [NUM_DIES-1:0] eligible_above;
+  logic [NUM_DIES-1:0] candidates;
+  logic [NUM_DIES-1:0] pick_onehot;
+  logic                pick_valid;
+
+  always_comb begin
+    for (int d = 0; d < NUM_DIES; d++) begin
+      above_pointer[d] = (d > pointer);
+    end
+  end
+
+  assign eligible_above = eligible & above_pointer;
+  assign candidates     = (|eligible_above) ? eligible_above : eligible;
+  assign pick_onehot    = candidates & (~candidates + 1'b1);
+  assign pick_valid     = |eligible;
+  assign pick_taken     = pick_valid & take_request;
+
+  always_comb begin
+    pick_die = '0;
+    for (int d = 0; d < NUM_DIES; d++) begin
+      if (pick_onehot[d]) begin
+        pick_die = pick_die | DIE_W'(d);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer <= DIE_W'(NUM_DIES - 1);
+    end else if (pick_taken) begin
+      pointer <= pick_die;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Token counts
+  // --------------------------------------------------------------------------
+
+  // The pick only selects between the two values already formed above
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tokens <= '0;
+    end else begin
+      for (int d = 0; d < NUM_DIES; d++) begin
+        if (die_load[d]) begin
+          tokens[d] <= '0;
+        end else if (pick_taken && pick_onehot[d]) begin
+          tokens[d] <= charged[d];
+        end else begin
+          tokens[d] <= refilled[d];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Charge per die
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      charge <= '0;
+    end else begin
+      for (int d = 0; d < NUM_DIES; d++) begin
+        if (die_load[d]) begin
+          charge[d] <= charge_init;
+        end else if (charge_valid[d % CHANNELS] && (charge_die[d % CHANNELS] == LOCAL_DIE_W'(d / CHANNELS))) begin
+          charge[d] <= charge_value[d % CHANNELS];
+        end
+      end
+    end
+  end
+
+endmodule
