@@ -478,6 +478,18 @@ module fws_csr
   logic [TOKEN_W-1:0]  select_tokens;
   logic [CHARGE_W-1:0] select_charge;
 
+  // The results of the last run read 0 while a run is busy, also during the
+  // settle time before the controller clears them.
+  logic              result_done;
+  logic              result_refused;
+  logic              result_pass;
+  logic [MACROS-1:0] result_fail;
+
+  assign result_done    = bist_sts.done && !bist_sts.busy;
+  assign result_refused = bist_sts.refused && !bist_sts.busy;
+  assign result_pass    = bist_sts.pass && !bist_sts.busy;
+  assign result_fail    = bist_sts.busy ? '0 : bist_sts.fail;
+
   always_comb begin
     unique case (decode_index)
       REG_ID:              global_word = BLOCK_ID;
@@ -490,8 +502,8 @@ module fws_csr
       REG_TOKEN_CAP:       global_word = {13'd0, token_cap};
       REG_PAGES_PER_BLOCK: global_word = {23'd0, pages_per_block};
       REG_CHARGE_INIT:     global_word = {16'd0, charge_init};
-      REG_MBIST:           global_word = {28'd0, bist_sts.pass, bist_sts.refused, bist_sts.done, bist_sts.busy};
-      REG_MBIST_FAIL:      global_word = {18'd0, bist_sts.fail};
+      REG_MBIST:           global_word = {28'd0, result_pass, result_refused, result_done, bist_sts.busy};
+      REG_MBIST_FAIL:      global_word = {18'd0, result_fail};
       REG_COMMITS:         global_word = commit_count;
       REG_REFETCHES:       global_word = refetch_count;
       REG_FAILS:           global_word = fail_count;
