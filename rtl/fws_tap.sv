@@ -147,12 +147,12 @@ module fws_tap
 
   logic [STATUS_BITS-1:0] status_word;
 
-  assign status_word[0]             = ready_sync;
-  assign status_word[1]             = busy_sync;
-  assign status_word[2]             = status_stable ? bist_sts.done : 1'b0;
-  assign status_word[3]             = refused_sync;
-  assign status_word[4]             = status_stable ? bist_sts.pass : 1'b0;
-  assign status_word[5 +: MACROS]   = status_stable ? bist_sts.fail : '0;
+  assign status_word[0]           = ready_sync;
+  assign status_word[1]           = busy_sync;
+  assign status_word[2]           = status_stable ? bist_sts.done : 1'b0;
+  assign status_word[3]           = refused_sync && !busy_sync;
+  assign status_word[4]           = status_stable ? bist_sts.pass : 1'b0;
+  assign status_word[5 +: MACROS] = status_stable ? bist_sts.fail : '0;
 
   // --------------------------------------------------------------------------
   // Data registers
