@@ -1,0 +1,38 @@
+# ============================================================================
+# fws_shift.sdc   Scan shift and capture constraints
+# ============================================================================
+
+set constraints [file dirname [info script]]
+
+# ----------------------------------------------------------------------------
+# Test clock
+# ----------------------------------------------------------------------------
+
+# The test clock muxes put every flip-flop on clk, so pclk and tck are not
+# clocks in this mode
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.20 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Mode pins
+# ----------------------------------------------------------------------------
+
+# Test clock muxes select clk and the reset synchronizers are bypassed.
+# scan_en stays free, so shift and capture are both timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+source $constraints/fws_environment.sdc
+
+# tdo is launched on the falling edge of clk here, and the tester samples it
+# with scan_out
+set apb_clock   clk
+set tap_clock   clk
+set tdo_budget  12.0
+set test_budget 12.0
+set reset_bound 40.0
+source $constraints/fws_ports.sdc
