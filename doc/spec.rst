@@ -1,0 +1,914 @@
+=============================================
+Flush write scheduler: design specification
+=============================================
+
+1 Design
+========
+
+The flush write scheduler (``fws_top``) moves dirty pages from the DRAM cache
+controller to the NAND dies. Pages arrive on the west edge, wait in twelve
+4 KB SRAM banks and leave on the east edge as two-plane program units for 16
+dies behind four channel sequencers. The block is one flat level in IHP SG13G2
+at 120 MHz, with 14 kit SRAM macros and about 31,000 placed instances. It is
+small enough to place and route flat, so no partition is hardened and the flat
+timing is the sign-off timing.
+
+The interface specification fixes the ports, records, registers and the
+behaviour seen at them. This specification gives the implementation and
+derives its sizes and margins.
+
+1.1 Page flow
+-------------
+
+A page passes through the steps below in normal operation.
+
+====  ====================  ===============================================================
+Step  Unit                  Action
+====  ====================  ===============================================================
+1     ingress               takes the descriptor with a tag and a bank reserved while the
+                            previous page filled, and queues the table write
+2     ingress, bank slice   writes the 512 data beats into the bank, one a cycle
+3     page table            closes the unit when both pages are complete (section 2.6)
+4     die arbiter           picks the unit's die in the cycle it closes, and the unit
+                            enters that die's channel queue
+5     channel engine        takes the unit at the head of the queue once the die has no
+                            program outstanding, and is granted it at its first read
+6     channel engine        binds block and page, sends the command and 2,048 beats a plane
+7     bank slice            frees the bank after its last word has been read
+8     status                returns a commit for each page when the die passes
+====  ====================  ===============================================================
+
+A tag is held from step 1 until the commit is accepted. The cache keeps every
+page until its commit, so a page lost to a core reset or a program fail is
+sent again.
+
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+The units and their planned size at four dies a channel are listed below. One
+module is one file. SRAMs, clock gates, clock muxes and synchronizers are
+instantiated only through their wrappers.
+
+========================  ===================================================  ===========  =====
+Unit                      Function                                             Region       Cells
+========================  ===================================================  ===========  =====
+``fws_die_arbiter``       token buckets and the one-cycle die pick             south band   3,000
+``fws_page_table``        state of 12 pages and 6 units, LPA compare, grant    west band    2,500
+``fws_ingress``           beat framing, tag and bank reservation, write bus    west band    1,500
+``fws_desc_table``        256 x 96 table in two macros, tag free list          south band   1,500
+``fws_die_alloc``         open block and next page of each die, block retire   south band   2,500
+``fws_bank_slice`` x 12   SRAM wrapper, port and capture registers, collar     spines       5,400
+``fws_xbar``              read slot sequencer and read bus merge               spine ends     800
+``fws_chan_engine`` x 4   unit queue, reads, serializer, command, timers       east band    6,000
+``fws_status``            pass and fail, cancel and refetch, commit queue      south band   2,500
+``fws_csr``               core register file, core side of the crossing        south band   3,000
+``fws_apb_slave``         APB side of the register crossing                    north-east
+``fws_tap``               IEEE 1149.1 TAP and its MBIST registers              north-east     400
+``fws_mbist``             March C- controller for the 14 macros                south band   1,000
+========================  ===================================================  ===========  =====
+
+The planned cells add up to 30,100. Placement adds buffers, hold cells and
+tap cells, which bring the estimate to the 31,000 placed instances of the
+requirements. The measured count is set at the first synthesis (section 9).
+
+2.2 Die pick
+------------
+
+The pick rules are in the interface specification, section 3.3. The pick must
+finish in one cycle, because each pick must see the charge of the pick before
+it. The arbiter is built so that the adders lie off the select path:
+
+* Each cycle, every die's next count is formed twice: refilled (count plus
+  ``TOKEN_RATE``, held at ``TOKEN_CAP``) and charged (refilled minus the die's
+  charge).
+* A die's eligibility is an AND of enabled, not retired, the sign bit of its
+  count clear, room in the queue of channel d mod 4, and not excluded by the
+  closing unit.
+* The eligible dies above the pointer are taken if there are any, otherwise
+  all eligible dies, and the lowest of them is isolated as a one-hot grant.
+* The grant only selects between the two counts already formed, for the
+  picked die, and moves the pointer. The pointer resets to the last die, so
+  die 0 is first after a reset, and it holds in a cycle with no taken pick.
+
+The closing unit's exclusion mask is the OR of the ``avoid_die`` fields of
+its pages whose ``avoid`` bit is 1. The die is picked when the unit closes,
+not when its first page is reserved, so a re-sent page always brings its
+failed die into the pick that places it. A unit that has met its close
+condition requests the pick, and it is queued in the cycle in which a pick is
+taken for it.
+
+A die's charge is its last measured program time, from the engine's timer of
+section 2.8, and ``CHARGE_INIT`` from its load until its first status. With
+``TOKEN_RATE`` = 1 a charged die regains a count of 0 about one program time
+after its pick, so the buckets pace each die at its own program rate.
+
+2.3 Write path
+--------------
+
+The write path has two register stages before the macro, as listed below.
+
+====  ===================================================================================
+Edge  Action
+====  ===================================================================================
+1     The beat enters the pin register of the write-back port (a two-entry skid buffer).
+2     The ingress loads the shared write bus register, and the target bank's port
+      register loads address, MEN and WEN from the same ingress stage.
+3     The bank writes the word.
+====  ===================================================================================
+
+One 64-bit write bus runs along both spines to the DIN pins of all twelve
+banks, and only the target bank's WEN is set. DIN has a negative setup time
+(0.31 to 1.10 ns at slow), so the bus needs no register at each bank. Its
+setup budget and hold margin are derived in section 10.2.
+
+The ingress reserves the next page's tag and bank while the current page
+fills, and it queues the descriptor's table write off the beat path. It
+therefore keeps ``cache_wb_ready`` high through a steady flush. It reserves no
+die (section 2.2). A page goes to plane 0 of a free unit, or to the free
+plane-1 bank of the one open unit.
+
+2.4 Read path
+-------------
+
+A slot sequencer gives cycle k to engine k mod 4, and in its slot an engine
+may read one word of the bank that it drains. A read takes the stages below.
+
+====  ===================================================================================
+Edge  Action
+====  ===================================================================================
+1     The bank slice's port register loads address, MEN and REN.
+2     The macro reads (clock to DOUT 6.3 to 6.7 ns at slow).
+3     The capture register at the DOUT pins loads the word. It loads on every edge.
+4     The AND-OR read bus of the spine carries the word to a register at the east end.
+5     The word enters the engine's buffer of four words.
+====  ===================================================================================
+
+Each engine gets one 64-bit word every four cycles, which is exactly its
+drain of one 16-bit beat a cycle. The read bus needs 64 wires a spine and no
+Metal5 over the macros. The ingress writes only a bank that is free or being
+filled, and engines read only banks of granted units, so a bank never sees a
+read and a write in one cycle.
+
+The ingress delivers a unit every 1,026 cycles (two pages of 513 beats). With
+units spread over the four channels in turn, each channel gets a unit every
+4,104 cycles and drains it in 4,096, so it has 8 spare cycles a unit. To keep
+within them, the engine issues the first read of its next unit in the slot
+after the last read of the current one, and its buffer issues a slot ahead.
+The first word of the next unit then reaches the buffer as the last word of
+the current unit drains, and a stall on ``chanN_data_ready`` costs only its
+own cycles. A grant that a cancel match blocks for one cycle costs one slot,
+four beats, which is within the bound of the interface specification,
+section 3.4.
+
+2.5 Re-dirty cancel
+-------------------
+
+The cancel rules are in the interface specification, section 3.6. The notice
+takes the pipeline below, counted from cycle n, in which it is at the pin.
+
+=====  ==========================================================================
+Cycle  Action
+=====  ==========================================================================
+n      The notice is at the pin and is registered at the end of the cycle.
+n+1    Its LPA is compared with every page held and not granted, and each match
+       is registered.
+n+2    A registered match blocks any grant of its unit in this cycle, and the
+       page's valid bit is cleared at the end of the cycle.
+=====  ==========================================================================
+
+The pages held and not granted are both entries of the write-back skid buffer
+that hold a descriptor, the ingress descriptor register, the page being
+filled and the staged or queued pages of the 12 banks. That is as many as 16
+compares of 32 bits, and the registered LPA fans out to all of them. The clear
+acts three cycles after the pin, within the four of the requirements.
+
+A notice at the pin in cycle n cancels a page whose unit is granted in cycle
+n+2 or later. A grant in cycle n+1 or earlier takes the page, and the clear
+never acts on a granted page, so a cancel and a grant never both act on one
+page. The grant is taken only at the unit's first read (section 2.7), so a
+page that waits in a queue behind a draining unit stays cancelable.
+
+A page canceled in the ingress has its remaining beats accepted and not
+written, and its bank is freed at the end of the page. A canceled page's tag
+stays held, marked refetch-pending, until ``cache_refetch`` accepts its
+refetch. Pending refetches are thus bounded by the 256 tags, and a full table
+stops the ingress instead of losing a refetch. ``cache_refetch_ready`` is
+never combined with ``cache_wb_ready``.
+
+2.6 Unit close
+--------------
+
+A unit closes when both its pages are complete. A unit with one complete page
+closes only when its other bank is free, no accepted descriptor targets that
+bank, and no beat has been accepted for ``IDLE_TIMEOUT`` cycles. It is then
+programmed single-plane. Closing withdraws the ingress's reservation of the
+other bank in the same cycle, and the ingress reserves a bank again before it
+accepts the next descriptor. The ingress never targets the other bank of a
+closed unit, and a unit takes a new first page only when both its banks are
+free. A page therefore never fills a bank whose unit is already queued.
+
+2.7 Grant and transfer
+----------------------
+
+An engine may preselect the unit at the head of its queue while the current
+unit drains. The binding grant is made by the page table in the cycle in
+which the engine issues that unit's first bank read, and only once the die
+has no program outstanding. A registered cancel match on any page of the unit
+blocks the grant in that cycle, and the engine retries in the next. The grant
+returns the plane mask of the pages still valid and their tags. A unit whose
+mask is 0 is dropped with no command, and its charge is not refunded.
+
+The engine binds the die's open block and next page when it issues the
+command, so a block retired by the die's previous status is never used. The
+command and data formats are in the interface specification, section 2.4.
+
+2.8 Program status
+------------------
+
+Each engine keeps a program timer for each of its dies. It counts the cycles
+from the acceptance of the command's last data beat to its status, and the
+count (held at 16 bits) becomes the die's charge. A status is matched with
+the die's outstanding program by local die and command ``id``, and any other
+status is dropped as stray. ``chanN_sts_ready`` is high whenever the core is
+out of reset.
+
+A pass returns one commit for each page of the unit, plane 0 first. A fail
+retires the die's open block and returns one refetch for each page, with
+``avoid`` = 1 and the die. The commit and refetch records are built by reading
+the descriptor table.
+
+2.9 Die and block management
+----------------------------
+
+The die allocator keeps one open block and one next-page number for each die.
+The page number is shared by both planes, because a two-plane program needs
+the same page in both. Every program, single-plane or two-plane, advances it
+by one, so a single-plane program leaves the page unused in the other plane.
+At ``PAGES_PER_BLOCK`` the page returns to 0 and the block advances by one. A
+fail advances the block at once, page 0.
+
+A die whose block would pass its ``DIE_LIMIT`` is retired. It takes no
+further pick, its queued units that are not yet granted are dropped, and
+their pages are refetched with ``avoid`` = 1 and the die.
+
+After a core reset every die is disabled, because the block keeps no record
+of erased blocks or of programs in flight across a reset. A die is enabled
+only by a ``DIE_CFG`` write with LOAD = 1, which loads block and page, clears
+RETIRED, sets its count to 0 and its charge to ``CHARGE_INIT``. Staged pages
+wait while no die is eligible.
+
+2.10 Tags and descriptor table
+------------------------------
+
+The table holds 256 entries of 96 bits in two 256x48 macros. The low macro
+holds descriptor bits 47:0 (LPA and write-back number). The high macro holds
+descriptor bits 63:48 and 32 bits of die, plane, block, page and state. An
+entry is written whole once, when its descriptor is accepted, and its state
+half is rewritten by read-modify-write when the engine binds die, block and
+page. Byte masks are tied off, so every write is a full word.
+
+A tag is taken from a free list when a descriptor is accepted and returns to
+it when the page's commit or refetch is accepted at the port. The demand for
+tags is derived in section 10.9.
+
+2.11 Port registers
+-------------------
+
+Every valid/ready port has a two-entry skid buffer at its pins, so every
+``*_valid`` and ``*_ready`` output comes straight from a flip-flop and every
+input goes straight into one. This holds the west and east paths inside the
+budgets of section 10.1.
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+The macros are listed below. No macro is rotated, and each is placed R0 or MX.
+
+===============  ================================  ===============  ===============================
+Instance         Macro                             Size (um)        Use
+===============  ================================  ===============  ===============================
+bank 0 to 11     RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x 191.34  unit u is banks 2u and 2u+1
+desc 0, 1        RM_IHPSG13_1P_256x48_c2_bm_bist   596.48 x 118.78  table bits 47:0 and 95:48
+===============  ================================  ===============  ===============================
+
+The wrappers tie A_BM and A_BIST_BM high and A_DLY high, as the datasheet
+recommends. A_CLK and A_BIST_CLK share the ungated core clock. Every macro
+output goes into a flip-flop at its pins with no logic before it, and every
+address and control input comes from a port register in its slice. The
+shared write bus to DIN is the one exception (section 2.3).
+
+3.2 Timing
+----------
+
+The figures below are taken from the kit's Liberty for the macros, at the
+slews and loads expected at the pins (input and clock slews up to 0.19 ns at
+slow and 0.11 ns at fast, output load up to 10 fF). The slow figures are at
+1.08 V and 125 C. The kit's fast macro Liberty is characterized at -55 C, and
+it stands in for the fast corner at -40 C.
+
+=========================  ===============  ================  ===============
+Arc                        Bank, slow (ns)  Table, slow (ns)  Fast (ns)
+=========================  ===============  ================  ===============
+clock to DOUT              6.31 to 6.50     5.15 to 5.35      1.89 to 2.39
+setup, MEN and WEN         0.14 to 0.62     0.14 to 0.62      up to 0.30
+setup, ADDR and DIN        negative         negative          negative
+hold, ADDR                 0.53 to 1.02     0.53 to 1.02      0.19 to 0.43
+hold, MEN, WEN and REN     0.20 to 0.57     0.20 to 0.57      0.07 to 0.28
+hold, DIN and BIST_DIN     0.76 to 1.11     0.85 to 1.13      0.27 to 0.45
+=========================  ===============  ================  ===============
+
+Over the whole of the tables, clock to DOUT of the bank reaches 6.73 ns and
+the setup of MEN and WEN 0.97 ns at slow. The budgets of sections 3.3 and
+10.2 use those figures, so they hold at any slew that the slew limits allow.
+
+3.3 Early macro clock
+---------------------
+
+The macro inputs need far more hold than a flip-flop's clock to Q gives (0.29
+to 0.45 ns at slow). Fixed with delay cells, that would be about 1,200 inputs
+and 1,200 to 2,400 cells in the spines. Instead each macro's clock is built
+about 0.7 ns ahead of its slice's registers, with a shorter branch of the
+tree. The lead has three effects:
+
+* Input hold gains 0.7 ns. With clock to Q (0.99 to 1.15 ns together) this
+  meets MEN, WEN and REN by a wide margin. ADDR (up to 1.02 ns) and DIN (up
+  to 1.13 ns) are met only with some wire delay and the 0.05 ns hold
+  uncertainty on top, so hold repair may add a delay cell on a few of those
+  pins. That is at most 14 x 9 ADDR pins, against some 1,200 inputs without
+  the lead. BIST_DIN gets its delay from the buffer tree of its one source
+  flip-flop.
+* Setup of MEN and WEN keeps 8.333 - 0.7 - 0.25 - 0.35 - 0.97 = 6.06 ns for
+  the wire from the port register.
+* DOUT arrives 0.7 ns earlier, which is added to the read budget.
+
+The lead is built at the slow corner. At the fast corner it shrinks with the
+buffer delays to about 0.3 ns, and with clock to Q (0.13 ns) it again meets
+ADDR and DIN (up to 0.43 and 0.45 ns) only with their wire delay. The clock
+arrival at each macro against its slice's registers goes into the clock
+tree's run record.
+
+3.4 BIST port
+-------------
+
+The datasheet forbids any access in the cycle before and the cycle after a
+change of A_BIST_EN. The MBIST controller holds MEN of both ports low for two
+cycles on each side of every change. A_BIST_EN rises once at the start of a
+run and falls once at its end.
+
+4 Clocks
+========
+
+The clocks are listed below. Their SDC names equal the port names.
+
+===============  ====================  ==========  ==========  ===============================
+Clock            Period                Setup unc.  Hold unc.   Domain
+===============  ====================  ==========  ==========  ===============================
+``clk``          8.333 ns (120 MHz)    0.25 ns     0.05 ns     datapath, scheduler, MBIST and
+                                                               register file
+``pclk``         20 ns, asynchronous   0.60 ns     0.05 ns     APB slave
+``tck``          50 ns, asynchronous   1.50 ns     0.05 ns     TAP controller
+``clk``, shift   40 ns (25 MHz)        1.20 ns     0.05 ns     every flip-flop
+===============  ====================  ==========  ==========  ===============================
+
+The setup uncertainty is 3% of each period. A test clock mux (``fws_clock_mux``)
+at the root of the ``pclk`` and ``tck`` trees selects ``clk`` when
+``test_mode`` is 1, so in test every flip-flop is on one clock and the chains
+need no lockup latch between domains.
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``fws_clock_gate``, with
+``scan_en`` on their test enable. They gate wide register groups that load
+rarely, such as the page table's LPA registers, the per-die registers and the
+engine buffers. Synthesis and the tree keep them where the RTL puts them.
+
+Every crossing is a two-stage synchronizer (``fws_sync``) or a bus held
+stable under a synchronized handshake. The crossings are listed below.
+
+=====================  ============  =============================================================
+Crossing               Direction     Form
+=====================  ============  =============================================================
+register access        pclk to clk   four-phase request and acknowledge, address and data held
+register response      clk to pclk   read data and error held while the acknowledge is high
+core ready, interrupt  clk to pclk   level, synchronized
+core ready             clk to tck    level, synchronized
+MBIST start            tck to clk    level held high for one tck period, synchronized
+MBIST status           clk to tck    BUSY and REFUSED synchronized, the rest captured only while
+                                     the synchronized BUSY is 0 and READY is 1
+=====================  ============  =============================================================
+
+Each crossing path is bounded to one core period, with its clock latency left
+out, and has no hold check, because the receiving side samples only a level
+that the synchronizer has made stable.
+
+5 Resets
+========
+
+5.1 Structure
+-------------
+
+Each domain has its own reset (``rst_n``, ``presetn``, ``trst_n``). It is
+asserted asynchronously and released through a two-stage reset synchronizer
+(``fws_reset_sync``) on its own clock, which ``test_mode`` bypasses. Every
+flip-flop has an asynchronous reset, and the macros are not reset. The
+behaviour of each reset at the ports is given in the interface
+specification, section 7.2.
+
+5.2 Core reset alone
+--------------------
+
+A core reset clears every ``clk`` flip-flop: the datapath, the page and
+descriptor state, the dies' state, the register file, the MBIST controller
+and collars, and the core side of every crossing. The macro contents stay
+but are no longer referenced. Programs in flight are lost to the block, and
+their later statuses are dropped as stray. Every die stays disabled until
+firmware loads it (section 2.9).
+
+The register file's side of the crossing arms only after it has seen the
+request low, and ``core_ready`` rises only then. A request still high from
+before the reset is therefore never performed, and the APB side answers it
+with ``pslverr`` once it sees ``core_ready`` low. A TAP start is counted only
+once the start synchronizer shows its real level after the release, so a
+start that is high across a core reset is ignored. A running MBIST run ends
+at once, and its results are cleared.
+
+5.3 APB reset alone
+-------------------
+
+An APB reset clears the APB slave and its synchronizers, and drops the
+request at once. A write whose request had already reached the core (its two
+synchronizer cycles) takes effect, and one that had not does not. After the
+release the slave waits two ``pclk`` cycles for its synchronizers, then until
+the core has dropped its acknowledge, and only then takes the next access,
+with ``pready`` low meanwhile. The core runs on.
+
+5.4 TAP reset alone
+-------------------
+
+A TAP reset puts the controller in Test-Logic-Reset with IDCODE and clears its
+synchronizers, so READY reads 0 until the TAP sees ``core_ready`` again. The
+start is sent as a level held for one ``tck`` period, so the reset can only
+end a start pulse early and never makes a new one. A run in progress goes on.
+
+5.5 Minimum lengths
+-------------------
+
+The lengths of the interface specification, section 7.2, are derived below.
+A level change is seen at a two-stage synchronizer's output within three
+periods of the receiving clock: one to the first edge that may resolve it and
+two stages. The derivation assumes that every clock named in it runs during
+the reset.
+
+===========  ==========================================================  =======  =========
+Reset        What must be cleared                                        Need     Specified
+===========  ==========================================================  =======  =========
+``rst_n``    The TAP side sees ``core_ready`` low (3 tck, 150 ns) and    200 ns   250 ns
+             captures READY = 0 in the next Capture-DR (1 tck, 50 ns).
+             The APB side sees it (3 pclk, 60 ns) and answers an access
+             in progress with ``pslverr`` (1 pclk, 20 ns), 80 ns.
+``presetn``  The core sees the request low (3 clk, 25 ns) and drops its  34 ns    100 ns
+             acknowledge (1 clk, 8.3 ns), so the handshake is idle when
+             the slave leaves reset.
+``trst_n``   The core sees a cut start pulse end (3 clk, 25 ns) before   25 ns    250 ns
+             the TAP can issue another start, which takes at least six
+             tck cycles after the release in any case.
+===========  ==========================================================  =======  =========
+
+Every core flip-flop is cleared within the reset tree's insertion delay, a
+few nanoseconds, so the clock domains set the need. ``rst_n`` keeps one
+``tck`` period of margin over its need. ``presetn`` is five ``pclk`` periods.
+``trst_n`` is five ``tck`` periods, the same time that five ``tms``-high
+clocks take to reset the TAP without ``trst_n``. While ``rst_n`` is low and
+for the two cycles of its synchronizer after the release, no west or east
+port accepts a transfer, because every valid and ready output of the core is
+cleared with it.
+
+6 Modes
+=======
+
+The three timing modes are listed below. Each has its own SDC.
+
+==========  ===============================  ==============================  =========================
+Mode        Case analysis                    Clocks                          Timed in addition
+==========  ===============================  ==============================  =========================
+``func``    ``test_mode`` = 0, ``scan_en``   ``clk``, ``pclk``, ``tck``      port budgets, crossings
+            = 0                              asynchronous
+``mbist``   as ``func``                      as ``func``                     controller, collars and
+                                                                             the macros' BIST pins
+``shift``   ``test_mode`` = 1 only           ``clk`` at 25 MHz, one clock    shift and capture paths,
+                                             for every flip-flop             scan port budgets
+==========  ===============================  ==============================  =========================
+
+In ``shift`` only ``test_mode`` is held by case analysis, and ``scan_en`` is
+left free. Both the shift paths (``scan_en`` = 1) and the capture paths
+(``scan_en`` = 0) are therefore timed on the one 25 MHz clock. That includes
+capture between the core and the ``pclk`` and ``tck`` logic, which is
+asynchronous in ``func``. In test mode the ``pclk`` and ``tck`` trees start
+behind their test clock muxes, so their skew against the core tree is checked
+there in setup and hold. The reset synchronizers are bypassed, so the three
+reset pins are timed straight to the flip-flops' reset pins in ``shift``.
+
+The scan ports of the south edge get 12 ns of input and output delay in
+``shift``, which leaves 40 - 12 - 1.2 = 26.8 ns inside. ``scan_en`` fans out
+to every scan flip-flop and clock gate and gets its own buffer tree within
+that budget. In ``func`` and ``mbist`` the test ports carry the west edge's
+3.3 ns.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Full scan uses the kit's scan flip-flops. Eight chains of equal length, within
+one flip-flop, are stitched by location after the first global placement, on
+``scan_in[7:0]`` and ``scan_out[7:0]``. The RTL ties ``scan_out`` to 0 and
+leaves ``scan_in`` unread, and the layout flow connects both. The falling-edge
+``tdo`` flip-flop ends its chain, so the chain's last shift is on the falling
+edge. A shift simulation through every chain checks the stitching on the
+final netlist.
+
+7.2 TAP
+-------
+
+The TAP follows IEEE 1149.1 and holds IDCODE, BYPASS and the MBIST control and
+status registers (the interface specification, section 5). The boundary
+register belongs to the chip. ``tdo`` leaves a flip-flop on the falling edge
+of ``tck``, placed with its output buffer at the pin (section 10.1). MBIST
+status bits other than READY, BUSY and REFUSED read 0 while a run is busy.
+
+7.3 Memory BIST
+---------------
+
+``fws_mbist`` runs March C- through the macros' BIST ports at the core clock,
+two macros at a time, so a run never makes more than the two accesses a cycle
+of the full flush. The groups are listed below.
+
+=====  =====================  =====  ======
+Group  Macros                 Words  Cycles
+=====  =====================  =====  ======
+0-5    banks 2g and 2g+1      512    5,120
+6      desc 0 and 1           256    2,560
+=====  =====================  =====  ======
+
+March C- makes ten accesses a word, so the march takes 6 x 5,120 + 2,560 =
+33,280 cycles. A start is accepted when the core is idle, and it is checked
+again after 256 settle cycles in which the write-back port is held not ready.
+A start that fails either check sets REFUSED and changes nothing else.
+Including the settle time and the guard cycles around A_BIST_EN, BUSY is high
+for 33,547 cycles, 0.28 ms. DONE, PASS and the fail bits are cleared at the
+end of the settle time.
+
+Each macro's collar is its BIST port register. It compares the slice's capture
+register with the expected background in the cycle after the capture, five
+cycles after the read leaves the controller, and sets a sticky fail bit. Every
+bit of a March C- background is equal, so one flip-flop in each collar drives
+all of BIST_DIN, and the compare needs one expected bit. The read data is
+compared directly and not compacted. Pseudo-random generation and MISR
+compaction, as described in *Design, Implementation and Analysis of RTS and
+BILBO Based BIST Structures*, section III.B, are not used, because a direct
+compare names the failing macro at once and cannot alias, and the March data
+needs no generator. *Logic BIST Architectures*, section 5.5.3.1, notes that a
+BILBO register suits RAMs. The collar's port register plays the part of its
+pattern side, and the sticky compare replaces its signature side.
+
+8 Floorplan and clocking
+========================
+
+8.1 Outline and keep-out
+------------------------
+
+The trial outline is 2,830 x 1,890 um, a rectangle of 3:2, long east-west.
+The fuse bank is a square of W/5 = 566 um at the south-west corner, and with
+its 10 um halo the block keeps 576 x 576 um from the die corner free on every
+layer. The final outline is set at RTL freeze from the measured cell area at
+53% utilization (section 10.8).
+
+8.2 Regions
+-----------
+
+The regions of the trial floorplan are listed below, in die coordinates.
+
+==============  =================================  ===============  ==================================
+Region          x (um)                             y (um)           Contents
+==============  =================================  ===============  ==================================
+keep-out        0 to 576                           0 to 576         nothing, on any layer
+west band       0 to 200 (0 to 576 below 825)      576 to 1,870     ingress, page table
+bank array      200 to 2,634                       825 to 1,870     12 banks in 3 columns, 2 spines
+east band       2,634 to 2,830                     0 to 1,890       channel engines by their pins,
+                                                                    APB slave and TAP at the north end
+south band      576 to 2,634                       0 to 825         descriptor macros on the south
+                                                                    edge, arbiter, allocator, status,
+                                                                    register file, MBIST
+==============  =================================  ===============  ==================================
+
+8.3 Macro placement
+-------------------
+
+The banks stand in three columns at x = 200, 1,024.5 and 1,849 um, which
+leaves 40 um between columns and 196.5 um for the east band. Their rows face
+in pairs across two 120 um spines, as listed below. The macro pins are on the
+south edge of an R0 macro, so R0 banks lie above a spine and MX banks below.
+
+=====  ===========  =====  ============================  ===================
+Row    y (um)       Face   Top (um)                      Faces
+=====  ===========  =====  ============================  ===================
+1      1,678.7      R0     1,870.04                      spine 1, below
+2      1,367.3      MX     1,558.64                      spine 1, above
+3      1,136.0      R0     1,327.34                      spine 2, below
+4      824.6        MX     1,015.94                      spine 2, above
+=====  ===========  =====  ============================  ===================
+
+Spine 1 runs from y = 1,558.7 to 1,678.7 um and spine 2 from 1,016 to
+1,136 um. A unit's two banks face each other across one spine in one column,
+and each bank's slice is placed at its pins. Rows 2 and 3 stand back to back
+with 40 um between them. The two descriptor macros lie MX along the south
+edge of the south band, with their pins up.
+
+If the outline at RTL freeze is narrower than the three columns allow
+(3 x 784.48 + 2 x 40 plus 100 um of west band and 196 um of east band, about
+2,730 um), the array becomes two columns of six banks on three spines.
+
+8.4 Spines and column gaps
+--------------------------
+
+The macros block Metal1 to Metal4. Each spine carries the write bus from the
+west band, the read bus to the east band and the slices' controls, on Metal2
+to Metal5. Metal3 and Metal5 run east-west at a 0.42 um pitch, so a spine has
+about 285 tracks on each, against about 170 long nets (64 write, 64 read and
+the controls). Metal5 straps over the macros stay inside each macro and its
+halo, so the spines keep Metal5 for signals. The 40 um column gaps carry
+vertical signals between the south band and the spines on Metal2 and Metal4,
+about 83 tracks each at 0.48 um.
+
+8.5 Pins
+--------
+
+Pins are placed by query on the sides listed below.
+
+===============================  ============================  =======  ====
+Ports                            Side                          Layer    Pins
+===============================  ============================  =======  ====
+``cache_*``                      west, above the keep-out      Metal3   232
+``chanN_*``                      east, beside their engines    Metal3   280
+APB, ``irq`` and TAP             north, at the east end        Metal2    89
+``clk``                          south, near x = 1,850 um      Metal4     1
+``rst_n``, test and scan ports   south, east of the table      Metal2    19
+===============================  ============================  =======  ====
+
+The west pins have 1,314 um of edge above the keep-out, more than 3,000
+Metal3 tracks, and the east pins have 1,890 um.
+
+8.6 Power grid and taps
+-----------------------
+
+The grid uses Metal1 rails, Metal5, TopMetal1 and TopMetal2 only. TopMetal2
+straps run east-west and TopMetal1 straps north-south, with via stacks to the
+Metal1 rails. Metal5 straps cross each macro's Metal4 VDD!, VDDARRAY! and VSS!
+pins and stay inside the macro and its halo. VDDARRAY! is strapped to VDD
+inside the block, so the block has two rails, VDD and VSS.
+
+Each rail has five taps on TopMetal2, listed below. They are sized in
+section 10.7.
+
+====  =====  ==============
+Tap   Edge   x (um)
+====  =====  ==============
+1     north  about 470
+2     north  about 1,415
+3     north  about 2,360
+4     south  about 1,250
+5     south  about 2,200
+====  =====  ==============
+
+No strap enters the keep-out. The west band and the south-west banks are fed
+from the north taps and along TopMetal2 from the east, which makes them the
+far end of the grid for IR drop.
+
+8.7 Clock pin and trunk
+-----------------------
+
+The ``clk`` pin is on the south edge near x = 1,850 um on Metal4. Its trunk
+runs on Metal4 and Metal5 at twice minimum width and spacing (0.42 um and
+0.42 um) to the first buffer level near the centre of the south band, for the
+same lifetime as the grid. From there the tree fans out to the south band,
+both spines and the east band. The macro clock pins lie 385 to 387 um from each
+bank's west edge, on its pin edge, and are fed by the early branch of
+section 3.3. The ``pclk`` and ``tck`` trees start at their muxes in the
+north-east corner.
+
+9 Sizing parameter
+==================
+
+``DIES_PER_CHANNEL`` (D) is planned at 4 and may be set from 3 to 6. It
+scales the arbiter, the allocator, the program timers and the per-die
+registers, about 550 cells a die, so each step of D moves 4 x 550 = 2,200
+cells. At D = 3 to 6 the planned cells are 27,900, 30,100, 32,300 and
+34,500. D is set once, at the first synthesis, to the value whose placed
+instance count comes nearest 31,000. The run record of that synthesis in
+runs/ (synth_sizing) gives the choice and the measured count.
+
+Sustained write bandwidth is set by die program time:
+
+    B = 4 x D x 8,192 B / (t_xfer + t_prog), at most 960 MB/s
+
+A unit of 8 KB drains in t_xfer = 4,096 cycles = 34.13 us, and a die takes a
+new unit only once its last program's status has returned. The bandwidth
+reaches the cap of 960 MB/s only while t_prog is at most (D - 1) x t_xfer,
+which is 102.4 us at D = 4. The figures below show the scale at two example
+program times.
+
+=====  ==================  ===============  ===============
+D      Cap reached below   t_prog = 0.6 ms  t_prog = 2 ms
+=====  ==================  ===============  ===============
+3      68.3 us             155 MB/s         48 MB/s
+4      102.4 us            207 MB/s         64 MB/s
+5      136.5 us            258 MB/s         81 MB/s
+6      170.7 us            310 MB/s         97 MB/s
+=====  ==================  ===============  ===============
+
+The block itself accepts 960 MB/s (8 bytes a cycle at 120 MHz) until its
+twelve banks are full, and the testbench's workload run measures that rate
+with program times short enough that the channels set it.
+
+10 Derived sizes and margins
+============================
+
+10.1 Port budgets inside the block
+----------------------------------
+
+Each budget below is the period less the external delay and the setup
+uncertainty. Every port path ends or starts at a register at the pin.
+
+=============  ======  ========  ===========  ==============================
+Interface      Period  External  Uncertainty  Inside
+=============  ======  ========  ===========  ==============================
+west, cache    8.333   3.3       0.25         4.78 ns
+east, channel  8.333   4.2       0.25         3.88 ns
+APB, ``irq``   20      9.0       0.60         10.4 ns
+TAP inputs     50      22.0      1.50         26.5 ns
+``tdo``        50      22.0      1.50         1.5 ns after the falling edge
+scan, shift    40      12.0      1.20         26.8 ns
+tdo, shift     40      12.0      1.20         6.8 ns after the falling edge
+=============  ======  ========  ===========  ==============================
+
+``tdo`` is launched on the falling edge at 25 ns and must arrive by
+50 - 22 - 1.5 = 26.5 ns, so 1.5 ns holds the ``tck`` pin to clock mux path
+(0.14 to 0.33 ns at slow), the flip-flop's clock to Q (0.29 to 0.45 ns), the
+output buffer and the wire. That fits only with the mux, the flip-flop and the
+buffer at the pin and no tree buffer between them. The reset pins are bounded
+to one core period to their synchronizers in ``func`` and ``mbist``, and to
+the 40 ns period in ``shift``.
+
+10.2 Bank read and write budgets
+--------------------------------
+
+The bank read is the tightest register-to-register path. At slow it has
+
+    8.333 - 0.25 - 7.07 - 0.32 = 0.69 ns
+
+where 7.07 ns is the worst clock to DOUT of 6.73 ns with the 5% late derate,
+and 0.32 ns the scan flip-flop's setup. The early macro clock adds 0.7 ns,
+which gives 1.39 ns. The table read has 8.333 - 0.25 - 5.85 - 0.32 + 0.7 =
+2.61 ns.
+
+The write bus from its register in the west band to the DIN pins of the far
+banks has 8.333 - 0.25 - 0.35 - 0.7 + 0.31 = 7.34 ns, where 0.31 ns is the
+smallest negative DIN setup and 0.7 ns the macro clock's lead. Its hold needs
+at least 1.11 + 0.05 - 0.7 - 0.29 = 0.17 ns of wire and buffer delay to the
+nearest bank, which the bus's length from the west band provides.
+
+10.3 Die pick budget
+--------------------
+
+The pick has 8.333 - 0.25 = 8.08 ns at slow. It is planned under 6.5 ns at
+placement, which keeps 1.58 ns (19%) for the 5% late derate on the path, the
+clock tree's skew and the router's detours. The trial placement target is a
+slow-corner WNS within 0.42 ns (5% of the period) with scan, clock gates, OCV
+and uncertainty in.
+
+10.4 Peak power estimate
+------------------------
+
+The peak workload is a full flush: a beat accepted every cycle, one bank
+write and one bank read each cycle, and four channels draining. The estimate
+below is at the typical corner (1.2 V, 25 C), with the macros' energies from
+their typical Liberty, which gives one scalar energy for each access. It is
+an estimate until a power analysis with the activity of the testbench's
+workload run replaces it.
+
+=================================  ===============================================  =======
+Item                               Basis                                            mW
+=================================  ===============================================  =======
+bank write                         80.0 pJ a cycle                                    9.6
+bank read                          68.9 pJ a cycle                                    8.3
+DIN of twelve banks                shared bus, half of 64 bits toggle a cycle,        7.6
+                                   0.165 pJ a toggle on average, 63 pJ
+descriptor table                   a few accesses a page                              0.1
+logic and clock                    500 pJ a cycle                                    60
+total                                                                               85.6
+=================================  ===============================================  =======
+
+The 500 pJ a cycle for logic and clock is 16 fJ an instance. It covers a
+fifth of the instances as flip-flops at 39 fJ a cycle each (the clock pin's
+energy and about 6 fF of pin and wire at 1.2 V), about 240 pJ, and leaves as
+much again for the tree's buffers and for the write bus, read buses and die
+pick, which switch every cycle in the flush. Leakage is about 0.1 mW at 125 C
+and is left out.
+
+The limits on IR drop and electromigration apply at 1.25 times the peak, so
+the grid is sized for 1.25 x 85.6 = 107 mW, or 89 mA a rail at 1.2 V.
+
+An MBIST run makes two accesses a cycle, as the flush does. Its collars drive
+BIST_DIN of all 14 macros from one flip-flop each, and in the two-access
+March elements that bit changes every cycle, about 140 pJ a cycle. With the
+core otherwise idle, the run stays below the flush estimate.
+
+10.5 IR drop share
+------------------
+
+The block is one flat level, so the whole IR budget of 2% a rail at 1.25
+times peak power belongs to it. Static drop is linear in current, so the
+limit at the peak workload is 2% / 1.25 = 1.6%, 19 mV of the nominal 1.2 V.
+The sign-off limit is that 1.6%, measured at the peak workload from the
+block's taps. The drop of the chip's grid up to the taps is not part of it.
+
+10.6 Electromigration allowances
+--------------------------------
+
+Every grid wire and via must stay under 70% of the technology LEF's DC limit,
+halved for 125 C over 15 years, at 1.25 times peak current. That is 0.7 x 0.5
+= 35% of the LEF's DCCURRENTDENSITY, or 28% at the peak current itself. The
+LEF's values for cut layers are taken as a limit a cut.
+
+=================  ==========  ==============  ===========
+Layer              LEF limit   At 1.25 x peak  At peak
+=================  ==========  ==============  ===========
+Metal1             1.0 mA/um   0.35 mA/um      0.28 mA/um
+Metal2 to Metal5   2.0 mA/um   0.70 mA/um      0.56 mA/um
+TopMetal1          15 mA/um    5.25 mA/um      4.20 mA/um
+TopMetal2          16 mA/um    5.60 mA/um      4.48 mA/um
+Via1 to Via4       0.4 mA      0.14 mA a cut   0.112 mA
+TopVia1            1.4 mA      0.49 mA a cut   0.392 mA
+TopVia2            10 mA       3.5 mA a cut    2.8 mA
+=================  ==========  ==============  ===========
+
+The heaviest macro load is the bank written in every cycle of a page fill,
+80 pJ plus its DIN toggles, 10.2 mW, or 10.7 mA at 1.25 times and 1.2 V. Each
+bank's Metal5 straps therefore carry at least 10.7 / 0.70 = 15.2 um of width
+a rail, with at least 10.7 / 0.14 = 77 Via4 cuts a rail onto its Metal4 pins.
+Averaged over the flush each bank draws about a fifth of that, so the straps
+are sized for the burst.
+
+10.7 Tap size
+-------------
+
+At 1.25 times peak, 89 mA a rail shared evenly over five taps is 17.8 mA a
+tap. That needs 3.2 um of TopMetal2 and 5.1 TopVia2 cuts. Each tap is made at
+least 10 um wide with ten TopVia2 cuts to the TopMetal1 straps under it,
+which carries 56 mA on the wire and 35 mA through the cuts. A tap can thus take twice its even share
+before its cuts reach the limit, which covers the uneven sharing that the
+keep-out causes. The IR run record gives each tap's current.
+
+10.8 Utilization and outline
+----------------------------
+
+Utilization is standard cells (no fill or decap) and macros over the core
+area less the keep-out. The trial outline gives the figures below.
+
+=====================================  ===============
+Item                                   Area (um2)
+=====================================  ===============
+outline, 2,830 x 1,890                 5,348,700
+keep-out, 576 x 576                    331,776
+core area less keep-out                5,016,924
+banks, 12 x 150,102                    1,801,229
+descriptor macros, 2 x 70,850          141,700
+macros                                 1,942,929
+=====================================  ===============
+
+At 53%, macros and cells may take 0.53 x 5,016,924 = 2,658,970 um2, which
+leaves 716,041 um2 for standard cells, 23.1 um2 an instance at 31,000. The
+macros alone take 38.7% of the core area. For a height H and a width 1.5 H,
+the core area less the keep-out is 1.5 H^2 - (0.3 H + 10)^2, so the final
+outline follows from
+
+    1.41 H^2 - 6 H - 100 = (macro area + cell area) / 0.53
+
+with the cell area measured at RTL freeze. The freeze synthesis's run record
+in runs/ gives that area and the outline taken from it. The array needs
+1,045 um of height and about 2,730 um of width (section 8.3).
+
+10.9 Tags and staging
+---------------------
+
+At D = 6, the largest size, the pages in flight are 12 in the banks and 2
+on each of 24 dies programming, 60 in all, against 256 tags. The other tags
+hold pages that wait for their commit or refetch to be accepted, and a full
+table stops the ingress. In the steady flush, four units drain,
+one fills and one closes or waits, so six units are just enough at the full
+ingress rate.
