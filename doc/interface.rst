@@ -265,9 +265,11 @@ The outcome of each case below is fixed, or its order is stated as free.
    * - Notice against a staged or queued page
      - canceled, one refetch; the unit goes on with the other page, or is
        dropped if none is left
-   * - Notice in the cycle of the unit's grant
-     - a match registered by that cycle blocks the grant for one cycle, and the
-       page is canceled; a notice one cycle later changes nothing
+   * - Notice near the unit's grant (the cycle of its first bank read)
+     - a notice at the pin two or more cycles before the grant has its match
+       registered by then, which blocks the grant for one cycle, and the page
+       is canceled; a notice at the pin one cycle before the grant or later
+       changes nothing
    * - Notice against a page granted, in transfer, programming or awaiting commit
      - no effect; the commit returns as usual
    * - Two write-backs of one LPA
