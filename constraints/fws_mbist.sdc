@@ -15,6 +15,10 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan flip-flops and clock gates take their functional inputs
 set_case_analysis 0 [get_ports scan_en]
 
+# MBIST holds every macro on its BIST port, so the functional port is closed.
+# The macro's checks on its functional pins depend on A_MEN.
+set_case_analysis 0 [get_pins */A_MEN]
+
 # ----------------------------------------------------------------------------
 # Ports and crossings
 # ----------------------------------------------------------------------------
