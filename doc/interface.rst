@@ -176,10 +176,12 @@ its other bank, and no beat has been accepted for ``IDLE_TIMEOUT`` cycles. A
 unit closed with one page is programmed single-plane. The ingress never
 targets the other bank of a closed unit.
 
-A closed unit is given a die in the cycle it is closed, by the die pick of
-section 3.3. The die must not be any ``avoid_die`` named by the unit's pages.
-The unit then waits in its channel's queue, in order, until its transfer
-starts.
+A unit that meets its close condition requests the die pick of section 3.3
+in every cycle, and is closed and queued in the cycle in which a pick is
+taken for it. The die must not be any ``avoid_die`` named by the unit's
+pages. Until then a one-page unit is still open and can take its second page,
+and the close condition is checked again. A closed unit waits in its
+channel's queue, in order, until its transfer starts.
 
 3.3 Die pick
 ------------
@@ -288,7 +290,8 @@ The outcome of each case below is fixed, or its order is stated as free.
    * - APB access to a core register while the core is in reset
      - ``pslverr`` = 1, no effect, ``prdata`` = 0
    * - TAP MBIST instructions while the core is in reset
-     - ``MBIST_STATUS.ready`` reads 0; a start is ignored
+     - ``MBIST_STATUS.ready`` reads 0 from at most three ``tck`` periods
+       after ``rst_n`` falls until the core is out of reset; a start is ignored
    * - MBIST start while a tag is in use or an engine is busy
      - refused: ``MBIST.REFUSED`` = 1, traffic goes on unchanged
    * - MBIST start from APB and TAP in the same cycle
@@ -385,8 +388,12 @@ Capture-DR.
 
 A start from ``MBIST.START`` or ``MBIST_CTRL`` is accepted only when the core
 is idle: no tag in use, no page in the ingress, and every engine empty.
-Otherwise REFUSED is set and nothing else changes. An accepted start clears
-DONE, REFUSED, PASS and the fail bits, holds ``cache_wb_ready`` low and runs
+Otherwise REFUSED is set at once and nothing else changes. A start that finds
+the core idle sets BUSY, holds ``cache_wb_ready`` low and checks again 256
+cycles later, because a descriptor can be accepted in the cycle of the start.
+If the core is not idle then, BUSY falls and REFUSED is set, and the earlier
+results read again. Otherwise the start is accepted: it clears
+DONE, REFUSED, PASS and the fail bits, and runs
 March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on the six unit
 pairs of banks and then the two descriptor macros, two macros at a time. When
 it ends, BUSY falls, DONE and ``MBIST_DONE`` are set, PASS is 1 if no fail bit
@@ -426,8 +433,10 @@ no west or east port accepts a transfer: ``cache_wb_ready``,
 ``chanN_cmd_valid`` and ``chanN_data_valid`` are 0. A core reset alone leaves
 the APB and TAP sides running: an APB access in progress completes with
 ``pslverr`` = 1, and later accesses complete with ``pslverr`` until the core
-is out of reset. An APB reset alone abandons the access in progress with no
-effect in the core, and leaves the core running. A TAP reset alone puts the
+is out of reset. An APB reset alone abandons the access in progress and
+leaves the core running. A write whose request has already passed the core's
+two-stage synchronizer takes effect, and one that has not does not, so
+whether an abandoned write takes effect is free. A TAP reset alone puts the
 TAP in Test-Logic-Reset with IDCODE and leaves a started MBIST run to finish.
 Programs in flight at a core reset are lost to the block, and the cache keeps
 every page without a commit.
