@@ -68,7 +68,9 @@ synthesize -stages $out_dir/stages
 
 report_results                    > $out_dir/results.txt
 report_estimate -path_count 4     > $out_dir/estimate.txt
-report_checks -path_count 40      > $out_dir/paths.txt
+foreach clock {clk pclk tck} {
+  report_checks -group_path_count 10 -to [get_clocks $clock] > $out_dir/paths_$clock.txt
+}
 report_cell_usage -flat           > $out_dir/cells.txt
 write_register_record -flat       $out_dir/registers.tsv
 write_netlist                     $out_dir/fws_top.v
