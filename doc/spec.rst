@@ -538,8 +538,7 @@ final netlist.
 The TAP follows IEEE 1149.1 and holds IDCODE, BYPASS and the MBIST control and
 status registers (the interface specification, section 5). The boundary
 register belongs to the chip. ``tdo`` leaves a flip-flop on the falling edge
-of ``tck``, placed with its output buffer at the pin (section 10.1). MBIST
-status bits other than READY, BUSY and REFUSED read 0 while a run is busy.
+of ``tck``, placed with its output buffer at the pin (section 10.1).
 
 7.3 Memory BIST
 ---------------
@@ -560,8 +559,9 @@ March C- makes ten accesses a word, so the march takes 6 x 5,120 + 2,560 =
 again after 256 settle cycles in which the write-back port is held not ready.
 A start that fails either check sets REFUSED and changes nothing else.
 Including the settle time and the guard cycles around A_BIST_EN, BUSY is high
-for 33,547 cycles, 0.28 ms. DONE, PASS and the fail bits are cleared at the
-end of the settle time.
+for 33,547 cycles, 0.28 ms. DONE, PASS, REFUSED and the fail bits read 0 on
+APB and on the TAP while BUSY is 1. They are cleared when the march starts,
+so a start refused at the second check leaves the last run's values.
 
 Each macro's collar is its BIST port register. It compares the slice's capture
 register with the expected background in the cycle after the capture, five

@@ -1,0 +1,209 @@
+=====================================
+Flush write scheduler: design review
+=====================================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan.
+
+1 Findings
+==========
+
+Each finding below came with a failing case worked through the plan. The
+plan was fixed before the RTL was written, and the specification states each
+rule as built. Severity says what the fault would have cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 12 29 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - A notice is compared while its unit is staged, the unit is granted in
+       the next cycle, and the clear frees the bank for the next page while the
+       engine reads it. The die programs a mix of two pages, and one page gets
+       both a commit and a refetch.
+     - breaks function
+     - A registered match blocks the grant of its unit in that cycle, and a
+       clear never acts on a granted page.
+     - ``+test=cancel_grant``, the page-table pipeline model
+     - planned
+   * - R2
+     - With all banks full, a descriptor waits in the west skid buffer. A
+       notice for it is compared only with the staged pages, and the stale page
+       is later programmed with no refetch.
+     - breaks function
+     - The compare covers both skid entries, the ingress descriptor register,
+       the filling page and the staged pages. A page canceled in the ingress
+       has its beats accepted and dropped.
+     - ``+test=cancel_ingress``
+     - planned
+   * - R3
+     - The cache writes back three pages and stops. The third waits for a
+       partner bank for ever and never commits.
+     - liveness
+     - After ``IDLE_TIMEOUT`` cycles without a beat, a one-page unit is
+       programmed single-plane.
+     - ``+test=odd_pages``, model/page_protocol.m with an odd count
+     - planned
+   * - R4
+     - The pointer follows every pick, but only one pick in 1,026 cycles is
+       taken. Since 1,026 mod 16 = 2, units land on even dies only, on two
+       channels, and ingress falls to about 480 MB/s.
+     - misses 960 MB/s
+     - The pointer moves only on a taken pick.
+     - tests/unit/fws_die_arbiter_tb.sv, ``+test=workload`` (unit counts of
+       the four channels within one)
+     - planned
+   * - R5
+     - A channel has 8 spare cycles a unit, and a unit boundary cost 7 to 10.
+       A two-word engine buffer turned a one-cycle stall into four. The
+       figure passed only if ready never fell, and a 1 ps rounding of the
+       bench clock or a 16-unit window hid a shortfall.
+     - misses 960 MB/s
+     - Tag and bank are reserved a page ahead and the table write is off the
+       beat path. The next unit is read in the slot after the last read of the
+       current one, from a four-word buffer. The bench clock is exactly
+       8,333 ps, over a window of at least 32 units.
+     - ``+test=workload`` (fails on a ready-low cycle or a gap over 8),
+       ``+test=ready_stall``
+     - planned
+   * - R6
+     - Two write-backs of one LPA program on dies of unequal program time,
+       and the newer commit returns first. The cache cannot tell them apart.
+     - breaks function
+     - The descriptor carries a write-back number, returned in the commit and
+       refetch records.
+     - ``+test=same_lpa``
+     - planned
+   * - R7
+     - A unit is bound to a block while an earlier unit in that block is
+       programming. The earlier one fails and retires the block, and the later
+       one is programmed into it, or waits for ever if it was the last good
+       block. A re-sent page can land on the failed die again.
+     - breaks function
+     - Block and page are bound at command issue, after the previous status.
+       A die with no good block left is retired and its queued pages are
+       refetched. The refetch names the failed die, and the pick excludes it.
+     - ``+test=program_fail``
+     - planned
+   * - R8
+     - A TAP start during a flush drops a beat, overwrites staged pages and
+       table entries and sends BIST data to the NAND. All 14 macros at once
+       draw 118 mW, above the whole grid budget, in a mode that sign-off does
+       not measure.
+     - breaks function, IR and EM
+     - A start is accepted only with the core idle, checked twice, and is
+       otherwise refused. Macros are tested two at a time.
+     - ``+test=mbist``, tests/unit/fws_mbist_tb.sv
+     - planned
+   * - R9
+     - Notices have no ready. With ``cache_refetch_ready`` low for 9,000
+       cycles under notices, any fixed refetch queue overflows, and a refetch
+       is lost or a stale page is sent.
+     - breaks function
+     - A canceled page keeps its tag until its refetch is accepted, so the 256
+       tags bound the refetches and a full table stops the ingress.
+     - ``+test=refetch_stall``, model/page_protocol.m (deadlock)
+     - planned
+   * - R10
+     - Hold fails at every macro input from a register at the pins, not only
+       at DIN, which takes 1,200 to 2,400 delay cells in the spines.
+     - blocks sign-off
+     - Each macro's clock leads its slice's registers by about 0.7 ns. ADDR
+       and DIN are still met only with some wire delay (specification,
+       section 3.3).
+     - hold at slow and fast after the clock tree, with each macro's clock
+       arrival in the run record
+     - planned
+   * - R11
+     - A size bar of 62,000 with the check's factor of 1.5 let 93,000 cells
+       pass, and unlocked corners let a project file replace the slow corner.
+     - locked bar too loose
+     - The bar is 41,334, a ceiling of 62,000, twice the estimate. The three
+       kit corners are locked with their roles and RC.
+     - ``signoff validate`` on the limits, the size check at the first
+       synthesis
+     - validate passed, size check planned
+
+2 Second review
+===============
+
+A second review worked six further cases through the plan and the
+requirements by reading them, and each was found to hold for the plan. The
+fixes below are stated in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 12 29 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - An engine takes the grant of its next unit early in the 4,096 cycles
+       of the current drain. A notice on that unit a little later finds the
+       page granted and changes nothing, and the stale page is sent thousands
+       of cycles later.
+     - breaks function
+     - The engine only preselects during the drain. The grant is made at the
+       unit's first read, and its pages stay cancelable until then.
+     - ``+test=cancel_grant`` (notices during the preceding drain), the
+       page-table pipeline model
+     - planned
+   * - C2
+     - A unit's die is reserved while the previous page fills, before the
+       descriptor that names a failed die has arrived. A re-sent page then
+       joins a unit bound for the die that failed it.
+     - breaks function
+     - The die is picked when the unit closes, excluding every die named by
+       its pages.
+     - ``+test=program_fail`` (re-sent pages as first and second page of a
+       unit), model/page_protocol.m
+     - planned
+   * - C3
+     - A page fills bank 0 while bank 1 of the same unit is reserved, and the
+       next page stops after 100 beats for 2,048 cycles. The unit is sent
+       single-plane, the rest of that page goes into a released bank, and it
+       never commits or frees its tag.
+     - breaks function
+     - A one-page unit closes only with no accepted descriptor on its other
+       bank. Closing withdraws that bank's reservation in the same cycle.
+     - ``+test=odd_pages`` (a descriptor around the timeout),
+       model/page_protocol.m
+     - planned
+   * - C4
+     - In scan capture every flip-flop is on ``clk``, and a held crossing bit
+       goes from a core flip-flop to an APB flip-flop on one edge. That path
+       was untimed in every mode, so skew between the trees could fail good
+       dies on the tester.
+     - breaks production test
+     - In ``shift`` only ``test_mode`` is held by case analysis, and
+       ``scan_en`` is free, so capture is timed on the 25 MHz clock.
+     - setup and hold of ``shift`` at slow and fast in the sign-off timing run
+     - planned
+   * - C5
+     - ``rst_n`` alone returns every die's block and page to reset values
+       while committed data sits in them. A new page is programmed over it,
+       and an old program's status can pass a new one.
+     - breaks function
+     - Every die is disabled after a core reset until firmware loads an erased
+       block and a start page. A status with no matching program is stray.
+     - ``+test=reset_core``
+     - planned
+   * - C6
+     - Page numbers kept per plane drift apart after a single-plane program,
+       and the next two-plane program names two pages.
+     - breaks function
+     - One next-page number per die serves both planes, and every program
+       advances it.
+     - ``+test=program_fail`` and ``+test=odd_pages`` (page numbers checked
+       against the sequencer model)
+     - planned
