@@ -41,15 +41,15 @@ fast with min.
 
 The pins lie on the sides listed below. The LEF abstract gives each position.
 
-===============================  ==========================  =======
-Ports                            Side                        Layer
-===============================  ==========================  =======
-``cache_*``                      west, north of the keep-out Metal3
-``chanN_*``                      east, channel 0 to 3        Metal3
-APB, ``irq`` and TAP             north, at the east end      Metal2
-``clk``                          south, near x = 1,850 um    Metal4
-``rst_n``, test and scan ports   south                       Metal2
-===============================  ==========================  =======
+===============================  ============================  =======
+Ports                            Side                          Layer
+===============================  ============================  =======
+``cache_*``                      west, north of the keep-out   Metal3
+``chanN_*``                      east, channel 0 to 3          Metal3
+APB, ``irq`` and TAP             north, at the east end        Metal2
+``clk``                          south, near x = 1,850 um      Metal4
+``rst_n``, test and scan ports   south                         Metal2
+===============================  ============================  =======
 
 4 Keep-out
 ==========
