@@ -1,0 +1,108 @@
+# ============================================================================
+# unit.mk   Unit tests, four-state check and scan shift run
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Simulator
+# ----------------------------------------------------------------------------
+
+UNIT_DIR     ?= build/unit
+UNIT_TIMEOUT ?= 900
+UNIT_SIM     := poppy sim --threads 1 --build-threads 2
+
+KIT_VERILOG  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SRAMS    := +define+FUNCTIONAL \
+                $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+KIT_CELLS    := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# A run passes only with exit status 0 and a summary line that counts no
+# failure, so a crash, a time-out or a bench that stops early fails.
+# Arguments: log name, top module, files and plusargs.
+define unit_run
+	@mkdir -p $(UNIT_DIR)
+	@timeout $(UNIT_TIMEOUT) $(UNIT_SIM) --top $(2) $(3) > $(UNIT_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(UNIT_DIR)/$(1).log | tail -n 1); \
+	printf '%-28s %s\n' "$(1)" "$${summary:-no summary (exit $$status)}"; \
+	if [ $$status -ne 0 ] || ! echo "$$summary" | grep -q ' 0 failed$$'; then \
+	  grep -m 20 -E '^FAIL|error' $(UNIT_DIR)/$(1).log; exit 1; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+UNIT_COMMON := rtl/fws_pkg.sv tests/unit/fws_unit_pkg.sv
+
+ARBITER_FILES := $(UNIT_COMMON) rtl/fws_die_arbiter.sv tests/unit/fws_die_arbiter_tb.sv
+
+PAGE_TABLE_FILES := $(UNIT_COMMON) rtl/fws_clock_gate.sv rtl/fws_page_table.sv \
+                    tests/unit/fws_page_table_tb.sv
+
+ENGINE_FILES := $(UNIT_COMMON) rtl/fws_clock_gate.sv rtl/fws_skid_buffer.sv \
+                rtl/fws_chan_engine.sv tests/unit/fws_chan_engine_tb.sv
+
+# The faulty stand-ins take the macros' names, so the kit models stay out
+MBIST_FILES := $(UNIT_COMMON) rtl/fws_sync.sv rtl/fws_mbist.sv rtl/fws_bist_collar.sv \
+               rtl/fws_sram_512x64.sv rtl/fws_sram_256x48.sv \
+               tests/unit/fws_fault_sram.sv tests/unit/fws_fault_macro_512x64.sv \
+               tests/unit/fws_fault_macro_256x48.sv tests/unit/fws_mbist_tb.sv
+
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# ----------------------------------------------------------------------------
+# Unit tests
+# ----------------------------------------------------------------------------
+
+UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-mbist
+
+.PHONY: test-units $(UNIT_TESTS) xcheck xcheck-bad scan-sim
+
+# Every bench runs even when an earlier one fails
+test-units:
+	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(UNIT_TESTS)
+
+unit-arbiter:
+	$(call unit_run,fws_die_arbiter,fws_die_arbiter_tb,$(ARBITER_FILES) +cycles=200000)
+
+unit-page-table:
+	$(call unit_run,fws_page_table,fws_page_table_tb,$(PAGE_TABLE_FILES))
+
+unit-chan-engine:
+	$(call unit_run,fws_chan_engine,fws_chan_engine_tb,$(ENGINE_FILES))
+
+# Fault-free, stuck at 1 and at 0, and coupling in both address orders
+unit-mbist:
+	$(call unit_run,fws_mbist_none,fws_mbist_tb,$(MBIST_FILES) +fault=none)
+	$(call unit_run,fws_mbist_stuck1,fws_mbist_tb,$(MBIST_FILES) +fault=stuck +stuck_value=1)
+	$(call unit_run,fws_mbist_stuck0,fws_mbist_tb,$(MBIST_FILES) +fault=stuck +stuck_value=0 +fault_addr=0 +fault_bit=47)
+	$(call unit_run,fws_mbist_coupling_up,fws_mbist_tb,$(MBIST_FILES) +fault=coupling)
+	$(call unit_run,fws_mbist_coupling_down,fws_mbist_tb,$(MBIST_FILES) +fault=coupling +fault_addr=200 +aggressor_addr=5 +fault_bit=40)
+
+# ----------------------------------------------------------------------------
+# Four-state check after reset
+# ----------------------------------------------------------------------------
+
+xcheck:
+	$(call unit_run,fws_xcheck,fws_xcheck_tb,$(TOP_RTL) $(KIT_SRAMS) tests/xcheck/fws_xcheck_tb.sv)
+
+# The same bench on a copy of the RTL with XCHECK_RTL replaced by
+# XCHECK_BAD, to show that the check can fail
+XCHECK_RTL ?=
+XCHECK_BAD ?=
+xcheck-bad:
+	@test -n "$(XCHECK_RTL)" -a -f "$(XCHECK_BAD)" || { echo "set XCHECK_RTL and XCHECK_BAD"; exit 1; }
+	$(call unit_run,fws_xcheck_bad,fws_xcheck_tb,$(patsubst $(XCHECK_RTL),$(XCHECK_BAD),$(TOP_RTL)) $(KIT_SRAMS) tests/xcheck/fws_xcheck_tb.sv)
+
+# ----------------------------------------------------------------------------
+# Scan shift on a stitched netlist
+# ----------------------------------------------------------------------------
+
+# NETLIST must be given on the command line; the bench finds each chain's
+# length by shifting a marker through it
+scan-sim:
+	@test "$(origin NETLIST)" = "command line" -a -f "$(NETLIST)" || { echo "give NETLIST=<stitched netlist of fws_top>"; exit 1; }
+	$(call unit_run,fws_scan,fws_scan_tb,-nospecify $(KIT_CELLS) $(KIT_SRAMS) $(NETLIST) tests/scan/fws_scan_tb.sv)
