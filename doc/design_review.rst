@@ -30,7 +30,8 @@ rule as built. Severity says what the fault would have cost.
      - breaks function
      - A registered match blocks the grant of its unit in that cycle, and a
        clear never acts on a granted page.
-     - ``+test=cancel_grant``, the page-table pipeline model
+     - testbench run with a notice at each cycle from three before to three
+       after a grant, the page-table pipeline model
      - planned
    * - R2
      - With all banks full, a descriptor waits in the west skid buffer. A
@@ -40,7 +41,8 @@ rule as built. Severity says what the fault would have cost.
      - The compare covers both skid entries, the ingress descriptor register,
        the filling page and the staged pages. A page canceled in the ingress
        has its beats accepted and dropped.
-     - ``+test=cancel_ingress``
+     - testbench run with a notice while the descriptor waits behind full
+       staging, and in each cycle of its path to the page table
      - planned
    * - R3
      - The cache writes back three pages and stops. The third waits for a
@@ -48,7 +50,7 @@ rule as built. Severity says what the fault would have cost.
      - liveness
      - After ``IDLE_TIMEOUT`` cycles without a beat, a one-page unit is
        programmed single-plane.
-     - ``+test=odd_pages``, model/page_protocol.m with an odd count
+     - testbench run with an odd page count, model/page_protocol.m
      - planned
    * - R4
      - The pointer follows every pick, but only one pick in 1,026 cycles is
@@ -69,8 +71,8 @@ rule as built. Severity says what the fault would have cost.
        beat path. The next unit is read in the slot after the last read of the
        current one, from a four-word buffer. The bench clock is exactly
        8,333 ps, over a window of at least 32 units.
-     - ``+test=workload`` (fails on a ready-low cycle or a gap over 8),
-       ``+test=ready_stall``
+     - ``+test=workload`` (fails on a ready-low cycle or a gap over 8), a
+       testbench run with random ``chanN_data_ready`` stalls
      - planned
    * - R6
      - Two write-backs of one LPA program on dies of unequal program time,
@@ -78,7 +80,8 @@ rule as built. Severity says what the fault would have cost.
      - breaks function
      - The descriptor carries a write-back number, returned in the commit and
        refetch records.
-     - ``+test=same_lpa``
+     - testbench run with two write-backs of one LPA on dies of unequal
+       program time
      - planned
    * - R7
      - A unit is bound to a block while an earlier unit in that block is
@@ -89,7 +92,8 @@ rule as built. Severity says what the fault would have cost.
      - Block and page are bound at command issue, after the previous status.
        A die with no good block left is retired and its queued pages are
        refetched. The refetch names the failed die, and the pick excludes it.
-     - ``+test=program_fail``
+     - testbench runs with a fail followed by a queued unit on the same die,
+       and with a fail in a die's last good block
      - planned
    * - R8
      - A TAP start during a flush drops a beat, overwrites staged pages and
@@ -99,7 +103,8 @@ rule as built. Severity says what the fault would have cost.
      - breaks function, IR and EM
      - A start is accepted only with the core idle, checked twice, and is
        otherwise refused. Macros are tested two at a time.
-     - ``+test=mbist``, tests/unit/fws_mbist_tb.sv
+     - testbench MBIST run (a refused start in traffic, then a full pass),
+       tests/unit/fws_mbist_tb.sv
      - planned
    * - R9
      - Notices have no ready. With ``cache_refetch_ready`` low for 9,000
@@ -108,7 +113,8 @@ rule as built. Severity says what the fault would have cost.
      - breaks function
      - A canceled page keeps its tag until its refetch is accepted, so the 256
        tags bound the refetches and a full table stops the ingress.
-     - ``+test=refetch_stall``, model/page_protocol.m (deadlock)
+     - testbench run with ``cache_refetch_ready`` low for 10,000 cycles
+       under notices, model/page_protocol.m (deadlock)
      - planned
    * - R10
      - Hold fails at every macro input from a register at the pins, not only
@@ -155,7 +161,7 @@ fixes below are stated in the specification.
      - breaks function
      - The engine only preselects during the drain. The grant is made at the
        unit's first read, and its pages stay cancelable until then.
-     - ``+test=cancel_grant`` (notices during the preceding drain), the
+     - testbench run with notices during the preceding unit's drain, the
        page-table pipeline model
      - planned
    * - C2
@@ -165,8 +171,8 @@ fixes below are stated in the specification.
      - breaks function
      - The die is picked when the unit closes, excluding every die named by
        its pages.
-     - ``+test=program_fail`` (re-sent pages as first and second page of a
-       unit), model/page_protocol.m
+     - testbench run with re-sent pages as first and second page of a unit,
+       model/page_protocol.m
      - planned
    * - C3
      - A page fills bank 0 while bank 1 of the same unit is reserved, and the
@@ -176,7 +182,7 @@ fixes below are stated in the specification.
      - breaks function
      - A one-page unit closes only with no accepted descriptor on its other
        bank. Closing withdraws that bank's reservation in the same cycle.
-     - ``+test=odd_pages`` (a descriptor around the timeout),
+     - testbench run with a descriptor arriving around the idle timeout,
        model/page_protocol.m
      - planned
    * - C4
@@ -196,7 +202,8 @@ fixes below are stated in the specification.
      - breaks function
      - Every die is disabled after a core reset until firmware loads an erased
        block and a start page. A status with no matching program is stray.
-     - ``+test=reset_core``
+     - testbench run with ``rst_n`` alone in mid-traffic, then the dies
+       loaded again
      - planned
    * - C6
      - Page numbers kept per plane drift apart after a single-plane program,
@@ -204,6 +211,6 @@ fixes below are stated in the specification.
      - breaks function
      - One next-page number per die serves both planes, and every program
        advances it.
-     - ``+test=program_fail`` and ``+test=odd_pages`` (page numbers checked
-       against the sequencer model)
+     - testbench run with a single-plane program followed by two-plane
+       programs, page numbers checked by the sequencer model
      - planned

@@ -97,8 +97,10 @@ The closing unit's exclusion mask is the OR of the ``avoid_die`` fields of
 its pages whose ``avoid`` bit is 1. The die is picked when the unit closes,
 not when its first page is reserved, so a re-sent page always brings its
 failed die into the pick that places it. A unit that has met its close
-condition requests the pick, and it is queued in the cycle in which a pick is
-taken for it.
+condition requests the pick in every cycle, and it is closed and queued in
+the cycle in which a pick is taken for it. Until then a one-page unit is
+still open, can take its second page, and has its close condition checked
+again.
 
 A die's charge is its last measured program time, from the engine's timer of
 section 2.8, and ``CHARGE_INIT`` from its load until its first status. With
@@ -492,19 +494,22 @@ cleared with it.
 
 The three timing modes are listed below. Each has its own SDC.
 
-==========  ===============================  ==============================  =========================
-Mode        Case analysis                    Clocks                          Timed in addition
-==========  ===============================  ==============================  =========================
-``func``    ``test_mode`` = 0, ``scan_en``   ``clk``, ``pclk``, ``tck``      port budgets, crossings
-            = 0                              asynchronous
-``mbist``   as ``func``                      as ``func``                     controller, collars and
-                                                                             the macros' BIST pins
-``shift``   ``test_mode`` = 1 only           ``clk`` at 25 MHz, one clock    shift and capture paths,
-                                             for every flip-flop             scan port budgets
-==========  ===============================  ==============================  =========================
+==========  ====================================  ============================  ===========================
+Mode        Case analysis                         Clocks                        Timed
+==========  ====================================  ============================  ===========================
+``func``    ``test_mode`` = 0, ``scan_en`` = 0,   ``clk``, ``pclk`` and         the functional port of
+            A_BIST_MEN = 0 at every macro         ``tck``, asynchronous         every macro, port budgets,
+                                                                                crossings
+``mbist``   ``test_mode`` = 0, ``scan_en`` = 0,   as ``func``                   the controller, collars and
+            A_MEN = 0 at every macro                                            BIST port of every macro
+``shift``   ``test_mode`` = 1 only                ``clk`` at 25 MHz, one clock  shift and capture paths,
+                                                  for every flip-flop           scan port budgets
+==========  ====================================  ============================  ===========================
 
-In ``shift`` only ``test_mode`` is held by case analysis, and ``scan_en`` is
-left free. Both the shift paths (``scan_en`` = 1) and the capture paths
+The macros' Liberty conditions the checks on each port's pins on that
+port's MEN, and A_BIST_EN has no arcs, so ``func`` and ``mbist`` each close
+the port that the mode leaves idle. In ``shift`` only ``test_mode`` is held by
+case analysis, and ``scan_en`` is left free. Both the shift paths (``scan_en`` = 1) and the capture paths
 (``scan_en`` = 0) are therefore timed on the one 25 MHz clock. That includes
 capture between the core and the ``pclk`` and ``tck`` logic, which is
 asynchronous in ``func``. In test mode the ``pclk`` and ``tck`` trees start
