@@ -38,9 +38,9 @@ Step  Unit                  Action
 8     status                returns a commit for each page when the die passes
 ====  ====================  ===============================================================
 
-A tag is held from step 1 until the commit is accepted. The cache keeps every
-page until its commit, so a page lost to a core reset or a program fail is
-sent again.
+A tag is held from step 1 until the commit is accepted. A failed page is
+asked for again by its refetch, and the cache keeps every page until its
+commit, so a page lost to a core reset can also be sent again.
 
 2 Units and pipeline
 ====================
@@ -103,9 +103,9 @@ still open, can take its second page, and has its close condition checked
 again.
 
 A die's charge is its last measured program time, from the engine's timer of
-section 2.8, and ``CHARGE_INIT`` from its load until its first status. With
-``TOKEN_RATE`` = 1 a charged die regains a count of 0 about one program time
-after its pick, so the buckets pace each die at its own program rate.
+section 2.8, and ``CHARGE_INIT`` from its load until its first status. The
+charge is held at 16 bits, so a program of more than 65,535 cycles (546 us)
+is charged as 546 us.
 
 2.3 Write path
 --------------
@@ -122,8 +122,8 @@ Edge  Action
 ====  ===================================================================================
 
 One 64-bit write bus runs along both spines to the DIN pins of all twelve
-banks, and only the target bank's WEN is set. DIN has a negative setup time
-(0.31 to 1.10 ns at slow), so the bus needs no register at each bank. Its
+banks, and only the target bank's WEN is set. DIN's setup time is negative
+(-0.31 to -1.10 ns at slow), so the bus needs no register at each bank. Its
 setup budget and hold margin are derived in section 10.2.
 
 The ingress reserves the next page's tag and bank while the current page
@@ -359,9 +359,12 @@ tree's run record.
 -------------
 
 The datasheet forbids any access in the cycle before and the cycle after a
-change of A_BIST_EN. The MBIST controller holds MEN of both ports low for two
-cycles on each side of every change. A_BIST_EN rises once at the start of a
-run and falls once at its end.
+change of A_BIST_EN. A_BIST_EN rises once at the start of a run and falls once
+at its end, and both ports are idle for at least two cycles on each side of
+either change. The functional port is idle because a run needs the core idle
+and holds the write-back port not ready until it ends. The BIST port is idle
+because the controller leaves two idle cycles after A_BIST_EN rises and
+before it falls.
 
 4 Clocks
 ========
@@ -500,8 +503,10 @@ Mode        Case analysis                         Clocks                        
 ``func``    ``test_mode`` = 0, ``scan_en`` = 0,   ``clk``, ``pclk`` and         the functional port of
             A_BIST_MEN = 0 at every macro         ``tck``, asynchronous         every macro, port budgets,
                                                                                 crossings
-``mbist``   ``test_mode`` = 0, ``scan_en`` = 0,   as ``func``                   the controller, collars and
-            A_MEN = 0 at every macro                                            BIST port of every macro
+``mbist``   ``test_mode`` = 0, ``scan_en`` = 0,   as ``func``                   the BIST port of every
+            A_MEN = 0 at every macro                                            macro from the controller
+                                                                                and collars, port budgets,
+                                                                                crossings
 ``shift``   ``test_mode`` = 1 only                ``clk`` at 25 MHz, one clock  shift and capture paths,
                                                   for every flip-flop           scan port budgets
 ==========  ====================================  ============================  ===========================
@@ -509,8 +514,9 @@ Mode        Case analysis                         Clocks                        
 The macros' Liberty conditions the checks on each port's pins on that
 port's MEN, and A_BIST_EN has no arcs, so ``func`` and ``mbist`` each close
 the port that the mode leaves idle. In ``shift`` only ``test_mode`` is held by
-case analysis, and ``scan_en`` is left free. Both the shift paths (``scan_en`` = 1) and the capture paths
-(``scan_en`` = 0) are therefore timed on the one 25 MHz clock. That includes
+case analysis, and ``scan_en`` is left free. Both the shift paths
+(``scan_en`` = 1) and the capture paths (``scan_en`` = 0) are therefore timed
+on the one 25 MHz clock. That includes
 capture between the core and the ``pclk`` and ``tck`` logic, which is
 asynchronous in ``func``. In test mode the ``pclk`` and ``tck`` trees start
 behind their test clock muxes, so their skew against the core tree is checked
