@@ -31,6 +31,7 @@ netlist        the routed Verilog netlist with the scan chains stitched
 SPEF           the routed parasitics at each RC corner (max, nom, min)
 SDC            one per mode (``func``, ``shift``, ``mbist``)
 IR and EM      static IR drop and supply electromigration at the peak workload
+MBIST          the testbench's MBIST run passing on the routed netlist
 =============  =====================================================================
 
 The Liberty and SPEF views pair by corner: slow with max, typical with nom and
@@ -45,7 +46,7 @@ The pins lie on the sides listed below. The LEF abstract gives each position.
 Ports                            Side                          Layer
 ===============================  ============================  =======
 ``cache_*``                      west, north of the keep-out   Metal3
-``chanN_*``                      east, channel 0 to 3          Metal3
+``chanN_*``                      east, beside each engine      Metal3
 APB, ``irq`` and TAP             north, at the east end        Metal2
 ``clk``                          south, near x = 1,850 um      Metal4
 ``rst_n``, test and scan ports   south                         Metal2
