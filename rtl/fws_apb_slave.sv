@@ -145,12 +145,11 @@ module fws_apb_slave (
     end
   end
 
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
-      xwrite <= 1'b0;
-      xaddr  <= '0;
-      xwdata <= '0;
-    end else if (start) begin
+  // The held request has no reset. The core can still capture it for two
+  // clk edges after presetn drops the request, and it must then see the
+  // whole request rather than one half cleared.
+  always_ff @(posedge pclk) begin
+    if (start) begin
       xwrite <= pwrite;
       xaddr  <= paddr;
       xwdata <= pwdata;

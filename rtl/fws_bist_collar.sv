@@ -36,17 +36,25 @@ module fws_bist_collar
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_en   <= 1'b0;
-      bist_men  <= 1'b0;
-      bist_wen  <= 1'b0;
-      bist_ren  <= 1'b0;
+      bist_en  <= 1'b0;
+      bist_men <= 1'b0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+    end else begin
+      bist_en  <= cmd.bist_en;
+      bist_men <= cmd.men && selected;
+      bist_wen <= cmd.wen && selected;
+      bist_ren <= cmd.ren && selected;
+    end
+  end
+
+  // Address and data load only for the selected pair, so the other macros'
+  // BIST pins stay still.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       bist_addr <= '0;
       din_bit   <= 1'b0;
-    end else begin
-      bist_en   <= cmd.bist_en;
-      bist_men  <= cmd.men && selected;
-      bist_wen  <= cmd.wen && selected;
-      bist_ren  <= cmd.ren && selected;
+    end else if (selected) begin
       bist_addr <= cmd.addr[ADDR_W-1:0];
       din_bit   <= cmd.data;
     end

@@ -562,18 +562,23 @@ module fws_csr
   // Response
   // --------------------------------------------------------------------------
 
-  // xerr resets high, so a response sampled across a core reset reads as an error
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      xack   <= 1'b0;
-      xrdata <= '0;
-      xerr   <= 1'b1;
+      xack <= 1'b0;
     end else if (perform) begin
-      xack   <= 1'b1;
+      xack <= 1'b1;
+    end else if ((state == CROSS_ACK) && !request_sync) begin
+      xack <= 1'b0;
+    end
+  end
+
+  // The held response has no reset. The APB side can still sample it for
+  // two pclk edges after rst_n drops the acknowledge, and it must then see
+  // the whole response rather than one half cleared.
+  always_ff @(posedge clk) begin
+    if (perform) begin
       xrdata <= read_word;
       xerr   <= !(decode_global || decode_die);
-    end else if ((state == CROSS_ACK) && !request_sync) begin
-      xack   <= 1'b0;
     end
   end
 
