@@ -71,6 +71,30 @@ package fws_pkg;
   localparam int STS_ID_LSB  = 4;
 
   // --------------------------------------------------------------------------
+  // Descriptor table entry
+  // --------------------------------------------------------------------------
+
+  // Macro 0 holds descriptor bits 47:0. Macro 1 holds the state word in its
+  // bits 31:0 and descriptor bits 63:48 above it.
+  localparam int ENTRY_W         = 96;
+  localparam int ENTRY_STATE_LSB = 48;
+
+  // Outcome fields of the state word, written before a record is built
+  localparam int STATE_DIE_LSB = 0;
+  localparam int STATE_AVOID   = 5;
+  localparam int STATE_CANCEL  = 6;
+  localparam int STATE_DONE    = 7;
+
+  // --------------------------------------------------------------------------
+  // Core pipeline sizes
+  // --------------------------------------------------------------------------
+
+  localparam int BANK_W         = 4;
+  localparam int UNIT_W         = 3;
+  localparam int QUEUE_DEPTH    = 2;
+  localparam int ENGINE_WORDS   = 4;
+
+  // --------------------------------------------------------------------------
   // Register file outputs to the core
   // --------------------------------------------------------------------------
 

@@ -1,0 +1,269 @@
+// ============================================================================
+// fws_ingress.sv   Write-back framing, reservation and write bus
+// ============================================================================
+
+module fws_ingress
+  import fws_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // ---- Write-back pins ----
+  input  logic                     cache_wb_valid,
+  output logic                     cache_wb_ready,
+  input  logic                     cache_wb_desc,
+  input  logic [63:0]              cache_wb_data,
+
+  // ---- Control ----
+  input  logic                     ingress_enable,
+  input  logic                     mbist_active,
+  input  logic [15:0]              idle_timeout,
+  output logic                     idle_expired,
+  output logic                     frame_error,
+  output logic                     ingress_idle,
+
+  // ---- Notice ----
+  input  logic                     notice_valid,
+  input  logic [LPA_W-1:0]         notice_lpa,
+
+  // ---- Page table ----
+  input  logic                     target_valid,
+  input  logic [BANK_W-1:0]        target_bank,
+  output logic                     reserve,
+  output logic                     claim,
+  input  logic                     revoke,
+  input  logic                     reserve_at_risk,
+  output logic                     start,
+  output logic [BANK_W-1:0]        start_bank,
+  output logic [LPA_W-1:0]         start_lpa,
+  output logic [TAG_W-1:0]         start_tag,
+  output logic                     start_avoid,
+  output logic [DIE_W-1:0]         start_avoid_die,
+  output logic                     start_canceled,
+  output logic                     fill_done,
+  output logic [BANK_W-1:0]        fill_bank,
+  input  logic [BANKS-1:0]         page_valid,
+
+  // ---- Tag free list ----
+  input  logic                     tag_available,
+  input  logic [TAG_W-1:0]         free_tag,
+  output logic                     tag_alloc,
+  output logic [TAG_W-1:0]         alloc_tag,
+
+  // ---- Descriptor table write ----
+  output logic                     desc_write_valid,
+  output logic [TAG_W-1:0]         desc_write_tag,
+  output logic [63:0]              desc_write_data,
+  input  logic                     desc_write_ready,
+
+  // ---- Write bus to the banks ----
+  output logic                     write_valid,
+  output logic [BANK_W-1:0]        write_bank,
+  output logic [WORD_ADDR_W-1:0]   write_addr,
+  output logic [63:0]              write_data
+);
+
+  localparam int POS_W    = 10;
+  localparam int LAST_POS = BANK_WORDS;
+
+  // --------------------------------------------------------------------------
+  // Pin framing by count
+  // --------------------------------------------------------------------------
+
+  logic [POS_W-1:0] pin_pos;
+  logic [POS_W-1:0] pin_pos_next;
+  logic             pin_fire;
+  logic             accept;
+  logic              res_valid;
+  logic [BANK_W-1:0] res_bank;
+  logic [TAG_W-1:0]  res_tag;
+
+  assign pin_fire = cache_wb_valid & cache_wb_ready;
+  assign claim    = pin_fire & (pin_pos == '0);
+
+  always_comb begin
+    pin_pos_next = pin_pos;
+    if (pin_fire) begin
+      pin_pos_next = (pin_pos == POS_W'(LAST_POS)) ? '0 : pin_pos + 1'b1;
+    end
+  end
+
+  // A descriptor is taken only with a reservation in hand. A reservation that
+  // the idle close may revoke is not offered, so a claim never meets a revoke.
+  assign accept = (pin_pos_next != '0)
+                | (ingress_enable & ~mbist_active & res_valid & ~claim & ~(idle_expired & reserve_at_risk));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_pos     <= '0;
+      frame_error <= 1'b0;
+    end else begin
+      pin_pos     <= pin_pos_next;
+      frame_error <= pin_fire & (cache_wb_desc != (pin_pos == '0));
+    end
+  end
+
+  // ---- Idle time ----
+
+  logic [15:0] idle_count;
+  logic [15:0] idle_count_next;
+
+  always_comb begin
+    if (pin_fire) begin
+      idle_count_next = '0;
+    end else if (idle_count == 16'hFFFF) begin
+      idle_count_next = idle_count;
+    end else begin
+      idle_count_next = idle_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count   <= '0;
+      idle_expired <= 1'b0;
+    end else begin
+      idle_count   <= idle_count_next;
+      idle_expired <= ~pin_fire & (idle_count_next >= idle_timeout);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pin register
+  // --------------------------------------------------------------------------
+
+  logic        beat_valid;
+  logic [64:0] beat;
+  logic        beat_is_desc;
+
+  // The ingress never stalls its side, because every descriptor carries a claimed reservation
+  fws_skid_buffer #(
+    .WIDTH (65)
+  ) u_pin (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .accept    (accept),
+    .in_valid  (cache_wb_valid),
+    .in_ready  (cache_wb_ready),
+    .in_data   ({(pin_pos == '0), cache_wb_data}),
+    .out_valid (beat_valid),
+    .out_ready (1'b1),
+    .out_data  (beat)
+  );
+
+  assign beat_is_desc = beat[64];
+
+  // --------------------------------------------------------------------------
+  // Reservation a page ahead
+  // --------------------------------------------------------------------------
+
+  logic              pend_valid;
+  logic [BANK_W-1:0] pend_bank;
+  logic [TAG_W-1:0]  pend_tag;
+
+  assign reserve   = ~res_valid & target_valid & tag_available;
+  assign tag_alloc = claim;
+  assign alloc_tag = res_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid    <= 1'b0;
+      res_bank <= '0;
+      res_tag      <= '0;
+      pend_valid   <= 1'b0;
+      pend_bank    <= '0;
+      pend_tag     <= '0;
+    end else begin
+      if (reserve) begin
+        res_valid    <= 1'b1;
+        res_bank <= target_bank;
+        res_tag      <= free_tag;
+      end else if (claim || revoke) begin
+        res_valid <= 1'b0;
+      end
+      if (claim) begin
+        pend_valid <= 1'b1;
+        pend_bank  <= res_bank;
+        pend_tag   <= res_tag;
+      end else if (start) begin
+        pend_valid <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Page fill
+  // --------------------------------------------------------------------------
+
+  logic                   cur_valid;
+  logic [BANK_W-1:0]      cur_bank;
+  logic [WORD_ADDR_W-1:0] cur_addr;
+  logic                   data_pop;
+
+  assign start           = beat_valid & beat_is_desc;
+  assign start_bank      = pend_bank;
+  assign start_lpa       = beat[LPA_W-1:0];
+  assign start_tag       = pend_tag;
+  assign start_avoid     = beat[DESC_AVOID_VALID];
+  assign start_avoid_die = beat[DESC_AVOID_DIE_LSB +: DIE_W];
+  assign start_canceled  = notice_valid & (notice_lpa == beat[LPA_W-1:0]);
+
+  assign data_pop  = beat_valid & ~beat_is_desc & cur_valid;
+  assign fill_done = data_pop & (cur_addr == WORD_ADDR_W'(BANK_WORDS - 1));
+  assign fill_bank = cur_bank;
+
+  // A canceled page is taken and not written
+  assign write_valid = data_pop & page_valid[cur_bank];
+  assign write_bank  = cur_bank;
+  assign write_addr  = cur_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+      cur_bank  <= '0;
+      cur_addr  <= '0;
+    end else begin
+      if (start) begin
+        cur_valid <= 1'b1;
+        cur_bank  <= pend_bank;
+        cur_addr  <= '0;
+      end else if (data_pop) begin
+        cur_addr <= cur_addr + 1'b1;
+        if (fill_done) begin
+          cur_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else if (data_pop) begin
+      write_data <= beat[63:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Descriptor table write, off the beat path
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_write_valid <= 1'b0;
+      desc_write_tag   <= '0;
+      desc_write_data  <= '0;
+    end else begin
+      if (start) begin
+        desc_write_valid <= 1'b1;
+        desc_write_tag   <= pend_tag;
+        desc_write_data  <= beat[63:0];
+      end else if (desc_write_ready) begin
+        desc_write_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign ingress_idle = ~pend_valid & ~cur_valid & ~beat_valid & ~desc_write_valid & (pin_pos == '0);
+
+endmodule

@@ -1,0 +1,457 @@
+// ============================================================================
+// fws_page_table.sv   Staged pages, unit close and transfer grant
+// ============================================================================
+
+module fws_page_table
+  import fws_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+
+  // ---- Re-dirty notice pins ----
+  input  logic                                   dirty_valid,
+  input  logic [LPA_W-1:0]                       dirty_lpa,
+  output logic                                   notice_valid,
+  output logic [LPA_W-1:0]                       notice_lpa,
+
+  // ---- Ingress ----
+  input  logic                                   idle_expired,
+  output logic                                   target_valid,
+  output logic [BANK_W-1:0]                      target_bank,
+  input  logic                                   reserve,
+  input  logic                                   claim,
+  output logic                                   revoke,
+  output logic                                   reserve_at_risk,
+  input  logic                                   start,
+  input  logic [BANK_W-1:0]                      start_bank,
+  input  logic [LPA_W-1:0]                       start_lpa,
+  input  logic [TAG_W-1:0]                       start_tag,
+  input  logic                                   start_avoid,
+  input  logic [DIE_W-1:0]                       start_avoid_die,
+  input  logic                                   start_canceled,
+  input  logic                                   fill_done,
+  input  logic [BANK_W-1:0]                      fill_bank,
+  output logic [BANKS-1:0]                       page_valid,
+
+  // ---- Unit close and die pick ----
+  output logic                                   close_request,
+  output logic [NUM_DIES-1:0]                    close_exclude,
+  output logic [UNIT_W-1:0]                      close_unit,
+  input  logic                                   pick_taken,
+  input  logic [DIE_W-1:0]                       pick_die,
+
+  // ---- Transfer grant, one port per engine ----
+  input  logic [CHANNELS-1:0]                    grant_request,
+  input  logic [CHANNELS-1:0]                    grant_drop,
+  input  logic [CHANNELS-1:0][UNIT_W-1:0]        grant_unit,
+  output logic [CHANNELS-1:0]                    grant_ok,
+  output logic [CHANNELS-1:0][1:0]               grant_mask,
+  output logic [CHANNELS-1:0][1:0][TAG_W-1:0]    grant_tag,
+  input  logic [BANKS-1:0]                       bank_release,
+
+  // ---- Outcome events ----
+  output logic [BANKS-1:0]                       event_valid,
+  output logic [BANKS-1:0]                       event_cancel,
+  output logic [BANKS-1:0][TAG_W-1:0]            event_tag,
+  output logic [BANKS-1:0][DIE_W-1:0]            event_die,
+  input  logic [BANKS-1:0]                       event_take
+);
+
+  // --------------------------------------------------------------------------
+  // Bank states
+  // --------------------------------------------------------------------------
+
+  localparam logic [2:0] FREE     = 3'd0;
+  localparam logic [2:0] RESERVED = 3'd1;
+  localparam logic [2:0] CLAIMED  = 3'd2;
+  localparam logic [2:0] FILLING  = 3'd3;
+  localparam logic [2:0] FULL     = 3'd4;
+  localparam logic [2:0] GRANTED  = 3'd5;
+  localparam logic [2:0] RELEASE  = 3'd6;
+
+  logic [BANKS-1:0][2:0]         state;
+  logic [BANKS-1:0]              valid;
+  logic [BANKS-1:0]              cancel_kind;
+  logic [BANKS-1:0][LPA_W-1:0]   lpa;
+  logic [BANKS-1:0][TAG_W-1:0]   tag;
+  logic [BANKS-1:0]              avoid;
+  logic [BANKS-1:0][DIE_W-1:0]   avoid_die;
+
+  logic [UNITS-1:0]              closed;
+  logic [UNITS-1:0][DIE_W-1:0]   unit_die;
+
+  logic [BANKS-1:0]              is_free;
+  logic [BANKS-1:0]              is_reserved;
+  logic [BANKS-1:0]              is_full;
+  logic [BANKS-1:0]              is_held;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      is_free[b]     = (state[b] == FREE);
+      is_reserved[b] = (state[b] == RESERVED);
+      is_full[b]     = (state[b] == FULL);
+      is_held[b]     = (state[b] == FILLING) | (state[b] == FULL);
+    end
+  end
+
+  assign page_valid = valid;
+
+  // --------------------------------------------------------------------------
+  // Notice pin register and compare
+  // --------------------------------------------------------------------------
+
+  logic [BANKS-1:0] match;
+  logic [BANKS-1:0] match_q;
+  logic [BANKS-1:0] clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notice_valid <= 1'b0;
+      notice_lpa   <= '0;
+    end else begin
+      notice_valid <= dirty_valid;
+      notice_lpa   <= dirty_lpa;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      match[b] = notice_valid & valid[b] & is_held[b] & (lpa[b] == notice_lpa);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_q <= '0;
+    end else begin
+      match_q <= match;
+    end
+  end
+
+  // A registered match blocks the grant of its unit, so a clear never meets a grant
+  assign clear = match_q & valid & is_held;
+
+  // --------------------------------------------------------------------------
+  // Reservation target
+  // --------------------------------------------------------------------------
+
+  logic [BANKS-1:0] partner_anchor;
+  logic [UNITS-1:0] unit_empty;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [2:0] other;
+      other = state[b ^ 1];
+      partner_anchor[b] = is_free[b]
+                        & ~closed[b / 2]
+                        & ((other == CLAIMED) | (other == FILLING) | (other == FULL));
+    end
+    for (int u = 0; u < UNITS; u++) begin
+      unit_empty[u] = is_free[2 * u] & is_free[2 * u + 1] & ~closed[u];
+    end
+  end
+
+  always_comb begin
+    target_valid = 1'b0;
+    target_bank  = '0;
+    for (int u = UNITS - 1; u >= 0; u--) begin
+      if (unit_empty[u]) begin
+        target_valid = 1'b1;
+        target_bank  = BANK_W'(2 * u);
+      end
+    end
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (partner_anchor[b]) begin
+        target_valid = 1'b1;
+        target_bank  = BANK_W'(b);
+      end
+    end
+  end
+
+  always_comb begin
+    reserve_at_risk = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (is_reserved[b] && is_full[b ^ 1] && !closed[b / 2]) begin
+        reserve_at_risk = 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Close candidate, registered ahead of the pick
+  // --------------------------------------------------------------------------
+
+  logic [UNITS-1:0]                 candidate;
+  logic [UNITS-1:0][NUM_DIES-1:0]   unit_exclude;
+  logic [UNITS-1:0]                 offered;
+  logic [UNITS-1:0]                 offered_next;
+  logic [UNIT_W-1:0]                offer_pointer;
+  logic [UNIT_W-1:0]                offer_unit_next;
+  logic                             offer_valid_next;
+  logic                             offer_valid;
+  logic                             offer_two;
+  logic                             offer_two_next;
+
+  always_comb begin
+    for (int u = 0; u < UNITS; u++) begin
+      logic both;
+      logic single;
+      both   = is_full[2 * u] & is_full[2 * u + 1];
+      single = (is_full[2 * u] & (is_free[2 * u + 1] | is_reserved[2 * u + 1]))
+             | (is_full[2 * u + 1] & (is_free[2 * u] | is_reserved[2 * u]));
+      candidate[u] = ~closed[u] & ~offered[u] & (both | (single & idle_expired));
+      for (int d = 0; d < NUM_DIES; d++) begin
+        unit_exclude[u][d] = (is_full[2 * u] & avoid[2 * u] & (avoid_die[2 * u] == DIE_W'(d)))
+                           | (is_full[2 * u + 1] & avoid[2 * u + 1] & (avoid_die[2 * u + 1] == DIE_W'(d)));
+      end
+    end
+  end
+
+  // Rotate from the unit after the last one offered
+  logic [UNITS-1:0] above_pointer;
+  logic [UNITS-1:0] candidate_above;
+  logic [UNITS-1:0] offer_pool;
+  logic [UNITS-1:0] offer_onehot;
+
+  always_comb begin
+    for (int u = 0; u < UNITS; u++) begin
+      above_pointer[u] = (UNIT_W'(u) > offer_pointer);
+    end
+  end
+
+  assign candidate_above  = candidate & above_pointer;
+  assign offer_pool       = (|candidate_above) ? candidate_above : candidate;
+  assign offer_onehot     = offer_pool & (~offer_pool + 1'b1);
+  assign offer_valid_next = |candidate;
+  assign offered_next     = offer_onehot;
+
+  always_comb begin
+    offer_unit_next = '0;
+    for (int u = 0; u < UNITS; u++) begin
+      if (offer_onehot[u]) begin
+        offer_unit_next = offer_unit_next | UNIT_W'(u);
+      end
+    end
+    offer_two_next = is_full[2 * offer_unit_next] & is_full[2 * offer_unit_next + 1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_valid   <= 1'b0;
+      offer_two     <= 1'b0;
+      offered       <= '0;
+      offer_pointer <= '0;
+      close_unit    <= '0;
+      close_exclude <= '0;
+    end else begin
+      offer_valid   <= offer_valid_next;
+      offer_two     <= offer_two_next;
+      offered       <= offered_next;
+      close_exclude <= unit_exclude[offer_unit_next];
+      if (offer_valid_next) begin
+        offer_pointer <= offer_unit_next;
+        close_unit    <= offer_unit_next;
+      end
+    end
+  end
+
+  // A single-plane offer stands only while the idle time holds and no page targets the other bank
+  logic [2:0] offer_state0;
+  logic [2:0] offer_state1;
+  logic       offer_any_full;
+  logic       offer_partner_free;
+  logic       closing;
+
+  assign offer_state0       = state[2 * close_unit];
+  assign offer_state1       = state[2 * close_unit + 1];
+  assign offer_any_full     = (offer_state0 == FULL) | (offer_state1 == FULL);
+  assign offer_partner_free = (offer_state0 == FREE) | (offer_state0 == RESERVED)
+                            | (offer_state1 == FREE) | (offer_state1 == RESERVED);
+  assign close_request      = offer_valid & offer_any_full & (offer_two | (idle_expired & offer_partner_free));
+  assign closing            = pick_taken;
+
+  assign revoke = closing & ((offer_state0 == RESERVED) | (offer_state1 == RESERVED));
+
+  // --------------------------------------------------------------------------
+  // Transfer grant
+  // --------------------------------------------------------------------------
+
+  logic [BANKS-1:0] grant_bank;
+  logic [BANKS-1:0] drop_bank;
+  logic [UNITS-1:0] unit_grant;
+
+  always_comb begin
+    grant_bank = '0;
+    drop_bank  = '0;
+    unit_grant = '0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      logic [UNIT_W-1:0] u;
+      u = grant_unit[k];
+      grant_ok[k]     = grant_request[k] & ~match_q[2 * u] & ~match_q[2 * u + 1];
+      grant_mask[k]   = {is_full[2 * u + 1], is_full[2 * u]};
+      grant_tag[k][0] = tag[2 * u];
+      grant_tag[k][1] = tag[2 * u + 1];
+      for (int v = 0; v < UNITS; v++) begin
+        if (grant_ok[k] && (u == UNIT_W'(v))) begin
+          unit_grant[v] = 1'b1;
+          for (int p = 0; p < 2; p++) begin
+            if (is_full[2 * v + p] && !grant_drop[k]) begin
+              grant_bank[2 * v + p] = 1'b1;
+            end
+            if (is_full[2 * v + p] && grant_drop[k]) begin
+              drop_bank[2 * v + p] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank state
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= '0;
+      valid       <= '0;
+      cancel_kind <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        case (state[b])
+          FREE: begin
+            if (reserve && (target_bank == BANK_W'(b))) begin
+              state[b] <= RESERVED;
+            end
+          end
+          RESERVED: begin
+            if (closing && (close_unit == UNIT_W'(b / 2))) begin
+              state[b] <= FREE;
+            end else if (claim) begin
+              state[b] <= CLAIMED;
+            end
+          end
+          CLAIMED: begin
+            if (start && (start_bank == BANK_W'(b))) begin
+              state[b] <= FILLING;
+              valid[b] <= ~start_canceled;
+            end
+          end
+          FILLING: begin
+            if (fill_done && (fill_bank == BANK_W'(b))) begin
+              state[b]       <= (valid[b] && !clear[b]) ? FULL : RELEASE;
+              cancel_kind[b] <= 1'b1;
+            end
+            if (clear[b]) begin
+              valid[b] <= 1'b0;
+            end
+          end
+          FULL: begin
+            if (grant_bank[b]) begin
+              state[b] <= GRANTED;
+              valid[b] <= 1'b0;
+            end else if (drop_bank[b]) begin
+              state[b]       <= RELEASE;
+              valid[b]       <= 1'b0;
+              cancel_kind[b] <= 1'b0;
+            end else if (clear[b]) begin
+              state[b]       <= RELEASE;
+              valid[b]       <= 1'b0;
+              cancel_kind[b] <= 1'b1;
+            end
+          end
+          GRANTED: begin
+            if (bank_release[b]) begin
+              state[b] <= FREE;
+            end
+          end
+          RELEASE: begin
+            if (event_take[b]) begin
+              state[b] <= FREE;
+            end
+          end
+          default: begin
+            state[b] <= FREE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Page descriptors, loaded once a page
+  // --------------------------------------------------------------------------
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_page
+    logic load;
+    logic page_clk;
+
+    assign load = start & (start_bank == BANK_W'(b));
+
+    fws_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (page_clk)
+    );
+
+    logic [LPA_W-1:0] page_lpa;
+    logic [TAG_W-1:0] page_tag;
+    logic             page_avoid;
+    logic [DIE_W-1:0] page_avoid_die;
+
+    always_ff @(posedge page_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        page_lpa       <= '0;
+        page_tag       <= '0;
+        page_avoid     <= 1'b0;
+        page_avoid_die <= '0;
+      end else begin
+        page_lpa       <= start_lpa;
+        page_tag       <= start_tag;
+        page_avoid     <= start_avoid;
+        page_avoid_die <= start_avoid_die;
+      end
+    end
+
+    assign lpa[b]       = page_lpa;
+    assign tag[b]       = page_tag;
+    assign avoid[b]     = page_avoid;
+    assign avoid_die[b] = page_avoid_die;
+  end
+
+  // --------------------------------------------------------------------------
+  // Units
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed   <= '0;
+      unit_die <= '0;
+    end else begin
+      for (int u = 0; u < UNITS; u++) begin
+        if (closing && (close_unit == UNIT_W'(u))) begin
+          closed[u]   <= 1'b1;
+          unit_die[u] <= pick_die;
+        end else if (unit_grant[u]) begin
+          closed[u] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Outcome events
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      event_valid[b]  = (state[b] == RELEASE);
+      event_cancel[b] = cancel_kind[b];
+      event_tag[b]    = tag[b];
+      event_die[b]    = unit_die[b / 2];
+    end
+  end
+
+endmodule
