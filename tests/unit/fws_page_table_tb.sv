@@ -1,0 +1,732 @@
+// ============================================================================
+// fws_page_table_tb.sv   Unit test of staging, close, cancel and grant
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module fws_page_table_tb;
+
+  import fws_pkg::*;
+  import fws_unit_pkg::*;
+
+  localparam real HALF       = 5.0;
+  localparam int  CLOSE_WAIT = 6;
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+
+  logic                                  clk = 1'b0;
+  logic                                  rst_n;
+  logic                                  dirty_valid;
+  logic [LPA_W-1:0]                      dirty_lpa;
+  logic                                  notice_valid;
+  logic [LPA_W-1:0]                      notice_lpa;
+  logic                                  idle_expired;
+  logic                                  target_valid;
+  logic [BANK_W-1:0]                     target_bank;
+  logic                                  reserve;
+  logic                                  claim;
+  logic                                  revoke;
+  logic                                  reserve_at_risk;
+  logic                                  start;
+  logic [BANK_W-1:0]                     start_bank;
+  logic [LPA_W-1:0]                      start_lpa;
+  logic [TAG_W-1:0]                      start_tag;
+  logic                                  start_avoid;
+  logic [DIE_W-1:0]                      start_avoid_die;
+  logic                                  start_canceled;
+  logic                                  fill_done;
+  logic [BANK_W-1:0]                     fill_bank;
+  logic [BANKS-1:0]                      page_valid;
+  logic                                  close_request;
+  logic [NUM_DIES-1:0]                   close_exclude;
+  logic [UNIT_W-1:0]                     close_unit;
+  logic                                  pick_taken;
+  logic [DIE_W-1:0]                      pick_die;
+  logic [CHANNELS-1:0]                   grant_request;
+  logic [CHANNELS-1:0]                   grant_drop;
+  logic [CHANNELS-1:0][UNIT_W-1:0]       grant_unit;
+  logic [CHANNELS-1:0]                   grant_ok;
+  logic [CHANNELS-1:0][1:0]              grant_mask;
+  logic [CHANNELS-1:0][1:0][TAG_W-1:0]   grant_tag;
+  logic [BANKS-1:0]                      bank_release;
+  logic [BANKS-1:0]                      event_valid;
+  logic [BANKS-1:0]                      event_cancel;
+  logic [BANKS-1:0][TAG_W-1:0]           event_tag;
+  logic [BANKS-1:0][DIE_W-1:0]           event_die;
+  logic [BANKS-1:0]                      event_take;
+
+  fws_page_table dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .dirty_valid     (dirty_valid),
+    .dirty_lpa       (dirty_lpa),
+    .notice_valid    (notice_valid),
+    .notice_lpa      (notice_lpa),
+    .idle_expired    (idle_expired),
+    .target_valid    (target_valid),
+    .target_bank     (target_bank),
+    .reserve         (reserve),
+    .claim           (claim),
+    .revoke          (revoke),
+    .reserve_at_risk (reserve_at_risk),
+    .start           (start),
+    .start_bank      (start_bank),
+    .start_lpa       (start_lpa),
+    .start_tag       (start_tag),
+    .start_avoid     (start_avoid),
+    .start_avoid_die (start_avoid_die),
+    .start_canceled  (start_canceled),
+    .fill_done       (fill_done),
+    .fill_bank       (fill_bank),
+    .page_valid      (page_valid),
+    .close_request   (close_request),
+    .close_exclude   (close_exclude),
+    .close_unit      (close_unit),
+    .pick_taken      (pick_taken),
+    .pick_die        (pick_die),
+    .grant_request   (grant_request),
+    .grant_drop      (grant_drop),
+    .grant_unit      (grant_unit),
+    .grant_ok        (grant_ok),
+    .grant_mask      (grant_mask),
+    .grant_tag       (grant_tag),
+    .bank_release    (bank_release),
+    .event_valid     (event_valid),
+    .event_cancel    (event_cancel),
+    .event_tag       (event_tag),
+    .event_die       (event_die),
+    .event_take      (event_take)
+  );
+
+  always #(HALF) clk = ~clk;
+
+  // --------------------------------------------------------------------------
+  // Bench view of the banks
+  // --------------------------------------------------------------------------
+
+  // A bank is busy from its reservation until it is released or its event
+  // is taken; the ingress side of the protocol is played by the tasks below.
+  bit               bank_busy    [BANKS];
+  bit               bank_claimed [BANKS];
+  bit               unit_closed  [UNITS];
+  int               unit_die     [UNITS];
+  int               target_faults;
+  int               close_faults;
+
+  typedef struct {
+    int  bank;
+    bit  cancel;
+    int  tag;
+    int  die;
+    time at;
+  } event_t;
+
+  event_t events [$];
+
+  // Events are taken in the cycle they show, and recorded
+  assign event_take = event_valid;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (event_valid[b]) begin
+          event_t record;
+          record.bank   = b;
+          record.cancel = event_cancel[b];
+          record.tag    = int'(event_tag[b]);
+          record.die    = int'(event_die[b]);
+          record.at     = $time;
+          events.push_back(record);
+          bank_busy[b]    = 1'b0;
+          bank_claimed[b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // The target is a free bank of a unit that is not closed, and a new unit
+  // starts at plane 0. A one-page unit never closes while a descriptor is
+  // accepted for its other bank.
+  always @(negedge clk) begin
+    #1.0;
+    if (rst_n && target_valid) begin
+      int t;
+      t = int'(target_bank);
+      if (t >= BANKS || bank_busy[t] || unit_closed[t / 2] || (!bank_busy[t ^ 1] && (t % 2) != 0)) begin
+        target_faults++;
+        check(1'b0, $sformatf("target bank %0d is not a free bank of an open or empty unit", t));
+      end
+    end
+    if (rst_n && close_request && close_unit < UNITS) begin
+      int u;
+      u = int'(close_unit);
+      if (unit_closed[u] || bank_claimed[2 * u] || bank_claimed[2 * u + 1]) begin
+        close_faults++;
+        check(1'b0, $sformatf("close of unit %0d requested while closed or while its other bank is claimed", u));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ingress side
+  // --------------------------------------------------------------------------
+
+  task automatic tick(int cycles = 1);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic idle_inputs();
+    dirty_valid     = 1'b0;
+    dirty_lpa       = '0;
+    idle_expired    = 1'b0;
+    reserve         = 1'b0;
+    claim           = 1'b0;
+    start           = 1'b0;
+    start_bank      = '0;
+    start_lpa       = '0;
+    start_tag       = '0;
+    start_avoid     = 1'b0;
+    start_avoid_die = '0;
+    start_canceled  = 1'b0;
+    fill_done       = 1'b0;
+    fill_bank       = '0;
+    pick_taken      = 1'b0;
+    pick_die        = '0;
+    grant_request   = '0;
+    grant_drop      = '0;
+    grant_unit      = '0;
+    bank_release    = '0;
+  endtask
+
+  task automatic do_reset();
+    rst_n = 1'b0;
+    idle_inputs();
+    for (int b = 0; b < BANKS; b++) begin
+      bank_busy[b]    = 1'b0;
+      bank_claimed[b] = 1'b0;
+    end
+    for (int u = 0; u < UNITS; u++) begin
+      unit_closed[u] = 1'b0;
+      unit_die[u]    = -1;
+    end
+    events.delete();
+    tick(3);
+    rst_n = 1'b1;
+    tick(2);
+  endtask
+
+  // Reserve the bank on offer; expect names the bank it must be, or -1
+  task automatic do_reserve(string where, int expect_bank, output int bank);
+    #1.0;
+    check(target_valid === 1'b1, $sformatf("%s: no bank on offer", where));
+    bank = int'(target_bank);
+    if (expect_bank >= 0) begin
+      check(bank == expect_bank, $sformatf("%s: bank %0d on offer, expected %0d", where, bank, expect_bank));
+    end
+    reserve = 1'b1;
+    tick();
+    reserve = 1'b0;
+    bank_busy[bank] = 1'b1;
+  endtask
+
+  task automatic do_claim(int bank);
+    claim = 1'b1;
+    tick();
+    claim = 1'b0;
+    bank_claimed[bank] = 1'b1;
+  endtask
+
+  task automatic do_start(int bank, int lpa, int tag, bit avoid, int avoid_die, bit canceled);
+    start           = 1'b1;
+    start_bank      = BANK_W'(bank);
+    start_lpa       = LPA_W'(lpa);
+    start_tag       = TAG_W'(tag);
+    start_avoid     = avoid;
+    start_avoid_die = DIE_W'(avoid_die);
+    start_canceled  = canceled;
+    tick();
+    start          = 1'b0;
+    start_canceled = 1'b0;
+    bank_claimed[bank] = 1'b0;
+  endtask
+
+  task automatic do_fill_done(int bank);
+    fill_done = 1'b1;
+    fill_bank = BANK_W'(bank);
+    tick();
+    fill_done = 1'b0;
+  endtask
+
+  // One whole page into the bank on offer, with a short fill
+  task automatic fill_page(string where, int expect_bank, int lpa, int tag, output int bank,
+                           input bit avoid = 1'b0, input int avoid_die = 0);
+    do_reserve(where, expect_bank, bank);
+    do_claim(bank);
+    do_start(bank, lpa, tag, avoid, avoid_die, 1'b0);
+    check(page_valid[bank] === 1'b1, $sformatf("%s: page in bank %0d not valid after its start", where, bank));
+    tick(4);
+    do_fill_done(bank);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Close, pick and grant
+  // --------------------------------------------------------------------------
+
+  task automatic take_close(string where, int unit, logic [NUM_DIES-1:0] expect_exclude, int die,
+                            bit expect_revoke);
+    int waited;
+    waited = 0;
+    #1.0;
+    while (!(close_request === 1'b1 && int'(close_unit) == unit) && waited < CLOSE_WAIT) begin
+      tick();
+      #1.0;
+      waited++;
+    end
+    check(close_request === 1'b1 && int'(close_unit) == unit,
+          $sformatf("%s: no close request for unit %0d within %0d cycles", where, unit, CLOSE_WAIT));
+    check(close_exclude === expect_exclude,
+          $sformatf("%s: exclusion %b, expected %b", where, close_exclude, expect_exclude));
+    pick_taken = 1'b1;
+    pick_die   = DIE_W'(die);
+    #1.0;
+    check(revoke === expect_revoke, $sformatf("%s: revoke %b at the close, expected %b", where, revoke, expect_revoke));
+    if (revoke === 1'b1) begin
+      for (int p = 0; p < 2; p++) begin
+        if (bank_busy[2 * unit + p] && !page_valid[2 * unit + p]) bank_busy[2 * unit + p] = 1'b0;
+      end
+    end
+    unit_closed[unit] = 1'b1;
+    unit_die[unit]    = die;
+    tick();
+    pick_taken = 1'b0;
+  endtask
+
+  task automatic expect_no_close(string where, int unit, int cycles);
+    bit seen;
+    seen = 1'b0;
+    repeat (cycles) begin
+      #1.0;
+      if (close_request === 1'b1 && int'(close_unit) == unit) seen = 1'b1;
+      tick();
+    end
+    check(!seen, $sformatf("%s: close requested for unit %0d", where, unit));
+  endtask
+
+  // One grant attempt by engine k; the result is compared when expect_ok is 1
+  task automatic try_grant(string where, int k, int unit, bit drop, output bit ok, output logic [1:0] mask,
+                           output int tag0, output int tag1);
+    grant_request[k] = 1'b1;
+    grant_unit[k]    = UNIT_W'(unit);
+    grant_drop[k]    = drop;
+    #1.0;
+    ok   = grant_ok[k];
+    mask = grant_mask[k];
+    tag0 = int'(grant_tag[k][0]);
+    tag1 = int'(grant_tag[k][1]);
+    if (ok) unit_closed[unit] = 1'b0;
+    tick();
+    grant_request[k] = 1'b0;
+    grant_drop[k]    = 1'b0;
+  endtask
+
+  task automatic grant_expect(string where, int k, int unit, logic [1:0] expect_mask, int tag0, int tag1);
+    bit         ok;
+    logic [1:0] mask;
+    int         got0;
+    int         got1;
+    try_grant(where, k, unit, 1'b0, ok, mask, got0, got1);
+    check(ok === 1'b1, $sformatf("%s: grant of unit %0d refused", where, unit));
+    check(mask === expect_mask, $sformatf("%s: grant mask %b, expected %b", where, mask, expect_mask));
+    if (expect_mask[0] && tag0 >= 0) check(got0 == tag0, $sformatf("%s: plane 0 tag %0d, expected %0d", where, got0, tag0));
+    if (expect_mask[1] && tag1 >= 0) check(got1 == tag1, $sformatf("%s: plane 1 tag %0d, expected %0d", where, got1, tag1));
+  endtask
+
+  task automatic release_unit(int unit);
+    bank_release[2 * unit]     = 1'b1;
+    bank_release[2 * unit + 1] = 1'b1;
+    tick();
+    bank_release = '0;
+    bank_busy[2 * unit]     = 1'b0;
+    bank_busy[2 * unit + 1] = 1'b0;
+  endtask
+
+  task automatic notice(int lpa);
+    dirty_valid = 1'b1;
+    dirty_lpa   = LPA_W'(lpa);
+    tick();
+    dirty_valid = 1'b0;
+  endtask
+
+  function automatic int events_of(int bank, bit cancel);
+    int count;
+    count = 0;
+    foreach (events[i]) begin
+      if (events[i].bank == bank && events[i].cancel == cancel) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int events_of_tag(int tag, bit cancel);
+    int count;
+    count = 0;
+    foreach (events[i]) begin
+      if (events[i].tag == tag && events[i].cancel == cancel) count++;
+    end
+    return count;
+  endfunction
+
+  // A two-page unit filled from empty and closed on the given die
+  task automatic closed_unit(string where, int lpa0, int lpa1, int tag0, int tag1, int die, output int unit);
+    int bank0;
+    int bank1;
+    fill_page({where, ", plane 0"}, -1, lpa0, tag0, bank0);
+    unit = bank0 / 2;
+    check(bank0 % 2 == 0, $sformatf("%s: first page of a unit in bank %0d", where, bank0));
+    fill_page({where, ", plane 1"}, bank0 ^ 1, lpa1, tag1, bank1);
+    take_close(where, unit, '0, die, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+
+  task automatic test_fill_and_close();
+    int bank0;
+    int bank1;
+    int unit;
+    do_reset();
+    check(page_valid == '0 && !close_request && !revoke, "page table not empty after reset");
+
+    fill_page("first page", -1, 32'h0000_0100, 1, bank0);
+    unit = bank0 / 2;
+    check(bank0 % 2 == 0, $sformatf("first page of a unit in bank %0d", bank0));
+    expect_no_close("one page, port busy", unit, 10);
+
+    // Its second page goes to the other bank of the same unit
+    do_reserve("second page", bank0 ^ 1, bank1);
+    do_claim(bank1);
+    do_start(bank1, 32'h0000_0200, 2, 1'b1, 7, 1'b0);
+    expect_no_close("second page filling", unit, 6);
+    do_fill_done(bank1);
+    take_close("two pages", unit, NUM_DIES'(1) << 7, 5, 1'b0);
+    expect_no_close("closed unit", unit, 10);
+
+    // Queued: both pages still held and cancelable until the grant
+    check(page_valid[bank0] && page_valid[bank1], "queued pages not valid");
+    grant_expect("two-page grant", 2, unit, 2'b11, 1, 2);
+    check(!page_valid[bank0] && !page_valid[bank1], "granted pages still cancelable");
+
+    // No clear on a granted page
+    notice(32'h0000_0100);
+    tick(5);
+    check(events_of(bank0, 1'b1) == 0 && events_of(bank0, 1'b0) == 0, "a notice acted on a granted page");
+
+    // Both banks stay held until released
+    tick(2);
+    release_unit(unit);
+    tick(2);
+    check(events.size() == 0, $sformatf("%0d events from a unit that programmed", events.size()));
+  endtask
+
+  task automatic test_single_page_close();
+    int bank0;
+    int bank1;
+    int unit;
+    bit ok;
+    logic [1:0] mask;
+    int t0;
+    int t1;
+    do_reset();
+
+    // Idle timeout with the other bank free
+    fill_page("lone page", -1, 32'h0000_0300, 3, bank0, 1'b1, 9);
+    unit = bank0 / 2;
+    expect_no_close("lone page before the timeout", unit, 20);
+    idle_expired = 1'b1;
+    take_close("lone page after the timeout", unit, NUM_DIES'(1) << 9, 4, 1'b0);
+    idle_expired = 1'b0;
+    tick();
+    #1.0;
+    check(!(target_valid && int'(target_bank) == (bank0 ^ 1)), "other bank of a closed unit on offer");
+    grant_expect("single-plane grant", 0, unit, 2'b01, 3, 0);
+    release_unit(unit);
+
+    // Reserved but no descriptor accepted: the close revokes the reservation
+    do_reset();
+    fill_page("page with a reserved partner", -1, 32'h0000_0400, 4, bank0);
+    unit = bank0 / 2;
+    do_reserve("reserve the partner", bank0 ^ 1, bank1);
+    idle_expired = 1'b1;
+    take_close("close over a reservation", unit, '0, 6, 1'b1);
+    idle_expired = 1'b0;
+    tick();
+    #1.0;
+    check(!(target_valid && int'(target_bank) == bank1), "revoked bank of a closed unit on offer");
+    grant_expect("single-plane grant after a revoke", 1, unit, 2'b01, 4, 0);
+    release_unit(unit);
+
+    // A descriptor accepted for the other bank keeps the unit open
+    do_reset();
+    fill_page("page with a claimed partner", -1, 32'h0000_0500, 5, bank0);
+    unit = bank0 / 2;
+    do_reserve("reserve the partner", bank0 ^ 1, bank1);
+    do_claim(bank1);
+    idle_expired = 1'b1;
+    expect_no_close("claimed partner, timeout", unit, 30);
+    do_start(bank1, 32'h0000_0600, 6, 1'b0, 0, 1'b0);
+    expect_no_close("partner filling, timeout", unit, 10);
+    idle_expired = 1'b0;
+    tick(2);
+    do_fill_done(bank1);
+    take_close("partner complete", unit, '0, 2, 1'b0);
+    grant_expect("two-plane grant after the wait", 3, unit, 2'b11, 5, 6);
+    release_unit(unit);
+
+    // A close request with no pick taken does not close the unit: the unit
+    // still takes its second page, and then programs both planes
+    do_reset();
+    fill_page("page waiting for a pick", -1, 32'h0000_0700, 7, bank0);
+    unit = bank0 / 2;
+    idle_expired = 1'b1;
+    tick(CLOSE_WAIT);
+    begin
+      int requested;
+      requested = 0;
+      repeat (10) begin
+        #1.0;
+        if (close_request === 1'b1 && int'(close_unit) == unit) requested++;
+        tick();
+      end
+      check(requested == 10, $sformatf("unit waiting for a pick requested it in %0d of 10 cycles", requested));
+    end
+    idle_expired = 1'b0;
+    do_reserve("second page while no die is eligible", bank0 ^ 1, bank1);
+    do_claim(bank1);
+    do_start(bank1, 32'h0000_0800, 8, 1'b0, 0, 1'b0);
+    tick(2);
+    do_fill_done(bank1);
+    take_close("unit filled while waiting", unit, '0, 1, 1'b0);
+    try_grant("grant after the wait", 0, unit, 1'b0, ok, mask, t0, t1);
+    check(ok && mask == 2'b11, $sformatf("unit that waited for its pick granted %b with mask %b", ok, mask));
+    release_unit(unit);
+  endtask
+
+  // Each place a page can be canceled, one notice each
+  task automatic test_cancel();
+    int bank0;
+    int bank1;
+    int unit;
+    int first;
+    do_reset();
+
+    // Canceled in the ingress before its start
+    do_reserve("canceled in the ingress", -1, bank0);
+    do_claim(bank0);
+    do_start(bank0, 32'h0000_1000, 10, 1'b0, 0, 1'b1);
+    check(!page_valid[bank0], "page canceled in the ingress is valid");
+    tick(3);
+    do_fill_done(bank0);
+    tick(2);
+    check(events_of_tag(10, 1'b1) == 1, "no cancel event for a page canceled in the ingress");
+    expect_no_close("canceled page", bank0 / 2, 10);
+    check(events.size() == 1, "a canceled page gave more than one event");
+
+    // The unit is empty again and takes the next page
+    fill_page("page after the canceled one", -1, 32'h0000_1100, 11, bank1);
+
+    // Notice while the page fills: cleared by the third edge after the pin
+    do_reserve("filling page", bank1 ^ 1, bank0);
+    do_claim(bank0);
+    do_start(bank0, 32'h0000_1200, 12, 1'b0, 0, 1'b0);
+    tick(2);
+    notice(32'h0000_1200);
+    tick(2);
+    #1.0;
+    check(!page_valid[bank0], "filling page still valid three edges after the notice");
+    tick(3);
+    do_fill_done(bank0);
+    tick(2);
+    check(events_of_tag(12, 1'b1) == 1, "no cancel event for a page canceled while filling");
+
+    // The unit goes on with its other page only, after the timeout
+    unit = bank1 / 2;
+    idle_expired = 1'b1;
+    take_close("unit left with one page", unit, '0, 3, 1'b0);
+    idle_expired = 1'b0;
+    check(page_valid[bank1], "surviving page lost");
+
+    // Staged and queued page canceled, then granted without it
+    notice(32'h0000_1100);
+    tick(4);
+    check(events_of_tag(11, 1'b1) == 1, "no cancel event for a queued page");
+    grant_expect_dropped("all pages canceled", 1, unit);
+    tick(2);
+
+    // Staged page of an open unit
+    do_reset();
+    fill_page("staged page", -1, 32'h0000_1300, 13, bank0);
+    notice(32'h0000_1300);
+    tick(4);
+    check(events_of_tag(13, 1'b1) == 1 && !page_valid[bank0], "staged page of an open unit not canceled");
+    #1.0;
+    check(target_valid && int'(target_bank) % 2 == 0, "unit of a canceled page not free again");
+
+    // Two pages of one LPA, and two notices in consecutive cycles
+    do_reset();
+    closed_unit("same LPA twice", 32'h0000_1400, 32'h0000_1400, 14, 15, 8, unit);
+    first = events.size();
+    notice(32'h0000_1400);
+    notice(32'h0000_1400);
+    tick(6);
+    check(events.size() - first == 2 && events_of_tag(14, 1'b1) == 1 && events_of_tag(15, 1'b1) == 1,
+          $sformatf("two pages of one LPA under two notices gave %0d events, expected one each", events.size() - first));
+    grant_expect_dropped("both pages canceled", 0, unit);
+
+    // A notice for no page held changes nothing
+    do_reset();
+    closed_unit("unrelated notice", 32'h0000_1500, 32'h0000_1600, 16, 17, 9, unit);
+    notice(32'h0000_1700);
+    tick(4);
+    check(events.size() == 0, "a notice without a match gave an event");
+    grant_expect("unit after an unrelated notice", 2, unit, 2'b11, 16, 17);
+    release_unit(unit);
+  endtask
+
+  task automatic grant_expect_dropped(string where, int k, int unit);
+    bit         ok;
+    logic [1:0] mask;
+    int         t0;
+    int         t1;
+    try_grant(where, k, unit, 1'b0, ok, mask, t0, t1);
+    check(ok && mask == 2'b00, $sformatf("%s: grant %b mask %b, expected a grant with mask 00", where, ok, mask));
+  endtask
+
+  // A notice at the pin in cycle n, a grant requested from cycle n + offset
+  task automatic test_notice_against_grant();
+    for (int offset = -3; offset <= 4; offset++) begin
+      int         unit;
+      int         first;
+      int         attempts;
+      bit         ok;
+      logic [1:0] mask;
+      logic [1:0] granted_mask;
+      int         t0;
+      int         t1;
+      do_reset();
+      closed_unit($sformatf("grant at notice %+0d", offset), 32'h0000_2000, 32'h0000_2100, 20, 21, 10, unit);
+      first    = events.size();
+      attempts = 0;
+      granted_mask = 2'bxx;
+      fork
+        begin
+          if (offset < 0) tick(-offset);
+          notice(32'h0000_2000);
+        end
+        begin
+          if (offset > 0) tick(offset);
+          ok = 1'b0;
+          while (!ok && attempts < 4) begin
+            try_grant("sweep", 3, unit, 1'b0, ok, mask, t0, t1);
+            if (ok) granted_mask = mask;
+            attempts++;
+          end
+        end
+      join
+      tick(6);
+      if (offset <= 1) begin
+        check(attempts == 1 && granted_mask == 2'b11,
+              $sformatf("notice %0d cycles before the grant: %0d attempts, mask %b, expected the first with 11",
+                        offset, attempts, granted_mask));
+        check(events.size() == first, $sformatf("notice %0d cycles before the grant canceled a granted page", offset));
+      end else if (offset == 2) begin
+        check(attempts == 2 && granted_mask == 2'b10,
+              $sformatf("notice two cycles before the grant: %0d attempts, mask %b, expected one blocked, then 10",
+                        attempts, granted_mask));
+        check(events.size() - first == 1 && events_of_tag(20, 1'b1) == 1,
+              "notice two cycles before the grant: page not canceled once");
+      end else begin
+        check(attempts == 1 && granted_mask == 2'b10,
+              $sformatf("notice %0d cycles before the grant: %0d attempts, mask %b, expected the first with 10",
+                        offset, attempts, granted_mask));
+        check(events.size() - first == 1 && events_of_tag(20, 1'b1) == 1,
+              $sformatf("notice %0d cycles before the grant: page not canceled once", offset));
+      end
+      release_unit(unit);
+    end
+  endtask
+
+  // A retired die's queued unit is dropped and its pages come back with the die
+  task automatic test_drop_and_release();
+    int unit;
+    int first;
+    bit ok;
+    logic [1:0] mask;
+    int t0;
+    int t1;
+    do_reset();
+    closed_unit("unit of a retired die", 32'h0000_3000, 32'h0000_3100, 30, 31, 12, unit);
+    first = events.size();
+    try_grant("drop", 1, unit, 1'b1, ok, mask, t0, t1);
+    check(ok, "drop of a queued unit refused");
+    tick(3);
+    check(events.size() - first == 2, $sformatf("drop gave %0d events, expected 2", events.size() - first));
+    foreach (events[i]) begin
+      if (i >= first) begin
+        check(!events[i].cancel && events[i].die == 12 && (events[i].tag == 30 || events[i].tag == 31),
+              $sformatf("drop event of bank %0d: cancel %b die %0d tag %0d", events[i].bank, events[i].cancel,
+                        events[i].die, events[i].tag));
+      end
+    end
+
+    // Released banks take new pages, a new unit at plane 0
+    tick(2);
+    #1.0;
+    check(target_valid === 1'b1, "no bank on offer after the drop");
+    closed_unit("unit after the drop", 32'h0000_3200, 32'h0000_3300, 32, 33, 13, unit);
+    grant_expect("grant after the drop", 0, unit, 2'b11, 32, 33);
+    release_unit(unit);
+
+    // All six units staged, then released one by one
+    do_reset();
+    for (int u = 0; u < UNITS; u++) begin
+      int got;
+      closed_unit($sformatf("unit %0d of six", u), 32'h0000_4000 + 2 * u, 32'h0000_4001 + 2 * u,
+                  40 + 2 * u, 41 + 2 * u, u, got);
+    end
+    #1.0;
+    check(!target_valid, "bank on offer with every unit staged");
+    for (int u = 0; u < UNITS; u++) begin
+      grant_expect($sformatf("grant of staged unit %0d", u), u % CHANNELS, u, 2'b11, -1, -1);
+    end
+    #1.0;
+    check(!target_valid, "bank on offer with every unit granted and not released");
+    release_unit(3);
+    tick();
+    #1.0;
+    check(target_valid && int'(target_bank) == 6, $sformatf("released unit 3 not on offer (offer %b, bank %0d)",
+                                                         target_valid, target_bank));
+    check(events.size() == 0, "events from units that programmed");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  initial begin
+    target_faults = 0;
+    close_faults  = 0;
+    @(negedge clk);
+    test_fill_and_close();
+    test_single_page_close();
+    test_cancel();
+    test_notice_against_grant();
+    test_drop_and_release();
+    check(target_faults == 0, $sformatf("%0d cycles with a wrong bank on offer", target_faults));
+    check(close_faults == 0, $sformatf("%0d cycles with a forbidden close request", close_faults));
+    summary("fws_page_table_tb");
+  end
+
+endmodule
