@@ -15,7 +15,8 @@ KIT_SRAMS    := +define+FUNCTIONAL \
                 $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                 $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
-KIT_CELLS    := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+KIT_CELLS    := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # A run passes only with exit status 0 and a summary line that counts no
 # failure, so a crash, a time-out or a bench that stops early fails.
@@ -39,10 +40,10 @@ UNIT_COMMON := rtl/fws_pkg.sv tests/unit/fws_unit_pkg.sv
 
 ARBITER_FILES := $(UNIT_COMMON) rtl/fws_die_arbiter.sv tests/unit/fws_die_arbiter_tb.sv
 
-PAGE_TABLE_FILES := $(UNIT_COMMON) rtl/fws_clock_gate.sv rtl/fws_page_table.sv \
+PAGE_TABLE_FILES := $(UNIT_COMMON) $(KIT_CELLS) rtl/fws_clock_gate.sv rtl/fws_page_table.sv \
                     tests/unit/fws_page_table_tb.sv
 
-ENGINE_FILES := $(UNIT_COMMON) rtl/fws_clock_gate.sv rtl/fws_skid_buffer.sv \
+ENGINE_FILES := $(UNIT_COMMON) $(KIT_CELLS) rtl/fws_clock_gate.sv rtl/fws_skid_buffer.sv \
                 rtl/fws_chan_engine.sv tests/unit/fws_chan_engine_tb.sv
 
 # The faulty stand-ins take the macros' names, so the kit models stay out
