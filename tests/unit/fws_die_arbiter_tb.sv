@@ -61,8 +61,8 @@ module fws_die_arbiter_tb;
   // Reference model
   // --------------------------------------------------------------------------
 
-  // State as the specification defines it. The pointer is unknown until the
-  // first taken pick, because the specification names no start die.
+  // State as the specification defines it. The pointer resets to the last
+  // die, so die 0 is the first pick after a reset.
   int model_tokens [NUM_DIES];
   int model_charge [NUM_DIES];
   bit model_loaded [NUM_DIES];
@@ -84,7 +84,7 @@ module fws_die_arbiter_tb;
       model_charge[d] = 0;
       model_loaded[d] = 1'b0;
     end
-    model_pointer = -1;
+    model_pointer = NUM_DIES - 1;
   endfunction
 
   function automatic int to_signed20(logic [TOKEN_W-1:0] value);
@@ -107,7 +107,7 @@ module fws_die_arbiter_tb;
       model_eligible[d] = die_eligible(d);
       model_any |= model_eligible[d];
     end
-    if (model_any && model_pointer >= 0) begin
+    if (model_any) begin
       for (int step = 1; step <= NUM_DIES; step++) begin
         int d;
         d = (model_pointer + step) % NUM_DIES;
@@ -119,19 +119,12 @@ module fws_die_arbiter_tb;
     model_taken = model_any && take_request;
   endfunction
 
-  // Compare the pick with the model; an unknown pointer only bounds the pick
   function automatic void check_pick(string where);
     check(pick_taken === model_taken,
           $sformatf("%s: pick_taken %b, expected %b", where, pick_taken, model_taken));
     if (model_taken) begin
-      if (model_pointer < 0) begin
-        check(pick_die < NUM_DIES && model_eligible[pick_die],
-              $sformatf("%s: first pick %0d is not an eligible die", where, pick_die));
-        model_pick = int'(pick_die);
-      end else begin
-        check(int'(pick_die) === model_pick,
-              $sformatf("%s: pick %0d, expected %0d (pointer %0d)", where, pick_die, model_pick, model_pointer));
-      end
+      check(int'(pick_die) === model_pick,
+            $sformatf("%s: pick %0d, expected %0d (pointer %0d)", where, pick_die, model_pick, model_pointer));
     end
   endfunction
 
