@@ -67,8 +67,9 @@ outline changes the width, the square changes with it to W/5 + 10 um.
 ========
 
 The block has two rails, VDD and VSS. The macros' VDDARRAY! is strapped to
-VDD inside the block. Each rail has five taps on TopMetal2, at the positions
-below, each at least 10 um wide with ten TopVia2 cuts under it.
+VDD inside the block. Each rail has five taps on TopMetal2 at the positions
+below. A tap is a pad of 12 x 28 um from the die edge, with at least ten
+TopVia2 cuts under it.
 
 ====  =====  ==============
 Tap   Edge   x (um)
