@@ -197,7 +197,8 @@ in a cycle with no taken pick. Die numbers interleave channels, so
 consecutive picks spread over channels.
 
 A die's charge is its last measured program time in cycles (from the last data
-beat of a command to its status), and ``CHARGE_INIT`` until the die has
+beat of a command to its status, saturating at 524,287 cycles, which covers
+NAND program times up to 4.3 ms), and ``CHARGE_INIT`` until the die has
 completed a program since its load.
 
 3.4 Transfer
@@ -328,7 +329,7 @@ Offset  Name                 Type  Reset         Fields
 0x018   ``TOKEN_RATE``       RW    1             [7:0] tokens added each cycle
 0x01C   ``TOKEN_CAP``        RW    16384         [18:0] largest token count
 0x020   ``PAGES_PER_BLOCK``  RW    256           [8:0] pages in a block, 1 to 256
-0x024   ``CHARGE_INIT``      RW    4096          [15:0] charge before a program is measured
+0x024   ``CHARGE_INIT``      RW    4096          [18:0] charge before a program is measured
 0x028   ``MBIST``            RW    0             write [0] START; read [0] BUSY, [1] DONE,
                                                  [2] REFUSED, [3] PASS
 0x02C   ``MBIST_FAIL``       RO    0             [13:0] fail bit of each macro
@@ -343,7 +344,7 @@ Offset  Name                 Type  Reset         Fields
                                                  [30] ENABLED
 0x104   ``DIE_LIMIT`` (d)    RW    4095          [11:0] last block the die may use
 0x108   ``DIE_TOKENS`` (d)   RO    --            [19:0] token count, two's complement
-0x10C   ``DIE_CHARGE`` (d)   RO    --            [15:0] charge
+0x10C   ``DIE_CHARGE`` (d)   RO    --            [18:0] charge
 ======  ===================  ====  ============  ===========================================
 
 After a core reset every die is disabled and takes no pick. Firmware loads
