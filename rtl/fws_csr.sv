@@ -501,7 +501,7 @@ module fws_csr
       REG_TOKEN_RATE:      global_word = {24'd0, token_rate};
       REG_TOKEN_CAP:       global_word = {13'd0, token_cap};
       REG_PAGES_PER_BLOCK: global_word = {23'd0, pages_per_block};
-      REG_CHARGE_INIT:     global_word = {16'd0, charge_init};
+      REG_CHARGE_INIT:     global_word = 32'(charge_init);
       REG_MBIST:           global_word = {28'd0, result_pass, result_refused, result_done, bist_sts.busy};
       REG_MBIST_FAIL:      global_word = {18'd0, result_fail};
       REG_COMMITS:         global_word = commit_count;
@@ -541,7 +541,7 @@ module fws_csr
       DIE_REG_CFG:    die_word = {1'b0, select_enabled, select_retired, select_busy, 8'd0, select_page, select_block};
       DIE_REG_LIMIT:  die_word = {20'd0, select_limit};
       DIE_REG_TOKENS: die_word = {12'd0, select_tokens};
-      DIE_REG_CHARGE: die_word = {16'd0, select_charge};
+      DIE_REG_CHARGE: die_word = 32'(select_charge);
       default:        die_word = '0;
     endcase
   end
