@@ -88,7 +88,7 @@ unit-mbist:
 # ----------------------------------------------------------------------------
 
 xcheck:
-	$(call unit_run,fws_xcheck,fws_xcheck_tb,$(TOP_RTL) $(KIT_SRAMS) tests/xcheck/fws_xcheck_tb.sv)
+	$(call unit_run,fws_xcheck,fws_xcheck_tb,tests/unit/fws_unit_pkg.sv $(TOP_RTL) $(KIT_CELLS) $(KIT_SRAMS) tests/xcheck/fws_xcheck_tb.sv)
 
 # The same bench on a copy of the RTL with XCHECK_RTL replaced by
 # XCHECK_BAD, to show that the check can fail
@@ -96,7 +96,7 @@ XCHECK_RTL ?=
 XCHECK_BAD ?=
 xcheck-bad:
 	@test -n "$(XCHECK_RTL)" -a -f "$(XCHECK_BAD)" || { echo "set XCHECK_RTL and XCHECK_BAD"; exit 1; }
-	$(call unit_run,fws_xcheck_bad,fws_xcheck_tb,$(patsubst $(XCHECK_RTL),$(XCHECK_BAD),$(TOP_RTL)) $(KIT_SRAMS) tests/xcheck/fws_xcheck_tb.sv)
+	$(call unit_run,fws_xcheck_bad,fws_xcheck_tb,tests/unit/fws_unit_pkg.sv $(patsubst $(XCHECK_RTL),$(XCHECK_BAD),$(TOP_RTL)) $(KIT_CELLS) $(KIT_SRAMS) tests/xcheck/fws_xcheck_tb.sv)
 
 # ----------------------------------------------------------------------------
 # Scan shift on a stitched netlist
