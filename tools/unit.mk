@@ -106,4 +106,4 @@ xcheck-bad:
 # length by shifting a marker through it
 scan-sim:
 	@test "$(origin NETLIST)" = "command line" -a -f "$(NETLIST)" || { echo "give NETLIST=<stitched netlist of fws_top>"; exit 1; }
-	$(call unit_run,fws_scan,fws_scan_tb,-nospecify $(KIT_CELLS) $(KIT_SRAMS) $(NETLIST) tests/scan/fws_scan_tb.sv)
+	$(call unit_run,fws_scan,fws_scan_tb,-nospecify tests/unit/fws_unit_pkg.sv $(KIT_CELLS) $(KIT_SRAMS) $(NETLIST) tests/scan/fws_scan_tb.sv)
