@@ -146,17 +146,22 @@ module fws_scan_tb;
   // --------------------------------------------------------------------------
 
   // scan_in changes a quarter period after the rising edge, and scan_out is
-  // read just before the next one, so a falling-edge flip-flop at the end of
-  // a chain is read in the same cycle as the one ahead of it
-  task automatic shift(input logic [CHAINS-1:0] value, output logic [CHAINS-1:0] seen);
+  // read before the falling edge and again before the next rising edge. A
+  // falling-edge flip-flop at the end of a chain adds no shift, and shows
+  // only in the second reading of the cycle in which the marker appears.
+  task automatic shift(input logic [CHAINS-1:0] value, output logic [CHAINS-1:0] seen,
+                       output logic [CHAINS-1:0] seen_early);
     @(posedge clk);
     #(SHIFT_HALF / 2.0);
     scan_in = value;
-    #(SHIFT_HALF * 1.5 - 1.0);
+    #(SHIFT_HALF / 2.0 - 1.0);
+    seen_early = scan_out;
+    #(SHIFT_HALF);
     seen = scan_out;
   endtask
 
-  int length [CHAINS];
+  int length       [CHAINS];
+  bit falling_end  [CHAINS];
 
   // --------------------------------------------------------------------------
   // Sequence
@@ -170,6 +175,7 @@ module fws_scan_tb;
     int                longest;
     int                shortest;
     logic [CHAINS-1:0] seen;
+    logic [CHAINS-1:0] seen_early;
     logic [CHAINS-1:0] pattern [$];
     int                errors [CHAINS];
 
@@ -205,7 +211,7 @@ module fws_scan_tb;
     zero_run = 0;
     cycles   = 0;
     while (zero_run < SETTLED && cycles < limit) begin
-      shift('0, seen);
+      shift('0, seen, seen_early);
       zero_run = (seen === '0) ? zero_run + 1 : 0;
       cycles++;
     end
@@ -213,7 +219,7 @@ module fws_scan_tb;
 
     // One marker into every chain; its arrival gives each length
     for (int c = 0; c < CHAINS; c++) length[c] = -1;
-    shift('1, seen);
+    shift('1, seen, seen_early);
     cycles = 1;
     found  = 0;
     for (int c = 0; c < CHAINS; c++) begin
@@ -223,25 +229,31 @@ module fws_scan_tb;
       end
     end
     while (found < CHAINS && cycles < limit) begin
-      shift('0, seen);
+      shift('0, seen, seen_early);
       for (int c = 0; c < CHAINS; c++) begin
         if (length[c] < 0 && seen[c] !== 1'b0) begin
-          length[c] = cycles;
+          length[c]      = cycles;
+          falling_end[c] = (seen_early[c] !== 1'b1);
           found++;
           check(seen[c] === 1'b1, $sformatf("chain %0d gave %b for the marker", c, seen[c]));
         end
       end
       cycles++;
     end
+    // Balance is counted in flip-flops
     longest  = 0;
     shortest = limit;
     for (int c = 0; c < CHAINS; c++) begin
+      int flops;
       check(length[c] > 0, $sformatf("chain %0d: no marker at scan_out[%0d] within %0d shifts", c, c, limit));
-      if (length[c] > longest) longest = length[c];
-      if (length[c] >= 0 && length[c] < shortest) shortest = length[c];
-      $display("chain %0d: %0d shifts from scan_in to scan_out", c, length[c]);
+      flops = length[c] + falling_end[c];
+      if (length[c] > 0 && flops > longest) longest = flops;
+      if (length[c] > 0 && flops < shortest) shortest = flops;
+      $display("chain %0d: %0d shifts, %0d flip-flops%s", c, length[c], flops,
+               falling_end[c] ? ", the last on the falling edge" : "");
     end
-    check(longest - shortest <= 1, $sformatf("chains from %0d to %0d shifts, not balanced within one", shortest, longest));
+    check(longest - shortest <= 1,
+          $sformatf("chains from %0d to %0d flip-flops, not balanced within one", shortest, longest));
 
     // A random pattern through every chain, read back after its length
     for (int c = 0; c < CHAINS; c++) errors[c] = 0;
@@ -249,7 +261,7 @@ module fws_scan_tb;
       logic [CHAINS-1:0] value;
       value = CHAINS'($urandom);
       pattern.push_back(value);
-      shift(value, seen);
+      shift(value, seen, seen_early);
       for (int c = 0; c < CHAINS; c++) begin
         if (length[c] > 0 && t >= length[c] && seen[c] !== pattern[t - length[c]][c]) errors[c]++;
       end
