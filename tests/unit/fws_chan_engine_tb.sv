@@ -659,6 +659,25 @@ module fws_chan_engine_tb;
     $display("stalls: %0d stall cycles, %0d commands", stalls, command_count);
   endtask
 
+  // Data waits for its command, and a held command stops only its own data
+  task automatic test_command_stall();
+    do_reset();
+    cmd_ready = 1'b0;
+    push_one(0, 0);
+    push_one(1, 1);
+    tick(600);
+    check(cmd_valid === 1'b1, "no command presented while the port is held");
+    check(data_commands == 0, "data sent before its command was accepted");
+    cmd_ready = 1'b1;
+    tick(1);
+    cmd_ready = 1'b0;
+    tick(5000);
+    check(data_commands == 1, $sformatf("%0d commands' data sent with one command accepted", data_commands));
+    cmd_ready = 1'b1;
+    wait_idle("command stall", 20000);
+    check(command_count == 2 && dones.size() == 2, "units lost under a held command port");
+  endtask
+
   // Status matching, stray statuses and the program timer
   task automatic test_status();
     int charge_first;
@@ -717,6 +736,7 @@ module fws_chan_engine_tb;
     test_blocked_grant();
     test_drops();
     test_stalls();
+    test_command_stall();
     test_status();
     check(grant_faults == 0, "grants outside the read slot");
     summary("fws_chan_engine_tb");

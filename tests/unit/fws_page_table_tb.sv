@@ -658,6 +658,92 @@ module fws_page_table_tb;
     end
   endtask
 
+  // A notice whose clear falls around the end of the page's fill, and around
+  // the close of its unit; each must cancel the page exactly once
+  task automatic test_cancel_transitions();
+    for (int offset = -4; offset <= 3; offset++) begin
+      int         bank0;
+      int         bank1;
+      int         unit;
+      bit         ok;
+      logic [1:0] mask;
+      int         t0;
+      int         t1;
+      do_reset();
+      fill_page($sformatf("fill-end sweep %+0d, plane 0", offset), -1, 32'h0000_5000, 50, bank0);
+      unit = bank0 / 2;
+      do_reserve("fill-end sweep, plane 1", bank0 ^ 1, bank1);
+      do_claim(bank1);
+      do_start(bank1, 32'h0000_5100, 51, 1'b0, 0, 1'b0);
+      tick(6);
+      fork
+        begin
+          tick(offset + 4);
+          notice(32'h0000_5100);
+        end
+        begin
+          tick(4);
+          do_fill_done(bank1);
+        end
+      join
+      tick(6);
+      check(events_of_tag(51, 1'b1) == 1 && events.size() == 1,
+            $sformatf("notice %+0d cycles from the fill end: %0d events, expected one cancel", offset, events.size()));
+      idle_expired = 1'b1;
+      take_close($sformatf("fill-end sweep %+0d", offset), unit, '0, 3, 1'b0);
+      idle_expired = 1'b0;
+      try_grant("fill-end sweep grant", 1, unit, 1'b0, ok, mask, t0, t1);
+      check(ok && mask == 2'b01, $sformatf("fill-end sweep %+0d: grant %b mask %b, expected plane 0 only", offset, ok, mask));
+      release_unit(unit);
+    end
+
+    for (int offset = -4; offset <= 3; offset++) begin
+      int         unit;
+      int         waited;
+      bit         ok;
+      logic [1:0] mask;
+      int         t0;
+      int         t1;
+      do_reset();
+      fill_page($sformatf("close sweep %+0d, plane 0", offset), -1, 32'h0000_6000, 60, unit);
+      unit = unit / 2;
+      do_reserve("close sweep, plane 1", 2 * unit + 1, t0);
+      do_claim(2 * unit + 1);
+      do_start(2 * unit + 1, 32'h0000_6100, 61, 1'b0, 0, 1'b0);
+      tick(2);
+      do_fill_done(2 * unit + 1);
+
+      // A page canceled ahead of the close leaves a one-page unit, which the
+      // idle timeout lets close as well
+      idle_expired = 1'b1;
+      waited = 0;
+      #1.0;
+      while (!close_request && waited < CLOSE_WAIT) begin
+        tick();
+        #1.0;
+        waited++;
+      end
+      fork
+        begin
+          tick(offset + 4);
+          notice(32'h0000_6000);
+        end
+        begin
+          tick(4);
+          take_close($sformatf("close sweep %+0d", offset), unit, '0, 7, 1'b0);
+        end
+      join
+      idle_expired = 1'b0;
+      tick(6);
+      check(events_of_tag(60, 1'b1) == 1 && events.size() == 1,
+            $sformatf("notice %+0d cycles from the close: %0d events, expected one cancel", offset, events.size()));
+      try_grant("close sweep grant", 2, unit, 1'b0, ok, mask, t0, t1);
+      check(ok && mask == 2'b10 && t1 == 61,
+            $sformatf("close sweep %+0d: grant %b mask %b, expected plane 1 only", offset, ok, mask));
+      release_unit(unit);
+    end
+  endtask
+
   // A retired die's queued unit is dropped and its pages come back with the die
   task automatic test_drop_and_release();
     int unit;
@@ -723,6 +809,7 @@ module fws_page_table_tb;
     test_single_page_close();
     test_cancel();
     test_notice_against_grant();
+    test_cancel_transitions();
     test_drop_and_release();
     check(target_faults == 0, $sformatf("%0d cycles with a wrong bank on offer", target_faults));
     check(close_faults == 0, $sformatf("%0d cycles with a forbidden close request", close_faults));
