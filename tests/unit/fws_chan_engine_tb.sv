@@ -15,6 +15,8 @@ module fws_chan_engine_tb;
   localparam int  UNIT_GAP_MAX = 8;
   localparam int  TIMER_SLACK  = 3;
   localparam int  DPC          = DIES_PER_CHANNEL;
+  localparam int  LAST_DIE     = DPC - 1;
+  localparam int  STREAM_UNITS = (DPC < 4) ? DPC : 4;
   localparam int  WORD_BEATS   = 4;
   localparam int  PLANE_BEATS  = BANK_WORDS * WORD_BEATS;
 
@@ -546,7 +548,8 @@ module fws_chan_engine_tb;
   // Tests
   // --------------------------------------------------------------------------
 
-  // Four units on four dies, back to back, with the data port always ready
+  // Up to four units on as many dies, back to back, with the data port
+  // always ready
   task automatic test_stream();
     do_reset();
     check(sts_ready === 1'b1, "status port not ready out of reset");
@@ -554,19 +557,16 @@ module fws_chan_engine_tb;
     check(queue_room === 1'b1, "no queue room after reset");
     gap_watch = 1'b1;
     program_time[0] = 9000;
-    push_one(0, 0);
-    push_one(1, 1);
-    push_one(2, 2);
-    push_one(3, 3);
-    wait_idle("four units", 40000);
-    check(command_count == 4, $sformatf("%0d commands for four units", command_count));
+    for (int u = 0; u < STREAM_UNITS; u++) push_one(u, u);
+    wait_idle("stream", 40000);
+    check(command_count == STREAM_UNITS, $sformatf("%0d commands for %0d units", command_count, STREAM_UNITS));
     check(bubbles == 0, $sformatf("%0d idle cycles inside units", bubbles));
-    check(gap_count == 3 && gap_longest <= UNIT_GAP_MAX,
+    check(gap_count == STREAM_UNITS - 1 && gap_longest <= UNIT_GAP_MAX,
           $sformatf("longest gap between units %0d cycles over %0d gaps, limit %0d", gap_longest, gap_count, UNIT_GAP_MAX));
-    check(dones.size() == 4, $sformatf("%0d statuses matched, expected 4", dones.size()));
-    check(dones.size() == 4 && dones[0].die == 1 && dones[2].die == 0,
+    check(dones.size() == STREAM_UNITS, $sformatf("%0d statuses matched, expected %0d", dones.size(), STREAM_UNITS));
+    check(dones.size() == STREAM_UNITS && dones[0].die == 1 && dones[2].die == 0,
           "statuses of different dies not matched out of order");
-    for (int u = 0; u < 4; u++) check_releases("stream", u, 2);
+    for (int u = 0; u < STREAM_UNITS; u++) check_releases("stream", u, 2);
     $display("stream: longest gap %0d cycles between units", gap_longest);
   endtask
 
@@ -593,11 +593,11 @@ module fws_chan_engine_tb;
     do_reset();
     unit_mask[4] = 2'b10;
     unit_mask[5] = 2'b01;
-    push_one(4, 3);
+    push_one(4, LAST_DIE);
     tick(20);
-    die_block[3] = BLOCK_W'(4095);
-    die_page[3]  = PAGE_W'(255);
-    push_one(5, 3);
+    die_block[LAST_DIE] = BLOCK_W'(4095);
+    die_page[LAST_DIE]  = PAGE_W'(255);
+    push_one(5, LAST_DIE);
     wait_idle("single-plane units", 40000);
     check(command_count == 2, $sformatf("%0d commands for two single-plane units", command_count));
     check_releases("single plane", 4, 1);
@@ -637,12 +637,7 @@ module fws_chan_engine_tb;
     stalls = 0;
     fork
       begin
-        push_one(0, 0);
-        push_one(1, 1);
-        push_one(2, 2);
-        push_one(3, 3);
-        push_one(4, 0);
-        push_one(5, 1);
+        for (int u = 0; u < UNITS; u++) push_one(u, u % DPC);
       end
       begin
         repeat (30000) begin
@@ -708,14 +703,19 @@ module fws_chan_engine_tb;
     end
 
     // A wrong id is stray and leaves the program outstanding
-    program_time[3] = 100000;
-    push_one(2, 3);
+    program_time[LAST_DIE] = 100000;
+    push_one(2, LAST_DIE);
     tick(10000);
-    check(die_busy[3], "die 3 not busy while its program runs");
-    inject_status({8'h00, 4'(last_id + 5), 1'b0, 3'd3});
+    check(die_busy[LAST_DIE], "last die not busy while its program runs");
+    inject_status({8'h00, 4'(last_id + 5), 1'b0, 3'(LAST_DIE)});
     tick(6);
     check(strays == 2 && dones.size() == 2, "status with a wrong id not dropped");
-    check(die_busy[3], "stray status ended the program");
+    check(die_busy[LAST_DIE], "stray status ended the program");
+
+    // A die number the channel does not have is stray
+    inject_status({8'h00, 4'(last_id), 1'b0, 3'd7});
+    tick(6);
+    check(strays == 3 && dones.size() == 2, "status of die 7 not dropped");
 
     // The timer holds at 16 bits
     wait_idle("long program", 120000);

@@ -334,10 +334,10 @@ module fws_die_arbiter_tb;
     check(die == 11, $sformatf("full channel 2: pick %0d, expected 11", die));
     queue_room[2] = 1'b1;
 
-    // Wrap from die 15 to die 0
-    aim_pointer(15);
+    // Wrap from the last die to die 0
+    aim_pointer(NUM_DIES - 1);
     take_one("wrap", die);
-    check(die == 0, $sformatf("pick after 15 is %0d, expected 0", die));
+    check(die == 0, $sformatf("pick after die %0d is %0d, expected 0", NUM_DIES - 1, die));
 
     // With one die left, the pointer's own die is picked again
     aim_pointer(9);
