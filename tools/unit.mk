@@ -36,7 +36,9 @@ endef
 # Sources
 # ----------------------------------------------------------------------------
 
-UNIT_COMMON := rtl/fws_pkg.sv tests/unit/fws_unit_pkg.sv
+UNIT_PKG    ?= rtl/fws_pkg.sv
+UNIT_TAG    ?=
+UNIT_COMMON := $(UNIT_PKG) tests/unit/fws_unit_pkg.sv
 
 ARBITER_FILES := $(UNIT_COMMON) rtl/fws_die_arbiter.sv tests/unit/fws_die_arbiter_tb.sv
 
@@ -58,7 +60,7 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 # Unit tests
 # ----------------------------------------------------------------------------
 
-UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-mbist
+UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-mbist unit-sizes
 
 .PHONY: test-units $(UNIT_TESTS) xcheck xcheck-bad scan-sim
 
@@ -67,13 +69,13 @@ test-units:
 	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(UNIT_TESTS)
 
 unit-arbiter:
-	$(call unit_run,fws_die_arbiter,fws_die_arbiter_tb,$(ARBITER_FILES) +cycles=200000)
+	$(call unit_run,fws_die_arbiter$(UNIT_TAG),fws_die_arbiter_tb,$(ARBITER_FILES) +cycles=200000)
 
 unit-page-table:
-	$(call unit_run,fws_page_table,fws_page_table_tb,$(PAGE_TABLE_FILES))
+	$(call unit_run,fws_page_table$(UNIT_TAG),fws_page_table_tb,$(PAGE_TABLE_FILES))
 
 unit-chan-engine:
-	$(call unit_run,fws_chan_engine,fws_chan_engine_tb,$(ENGINE_FILES))
+	$(call unit_run,fws_chan_engine$(UNIT_TAG),fws_chan_engine_tb,$(ENGINE_FILES))
 
 # Fault-free, stuck at 1 and at 0, and coupling in both address orders
 unit-mbist:
@@ -82,6 +84,24 @@ unit-mbist:
 	$(call unit_run,fws_mbist_stuck0,fws_mbist_tb,$(MBIST_FILES) +fault=stuck +stuck_value=0 +fault_addr=0 +fault_bit=47)
 	$(call unit_run,fws_mbist_coupling_up,fws_mbist_tb,$(MBIST_FILES) +fault=coupling)
 	$(call unit_run,fws_mbist_coupling_down,fws_mbist_tb,$(MBIST_FILES) +fault=coupling +fault_addr=200 +aggressor_addr=5 +fault_bit=40)
+
+# The per-die logic must work at 3 to 6 dies a channel, so the benches that
+# depend on it also run on copies of the package at those sizes
+UNIT_SIZES := 3 5 6
+
+$(UNIT_DIR)/pkg/fws_pkg_d%.sv: rtl/fws_pkg.sv
+	@mkdir -p $(@D)
+	@sed 's/DIES_PER_CHANNEL = 4;/DIES_PER_CHANNEL = $*;/' $< > $@
+	@grep -q 'DIES_PER_CHANNEL = $*;' $@ || { echo "no DIES_PER_CHANNEL in $<"; rm -f $@; exit 1; }
+
+unit-sizes: $(foreach size,$(UNIT_SIZES),$(UNIT_DIR)/pkg/fws_pkg_d$(size).sv)
+	@status=0; \
+	for size in $(UNIT_SIZES); do \
+	  $(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) \
+	    unit-arbiter unit-page-table unit-chan-engine \
+	    UNIT_PKG=$(UNIT_DIR)/pkg/fws_pkg_d$$size.sv UNIT_TAG=_d$$size || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Four-state check after reset
