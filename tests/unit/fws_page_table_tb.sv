@@ -550,6 +550,10 @@ module fws_page_table_tb;
     do_fill_done(bank0);
     tick(2);
     check(events_of_tag(12, 1'b1) == 1, "no cancel event for a page canceled while filling");
+    #1.0;
+    check(target_valid && int'(target_bank) == bank0,
+          $sformatf("canceled bank %0d not offered to its unit's next page (offer %b, bank %0d)",
+                    bank0, target_valid, target_bank));
 
     // The unit goes on with its other page only, after the timeout
     unit = bank1 / 2;
