@@ -210,16 +210,34 @@ module fws_desc_table
     end
   end
 
+  // Lowest free tag in two levels of sixteen, to keep the select shallow
+  localparam int GROUP  = 16;
+  localparam int GROUPS = TAGS / GROUP;
+
+  logic [GROUPS-1:0]       group_free;
+  logic [GROUPS-1:0][3:0]  group_first;
+  logic [3:0]              first_group;
+
   always_comb begin
-    first_free = '0;
-    any_free   = 1'b0;
-    for (int t = TAGS - 1; t >= 0; t--) begin
-      if (!used[t]) begin
-        first_free = TAG_W'(t);
-        any_free   = 1'b1;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_free[g]  = ~(&used[g * GROUP +: GROUP]);
+      group_first[g] = '0;
+      for (int i = GROUP - 1; i >= 0; i--) begin
+        if (!used[g * GROUP + i]) begin
+          group_first[g] = 4'(i);
+        end
+      end
+    end
+    first_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_free[g]) begin
+        first_group = 4'(g);
       end
     end
   end
+
+  assign any_free   = |group_free;
+  assign first_free = {first_group, group_first[first_group]};
 
   // The offer drops for a cycle after each allocation, so a stale tag is never offered
   always_ff @(posedge clk or negedge rst_n) begin

@@ -35,14 +35,19 @@ module fws_die_arbiter
 
   logic [NUM_DIES-1:0][TOKEN_W-1:0] refilled;
   logic [NUM_DIES-1:0][TOKEN_W-1:0] charged;
+  logic signed [TOKEN_W:0]          headroom;
+
+  // Each count is compared with the shared value cap - rate, so the
+  // saturation test runs beside the refill adder and not after it
+  assign headroom = $signed({2'b00, token_cap}) - $signed({{(TOKEN_W-7){1'b0}}, token_rate});
 
   always_comb begin
     for (int d = 0; d < NUM_DIES; d++) begin
-      logic signed [TOKEN_W:0] sum;
-      logic signed [TOKEN_W:0] cap;
-      sum = $signed({tokens[d][TOKEN_W-1], tokens[d]}) + $signed({{(TOKEN_W-7){1'b0}}, token_rate});
-      cap = $signed({2'b00, token_cap});
-      refilled[d] = (sum > cap) ? {1'b0, token_cap} : sum[TOKEN_W-1:0];
+      logic                saturate;
+      logic [TOKEN_W-1:0]  sum;
+      saturate    = $signed({tokens[d][TOKEN_W-1], tokens[d]}) > headroom;
+      sum         = tokens[d] + {{(TOKEN_W-8){1'b0}}, token_rate};
+      refilled[d] = saturate ? {1'b0, token_cap} : sum;
       charged[d]  = refilled[d] - {{(TOKEN_W-CHARGE_W){1'b0}}, charge[d]};
     end
   end

@@ -30,7 +30,6 @@ module fws_ingress
   input  logic                     target_valid,
   input  logic [BANK_W-1:0]        target_bank,
   output logic                     reserve,
-  output logic                     claim,
   input  logic                     revoke,
   input  logic                     reserve_at_risk,
   output logic                     start,
@@ -73,6 +72,7 @@ module fws_ingress
   logic [POS_W-1:0] pin_pos;
   logic [POS_W-1:0] pin_pos_next;
   logic             pin_fire;
+  logic             claim;
   logic             accept;
   logic              res_valid;
   logic [BANK_W-1:0] res_bank;
@@ -80,6 +80,7 @@ module fws_ingress
 
   assign pin_fire = cache_wb_valid & cache_wb_ready;
   assign claim    = pin_fire & (pin_pos == '0);
+
 
   always_comb begin
     pin_pos_next = pin_pos;
@@ -89,7 +90,8 @@ module fws_ingress
   end
 
   // A descriptor is taken only with a reservation in hand. A reservation that
-  // the idle close may revoke is not offered, so a claim never meets a revoke.
+  // the idle close may revoke is not offered, so a taken descriptor never
+  // meets a revoke.
   assign accept = (pin_pos_next != '0)
                 | (ingress_enable & ~mbist_active & res_valid & ~claim & ~(idle_expired & reserve_at_risk));
 
@@ -106,25 +108,19 @@ module fws_ingress
   // ---- Idle time ----
 
   logic [15:0] idle_count;
-  logic [15:0] idle_count_next;
+  logic [15:0] idle_step;
+  logic        idle_reached;
 
-  always_comb begin
-    if (pin_fire) begin
-      idle_count_next = '0;
-    end else if (idle_count == 16'hFFFF) begin
-      idle_count_next = idle_count;
-    end else begin
-      idle_count_next = idle_count + 1'b1;
-    end
-  end
+  assign idle_step    = (idle_count == 16'hFFFF) ? idle_count : idle_count + 1'b1;
+  assign idle_reached = (idle_step >= idle_timeout);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_count   <= '0;
       idle_expired <= 1'b0;
     end else begin
-      idle_count   <= idle_count_next;
-      idle_expired <= ~pin_fire & (idle_count_next >= idle_timeout);
+      idle_count   <= pin_fire ? '0 : idle_step;
+      idle_expired <= ~pin_fire & idle_reached;
     end
   end
 
@@ -136,7 +132,7 @@ module fws_ingress
   logic [64:0] beat;
   logic        beat_is_desc;
 
-  // The ingress never stalls its side, because every descriptor carries a claimed reservation
+  // The ingress never stalls its side, because every descriptor carries a reservation
   fws_skid_buffer #(
     .WIDTH (65)
   ) u_pin (
@@ -157,36 +153,24 @@ module fws_ingress
   // Reservation a page ahead
   // --------------------------------------------------------------------------
 
-  logic              pend_valid;
-  logic [BANK_W-1:0] pend_bank;
-  logic [TAG_W-1:0]  pend_tag;
-
+  // A descriptor always leaves the pin register in the cycle after the pin,
+  // where it takes the reservation
   assign reserve   = ~res_valid & target_valid & tag_available;
-  assign tag_alloc = claim;
+  assign tag_alloc = start;
   assign alloc_tag = res_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid    <= 1'b0;
-      res_bank <= '0;
-      res_tag      <= '0;
-      pend_valid   <= 1'b0;
-      pend_bank    <= '0;
-      pend_tag     <= '0;
+      res_valid <= 1'b0;
+      res_bank  <= '0;
+      res_tag   <= '0;
     end else begin
       if (reserve) begin
-        res_valid    <= 1'b1;
-        res_bank <= target_bank;
-        res_tag      <= free_tag;
-      end else if (claim || revoke) begin
+        res_valid <= 1'b1;
+        res_bank  <= target_bank;
+        res_tag   <= free_tag;
+      end else if (start || revoke) begin
         res_valid <= 1'b0;
-      end
-      if (claim) begin
-        pend_valid <= 1'b1;
-        pend_bank  <= res_bank;
-        pend_tag   <= res_tag;
-      end else if (start) begin
-        pend_valid <= 1'b0;
       end
     end
   end
@@ -201,9 +185,9 @@ module fws_ingress
   logic                   data_pop;
 
   assign start           = beat_valid & beat_is_desc;
-  assign start_bank      = pend_bank;
+  assign start_bank      = res_bank;
   assign start_lpa       = beat[LPA_W-1:0];
-  assign start_tag       = pend_tag;
+  assign start_tag       = res_tag;
   assign start_avoid     = beat[DESC_AVOID_VALID];
   assign start_avoid_die = beat[DESC_AVOID_DIE_LSB +: DIE_W];
   assign start_canceled  = notice_valid & (notice_lpa == beat[LPA_W-1:0]);
@@ -225,7 +209,7 @@ module fws_ingress
     end else begin
       if (start) begin
         cur_valid <= 1'b1;
-        cur_bank  <= pend_bank;
+        cur_bank  <= res_bank;
         cur_addr  <= '0;
       end else if (data_pop) begin
         cur_addr <= cur_addr + 1'b1;
@@ -256,7 +240,7 @@ module fws_ingress
     end else begin
       if (start) begin
         desc_write_valid <= 1'b1;
-        desc_write_tag   <= pend_tag;
+        desc_write_tag   <= res_tag;
         desc_write_data  <= beat[63:0];
       end else if (desc_write_ready) begin
         desc_write_valid <= 1'b0;
@@ -264,6 +248,6 @@ module fws_ingress
     end
   end
 
-  assign ingress_idle = ~pend_valid & ~cur_valid & ~beat_valid & ~desc_write_valid & (pin_pos == '0);
+  assign ingress_idle = ~cur_valid & ~beat_valid & ~desc_write_valid & (pin_pos == '0);
 
 endmodule

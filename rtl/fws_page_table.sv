@@ -20,7 +20,6 @@ module fws_page_table
   output logic                                   target_valid,
   output logic [BANK_W-1:0]                      target_bank,
   input  logic                                   reserve,
-  input  logic                                   claim,
   output logic                                   revoke,
   output logic                                   reserve_at_risk,
   input  logic                                   start,
@@ -64,11 +63,10 @@ module fws_page_table
 
   localparam logic [2:0] FREE     = 3'd0;
   localparam logic [2:0] RESERVED = 3'd1;
-  localparam logic [2:0] CLAIMED  = 3'd2;
-  localparam logic [2:0] FILLING  = 3'd3;
-  localparam logic [2:0] FULL     = 3'd4;
-  localparam logic [2:0] GRANTED  = 3'd5;
-  localparam logic [2:0] RELEASE  = 3'd6;
+  localparam logic [2:0] FILLING  = 3'd2;
+  localparam logic [2:0] FULL     = 3'd3;
+  localparam logic [2:0] GRANTED  = 3'd4;
+  localparam logic [2:0] RELEASE  = 3'd5;
 
   logic [BANKS-1:0][2:0]         state;
   logic [BANKS-1:0]              valid;
@@ -145,7 +143,7 @@ module fws_page_table
       other = state[b ^ 1];
       partner_anchor[b] = is_free[b]
                         & ~closed[b / 2]
-                        & ((other == CLAIMED) | (other == FILLING) | (other == FULL));
+                        & ((other == FILLING) | (other == FULL));
     end
     for (int u = 0; u < UNITS; u++) begin
       unit_empty[u] = is_free[2 * u] & is_free[2 * u + 1] & ~closed[u];
@@ -328,12 +326,7 @@ module fws_page_table
           RESERVED: begin
             if (closing && (close_unit == UNIT_W'(b / 2))) begin
               state[b] <= FREE;
-            end else if (claim) begin
-              state[b] <= CLAIMED;
-            end
-          end
-          CLAIMED: begin
-            if (start && (start_bank == BANK_W'(b))) begin
+            end else if (start && (start_bank == BANK_W'(b))) begin
               state[b] <= FILLING;
               valid[b] <= ~start_canceled;
             end

@@ -229,17 +229,36 @@ module fws_status
   logic             read_issue;
   logic [DIE_W-1:0] record_die;
 
+  // Lowest pending tag in two levels of sixteen, to keep the select shallow
+  localparam int GROUP  = 16;
+  localparam int GROUPS = TAGS / GROUP;
+
+  logic [GROUPS-1:0]       group_pending;
+  logic [GROUPS-1:0][3:0]  group_first;
+  logic [3:0]              first_group;
+
   always_comb begin
-    refetch_first = '0;
-    for (int t = TAGS - 1; t >= 0; t--) begin
-      if (refetch_pending[t]) begin
-        refetch_first = TAG_W'(t);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_pending[g] = |refetch_pending[g * GROUP +: GROUP];
+      group_first[g]   = '0;
+      for (int i = GROUP - 1; i >= 0; i--) begin
+        if (refetch_pending[g * GROUP + i]) begin
+          group_first[g] = 4'(i);
+        end
+      end
+    end
+    first_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_pending[g]) begin
+        first_group = 4'(g);
       end
     end
   end
 
+  assign refetch_first = {first_group, group_first[first_group]};
+
   assign want_commit  = commit_valid & commit_room & ~read_busy;
-  assign want_refetch = (|refetch_pending) & refetch_room & ~read_busy;
+  assign want_refetch = (|group_pending) & refetch_room & ~read_busy;
   assign pick_refetch = want_refetch & (prefer_refetch | ~want_commit);
   assign read_valid   = want_commit | want_refetch;
   assign read_tag     = pick_refetch ? refetch_first : commit_tag[commit_page];
@@ -340,11 +359,19 @@ module fws_status
   assign commit_fire        = cache_commit_valid & cache_commit_ready;
   assign refetch_fire       = cache_refetch_valid & cache_refetch_ready;
 
-  // ---- Tags go back to the free list at the pin ----
+  // ---- Tags go back to the free list once taken at the pin ----
 
-  assign tag_free     = {refetch_fire, commit_fire};
-  assign free_tags[0] = commit_out[64 +: TAG_W];
-  assign free_tags[1] = refetch_out[64 +: TAG_W];
+  // Registered, so the ready pins reach no further than this unit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_free  <= '0;
+      free_tags <= '0;
+    end else begin
+      tag_free     <= {refetch_fire, commit_fire};
+      free_tags[0] <= commit_out[64 +: TAG_W];
+      free_tags[1] <= refetch_out[64 +: TAG_W];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Events

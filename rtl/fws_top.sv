@@ -239,7 +239,6 @@ module fws_top
   logic                         target_valid;
   logic [BANK_W-1:0]            target_bank;
   logic                         reserve;
-  logic                         claim;
   logic                         revoke;
   logic                         reserve_at_risk;
   logic                         start;
@@ -375,7 +374,6 @@ module fws_top
     .target_valid     (target_valid),
     .target_bank      (target_bank),
     .reserve          (reserve),
-    .claim            (claim),
     .revoke           (revoke),
     .reserve_at_risk  (reserve_at_risk),
     .start            (start),
@@ -414,7 +412,6 @@ module fws_top
     .target_valid    (target_valid),
     .target_bank     (target_bank),
     .reserve         (reserve),
-    .claim           (claim),
     .revoke          (revoke),
     .reserve_at_risk (reserve_at_risk),
     .start           (start),
