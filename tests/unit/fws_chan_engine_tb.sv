@@ -229,8 +229,6 @@ module fws_chan_engine_tb;
 
   read_t       reads_in_flight [$];
   int          release_count   [BANKS];
-  int          expected_addr;
-  int          expected_bank;
 
   always @(posedge clk) begin
     if (rst_n && read_request) begin
@@ -281,7 +279,6 @@ module fws_chan_engine_tb;
   int            data_commands;
   int            last_id;
   int            beat_in_command;
-  int            last_beat_cycle [DPC];
   int            program_time    [DPC];
   bit            fail_next       [DPC];
   int            status_due      [$];
@@ -364,7 +361,6 @@ module fws_chan_engine_tb;
           command_t c;
           c = commands.pop_front();
           beat_in_command = 0;
-          last_beat_cycle[c.die] = cycle;
           status_due.push_back(cycle + program_time[c.die]);
           status_word.push_back({8'h00, 4'(c.id), fail_next[c.die], 3'(c.die)});
         end
@@ -464,7 +460,6 @@ module fws_chan_engine_tb;
       die_page[d]        = PAGE_W'(3 * d);
       program_time[d]    = 50 + 10 * d;
       fail_next[d]       = 1'b0;
-      last_beat_cycle[d] = -1;
     end
     for (int u = 0; u < UNITS; u++) begin
       unit_mask[u]    = 2'b11;

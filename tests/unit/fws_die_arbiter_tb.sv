@@ -75,7 +75,6 @@ module fws_die_arbiter_tb;
   bit model_eligible [NUM_DIES];
 
   int cap_value;
-  int pick_count [NUM_DIES];
   int taken_total;
 
   function automatic void model_reset();
@@ -156,7 +155,6 @@ module fws_die_arbiter_tb;
     end
     if (model_taken) begin
       model_pointer = model_pick;
-      pick_count[model_pick]++;
       taken_total++;
     end
   endfunction

@@ -51,14 +51,14 @@ module fws_mbist_tb;
   // Access records at the macro pins
   // --------------------------------------------------------------------------
 
-  int               writes        [MACROS];
-  int               reads         [MACROS];
+  int                writes [MACROS];
+  int                reads  [MACROS];
   logic [MACROS-1:0] access_now;
-  int               fault_macro = -1;
-  int               rule_faults;
-  int               pair_faults;
-  int               order_faults;
-  int               idle_faults;
+  int                fault_macro = -1;
+  int                rule_faults;
+  int                pair_faults;
+  int                order_faults;
+  int                idle_faults;
 
   // --------------------------------------------------------------------------
   // Banks and descriptor macros, each with its collar and capture register
