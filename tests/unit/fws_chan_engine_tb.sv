@@ -14,6 +14,8 @@ module fws_chan_engine_tb;
   localparam int  READ_LATENCY = 4;
   localparam int  UNIT_GAP_MAX = 8;
   localparam int  TIMER_SLACK  = 3;
+  localparam int  CHARGE_MAX   = (1 << CHARGE_W) - 1;
+  localparam int  LONG_PROGRAM = CHARGE_MAX + 10000;
   localparam int  DPC          = DIES_PER_CHANNEL;
   localparam int  LAST_DIE     = DPC - 1;
   localparam int  STREAM_UNITS = (DPC < 4) ? DPC : 4;
@@ -698,7 +700,7 @@ module fws_chan_engine_tb;
     end
 
     // A wrong id is stray and leaves the program outstanding
-    program_time[LAST_DIE] = 100000;
+    program_time[LAST_DIE] = LONG_PROGRAM;
     push_one(2, LAST_DIE);
     tick(10000);
     check(die_busy[LAST_DIE], "last die not busy while its program runs");
@@ -712,11 +714,11 @@ module fws_chan_engine_tb;
     tick(6);
     check(strays == 3 && dones.size() == 2, "status of die 7 not dropped");
 
-    // The timer holds at 16 bits
-    wait_idle("long program", 120000);
-    check(dones.size() == 3 && dones[2].charge == 65535,
-          $sformatf("charge after a program of 100,000 cycles is %0d, expected 65535",
-                    dones.size() == 3 ? dones[2].charge : -1));
+    // The timer holds at its largest value
+    wait_idle("long program", LONG_PROGRAM + 20000);
+    check(dones.size() == 3 && dones[2].charge == CHARGE_MAX,
+          $sformatf("charge after a program of %0d cycles is %0d, expected %0d", LONG_PROGRAM,
+                    dones.size() == 3 ? dones[2].charge : -1, CHARGE_MAX));
   endtask
 
   // --------------------------------------------------------------------------

@@ -200,7 +200,7 @@ module fws_die_arbiter_tb;
     rst_n        = 1'b0;
     token_rate   = 8'd1;
     token_cap    = 19'd16384;
-    charge_init  = 16'd4096;
+    charge_init  = CHARGE_W'(4096);
     die_enabled  = '0;
     die_retired  = '0;
     queue_room   = '1;
@@ -255,9 +255,9 @@ module fws_die_arbiter_tb;
   task automatic test_load();
     do_reset();
     repeat (20) step("refill before load");
-    load_all(16'd777);
+    load_all(CHARGE_W'(777));
     check(model_tokens[0] == 0 && to_signed20(tokens[0]) == 0, "load sets the count to 0");
-    check(charge[5] == 16'd777, "load sets the charge to the initial charge");
+    check(charge[5] == CHARGE_W'(777), "load sets the charge to the initial charge");
     step("after load");
   endtask
 
@@ -268,7 +268,7 @@ module fws_die_arbiter_tb;
     int die;
     do_reset();
     token_rate = 8'd8;
-    load_all(16'd100);
+    load_all(CHARGE_W'(100));
     previous = -1;
     for (int c = 0; c < CHANNELS; c++) channel_units[c] = 0;
     for (int unit = 0; unit < 64; unit++) begin
@@ -297,7 +297,7 @@ module fws_die_arbiter_tb;
     int die;
     do_reset();
     token_rate = 8'd4;
-    load_all(16'd10);
+    load_all(CHARGE_W'(10));
     repeat (10) step("settle");
 
     aim_pointer(5);
@@ -363,18 +363,18 @@ module fws_die_arbiter_tb;
     do_reset();
     token_rate = 8'd3;
     token_cap  = 19'd100;
-    load_all(16'd50);
+    load_all(CHARGE_W'(50));
     repeat (40) step("refill to the cap");
     check(model_tokens[0] == 100 && to_signed20(tokens[0]) == 100, "count held at the cap");
 
     // Refill and charge in the same cycle
     charge_valid[1] = 1'b1;
     charge_die[1]   = 3'd1;
-    charge_value[1] = 16'd160;
+    charge_value[1] = CHARGE_W'(160);
     step("measured charge of die 5");
     idle_inputs();
-    check(charge[5] == 16'd160, "charge of die 5 from its channel's timer");
-    check(charge[1] == 16'd50 && charge[9] == 16'd50, "charge of another die on channel 1 changed");
+    check(charge[5] == CHARGE_W'(160), "charge of die 5 from its channel's timer");
+    check(charge[1] == CHARGE_W'(50) && charge[9] == CHARGE_W'(50), "charge of another die on channel 1 changed");
     aim_pointer(4);
     check(to_signed20(tokens[4]) == 50, $sformatf("die 4 after its pick: %0d, expected 100 - 50", to_signed20(tokens[4])));
     exclude = ~(NUM_DIES'(1) << 5);
@@ -408,7 +408,7 @@ module fws_die_arbiter_tb;
     int seed;
     seed = seed_value;
     do_reset();
-    load_all(16'd200);
+    load_all(CHARGE_W'(200));
     for (int cycle = 0; cycle < cycles; cycle++) begin
       if (cycle % 2000 == 0) begin
         token_rate = 8'(($urandom(seed) % 8 == 0) ? 0 : 1 + $urandom % 32);
@@ -431,7 +431,7 @@ module fws_die_arbiter_tb;
         if ($urandom % 32 == 0) begin
           charge_valid[c] = 1'b1;
           charge_die[c]   = 3'($urandom % DIES_PER_CHANNEL);
-          charge_value[c] = 16'(($urandom % 8 == 0) ? $urandom % 65536 : $urandom % 600);
+          charge_value[c] = CHARGE_W'(($urandom % 8 == 0) ? $urandom : $urandom % 600);
         end
       end
 
@@ -440,7 +440,7 @@ module fws_die_arbiter_tb;
         int d;
         d = $urandom % NUM_DIES;
         if (!die_enabled[d] && !charge_valid[d % CHANNELS]) begin
-          charge_init = 16'($urandom % 3000);
+          charge_init = CHARGE_W'($urandom % 3000);
           die_load[d] = 1'b1;
         end
       end
