@@ -300,6 +300,27 @@ module fws_mbist_tb;
     core_idle = 1'b1;
   endtask
 
+  // A core reset in mid-run ends it and clears every result; the reset is
+  // the interface's minimum of 250 ns, 30 core cycles
+  task automatic reset_in_run(string where, int after);
+    int accesses;
+    core_idle = 1'b1;
+    pulse_apb();
+    repeat (after) @(negedge clk);
+    check(sts.busy && active, $sformatf("%s: no run to reset", where));
+    rst_n = 1'b0;
+    @(negedge clk);
+    accesses = total_accesses();
+    repeat (29) @(negedge clk);
+    check(total_accesses() == accesses, $sformatf("%s: macro accessed during the core reset", where));
+    check(!active && sts == '0, $sformatf("%s: status %b, active %b during the core reset", where, sts, active));
+    rst_n = 1'b1;
+    repeat (START_WAIT) @(negedge clk);
+    check(total_accesses() == accesses && !sts.busy && !active,
+          $sformatf("%s: run went on after the core reset", where));
+    check(sts == '0, $sformatf("%s: status %b after the core reset", where, sts));
+  endtask
+
   // An accepted run from start to DONE, with every rule of a run checked
   task automatic accepted_run(string where, int tap_lead, bit use_apb, logic [MACROS-1:0] expect_fail,
                               int late_start = -1);
@@ -404,6 +425,9 @@ module fws_mbist_tb;
       accepted_run("APB start again during a run", -1, 1'b1, '0, 10000);
       withdrawn_start("core busy 100 cycles into the settle time", 100);
       withdrawn_start("core busy at the second check", 250);
+      reset_in_run("core reset in the march", 10000);
+      reset_in_run("core reset in the settle time", 100);
+      accepted_run("fault-free run after the core resets", -1, 1'b1, '0);
     end else begin
       for (int m = 0; m < MACROS; m++) begin
         fault_macro = m;

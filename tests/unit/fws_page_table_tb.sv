@@ -620,7 +620,7 @@ module fws_page_table_tb;
       int         t0;
       int         t1;
       do_reset();
-      closed_unit($sformatf("grant at notice %+0d", offset), 32'h0000_2000, 32'h0000_2100, 20, 21, 10, unit);
+      closed_unit($sformatf("grant at notice %0d", offset), 32'h0000_2000, 32'h0000_2100, 20, 21, 10, unit);
       first    = events.size();
       attempts = 0;
       granted_mask = 2'bxx;
@@ -674,7 +674,7 @@ module fws_page_table_tb;
       int         t0;
       int         t1;
       do_reset();
-      fill_page($sformatf("fill-end sweep %+0d, plane 0", offset), -1, 32'h0000_5000, 50, bank0);
+      fill_page($sformatf("fill-end sweep %0d, plane 0", offset), -1, 32'h0000_5000, 50, bank0);
       unit = bank0 / 2;
       do_reserve("fill-end sweep, plane 1", bank0 ^ 1, bank1);
       do_claim(bank1);
@@ -692,12 +692,12 @@ module fws_page_table_tb;
       join
       tick(6);
       check(events_of_tag(51, 1'b1) == 1 && events.size() == 1,
-            $sformatf("notice %+0d cycles from the fill end: %0d events, expected one cancel", offset, events.size()));
+            $sformatf("notice %0d cycles from the fill end: %0d events, expected one cancel", offset, events.size()));
       idle_expired = 1'b1;
-      take_close($sformatf("fill-end sweep %+0d", offset), unit, '0, 3, 1'b0);
+      take_close($sformatf("fill-end sweep %0d", offset), unit, '0, 3, 1'b0);
       idle_expired = 1'b0;
       try_grant("fill-end sweep grant", 1, unit, 1'b0, ok, mask, t0, t1);
-      check(ok && mask == 2'b01, $sformatf("fill-end sweep %+0d: grant %b mask %b, expected plane 0 only", offset, ok, mask));
+      check(ok && mask == 2'b01, $sformatf("fill-end sweep %0d: grant %b mask %b, expected plane 0 only", offset, ok, mask));
       release_unit(unit);
     end
 
@@ -709,7 +709,7 @@ module fws_page_table_tb;
       int         t0;
       int         t1;
       do_reset();
-      fill_page($sformatf("close sweep %+0d, plane 0", offset), -1, 32'h0000_6000, 60, unit);
+      fill_page($sformatf("close sweep %0d, plane 0", offset), -1, 32'h0000_6000, 60, unit);
       unit = unit / 2;
       do_reserve("close sweep, plane 1", 2 * unit + 1, t0);
       do_claim(2 * unit + 1);
@@ -734,16 +734,16 @@ module fws_page_table_tb;
         end
         begin
           tick(4);
-          take_close($sformatf("close sweep %+0d", offset), unit, '0, 7, 1'b0);
+          take_close($sformatf("close sweep %0d", offset), unit, '0, 7, 1'b0);
         end
       join
       idle_expired = 1'b0;
       tick(6);
       check(events_of_tag(60, 1'b1) == 1 && events.size() == 1,
-            $sformatf("notice %+0d cycles from the close: %0d events, expected one cancel", offset, events.size()));
+            $sformatf("notice %0d cycles from the close: %0d events, expected one cancel", offset, events.size()));
       try_grant("close sweep grant", 2, unit, 1'b0, ok, mask, t0, t1);
       check(ok && mask == 2'b10 && t1 == 61,
-            $sformatf("close sweep %+0d: grant %b mask %b, expected plane 1 only", offset, ok, mask));
+            $sformatf("close sweep %0d: grant %b mask %b, expected plane 1 only", offset, ok, mask));
       release_unit(unit);
     end
   endtask
