@@ -63,3 +63,106 @@ input_ns  = [0.0, 22.0]
 name      = ["tdo"]
 modes     = ["shift"]
 output_ns = [0.0, 12.0]
+
+# --------------------------------------------------------------------------
+# Resets
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes  = ["func", "mbist"]
+reason = "core reset, asserted at once and released by its two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes  = ["func", "mbist"]
+reason = "APB reset, asserted at once and released by its two-stage synchronizer on pclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["trst_n"]
+to     = ["u_tap_reset.stage1", "u_tap_reset.stage2"]
+modes  = ["func", "mbist"]
+reason = "TAP reset, asserted at once and released by its two-stage synchronizer on tck"
+
+# test_mode bypasses the synchronizers, so the tester drives every reset pin
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn", "trst_n"]
+modes  = ["shift"]
+reason = "the tester holds the resets still through scan shift and capture and changes them only with the test clock stopped"
+
+# --------------------------------------------------------------------------
+# Register crossing, clk and pclk
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.xreq", "u_csr.xack", "u_csr.core_ready", "u_csr.irq_core"]
+reason = "four-phase request and acknowledge, core ready and interrupt levels, each through fws_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.xwrite", "u_apb.xaddr", "u_apb.xwdata"]
+reason = "held from the request until the acknowledge; the register file loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.xrdata", "u_csr.xerr"]
+reason = "held while the acknowledge is high; the APB slave loads prdata and pslverr on the synchronized acknowledge"
+
+# --------------------------------------------------------------------------
+# MBIST crossing, clk and tck
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.mbist_start_toggle"]
+reason = "start level from the TAP, through fws_sync in the MBIST controller"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.sts"]
+to     = ["u_tap.u_busy_sync.stage1", "u_tap.u_refused_sync.stage1"]
+reason = "BIST busy and refused levels, each through fws_sync in the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.sts"]
+to     = ["u_tap.dr"]
+reason = "done, pass and fail bits stand still while busy is low, and the TAP captures them only then"
+
+# --------------------------------------------------------------------------
+# Inserted logic
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps in the scan flip-flops and stitches the eight chains; the RTL ties scan_out low"
+
+# --------------------------------------------------------------------------
+# Allowed structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["chan*_sts_data[8]", "chan*_sts_data[9]", "chan*_sts_data[10]", "chan*_sts_data[11]",
+          "chan*_sts_data[12]", "chan*_sts_data[13]", "chan*_sts_data[14]", "chan*_sts_data[15]"]
+reason = "bits 15:8 of a program status are ignored by the interface specification"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]",
+          "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]"]
+reason = "no register field takes bits 29:20 of an APB write"
+
+[[allow]]
+what   = "unread_input"
+names  = ["penable"]
+reason = "the APB slave starts a transfer from psel and holds pready low until it completes, so it needs no phase"
