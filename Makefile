@@ -1,0 +1,90 @@
+# ============================================================================
+# Makefile   Synthesis, layout and sign-off of the flush write scheduler
+# ============================================================================
+
+include flow/config.mk
+include tools/pnr.mk
+-include tools/synth.mk
+-include tools/sim.mk
+-include model/model.mk
+
+PYTHON_OR   ?= openroad -python -exit
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: floorplan place ci-flow early check-floorplan cts route gds signoff \
+        layout-image clean-flow FORCE
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs changes: its
+# script, the shared flow and constraint files, its settings and the key of
+# the stage before it. Dates do not count.
+STAGE_SHARED = flow/common.tcl $(wildcard constraints/*.sdc)
+
+# $(call stage,NAME,SCRIPT,PREVIOUS,SETTINGS,INPUTS)
+define stage
+$(FLOW_DIR)/$(1).key: FORCE $(if $(3),$(FLOW_DIR)/$(3).key) $(5)
+	@mkdir -p $$(@D)
+	@{ $(if $(3),sha256sum $(FLOW_DIR)/$(3).key;) \
+	   echo '$$(foreach v,$$(COMMON_SETTINGS) $(4),$$(v)=$$($$(v)))'; \
+	   sha256sum $(STAGE_SHARED) $(2) $(5); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).key $(if $(3),| $(FLOW_DIR)/$(3).odb)
+	$$(call pnr_stage,$(1),$(2))
+endef
+
+$(eval $(call stage,1_floorplan,flow/floorplan.tcl,,$(floorplan_settings),$(FLOW_NETLIST)))
+$(eval $(call stage,2_macros,flow/macros.tcl,1_floorplan))
+$(eval $(call stage,3_pins,flow/pins.tcl,2_macros))
+$(eval $(call stage,4_scan,flow/scan_swap.tcl,3_pins))
+$(eval $(call stage,5_grid,flow/grid.tcl,4_scan))
+$(eval $(call stage,6_1_global,flow/global_place.tcl,5_grid,$(scan_settings)))
+$(eval $(call stage,6_2_place,flow/place.tcl,6_1_global))
+$(eval $(call stage,7_cts,flow/cts.tcl,6_2_place))
+$(eval $(call stage,8_route,flow/route.tcl,7_cts))
+$(eval $(call stage,9_final,flow/finish.tcl,8_route))
+
+floorplan: $(FLOW_DIR)/5_grid.odb
+place:     $(FLOW_DIR)/6_2_place.odb
+cts:       $(FLOW_DIR)/7_cts.odb
+route:     $(FLOW_DIR)/8_route.odb
+
+# CI takes the flow through global placement and its checks
+ci-flow: $(FLOW_DIR)/6_1_global.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+CHECK_STAGE ?= 6_1_global
+CHECK_DEF   ?= $(FLOW_DIR)/$(CHECK_STAGE).def
+
+# Each stage writes its DEF beside its database
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
+
+check-floorplan: $(CHECK_DEF)
+	$(PYTHON_OR) scripts/check_floorplan.py $(CHECK_DEF)
+
+early: $(FLOW_DIR)/6_1_global.odb
+	signoff run signoff/fws.toml --early $(FLOW_DIR)/6_1_global.def \
+	  --out $(SIGNOFF_OUT)/early
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+IMAGE_STAGE ?= 6_2_place
+
+layout-image: $(FLOW_DIR)/$(IMAGE_STAGE).odb
+	IMAGE_DEF=$(FLOW_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=$(abspath runs/layout.png) \
+	  IMAGE_WIDTH=900 IMAGE_HIDE="Metal1 Metal2 Metal3 Metal4" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
+	  > $(FLOW_DIR)/layout_image.log 2>&1
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

@@ -1,0 +1,172 @@
+# ============================================================================
+# global_place.tcl   First global placement and scan stitching
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 5_grid
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+# The cells fill about a fifth of the room that macros and keep-out leave.
+# A target density above that keeps each slice at its bank's pins and the
+# engines at the east edge, instead of spreading them over the whole core.
+set place_density 0.60
+
+global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set chain_count  $::env(SCAN_CHAINS)
+set strip_height 30.0
+
+set sync_first_stage $::env(SYNC_FIRST_STAGE)
+
+set flops    {}
+set falling  {}
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set driver    [$clock_net getFirstOutput]
+  lassign [$inst getLocation] x y
+  set entry [list $inst [microns $x] [microns $y]]
+  if {$driver ne "NULL" && [string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} {
+    lappend falling $entry
+  } else {
+    lappend flops $entry
+  }
+}
+
+set total [expr {[llength $flops] + [llength $falling]}]
+if {[llength $falling] > $chain_count} {
+  flow_fail "[llength $falling] falling-edge flip-flops, more than one per chain"
+}
+
+# Chains take equal shares of the flip-flops, in eight bands from west to
+# east. A falling-edge flip-flop ends the chain of its band.
+set flops [lsort -real -index 1 $flops]
+set sizes {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend sizes [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+}
+set die_width [microns [[[block] getDieArea] xMax]]
+set tails [lrepeat $chain_count {}]
+foreach entry [lsort -real -index 1 $falling] {
+  set chain [expr {min($chain_count - 1, int([lindex $entry 1] / $die_width * $chain_count))}]
+  while {[llength [lindex $tails $chain]] > 0} {
+    set chain [expr {($chain + 1) % $chain_count}]
+  }
+  lset tails $chain [list $entry]
+}
+
+# Within a band the chain runs through strips of rows from south to north,
+# alternately eastwards and westwards.
+proc strip_order {entries strip_height} {
+  set keyed {}
+  foreach entry $entries {
+    set strip [expr {int([lindex $entry 2] / $strip_height)}]
+    set along [expr {$strip % 2 == 0 ? [lindex $entry 1] : -[lindex $entry 1]}]
+    lappend keyed [list $strip $along $entry]
+  }
+  set ordered {}
+  foreach item [lsort -command compare_strip $keyed] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc compare_strip {a b} {
+  if {[lindex $a 0] != [lindex $b 0]} {
+    return [expr {[lindex $a 0] < [lindex $b 0] ? -1 : 1}]
+  }
+  return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1] ? 1 : 0)}]
+}
+
+proc is_sync_first {entry} {
+  return [string match *$::sync_first_stage* [[lindex $entry 0] getName]]
+}
+
+# A driver whose outputs drive nothing any more goes, with its own dead
+# drivers, such as the tie and buffers that held a scan output low.
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return
+      }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_drivers $input
+    }
+  }
+}
+
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set tail  [lindex $tails $chain]
+  set count [expr {[lindex $sizes $chain] - [llength $tail]}]
+  set body  [lrange $flops $start [expr {$start + $count - 1}]]
+  incr start $count
+  set order [concat [strip_order $body $strip_height] $tail]
+
+  # Keep a synchronizer's first stage off the end of the chain
+  set last [expr {[llength $order] - 1}]
+  set swap $last
+  while {$swap > 0 && [is_sync_first [lindex $order $swap]]} {
+    incr swap -1
+  }
+  if {$swap != $last} {
+    set moved [lindex $order $swap]
+    set order [lreplace $order $swap $swap]
+    lappend order $moved
+  }
+
+  set previous [[[block] findBTerm "scan_in\[$chain\]"] getNet]
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+  set port    [[block] findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
+  $port disconnect
+  $port connect $previous
+  remove_dead_drivers $old_net
+
+  puts [format "chain %d: %5d flip-flops, ends on %s" $chain [llength $order] \
+    [[lindex [lindex $order end] 0] getName]]
+}
+
+# Legal sites for the cells, so that every rail and keep-out check holds here
+detailed_placement
+connect_supplies
+
+check_placement
+check_macros
+check_supplies
+check_constraints 6_1_global
+save_stage 6_1_global
