@@ -133,8 +133,8 @@ rule as built. Severity says what the fault would have cost.
      - The bar is 41,334, a ceiling of 62,000, twice the estimate. The three
        kit corners are locked with their roles and RC.
      - ``signoff validate`` on the limits, the size check at the first
-       synthesis
-     - validate passed, size check planned
+       synthesis (run record *Synthesis sizing of DIES_PER_CHANNEL*)
+     - passed
 
 2 Second review
 ===============
