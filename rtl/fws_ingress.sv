@@ -19,6 +19,7 @@ module fws_ingress
   input  logic                     mbist_active,
   input  logic [15:0]              idle_timeout,
   output logic                     idle_expired,
+  output logic                     close_window,
   output logic                     frame_error,
   output logic                     ingress_idle,
 
@@ -89,19 +90,25 @@ module fws_ingress
     end
   end
 
-  // A descriptor is taken only with a reservation in hand. A reservation that
-  // the idle close may revoke is not offered, so a taken descriptor never
-  // meets a revoke.
+  // A descriptor is taken only with a reservation in hand. While the
+  // reservation is the free plane of a unit that the idle close may take, no
+  // descriptor is taken in the window cycles, which alternate, so the unit
+  // can close in one cycle and take its second page in the next.
+  logic idle_reached;
+
   assign accept = (pin_pos_next != '0)
-                | (ingress_enable & ~mbist_active & res_valid & ~claim & ~(idle_expired & reserve_at_risk));
+                | (ingress_enable & ~mbist_active & res_valid & ~claim
+                   & ~(idle_reached & reserve_at_risk & ~close_window));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_pos     <= '0;
-      frame_error <= 1'b0;
+      pin_pos      <= '0;
+      frame_error  <= 1'b0;
+      close_window <= 1'b0;
     end else begin
-      pin_pos     <= pin_pos_next;
-      frame_error <= pin_fire & (cache_wb_desc != (pin_pos == '0));
+      pin_pos      <= pin_pos_next;
+      frame_error  <= pin_fire & (cache_wb_desc != (pin_pos == '0));
+      close_window <= ~close_window;
     end
   end
 
@@ -109,7 +116,6 @@ module fws_ingress
 
   logic [15:0] idle_count;
   logic [15:0] idle_step;
-  logic        idle_reached;
 
   assign idle_step    = (idle_count == 16'hFFFF) ? idle_count : idle_count + 1'b1;
   assign idle_reached = (idle_step >= idle_timeout);

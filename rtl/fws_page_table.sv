@@ -17,6 +17,7 @@ module fws_page_table
 
   // ---- Ingress ----
   input  logic                                   idle_expired,
+  input  logic                                   close_window,
   output logic                                   target_valid,
   output logic [BANK_W-1:0]                      target_bank,
   input  logic                                   reserve,
@@ -167,10 +168,11 @@ module fws_page_table
     end
   end
 
+  // The reserved bank is the free plane of an open unit that may close on the idle time
   always_comb begin
     reserve_at_risk = 1'b0;
     for (int b = 0; b < BANKS; b++) begin
-      if (is_reserved[b] && is_full[b ^ 1] && !closed[b / 2]) begin
+      if (is_reserved[b] && is_held[b ^ 1] && !closed[b / 2]) begin
         reserve_at_risk = 1'b1;
       end
     end
@@ -182,14 +184,10 @@ module fws_page_table
 
   logic [UNITS-1:0]                 candidate;
   logic [UNITS-1:0][NUM_DIES-1:0]   unit_exclude;
-  logic [UNITS-1:0]                 offered;
-  logic [UNITS-1:0]                 offered_next;
   logic [UNIT_W-1:0]                offer_pointer;
   logic [UNIT_W-1:0]                offer_unit_next;
   logic                             offer_valid_next;
   logic                             offer_valid;
-  logic                             offer_two;
-  logic                             offer_two_next;
 
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
@@ -198,7 +196,7 @@ module fws_page_table
       both   = is_full[2 * u] & is_full[2 * u + 1];
       single = (is_full[2 * u] & (is_free[2 * u + 1] | is_reserved[2 * u + 1]))
              | (is_full[2 * u + 1] & (is_free[2 * u] | is_reserved[2 * u]));
-      candidate[u] = ~closed[u] & ~offered[u] & (both | (single & idle_expired));
+      candidate[u] = ~closed[u] & (both | (single & idle_expired));
       for (int d = 0; d < NUM_DIES; d++) begin
         unit_exclude[u][d] = (is_full[2 * u] & avoid[2 * u] & (avoid_die[2 * u] == DIE_W'(d)))
                            | (is_full[2 * u + 1] & avoid[2 * u + 1] & (avoid_die[2 * u + 1] == DIE_W'(d)));
@@ -222,7 +220,6 @@ module fws_page_table
   assign offer_pool       = (|candidate_above) ? candidate_above : candidate;
   assign offer_onehot     = offer_pool & (~offer_pool + 1'b1);
   assign offer_valid_next = |candidate;
-  assign offered_next     = offer_onehot;
 
   always_comb begin
     offer_unit_next = '0;
@@ -231,21 +228,16 @@ module fws_page_table
         offer_unit_next = offer_unit_next | UNIT_W'(u);
       end
     end
-    offer_two_next = is_full[2 * offer_unit_next] & is_full[2 * offer_unit_next + 1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offer_valid   <= 1'b0;
-      offer_two     <= 1'b0;
-      offered       <= '0;
       offer_pointer <= '0;
       close_unit    <= '0;
       close_exclude <= '0;
     end else begin
       offer_valid   <= offer_valid_next;
-      offer_two     <= offer_two_next;
-      offered       <= offered_next;
       close_exclude <= unit_exclude[offer_unit_next];
       if (offer_valid_next) begin
         offer_pointer <= offer_unit_next;
@@ -254,20 +246,28 @@ module fws_page_table
     end
   end
 
-  // A single-plane offer stands only while the idle time holds and no page targets the other bank
+  // The offer is checked again on the state of this cycle. A one-page unit
+  // whose other bank holds the reservation closes only in the window cycles,
+  // in which the ingress takes no descriptor, so a close never revokes the
+  // bank of a descriptor taken in the same cycle.
   logic [2:0] offer_state0;
   logic [2:0] offer_state1;
   logic       offer_any_full;
-  logic       offer_partner_free;
+  logic       offer_both_full;
+  logic       offer_other_free;
+  logic       offer_other_reserved;
   logic       closing;
 
-  assign offer_state0       = state[2 * close_unit];
-  assign offer_state1       = state[2 * close_unit + 1];
-  assign offer_any_full     = (offer_state0 == FULL) | (offer_state1 == FULL);
-  assign offer_partner_free = (offer_state0 == FREE) | (offer_state0 == RESERVED)
-                            | (offer_state1 == FREE) | (offer_state1 == RESERVED);
-  assign close_request      = offer_valid & offer_any_full & (offer_two | (idle_expired & offer_partner_free));
-  assign closing            = pick_taken;
+  assign offer_state0         = state[2 * close_unit];
+  assign offer_state1         = state[2 * close_unit + 1];
+  assign offer_any_full       = (offer_state0 == FULL) | (offer_state1 == FULL);
+  assign offer_both_full      = (offer_state0 == FULL) & (offer_state1 == FULL);
+  assign offer_other_free     = (offer_state0 == FREE) | (offer_state1 == FREE);
+  assign offer_other_reserved = (offer_state0 == RESERVED) | (offer_state1 == RESERVED);
+  assign close_request        = offer_valid & ~closed[close_unit] & offer_any_full
+                              & (offer_both_full
+                                 | (idle_expired & (offer_other_free | (offer_other_reserved & close_window))));
+  assign closing              = pick_taken;
 
   assign revoke = closing & ((offer_state0 == RESERVED) | (offer_state1 == RESERVED));
 

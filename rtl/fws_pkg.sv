@@ -35,7 +35,7 @@ package fws_pkg;
   localparam int CMDID_W = 4;
 
   localparam int TOKEN_W  = 20;
-  localparam int CHARGE_W = 16;
+  localparam int CHARGE_W = 19;
 
   // --------------------------------------------------------------------------
   // Descriptor beat on cache_wb_data

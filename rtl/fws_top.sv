@@ -234,6 +234,7 @@ module fws_top
   logic                         notice_valid;
   logic [LPA_W-1:0]             notice_lpa;
   logic                         idle_expired;
+  logic                         close_window;
   logic                         ingress_idle;
   logic                         frame_error;
   logic                         target_valid;
@@ -367,6 +368,7 @@ module fws_top
     .mbist_active     (mbist_active),
     .idle_timeout     (cfg.idle_timeout),
     .idle_expired     (idle_expired),
+    .close_window     (close_window),
     .frame_error      (frame_error),
     .ingress_idle     (ingress_idle),
     .notice_valid     (notice_valid),
@@ -409,6 +411,7 @@ module fws_top
     .notice_valid    (notice_valid),
     .notice_lpa      (notice_lpa),
     .idle_expired    (idle_expired),
+    .close_window    (close_window),
     .target_valid    (target_valid),
     .target_bank     (target_bank),
     .reserve         (reserve),
