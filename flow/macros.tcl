@@ -84,5 +84,37 @@ set macro_halo 5.0
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# ----------------------------------------------------------------------------
+# Routing channels
+# ----------------------------------------------------------------------------
+
+# The 40 um gaps between banks side by side, and the channel between the two
+# unit rows, carry the vertical wires between the south band and the spines.
+# Cells placed there crowded the routes at the banks' control pins, which lie
+# at each bank's west end, so the channels hold no cells.
+set bank_boxes {}
+foreach inst [dict values $banks] {
+  set box [$inst getBBox]
+  lappend bank_boxes [list [microns [$box xMin]] [microns [$box yMin]] \
+    [microns [$box xMax]] [microns [$box yMax]]]
+}
+foreach left $bank_boxes {
+  foreach right $bank_boxes {
+    lassign $left  lx0 ly0 lx1 ly1
+    lassign $right rx0 ry0 rx1 ry1
+    if {$ly0 == $ry0 && $rx0 > $lx1 && $rx0 - $lx1 < 50.0} {
+      create_blockage -region [list $lx1 $ly0 $rx0 $ly1]
+    }
+  }
+}
+
+set array_west [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 0}]]
+set array_east [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 2}]]
+set lower_top  [tcl::mathfunc::max {*}[lmap box $bank_boxes {
+  expr {[lindex $box 1] == [lindex $unit_rows 1 0] ? [lindex $box 3] : 0}
+}]]
+set upper_base [lindex $unit_rows 0 2]
+create_blockage -region [list $array_west $lower_top $array_east $upper_base]
+
 check_macros
 save_stage 2_macros
