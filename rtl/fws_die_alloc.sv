@@ -52,7 +52,7 @@ module fws_die_alloc
     // ---- Next position after a program ----
 
     assign page_step     = {1'b0, die_page[d]} + 1'b1;
-    assign wrap          = (page_step == pages_per_block);
+    assign wrap          = (page_step >= pages_per_block);
     assign advance_block = fail[d] | wrap;
     assign block_step    = {1'b0, die_block[d]} + 1'b1;
     assign past_limit    = (block_step > {1'b0, die_block_limit[d]});
