@@ -15,7 +15,7 @@ that a testbench needs are given once, here.
 A *page* is one descriptor beat followed by 512 data beats of 64 bits. A *unit*
 is the pair of banks 2u and 2u+1 (u = 0 to 5), programmed as plane 0 and
 plane 1 of one die. There are ``NUM_DIES`` = 4 x ``DIES_PER_CHANNEL`` dies
-(16 as built), and die d is on channel d mod 4 with local die number d div 4.
+(12 as built), and die d is on channel d mod 4 with local die number d div 4.
 
 2 Ports
 =======

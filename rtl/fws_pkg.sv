@@ -9,7 +9,7 @@ package fws_pkg;
   // --------------------------------------------------------------------------
 
   // Dies on each of the four channels; 3 to 6 are supported
-  localparam int DIES_PER_CHANNEL = 4;
+  localparam int DIES_PER_CHANNEL = 3;
 
   localparam int CHANNELS   = 4;
   localparam int NUM_DIES   = CHANNELS * DIES_PER_CHANNEL;
