@@ -75,6 +75,12 @@ Port                       Dir   Bits   Clock  Use
 ``tdo``                    out   1      tck    TAP data out, changes on the falling edge
 =========================  ====  =====  =====  ==============================================
 
+In the shift mode a single 25 MHz clock enters on ``clk``. ``scan_in``,
+``scan_en`` and ``test_mode`` then arrive within 12 ns of its rising edge, and
+``scan_out`` must be sampled no earlier than 12 ns before the next one. In the
+functional and MBIST modes the test ports have the west edge's budget of
+3.3 ns, and ``test_mode`` and ``scan_en`` are held at 0.
+
 2.2 Descriptor beat
 -------------------
 
