@@ -348,7 +348,7 @@ module fws_chan_engine
     end
   end
 
-  // The die and a last-beat flag ride beside the word to start the program timer
+  // Each beat carries its die and a last-beat flag, which start the program timer
   fws_skid_buffer #(
     .WIDTH (20)
   ) u_data (
@@ -383,8 +383,10 @@ module fws_chan_engine
   logic                   status_known;
   logic                   status_match;
 
+  // Every status is taken in the cycle after the pin
   fws_skid_buffer #(
-    .WIDTH (16)
+    .WIDTH  (16),
+    .STALLS (1'b0)
   ) u_sts (
     .clk       (clk),
     .rst_n     (rst_n),

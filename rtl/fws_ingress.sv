@@ -140,7 +140,8 @@ module fws_ingress
 
   // The ingress never stalls its side, because every descriptor carries a reservation
   fws_skid_buffer #(
-    .WIDTH (65)
+    .WIDTH  (65),
+    .STALLS (1'b0)
   ) u_pin (
     .clk       (clk),
     .rst_n     (rst_n),

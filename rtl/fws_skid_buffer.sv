@@ -3,7 +3,10 @@
 // ============================================================================
 
 module fws_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH  = 8,
+  // 0 where the consumer never holds out_ready low, which leaves the skid
+  // entry out because it could never fill
+  parameter bit STALLS = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -43,15 +46,13 @@ module fws_skid_buffer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-      in_ready   <= 1'b0;
+      out_valid <= 1'b0;
+      in_ready  <= 1'b0;
     end else begin
       if (main_load) begin
         out_valid <= skid_valid | in_fire;
       end
-      skid_valid <= skid_valid_next;
-      in_ready   <= accept & ~skid_valid_next;
+      in_ready <= accept & ~skid_valid_next;
     end
   end
 
@@ -59,18 +60,31 @@ module fws_skid_buffer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_data  <= '0;
-      skid_data <= '0;
-    end else begin
-      if (main_load && skid_valid) begin
-        out_data <= skid_data;
-      end else if (main_load && in_fire) begin
-        out_data <= in_data;
-      end
-      if (!main_load && in_fire) begin
-        skid_data <= in_data;
+      out_data <= '0;
+    end else if (main_load && skid_valid) begin
+      out_data <= skid_data;
+    end else if (main_load && in_fire) begin
+      out_data <= in_data;
+    end
+  end
+
+  // ---- Skid entry ----
+
+  if (STALLS) begin : g_skid
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        skid_valid <= 1'b0;
+        skid_data  <= '0;
+      end else begin
+        skid_valid <= skid_valid_next;
+        if (!main_load && in_fire) begin
+          skid_data <= in_data;
+        end
       end
     end
+  end else begin : g_no_skid
+    assign skid_valid = 1'b0;
+    assign skid_data  = '0;
   end
 
 endmodule
