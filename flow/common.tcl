@@ -124,21 +124,36 @@ proc check_sdc_names {sdc_file} {
   }
 }
 
+# Inputs that the RTL leaves unread drive nothing, and the timer lists them
+# as unconstrained endpoints once the clocks are propagated; they are noted
+# and not counted.
 proc check_constraints {stage} {
   global report_dir
   set report $report_dir/$stage.check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks \
     -loops > $report
-  set warnings 0
+  set gaps 0
+  set unread {}
   set stream [open $report]
   while {[gets $stream line] >= 0} {
-    if {[regexp -nocase {warning|unconstrained|unclocked|no clock|loop} $line]} {
-      incr warnings
-      puts "check_setup: $line"
+    set item [string trim $line]
+    if {$item eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} {
+      continue
     }
+    set port [[block] findBTerm $item]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT"
+        && [llength [[$port getNet] getITerms]] == 0} {
+      lappend unread $item
+      continue
+    }
+    incr gaps
+    puts "check_setup: $line"
   }
   close $stream
-  if {$warnings > 0} {
+  if {[llength $unread] > 0} {
+    puts "check_setup: [llength $unread] unread inputs left out: $unread"
+  }
+  if {$gaps > 0} {
     flow_fail "constraint gaps, see $report"
   }
 }

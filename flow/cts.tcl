@@ -1,0 +1,217 @@
+# ============================================================================
+# cts.tcl   Clock trees, early macro clocks and repair
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 6_2_place
+
+set stage 7_cts
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the register tree
+# ----------------------------------------------------------------------------
+
+# The macros' clock pins leave the core clock net here and are fed from an
+# earlier point of the finished tree below, so that each macro is clocked
+# about 0.7 ns ahead of its slice's registers.
+set macro_clock_pins {A_CLK A_BIST_CLK}
+set macros {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    foreach pin $macro_clock_pins {
+      [$inst findITerm $pin] disconnect
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# Fanout 8 is the library's limit, and it binds the tree's leaves too. A
+# tree of buffers alone keeps every tap of it at the clock's own polarity.
+clock_tree_synthesis \
+  -sink_clustering_size 8 \
+  -no_inverters \
+  -max_skew 0.30 \
+  -apply_ndr none
+
+# Root trunk at twice minimum width and spacing, for electromigration over
+# the mission life
+create_ndr -name clock_trunk \
+  -width   {Metal4 *2 Metal5 *2} \
+  -spacing {Metal4 *2 Metal5 *2}
+set trunk [[[block] findBTerm clk] getNet]
+assign_ndr -ndr clock_trunk -net [$trunk getName]
+set_net_routing -layers Metal4-Metal5 [get_nets [$trunk getName]]
+
+# ----------------------------------------------------------------------------
+# Early macro clocks
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+set macro_lead     0.70
+set tap_reach    600.0
+set tap_buffer     sg13g2_buf_4
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max]
+}
+
+# g_bank[3].u_slice for a bank, u_desc_table for both descriptor macros
+proc slice_of {macro_name} {
+  regsub {(\.g_macro\\?\[\d+\\?\])?\.u_sram\.u_macro$} $macro_name {} slice
+  return $slice
+}
+
+# Buffers of the ungated core clock tree, which reach the clk pin through
+# buffers alone, with their places
+proc on_core_trunk {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    if {[$net getName] eq [$::trunk getName]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set tree_drivers {}
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![on_core_trunk $inst]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend tree_drivers [list $inst [microns $x] [microns $y]]
+}
+
+# Picks the tree buffer near a macro whose output, plus the delay of the
+# macro's own tap, arrives closest to the target
+proc best_driver {pin_x pin_y target tap_delay} {
+  global tree_drivers tap_reach
+  set best {}
+  foreach driver $tree_drivers {
+    lassign $driver inst x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $tap_reach} {
+      continue
+    }
+    set error [expr {abs([pin_arrival "[$inst getName]/X"] + $tap_delay - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $inst]
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no core clock buffer within $tap_reach um of $pin_x $pin_y"
+  }
+  return [lindex $best 1]
+}
+
+set taps {}
+foreach macro $macros {
+  set name  [$macro getName]
+  set slice [slice_of $name]
+
+  # Mean clock arrival of the slice's own registers
+  set arrivals {}
+  foreach inst [[block] getInsts] {
+    if {[string first "$slice." [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL"} {
+      lappend arrivals [pin_arrival "[$inst getName]/CLK"]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    flow_fail "no registers found for the slice of $name"
+  }
+  set slice_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$slice_arrival - $macro_lead}]
+
+  set pin_box [[$macro findITerm A_CLK] getBBox]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set driver [best_driver $pin_x $pin_y $target 0.15]
+
+  # The tap buffer sits in the spine beside the macro's clock pin
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $tap_buffer] \
+    "macro_clock_[regsub -all {[^A-Za-z0-9]+} [regsub {\.u_sram\.u_macro$} $name {}] _]"]
+  set clock_net [odb::dbNet_create [block] "[$buffer getName]_net"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm X] getNet]
+  [$buffer findITerm X] connect $clock_net
+  foreach pin $macro_clock_pins {
+    [$macro findITerm $pin] connect $clock_net
+  }
+  set below [expr {$pin_y < [microns [[$macro getBBox] yMin]] + 1.0}]
+  $buffer setLocation [dbu $pin_x] [dbu [expr {$below ? $pin_y - 6.0 : $pin_y + 6.0}]]
+  $buffer setPlacementStatus PLACED
+  lappend taps [list $macro $buffer $driver $slice_arrival $target $pin_x $pin_y]
+}
+
+detailed_placement
+connect_supplies
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A second choice of tap, now that the delay of each tap buffer and its wire
+# is known
+set retapped {}
+foreach tap $taps {
+  lassign $tap macro buffer driver slice_arrival target pin_x pin_y
+  set tap_delay [expr {[pin_arrival "[$macro getName]/A_CLK"] - [pin_arrival "[$driver getName]/X"]}]
+  set better [best_driver $pin_x $pin_y $target $tap_delay]
+  if {$better ne $driver} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$better findITerm X] getNet]
+  }
+  set_dont_touch [$buffer getName]
+  lappend retapped [list $macro $buffer $better $slice_arrival $target $pin_x $pin_y]
+}
+estimate_parasitics -placement
+
+set lead_report [open $report_dir/$stage.macro_clock.rpt w]
+puts $lead_report [format "%-44s %8s %8s %8s" macro slice_ns macro_ns lead_ns]
+foreach tap $retapped {
+  lassign $tap macro buffer driver slice_arrival
+  set macro_arrival [pin_arrival "[$macro getName]/A_CLK"]
+  puts $lead_report [format "%-44s %8.3f %8.3f %8.3f" [$macro getName] \
+    $slice_arrival $macro_arrival [expr {$slice_arrival - $macro_arrival}]]
+}
+close $lead_report
+puts [exec cat $report_dir/$stage.macro_clock.rpt]
+
+# ----------------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------------
+
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+connect_supplies
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+check_placement
+check_macros
+check_supplies
+check_constraints $stage
+
+estimate_parasitics -placement
+report_stage_timing $stage
+report_clock_skew > $report_dir/$stage.skew.rpt
+report_design_area > $report_dir/$stage.area.rpt
+
+save_stage $stage
