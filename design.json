@@ -63,13 +63,30 @@
   "bench": {
     "top": "fws_tb",
     "files": [
+      "tb/fws_tb_pkg.sv",
+      "tb/fws_tb_score.sv",
+      "tb/fws_tb_apb.sv",
+      "tb/fws_tb_tap.sv",
+      "tb/fws_tb_cache.sv",
+      "tb/fws_tb_channel.sv",
       "tb/fws_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cancel",
+      "+test=grant",
+      "+test=timeout",
+      "+test=rewrite",
+      "+test=fail",
+      "+test=stall",
+      "+test=reset",
+      "+test=regs",
+      "+test=tap",
+      "+test=mbist",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
