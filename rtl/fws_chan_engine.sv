@@ -134,9 +134,26 @@ module fws_chan_engine
   assign head_die     = queue_die[0];
   assign head_unit    = queue_unit[0];
   assign head_valid   = (queue_count != 2'd0);
+  logic [BLOCK_W-1:0]             head_block;
+  logic [PAGE_W-1:0]              head_page;
+
+  // Die-indexed reads are selects over the dies that exist
+  always_comb begin
+    head_free    = 1'b0;
+    head_retired = 1'b0;
+    head_block   = '0;
+    head_page    = '0;
+    for (int d = 0; d < DPC; d++) begin
+      if (head_index == INDEX_W'(d)) begin
+        head_free    = ~outstanding[d] & ~result_valid[d];
+        head_retired = die_retired[d];
+        head_block   = die_block[d];
+        head_page    = die_page[d];
+      end
+    end
+  end
+
   assign head_index   = head_die[INDEX_W-1:0];
-  assign head_free    = ~outstanding[head_index] & ~result_valid[head_index];
-  assign head_retired = die_retired[head_index];
   assign die_busy     = outstanding;
 
   // --------------------------------------------------------------------------
@@ -221,8 +238,8 @@ module fws_chan_engine
     cmd_word = '0;
     cmd_word[CMD_DIE_LSB +: LOCAL_DIE_W]  = head_die;
     cmd_word[CMD_MASK_LSB +: 2]           = grant_mask;
-    cmd_word[CMD_BLOCK_LSB +: BLOCK_W]    = die_block[head_index];
-    cmd_word[CMD_PAGE_LSB +: PAGE_W]      = die_page[head_index];
+    cmd_word[CMD_BLOCK_LSB +: BLOCK_W]    = head_block;
+    cmd_word[CMD_PAGE_LSB +: PAGE_W]      = head_page;
     cmd_word[CMD_ID_LSB +: CMDID_W]       = cmd_id;
   end
 
@@ -402,14 +419,31 @@ module fws_chan_engine
   assign status_die   = status_word[STS_DIE_LSB +: LOCAL_DIE_W];
   assign status_id    = status_word[STS_ID_LSB +: CMDID_W];
   assign status_known = (status_die < LOCAL_DIE_W'(DPC));
+  logic                   status_outstanding;
+  logic [CMDID_W-1:0]     status_record_id;
+  logic [CHARGE_W-1:0]    status_timer;
+
+  always_comb begin
+    status_outstanding = 1'b0;
+    status_record_id   = '0;
+    status_timer       = '0;
+    for (int d = 0; d < DPC; d++) begin
+      if (status_index == INDEX_W'(d)) begin
+        status_outstanding = outstanding[d];
+        status_record_id   = record_id[d];
+        status_timer       = timer[d];
+      end
+    end
+  end
+
   assign status_index = status_die[INDEX_W-1:0];
   assign status_match = status_valid & status_known
-                      & outstanding[status_index] & (record_id[status_index] == status_id);
+                      & status_outstanding & (status_record_id == status_id);
 
   assign done_valid  = status_match;
   assign done_die    = status_die;
   assign done_fail   = status_word[STS_FAIL];
-  assign done_charge = timer[status_index];
+  assign done_charge = status_timer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -35,20 +35,39 @@ module fws_die_arbiter
 
   logic [NUM_DIES-1:0][TOKEN_W-1:0] refilled;
   logic [NUM_DIES-1:0][TOKEN_W-1:0] charged;
+  logic [7:0]                       rate;
+  logic [TOKEN_W-2:0]               cap;
   logic signed [TOKEN_W:0]          headroom;
 
-  // Each count is compared with the shared value cap - rate, so the
-  // saturation test runs beside the refill adder and not after it
-  assign headroom = $signed({2'b00, token_cap}) - $signed({{(TOKEN_W-7){1'b0}}, token_rate});
+  // The register settings are copied here, with cap - rate formed once, so
+  // each bucket starts from flip-flops at its own place. A new setting thus
+  // takes effect one cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate     <= '0;
+      cap      <= '0;
+      headroom <= '0;
+    end else begin
+      rate     <= token_rate;
+      cap      <= token_cap;
+      headroom <= $signed({2'b00, token_cap}) - $signed({{(TOKEN_W-7){1'b0}}, token_rate});
+    end
+  end
 
+  // The saturation test, the refill and both charged values are formed side
+  // by side from registers, so the taken pick only selects among them
   always_comb begin
     for (int d = 0; d < NUM_DIES; d++) begin
-      logic                saturate;
-      logic [TOKEN_W-1:0]  sum;
+      logic               saturate;
+      logic [TOKEN_W-1:0] sum;
+      logic [TOKEN_W-1:0] sum_charged;
+      logic [TOKEN_W-1:0] cap_charged;
       saturate    = $signed({tokens[d][TOKEN_W-1], tokens[d]}) > headroom;
-      sum         = tokens[d] + {{(TOKEN_W-8){1'b0}}, token_rate};
-      refilled[d] = saturate ? {1'b0, token_cap} : sum;
-      charged[d]  = refilled[d] - {{(TOKEN_W-CHARGE_W){1'b0}}, charge[d]};
+      sum         = tokens[d] + {{(TOKEN_W-8){1'b0}}, rate};
+      sum_charged = tokens[d] + {{(TOKEN_W-8){1'b0}}, rate} - {{(TOKEN_W-CHARGE_W){1'b0}}, charge[d]};
+      cap_charged = {1'b0, cap} - {{(TOKEN_W-CHARGE_W){1'b0}}, charge[d]};
+      refilled[d] = saturate ? {1'b0, cap} : sum;
+      charged[d]  = saturate ? cap_charged : sum_charged;
     end
   end
 

@@ -204,7 +204,18 @@ module fws_ingress
   assign fill_bank = cur_bank;
 
   // A canceled page is taken and not written
-  assign write_valid = data_pop & page_valid[cur_bank];
+  logic cur_page_valid;
+
+  always_comb begin
+    cur_page_valid = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (cur_bank == BANK_W'(b)) begin
+        cur_page_valid = page_valid[b];
+      end
+    end
+  end
+
+  assign write_valid = data_pop & cur_page_valid;
   assign write_bank  = cur_bank;
   assign write_addr  = cur_addr;
 

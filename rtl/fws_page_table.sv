@@ -221,11 +221,15 @@ module fws_page_table
   assign offer_onehot     = offer_pool & (~offer_pool + 1'b1);
   assign offer_valid_next = |candidate;
 
+  logic [NUM_DIES-1:0] offer_exclude_next;
+
   always_comb begin
-    offer_unit_next = '0;
+    offer_unit_next    = '0;
+    offer_exclude_next = '0;
     for (int u = 0; u < UNITS; u++) begin
       if (offer_onehot[u]) begin
-        offer_unit_next = offer_unit_next | UNIT_W'(u);
+        offer_unit_next    = offer_unit_next | UNIT_W'(u);
+        offer_exclude_next = offer_exclude_next | unit_exclude[u];
       end
     end
   end
@@ -238,7 +242,7 @@ module fws_page_table
       close_exclude <= '0;
     end else begin
       offer_valid   <= offer_valid_next;
-      close_exclude <= unit_exclude[offer_unit_next];
+      close_exclude <= offer_exclude_next;
       if (offer_valid_next) begin
         offer_pointer <= offer_unit_next;
         close_unit    <= offer_unit_next;
@@ -258,13 +262,27 @@ module fws_page_table
   logic       offer_other_reserved;
   logic       closing;
 
-  assign offer_state0         = state[2 * close_unit];
-  assign offer_state1         = state[2 * close_unit + 1];
+  logic       offer_closed;
+
+  // Unit-indexed reads are selects over the units that exist
+  always_comb begin
+    offer_state0 = FREE;
+    offer_state1 = FREE;
+    offer_closed = 1'b0;
+    for (int u = 0; u < UNITS; u++) begin
+      if (close_unit == UNIT_W'(u)) begin
+        offer_state0 = state[2 * u];
+        offer_state1 = state[2 * u + 1];
+        offer_closed = closed[u];
+      end
+    end
+  end
+
   assign offer_any_full       = (offer_state0 == FULL) | (offer_state1 == FULL);
   assign offer_both_full      = (offer_state0 == FULL) & (offer_state1 == FULL);
   assign offer_other_free     = (offer_state0 == FREE) | (offer_state1 == FREE);
   assign offer_other_reserved = (offer_state0 == RESERVED) | (offer_state1 == RESERVED);
-  assign close_request        = offer_valid & ~closed[close_unit] & offer_any_full
+  assign close_request        = offer_valid & ~offer_closed & offer_any_full
                               & (offer_both_full
                                  | (idle_expired & (offer_other_free | (offer_other_reserved & close_window))));
   assign closing              = pick_taken;
@@ -284,21 +302,24 @@ module fws_page_table
     drop_bank  = '0;
     unit_grant = '0;
     for (int k = 0; k < CHANNELS; k++) begin
-      logic [UNIT_W-1:0] u;
-      u = grant_unit[k];
-      grant_ok[k]     = grant_request[k] & ~match_q[2 * u] & ~match_q[2 * u + 1];
-      grant_mask[k]   = {is_full[2 * u + 1], is_full[2 * u]};
-      grant_tag[k][0] = tag[2 * u];
-      grant_tag[k][1] = tag[2 * u + 1];
+      grant_ok[k]   = 1'b0;
+      grant_mask[k] = '0;
+      grant_tag[k]  = '0;
       for (int v = 0; v < UNITS; v++) begin
-        if (grant_ok[k] && (u == UNIT_W'(v))) begin
-          unit_grant[v] = 1'b1;
-          for (int p = 0; p < 2; p++) begin
-            if (is_full[2 * v + p] && !grant_drop[k]) begin
-              grant_bank[2 * v + p] = 1'b1;
-            end
-            if (is_full[2 * v + p] && grant_drop[k]) begin
-              drop_bank[2 * v + p] = 1'b1;
+        if (grant_unit[k] == UNIT_W'(v)) begin
+          grant_ok[k]     = grant_request[k] & ~match_q[2 * v] & ~match_q[2 * v + 1];
+          grant_mask[k]   = {is_full[2 * v + 1], is_full[2 * v]};
+          grant_tag[k][0] = tag[2 * v];
+          grant_tag[k][1] = tag[2 * v + 1];
+          if (grant_ok[k]) begin
+            unit_grant[v] = 1'b1;
+            for (int p = 0; p < 2; p++) begin
+              if (is_full[2 * v + p] && !grant_drop[k]) begin
+                grant_bank[2 * v + p] = 1'b1;
+              end
+              if (is_full[2 * v + p] && grant_drop[k]) begin
+                drop_bank[2 * v + p] = 1'b1;
+              end
             end
           end
         end

@@ -112,17 +112,49 @@ module fws_status
   assign take_fail  = ~outcome_valid & ~any_event & any_fail;
   assign take_pass  = ~commit_valid & any_pass;
 
+  // ---- Selected sources ----
+
+  logic                  event_kind;
+  logic [DIE_W-1:0]      event_unit_die;
+  logic [TAG_W-1:0]      event_page_tag;
+  logic [1:0]            fail_mask;
+  logic [1:0][TAG_W-1:0] fail_tag;
+  logic [1:0]            pass_mask;
+  logic [1:0][TAG_W-1:0] pass_tag;
+
   always_comb begin
-    event_take  = '0;
+    event_take     = '0;
+    event_kind     = 1'b0;
+    event_unit_die = '0;
+    event_page_tag = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (event_index == BANK_W'(b)) begin
+        event_take[b]  = take_event;
+        event_kind     = event_cancel[b];
+        event_unit_die = event_die[b];
+        event_page_tag = event_tag[b];
+      end
+    end
     result_take = '0;
-    if (take_event) begin
-      event_take[event_index] = 1'b1;
-    end
-    if (take_fail) begin
-      result_take[fail_index] = 1'b1;
-    end
-    if (take_pass) begin
-      result_take[pass_index] = 1'b1;
+    fail_mask   = '0;
+    fail_tag    = '0;
+    pass_mask   = '0;
+    pass_tag    = '0;
+    for (int d = 0; d < NUM_DIES; d++) begin
+      if (fail_index == RESULT_W'(d)) begin
+        fail_mask = result_mask[d];
+        fail_tag  = result_tag[d];
+        if (take_fail) begin
+          result_take[d] = 1'b1;
+        end
+      end
+      if (pass_index == RESULT_W'(d)) begin
+        pass_mask = result_mask[d];
+        pass_tag  = result_tag[d];
+        if (take_pass) begin
+          result_take[d] = 1'b1;
+        end
+      end
     end
   end
 
@@ -155,19 +187,19 @@ module fws_status
     end else begin
       if (take_event) begin
         outcome_valid  <= 1'b1;
-        outcome_avoid  <= ~event_cancel[event_index];
-        outcome_cancel <= event_cancel[event_index];
-        outcome_die    <= event_die[event_index];
+        outcome_avoid  <= ~event_kind;
+        outcome_cancel <= event_kind;
+        outcome_die    <= event_unit_die;
         outcome_mask   <= 2'b01;
-        outcome_tag[0] <= event_tag[event_index];
+        outcome_tag[0] <= event_page_tag;
         outcome_tag[1] <= '0;
       end else if (take_fail) begin
         outcome_valid  <= 1'b1;
         outcome_avoid  <= 1'b1;
         outcome_cancel <= 1'b0;
         outcome_die    <= DIE_W'(fail_index);
-        outcome_mask   <= result_mask[fail_index];
-        outcome_tag    <= result_tag[fail_index];
+        outcome_mask   <= fail_mask;
+        outcome_tag    <= fail_tag;
       end else if (page_written) begin
         outcome_mask[page] <= 1'b0;
         if (page || !outcome_mask[1]) begin
@@ -199,8 +231,8 @@ module fws_status
       if (take_pass) begin
         commit_valid <= 1'b1;
         commit_die   <= DIE_W'(pass_index);
-        commit_mask  <= result_mask[pass_index];
-        commit_tag   <= result_tag[pass_index];
+        commit_mask  <= pass_mask;
+        commit_tag   <= pass_tag;
       end else if (commit_issue) begin
         commit_mask[commit_page] <= 1'b0;
         if (commit_page || !commit_mask[1]) begin
@@ -387,7 +419,7 @@ module fws_status
       ev_commit       <= commit_fire;
       ev_refetch      <= refetch_fire;
       ev_program_fail <= take_fail;
-      ev_cancel       <= take_event & event_cancel[event_index];
+      ev_cancel       <= take_event & event_kind;
     end
   end
 
