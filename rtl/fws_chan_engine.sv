@@ -98,16 +98,10 @@ module fws_chan_engine
           queue_die[0]  <= queue_die[1];
           queue_count   <= queue_count - 1'b1;
         end
+        // A push needs room, so a push with a pop finds one unit queued
         2'b11: begin
-          if (queue_count == 2'd1) begin
-            queue_unit[0] <= push_unit;
-            queue_die[0]  <= push_die;
-          end else begin
-            queue_unit[0] <= queue_unit[1];
-            queue_die[0]  <= queue_die[1];
-            queue_unit[1] <= push_unit;
-            queue_die[1]  <= push_die;
-          end
+          queue_unit[0] <= push_unit;
+          queue_die[0]  <= push_die;
         end
         default: begin
         end
