@@ -1,5 +1,5 @@
 // ============================================================================
-// fws_chan_engine.sv   Channel engine: unit queue, drain and status
+// fws_chan_engine.sv   Channel engine with unit queue, drain and status intake
 // ============================================================================
 
 module fws_chan_engine
