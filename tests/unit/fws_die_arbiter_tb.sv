@@ -74,6 +74,10 @@ module fws_die_arbiter_tb;
   bit model_taken;
   bit model_eligible [NUM_DIES];
 
+  // TOKEN_RATE and TOKEN_CAP reach the buckets a cycle after they change.
+  // A register write takes several cycles to cross anyway, so the interface
+  // leaves this latency free; the settings start from 0 after a reset.
+  int rate_value;
   int cap_value;
   int taken_total;
 
@@ -84,6 +88,8 @@ module fws_die_arbiter_tb;
       model_loaded[d] = 1'b0;
     end
     model_pointer = NUM_DIES - 1;
+    rate_value    = 0;
+    cap_value     = 0;
   endfunction
 
   function automatic int to_signed20(logic [TOKEN_W-1:0] value);
@@ -131,7 +137,7 @@ module fws_die_arbiter_tb;
   function automatic void commit();
     for (int d = 0; d < NUM_DIES; d++) begin
       int refill;
-      refill = model_tokens[d] + int'(token_rate);
+      refill = model_tokens[d] + rate_value;
       if (refill > cap_value) begin
         refill = cap_value;
       end
@@ -157,6 +163,8 @@ module fws_die_arbiter_tb;
       model_pointer = model_pick;
       taken_total++;
     end
+    rate_value = int'(token_rate);
+    cap_value  = int'(token_cap);
   endfunction
 
   // Counts and charges have no specified value before the die's first load
@@ -177,7 +185,6 @@ module fws_die_arbiter_tb;
   // Inputs change half a cycle before the edge; the pick is compared just
   // before the edge and the registers just after it.
   task automatic step(string where);
-    cap_value = int'(token_cap);
     #(HALF - 1.0);
     predict();
     check_pick(where);
@@ -210,6 +217,8 @@ module fws_die_arbiter_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
+    rate_value = int'(token_rate);
+    cap_value  = int'(token_cap);
   endtask
 
   // Load every die and enable it, as firmware does after a core reset

@@ -26,7 +26,7 @@ module fws_page_table_tb;
   logic                                  target_valid;
   logic [BANK_W-1:0]                     target_bank;
   logic                                  reserve;
-  logic                                  claim;
+  logic                                  close_window;
   logic                                  revoke;
   logic                                  reserve_at_risk;
   logic                                  start;
@@ -66,10 +66,10 @@ module fws_page_table_tb;
     .notice_valid    (notice_valid),
     .notice_lpa      (notice_lpa),
     .idle_expired    (idle_expired),
+    .close_window    (close_window),
     .target_valid    (target_valid),
     .target_bank     (target_bank),
     .reserve         (reserve),
-    .claim           (claim),
     .revoke          (revoke),
     .reserve_at_risk (reserve_at_risk),
     .start           (start),
@@ -110,7 +110,7 @@ module fws_page_table_tb;
   // A bank is busy from its reservation until it is released or its event
   // is taken; the ingress side of the protocol is played by the tasks below.
   bit               bank_busy    [BANKS];
-  bit               bank_claimed [BANKS];
+  bit               bank_filling [BANKS];
   bit               unit_closed  [UNITS];
   int               unit_die     [UNITS];
   int               target_faults;
@@ -141,7 +141,7 @@ module fws_page_table_tb;
           record.at     = $time;
           events.push_back(record);
           bank_busy[b]    = 1'b0;
-          bank_claimed[b] = 1'b0;
+          bank_filling[b] = 1'b0;
         end
       end
     end
@@ -163,9 +163,9 @@ module fws_page_table_tb;
     if (rst_n && close_request && close_unit < UNITS) begin
       int u;
       u = int'(close_unit);
-      if (unit_closed[u] || bank_claimed[2 * u] || bank_claimed[2 * u + 1]) begin
+      if (unit_closed[u] || bank_filling[2 * u] || bank_filling[2 * u + 1]) begin
         close_faults++;
-        check(1'b0, $sformatf("close of unit %0d requested while closed or while its other bank is claimed", u));
+        check(1'b0, $sformatf("close of unit %0d requested while closed or while a bank fills", u));
       end
     end
   end
@@ -173,6 +173,13 @@ module fws_page_table_tb;
   // --------------------------------------------------------------------------
   // Ingress side
   // --------------------------------------------------------------------------
+
+  // The ingress opens a close window every other cycle, in which it takes no
+  // descriptor
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) close_window <= 1'b0;
+    else        close_window <= ~close_window;
+  end
 
   task automatic tick(int cycles = 1);
     repeat (cycles) @(negedge clk);
@@ -183,7 +190,6 @@ module fws_page_table_tb;
     dirty_lpa       = '0;
     idle_expired    = 1'b0;
     reserve         = 1'b0;
-    claim           = 1'b0;
     start           = 1'b0;
     start_bank      = '0;
     start_lpa       = '0;
@@ -206,7 +212,7 @@ module fws_page_table_tb;
     idle_inputs();
     for (int b = 0; b < BANKS; b++) begin
       bank_busy[b]    = 1'b0;
-      bank_claimed[b] = 1'b0;
+      bank_filling[b] = 1'b0;
     end
     for (int u = 0; u < UNITS; u++) begin
       unit_closed[u] = 1'b0;
@@ -232,13 +238,6 @@ module fws_page_table_tb;
     bank_busy[bank] = 1'b1;
   endtask
 
-  task automatic do_claim(int bank);
-    claim = 1'b1;
-    tick();
-    claim = 1'b0;
-    bank_claimed[bank] = 1'b1;
-  endtask
-
   task automatic do_start(int bank, int lpa, int tag, bit avoid, int avoid_die, bit canceled);
     start           = 1'b1;
     start_bank      = BANK_W'(bank);
@@ -250,7 +249,7 @@ module fws_page_table_tb;
     tick();
     start          = 1'b0;
     start_canceled = 1'b0;
-    bank_claimed[bank] = 1'b0;
+    bank_filling[bank] = 1'b1;
   endtask
 
   task automatic do_fill_done(int bank);
@@ -258,13 +257,13 @@ module fws_page_table_tb;
     fill_bank = BANK_W'(bank);
     tick();
     fill_done = 1'b0;
+    bank_filling[bank] = 1'b0;
   endtask
 
   // One whole page into the bank on offer, with a short fill
   task automatic fill_page(string where, int expect_bank, int lpa, int tag, output int bank,
                            input bit avoid = 1'b0, input int avoid_die = 0);
     do_reserve(where, expect_bank, bank);
-    do_claim(bank);
     do_start(bank, lpa, tag, avoid, avoid_die, 1'b0);
     check(page_valid[bank] === 1'b1, $sformatf("%s: page in bank %0d not valid after its start", where, bank));
     tick(4);
@@ -407,7 +406,6 @@ module fws_page_table_tb;
 
     // Its second page goes to the other bank of the same unit
     do_reserve("second page", bank0 ^ 1, bank1);
-    do_claim(bank1);
     do_start(bank1, 32'h0000_0200, 2, 1'b1, 7, 1'b0);
     expect_no_close("second page filling", unit, 6);
     do_fill_done(bank1);
@@ -470,14 +468,12 @@ module fws_page_table_tb;
 
     // A descriptor accepted for the other bank keeps the unit open
     do_reset();
-    fill_page("page with a claimed partner", -1, 32'h0000_0500, 5, bank0);
+    fill_page("page with a filling partner", -1, 32'h0000_0500, 5, bank0);
     unit = bank0 / 2;
     do_reserve("reserve the partner", bank0 ^ 1, bank1);
-    do_claim(bank1);
-    idle_expired = 1'b1;
-    expect_no_close("claimed partner, timeout", unit, 30);
     do_start(bank1, 32'h0000_0600, 6, 1'b0, 0, 1'b0);
-    expect_no_close("partner filling, timeout", unit, 10);
+    idle_expired = 1'b1;
+    expect_no_close("partner filling, timeout", unit, 40);
     idle_expired = 1'b0;
     tick(2);
     do_fill_done(bank1);
@@ -504,7 +500,6 @@ module fws_page_table_tb;
     end
     idle_expired = 1'b0;
     do_reserve("second page while no die is eligible", bank0 ^ 1, bank1);
-    do_claim(bank1);
     do_start(bank1, 32'h0000_0800, 8, 1'b0, 0, 1'b0);
     tick(2);
     do_fill_done(bank1);
@@ -524,7 +519,6 @@ module fws_page_table_tb;
 
     // Canceled in the ingress before its start
     do_reserve("canceled in the ingress", -1, bank0);
-    do_claim(bank0);
     do_start(bank0, 32'h0000_1000, 10, 1'b0, 0, 1'b1);
     check(!page_valid[bank0], "page canceled in the ingress is valid");
     tick(3);
@@ -539,7 +533,6 @@ module fws_page_table_tb;
 
     // Notice while the page fills: cleared by the third edge after the pin
     do_reserve("filling page", bank1 ^ 1, bank0);
-    do_claim(bank0);
     do_start(bank0, 32'h0000_1200, 12, 1'b0, 0, 1'b0);
     tick(2);
     notice(32'h0000_1200);
@@ -677,7 +670,6 @@ module fws_page_table_tb;
       fill_page($sformatf("fill-end sweep %0d, plane 0", offset), -1, 32'h0000_5000, 50, bank0);
       unit = bank0 / 2;
       do_reserve("fill-end sweep, plane 1", bank0 ^ 1, bank1);
-      do_claim(bank1);
       do_start(bank1, 32'h0000_5100, 51, 1'b0, 0, 1'b0);
       tick(6);
       fork
@@ -712,7 +704,6 @@ module fws_page_table_tb;
       fill_page($sformatf("close sweep %0d, plane 0", offset), -1, 32'h0000_6000, 60, unit);
       unit = unit / 2;
       do_reserve("close sweep, plane 1", 2 * unit + 1, t0);
-      do_claim(2 * unit + 1);
       do_start(2 * unit + 1, 32'h0000_6100, 61, 1'b0, 0, 1'b0);
       tick(2);
       do_fill_done(2 * unit + 1);
