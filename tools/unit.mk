@@ -86,12 +86,13 @@ unit-mbist:
 	$(call unit_run,fws_mbist_coupling_down,fws_mbist_tb,$(MBIST_FILES) +fault=coupling +fault_addr=200 +aggressor_addr=5 +fault_bit=40)
 
 # The per-die logic must work at 3 to 6 dies a channel, so the benches that
-# depend on it also run on copies of the package at those sizes
-UNIT_SIZES := 3 5 6
+# depend on it also run on copies of the package at the other sizes
+BUILT_SIZE := $(shell sed -n 's/.*DIES_PER_CHANNEL = \([0-9]*\);.*/\1/p' rtl/fws_pkg.sv)
+UNIT_SIZES := $(filter-out $(BUILT_SIZE),3 4 5 6)
 
 $(UNIT_DIR)/pkg/fws_pkg_d%.sv: rtl/fws_pkg.sv
 	@mkdir -p $(@D)
-	@sed 's/DIES_PER_CHANNEL = 4;/DIES_PER_CHANNEL = $*;/' $< > $@
+	@sed 's/DIES_PER_CHANNEL = [0-9]*;/DIES_PER_CHANNEL = $*;/' $< > $@
 	@grep -q 'DIES_PER_CHANNEL = $*;' $@ || { echo "no DIES_PER_CHANNEL in $<"; rm -f $@; exit 1; }
 
 unit-sizes: $(foreach size,$(UNIT_SIZES),$(UNIT_DIR)/pkg/fws_pkg_d$(size).sv)
