@@ -410,6 +410,102 @@ module fws_die_arbiter_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Vectors of the transaction model
+  // --------------------------------------------------------------------------
+
+  // One line a cycle from the first cycle after reset, fields from the most
+  // significant end as the vector file's header lists them
+  localparam int DIE_DIGITS  = NUM_DIES / 4;
+  localparam int VEC_DIGITS  = 3 + 4 * DIE_DIGITS + 4 + 20 + 2 + 5 + 5 + 1 + 1 + 2 + 10 * NUM_DIES;
+  localparam int VEC_W       = 4 * VEC_DIGITS;
+  localparam int VEC_LINES   = 20000;
+
+  logic [VEC_W-1:0] vectors [VEC_LINES];
+
+  function automatic logic [63:0] field(logic [VEC_W-1:0] line, inout int top, input int digits);
+    logic [63:0] value;
+    value = '0;
+    for (int bit_index = 0; bit_index < 4 * digits; bit_index++) begin
+      value[4 * digits - 1 - bit_index] = line[top - bit_index];
+    end
+    top -= 4 * digits;
+    return value;
+  endfunction
+
+  task automatic test_vectors(string path);
+    int    file;
+    int    size;
+    int    lines;
+    string header;
+    file = $fopen(path, "r");
+    check(file != 0, $sformatf("vector file %s not found", path));
+    if (file == 0) return;
+    void'($fgets(header, file));
+    void'($fgets(header, file));
+    $fclose(file);
+    size = -1;
+    void'($sscanf(header, "// DIES_PER_CHANNEL %d", size));
+    check(size == DIES_PER_CHANNEL,
+          $sformatf("vectors written for %0d dies a channel, the package has %0d", size, DIES_PER_CHANNEL));
+    if (size != DIES_PER_CHANNEL) return;
+
+    for (int i = 0; i < VEC_LINES; i++) vectors[i] = 'x;
+    $readmemh(path, vectors);
+    lines = 0;
+    while (lines < VEC_LINES && !$isunknown(vectors[lines])) lines++;
+    check(lines > 0, "no vector lines read");
+
+    rst_n = 1'b0;
+    idle_inputs();
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    for (int i = 0; i < lines; i++) begin
+      int               top;
+      logic [63:0]      value;
+      logic             expect_taken;
+      logic             expect_valid;
+      int               expect_die;
+      logic [NUM_DIES-1:0][TOKEN_W-1:0]  expect_tokens;
+      logic [NUM_DIES-1:0][CHARGE_W-1:0] expect_charge;
+      top = VEC_W - 1;
+      take_request = field(vectors[i], top, 1);
+      die_load     = field(vectors[i], top, DIE_DIGITS);
+      die_enabled  = field(vectors[i], top, DIE_DIGITS);
+      die_retired  = field(vectors[i], top, DIE_DIGITS);
+      queue_room   = field(vectors[i], top, 1);
+      exclude      = field(vectors[i], top, DIE_DIGITS);
+      charge_valid = field(vectors[i], top, 1);
+      for (int c = CHANNELS - 1; c >= 0; c--) charge_die[c] = field(vectors[i], top, 1);
+      for (int c = CHANNELS - 1; c >= 0; c--) charge_value[c] = field(vectors[i], top, 5);
+      token_rate   = field(vectors[i], top, 2);
+      token_cap    = field(vectors[i], top, 5);
+      charge_init  = field(vectors[i], top, 5);
+      expect_taken = field(vectors[i], top, 1);
+      expect_valid = field(vectors[i], top, 1);
+      expect_die   = int'(field(vectors[i], top, 2));
+      for (int d = NUM_DIES - 1; d >= 0; d--) expect_tokens[d] = field(vectors[i], top, 5);
+      for (int d = NUM_DIES - 1; d >= 0; d--) expect_charge[d] = field(vectors[i], top, 5);
+      #(HALF - 1.0);
+      check(pick_taken === expect_taken,
+            $sformatf("vector line %0d: pick_taken %b, expected %b", i + 3, pick_taken, expect_taken));
+      if (expect_valid && expect_taken) begin
+        check(int'(pick_die) == expect_die,
+              $sformatf("vector line %0d: pick %0d, expected %0d", i + 3, pick_die, expect_die));
+      end
+      for (int d = 0; d < NUM_DIES; d++) begin
+        check(tokens[d] === expect_tokens[d],
+              $sformatf("vector line %0d: die %0d tokens %0d, expected %0d", i + 3, d,
+                        to_signed20(tokens[d]), to_signed20(expect_tokens[d])));
+        check(charge[d] === expect_charge[d],
+              $sformatf("vector line %0d: die %0d charge %0d, expected %0d", i + 3, d, charge[d], expect_charge[d]));
+      end
+      @(negedge clk);
+    end
+    idle_inputs();
+    $display("vectors: %0d cycles from %s", lines, path);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Random traffic against the model
   // --------------------------------------------------------------------------
 
@@ -463,7 +559,8 @@ module fws_die_arbiter_tb;
   // --------------------------------------------------------------------------
 
   initial begin
-    int cycles;
+    int    cycles;
+    string vector_path;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 200000;
     taken_total = 0;
     @(negedge clk);
@@ -473,6 +570,7 @@ module fws_die_arbiter_tb;
     test_eligibility();
     test_tokens();
     test_random(cycles, 1);
+    if ($value$plusargs("vectors=%s", vector_path)) test_vectors(vector_path);
     $display("random run: %0d cycles, %0d taken picks", cycles, taken_total);
     summary("fws_die_arbiter_tb");
   end
