@@ -68,8 +68,11 @@ UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-mbist unit-size
 test-units:
 	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(UNIT_TESTS)
 
+# The model's vectors are written at the package's size only
+ARBITER_VECTORS = $(if $(UNIT_TAG),,+vectors=tests/cases/arbiter_vectors.hex)
+
 unit-arbiter:
-	$(call unit_run,fws_die_arbiter$(UNIT_TAG),fws_die_arbiter_tb,$(ARBITER_FILES) +cycles=200000)
+	$(call unit_run,fws_die_arbiter$(UNIT_TAG),fws_die_arbiter_tb,$(ARBITER_FILES) +cycles=200000 $(ARBITER_VECTORS))
 
 unit-page-table:
 	$(call unit_run,fws_page_table$(UNIT_TAG),fws_page_table_tb,$(PAGE_TABLE_FILES))
