@@ -10,7 +10,9 @@ and got only the requirements and the plan.
 
 Each finding below came with a failing case worked through the plan. The
 plan was fixed before the RTL was written, and the specification states each
-rule as built. Severity says what the fault would have cost.
+rule as built. Severity says what the fault would have cost. A model result
+means that the model holds with the fix and, where the fault was seeded into
+it, finds the fault (design specification, section 11).
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +33,8 @@ rule as built. Severity says what the fault would have cost.
      - A registered match blocks the grant of its unit in that cycle, and a
        clear never acts on a granted page.
      - testbench run with a notice at each cycle from three before to three
-       after a grant, the page-table pipeline model
-     - planned
+       after a grant, model/page_table_pipeline.m
+     - model passed, bench planned
    * - R2
      - With all banks full, a descriptor waits in the west skid buffer. A
        notice for it is compared only with the staged pages, and the stale page
@@ -42,8 +44,9 @@ rule as built. Severity says what the fault would have cost.
        the filling page and the staged pages. A page canceled in the ingress
        has its beats accepted and dropped.
      - testbench run with a notice while the descriptor waits behind full
-       staging, and in each cycle of its path to the page table
-     - planned
+       staging, and in each cycle of its path to the page table,
+       model/page_protocol.m
+     - model passed, bench planned
    * - R3
      - The cache writes back three pages and stops. The third waits for a
        partner bank for ever and never commits.
@@ -51,7 +54,7 @@ rule as built. Severity says what the fault would have cost.
      - After ``IDLE_TIMEOUT`` cycles without a beat, a one-page unit is
        programmed single-plane.
      - testbench run with an odd page count, model/page_protocol.m
-     - planned
+     - model passed, bench planned
    * - R4
      - The pointer follows every pick, but only one pick in 1,026 cycles is
        taken. Since 1,026 mod 16 = 2, units land on even dies only, on two
@@ -81,8 +84,8 @@ rule as built. Severity says what the fault would have cost.
      - The descriptor carries a write-back number, returned in the commit and
        refetch records.
      - testbench run with two write-backs of one LPA on dies of unequal
-       program time
-     - planned
+       program time, model/page_protocol.m
+     - model passed, bench planned
    * - R7
      - A unit is bound to a block while an earlier unit in that block is
        programming. The earlier one fails and retires the block, and the later
@@ -93,8 +96,8 @@ rule as built. Severity says what the fault would have cost.
        A die with no good block left is retired and its queued pages are
        refetched. The refetch names the failed die, and the pick excludes it.
      - testbench runs with a fail followed by a queued unit on the same die,
-       and with a fail in a die's last good block
-     - planned
+       and with a fail in a die's last good block, model/page_protocol.m
+     - model passed, bench planned
    * - R8
      - A TAP start during a flush drops a beat, overwrites staged pages and
        table entries and sends BIST data to the NAND. All 14 macros at once
@@ -115,7 +118,7 @@ rule as built. Severity says what the fault would have cost.
        tags bound the refetches and a full table stops the ingress.
      - testbench run with ``cache_refetch_ready`` low for 10,000 cycles
        under notices, model/page_protocol.m (deadlock)
-     - planned
+     - model passed, bench planned
    * - R10
      - Hold fails at every macro input from a register at the pins, not only
        at DIN, which takes 1,200 to 2,400 delay cells in the spines.
@@ -161,9 +164,9 @@ fixes below are stated in the specification.
      - breaks function
      - The engine only preselects during the drain. The grant is made at the
        unit's first read, and its pages stay cancelable until then.
-     - testbench run with notices during the preceding unit's drain, the
-       page-table pipeline model
-     - planned
+     - testbench run with notices during the preceding unit's drain,
+       model/page_table_pipeline.m
+     - model passed, bench planned
    * - C2
      - A unit's die is reserved while the previous page fills, before the
        descriptor that names a failed die has arrived. A re-sent page then
@@ -173,7 +176,7 @@ fixes below are stated in the specification.
        its pages.
      - testbench run with re-sent pages as first and second page of a unit,
        model/page_protocol.m
-     - planned
+     - model passed, bench planned
    * - C3
      - A page fills bank 0 while bank 1 of the same unit is reserved, and the
        next page stops after 100 beats for 2,048 cycles. The unit is sent
@@ -184,7 +187,7 @@ fixes below are stated in the specification.
        bank. Closing withdraws that bank's reservation in the same cycle.
      - testbench run with a descriptor arriving around the idle timeout,
        model/page_protocol.m
-     - planned
+     - model passed, bench planned
    * - C4
      - In scan capture every flip-flop is on ``clk``, and a held crossing bit
        goes from a core flip-flop to an APB flip-flop on one edge. That path
@@ -212,5 +215,6 @@ fixes below are stated in the specification.
      - One next-page number per die serves both planes, and every program
        advances it.
      - testbench run with a single-plane program followed by two-plane
-       programs, page numbers checked by the sequencer model
-     - planned
+       programs, page numbers checked by the sequencer model,
+       model/page_protocol.m
+     - model passed, bench planned
