@@ -152,10 +152,29 @@ scan ports in shift   clk     12 ns     26.8 ns
 Inputs are assumed to be driven as by a ``sg13g2_buf_4`` at the pin, and
 outputs to carry at most 10 fF. Longer top-level wires need repeaters at the
 top. ``cache_dirty_valid`` has no ready, and the block takes one notice a
-cycle at most. ``cache_refetch_ready`` must not depend on ``cache_wb_ready``
-in the cache controller.
+cycle at most.
 
-8 Test
+8 Cache controller
+==================
+
+The page protocol holds only with a cache controller that behaves as below.
+The design specification, section 11, gives the model that checks it.
+
+* It keeps a copy of every write-back until its commit.
+* On a refetch with ``avoid`` it re-sends that copy with the same ``wbn``,
+  ``avoid`` and ``avoid_die``.
+* On a refetch with ``cancel`` it sends the line again only if the canceled
+  ``wbn`` is the newest that it sent.
+* It maps an LPA to the commit with the highest ``wbn``, because commits of
+  one LPA can return in either order, even from one die.
+* It accepts refetches whatever its write-back port is doing, so
+  ``cache_refetch_ready`` never depends on ``cache_wb_ready``. Otherwise the
+  block stops once every tag waits for a refetch.
+* It sends the new data of a re-dirtied line at least one cycle after the
+  notice, because a write-back at the pins in the cycle of the notice is
+  canceled with the old one.
+
+9 Test
 ======
 
 The pins ``test_mode`` and ``scan_en`` are 0 in use. Scan is full, with eight
