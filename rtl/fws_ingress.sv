@@ -93,11 +93,12 @@ module fws_ingress
   // A descriptor is taken only with a reservation in hand. While the
   // reservation is the free plane of a unit that the idle close may take, no
   // descriptor is taken in the window cycles, which alternate, so the unit
-  // can close in one cycle and take its second page in the next.
+  // can close in one cycle and take its second page in the next. A
+  // reservation taken back in this cycle is not offered either.
   logic idle_reached;
 
   assign accept = (pin_pos_next != '0)
-                | (ingress_enable & ~mbist_active & res_valid & ~claim
+                | (ingress_enable & ~mbist_active & res_valid & ~claim & ~revoke
                    & ~(idle_reached & reserve_at_risk & ~close_window));
 
   always_ff @(posedge clk or negedge rst_n) begin
