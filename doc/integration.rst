@@ -104,7 +104,7 @@ other.
 Pin        Frequency          Requirement
 =========  =================  ==============================================
 ``clk``    120 MHz            jitter within 0.25 ns setup and 0.05 ns hold
-                              uncertainty; 25 MHz on this pin in scan shift
+                              uncertainty, and 25 MHz in scan shift
 ``pclk``   50 MHz             jitter within 0.60 ns setup uncertainty
 ``tck``    20 MHz             falling edge at half the period
 =========  =================  ==============================================
