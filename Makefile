@@ -80,7 +80,8 @@ IMAGE_STAGE ?= 6_2_place
 
 layout-image: $(FLOW_DIR)/$(IMAGE_STAGE).odb
 	IMAGE_DEF=$(FLOW_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=$(abspath runs/layout.png) \
-	  IMAGE_WIDTH=900 IMAGE_HIDE="Metal1 Metal2 Metal3 Metal4" \
+	  IMAGE_WIDTH=800 \
+	  IMAGE_HIDE="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	  > $(FLOW_DIR)/layout_image.log 2>&1
 

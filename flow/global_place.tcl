@@ -18,6 +18,55 @@ set place_density 0.60
 global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------------
+# Read capture registers at the macro pins
+# ----------------------------------------------------------------------------
+
+# Each macro output goes straight into its capture register. The placer
+# left these registers up to 150 um from their pins, and repair then put a
+# buffer of 0.2 ns into the read path, the tightest in the design. Every
+# register that a DOUT pin drives moves beside that pin on the spine side,
+# and buffers between the two are taken out.
+set capture_gap 3.0
+set moved       0
+set removed     {}
+foreach macro [[block] getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    while {[llength $loads] == 1 && [string match sg13g2_buf* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $loads 0] getInst]
+      lappend removed [$buffer getName]
+      set loads [lsearch -all -inline -not -exact [[[$buffer findITerm X] getNet] getITerms] [$buffer findITerm X]]
+    }
+    if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL"
+        || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+      continue
+    }
+    set flop [[lindex $loads 0] getInst]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] <= [$macro_box yMin]} {
+      set y [expr {[$macro_box yMin] - [dbu $capture_gap] - [[$flop getMaster] getHeight]}]
+    } else {
+      set y [expr {[$macro_box yMax] + [dbu $capture_gap]}]
+    }
+    $flop setLocation $x $y
+    incr moved
+  }
+}
+if {[llength $removed] > 0} {
+  remove_buffers {*}$removed
+}
+puts "capture registers: $moved moved to their pins, [llength $removed] buffers taken out"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 

@@ -15,6 +15,7 @@ proc draw_layout {} {
   gui::set_display_controls "Misc/Instances/names" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/*" visible false
   foreach layer $::env(IMAGE_HIDE) {
     gui::set_display_controls "Layers/$layer" visible false
   }

@@ -1,0 +1,99 @@
+# ============================================================================
+# route.tcl   Global and detailed routing, antennas and fill
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 7_cts
+
+set stage 8_route
+set ::clock_tree_built 1
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# No capacity is held back on any layer: each cut tried (up to 0.65 on
+# Metal2) left the global route over its adjusted capacity on 870 to 4,400
+# gcell edges, and the detailed route closes clean without one.
+set_global_routing_layer_adjustment Metal2-$::env(TOP_SIGNAL_LAYER) 0.0
+
+# No -allow_congestion: a route that ends with overflow stops the stage, and
+# no wire may leave the tracks to make room
+global_route -keep_to_tracks -congestion_report_file $report_dir/$stage.congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 0.10
+detailed_placement
+connect_supplies
+global_route -start_incremental
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Antennas and fill
+# ----------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_placement
+connect_supplies
+
+# Fill cells only: the kit's decap cells break rule M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+connect_supplies
+check_placement
+
+# ----------------------------------------------------------------------------
+# Gate to detailed routing
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set global_wns [sta::worst_slack -max]
+set global_hold [sta::worst_slack -min]
+puts [format "global route: wns %.3f ns, hold %.3f ns" $global_wns $global_hold]
+
+# Detailed routing takes most of the run, so it starts only on a clean global
+# route with timing within 2% of the core period
+if {$global_wns < -0.17 || $global_hold < -0.05} {
+  save_stage ${stage}_global
+  flow_fail "timing at global route is too far from met for detailed routing"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc           $report_dir/$stage.drc.rpt \
+  -bottom_routing_layer Metal2 \
+  -top_routing_layer    $::env(TOP_SIGNAL_LAYER) \
+  -droute_time_limit    5400
+
+# Extracted wires differ from the global route's estimate, mostly in hold
+set extraction_rules $platform/rcx_patterns.rules
+set_extraction_rules_file $extraction_rules
+repair_routed_timing -hold_margin 0.05 \
+  -extract_args [list -ext_model_file $extraction_rules]
+connect_supplies
+
+set antennas [check_antennas -report_file $report_dir/$stage.antenna.rpt]
+puts "antenna violations: $antennas"
+if {$antennas > 0} {
+  flow_fail "$antennas antenna violations after routing"
+}
+set drc [detailed_route -check_only -output_drc $report_dir/$stage.drc_check.rpt]
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+check_macros
+check_supplies
+check_constraints $stage
+
+save_stage $stage
+
+extract_parasitics -for_timing
+report_stage_timing $stage
+report_design_area > $report_dir/$stage.area.rpt
