@@ -25,6 +25,7 @@ module fws_chan_engine
   input  logic [UNIT_W-1:0]                             push_unit,
   input  logic [LOCAL_DIE_W-1:0]                        push_die,
   output logic                                          queue_room,
+  output logic                                          queue_empty,
 
   // ---- Dies of this channel ----
   input  logic [DIES_PER_CHANNEL-1:0]                   die_retired,
@@ -79,7 +80,8 @@ module fws_chan_engine
   logic [1:0]                              queue_count;
   logic                                    pop;
 
-  assign queue_room = (queue_count != 2'd2);
+  assign queue_room  = (queue_count != 2'd2);
+  assign queue_empty = (queue_count == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

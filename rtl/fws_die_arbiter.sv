@@ -16,8 +16,10 @@ module fws_die_arbiter
   input  logic [NUM_DIES-1:0]                   die_enabled,
   input  logic [NUM_DIES-1:0]                   die_retired,
   input  logic [CHANNELS-1:0]                   queue_room,
+  input  logic [CHANNELS-1:0]                   queue_empty,
   input  logic [NUM_DIES-1:0]                   exclude,
   input  logic                                  take_request,
+  input  logic [UNIT_W-1:0]                     take_unit,
 
   input  logic [CHANNELS-1:0]                   charge_valid,
   input  logic [CHANNELS-1:0][LOCAL_DIE_W-1:0]  charge_die,
@@ -25,6 +27,9 @@ module fws_die_arbiter
 
   output logic                                  pick_taken,
   output logic [DIE_W-1:0]                      pick_die,
+  output logic [CHANNELS-1:0]                   push,
+  output logic [UNIT_W-1:0]                     push_unit,
+  output logic [LOCAL_DIE_W-1:0]                push_die,
   output logic [NUM_DIES-1:0][TOKEN_W-1:0]      tokens,
   output logic [NUM_DIES-1:0][CHARGE_W-1:0]     charge
 );
@@ -75,14 +80,19 @@ module fws_die_arbiter
   // Eligibility
   // --------------------------------------------------------------------------
 
+  // A unit pushed in the last cycle reaches its queue only at this edge, so
+  // its channel has room only if the queue is empty
   logic [NUM_DIES-1:0] eligible;
+  logic [CHANNELS-1:0] room;
+
+  assign room = (push & queue_empty) | (~push & queue_room);
 
   always_comb begin
     for (int d = 0; d < NUM_DIES; d++) begin
       eligible[d] = die_enabled[d]
                   & ~die_retired[d]
                   & ~tokens[d][TOKEN_W-1]
-                  & queue_room[d % CHANNELS]
+                  & room[d % CHANNELS]
                   & ~exclude[d];
     end
   end
@@ -124,6 +134,24 @@ module fws_die_arbiter
       pointer <= DIE_W'(NUM_DIES - 1);
     end else if (pick_taken) begin
       pointer <= pick_die;
+    end
+  end
+
+  // ---- Queue push, registered on its way to the channel engines ----
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push      <= '0;
+      push_unit <= '0;
+      push_die  <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        push[c] <= pick_taken & (pick_die[1:0] == 2'(c));
+      end
+      if (pick_taken) begin
+        push_unit <= take_unit;
+        push_die  <= pick_die[DIE_W-1:2];
+      end
     end
   end
 

@@ -309,6 +309,10 @@ module fws_top
   logic [CHANNELS-1:0]                  sts_ready;
   logic [CHANNELS-1:0][15:0]            sts_data;
   logic [CHANNELS-1:0]                  queue_room;
+  logic [CHANNELS-1:0]                  queue_empty;
+  logic [CHANNELS-1:0]                  push;
+  logic [UNIT_W-1:0]                    push_unit;
+  logic [LOCAL_DIE_W-1:0]               push_die;
   logic [CHANNELS-1:0]                  grant_request;
   logic [CHANNELS-1:0]                  grant_drop;
   logic [CHANNELS-1:0][UNIT_W-1:0]      grant_unit;
@@ -487,13 +491,18 @@ module fws_top
     .die_enabled  (die_enabled),
     .die_retired  (die_retired),
     .queue_room   (queue_room),
+    .queue_empty  (queue_empty),
     .exclude      (close_exclude),
     .take_request (close_request),
+    .take_unit    (close_unit),
     .charge_valid (done_valid),
     .charge_die   (done_die),
     .charge_value (done_charge),
     .pick_taken   (pick_taken),
     .pick_die     (pick_die),
+    .push         (push),
+    .push_unit    (push_unit),
+    .push_die     (push_die),
     .tokens       (die_tokens),
     .charge       (die_charge)
   );
@@ -621,7 +630,6 @@ module fws_top
     logic [DPC-1:0][1:0]            local_result_mask;
     logic [DPC-1:0][1:0][TAG_W-1:0] local_result_tag;
     logic [DPC-1:0]                 local_result_take;
-    logic                           push;
 
     // Die d sits on channel d mod 4 as local die d div 4
     for (genvar l = 0; l < DPC; l++) begin : g_local
@@ -636,8 +644,6 @@ module fws_top
       assign local_result_take[l]             = result_take[l * CHANNELS + c];
     end
 
-    assign push = pick_taken & (pick_die[1:0] == 2'(c));
-
     fws_chan_engine u_engine (
       .clk           (clk),
       .rst_n         (core_rst_n),
@@ -651,10 +657,11 @@ module fws_top
       .sts_valid     (sts_valid[c]),
       .sts_ready     (sts_ready[c]),
       .sts_data      (sts_data[c]),
-      .push          (push),
-      .push_unit     (close_unit),
-      .push_die      (pick_die[DIE_W-1:2]),
+      .push          (push[c]),
+      .push_unit     (push_unit),
+      .push_die      (push_die),
       .queue_room    (queue_room[c]),
+      .queue_empty   (queue_empty[c]),
       .die_retired   (local_retired),
       .die_block     (local_block),
       .die_page      (local_page),
