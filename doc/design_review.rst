@@ -32,8 +32,8 @@ it, finds the fault (design specification, section 11).
      - breaks function
      - A registered match blocks the grant of its unit in that cycle, and a
        clear never acts on a granted page.
-     - testbench run with a notice at each cycle from three before to three
-       after a grant, model/page_table_pipeline.m
+     - ``+test=grant`` (a notice at each cycle around a grant),
+       model/page_table_pipeline.m
      - model passed, bench planned
    * - R2
      - With all banks full, a descriptor waits in the west skid buffer. A
@@ -43,9 +43,8 @@ it, finds the fault (design specification, section 11).
      - The compare covers both skid entries, the ingress descriptor register,
        the filling page and the staged pages. A page canceled in the ingress
        has its beats accepted and dropped.
-     - testbench run with a notice while the descriptor waits behind full
-       staging, and in each cycle of its path to the page table,
-       model/page_protocol.m
+     - ``+test=cancel`` (every bank full with the next descriptor waiting, and
+       a notice in each ingress state), model/page_protocol.m
      - model passed, bench planned
    * - R3
      - The cache writes back three pages and stops. The third waits for a
@@ -53,7 +52,7 @@ it, finds the fault (design specification, section 11).
      - liveness
      - After ``IDLE_TIMEOUT`` cycles without a beat, a one-page unit is
        programmed single-plane.
-     - testbench run with an odd page count, model/page_protocol.m
+     - ``+test=timeout`` (an odd page count), model/page_protocol.m
      - model passed, bench planned
    * - R4
      - The pointer follows every pick, but only one pick in 1,026 cycles is
@@ -74,8 +73,8 @@ it, finds the fault (design specification, section 11).
        beat path. The next unit is read in the slot after the last read of the
        current one, from a four-word buffer. The bench clock is exactly
        8,333 ps, over a window of at least 32 units.
-     - ``+test=workload`` (fails on a ready-low cycle or a gap over 8), a
-       testbench run with random ``chanN_data_ready`` stalls
+     - ``+test=workload`` (fails on a ready-low cycle or a gap over 8),
+       ``+test=stall`` (random stalls on every port)
      - planned
    * - R6
      - Two write-backs of one LPA program on dies of unequal program time,
@@ -83,8 +82,8 @@ it, finds the fault (design specification, section 11).
      - breaks function
      - The descriptor carries a write-back number, returned in the commit and
        refetch records.
-     - testbench run with two write-backs of one LPA on dies of unequal
-       program time, model/page_protocol.m
+     - ``+test=rewrite`` (write-backs of one LPA on a slow and a fast die, and
+       in one unit), model/page_protocol.m
      - model passed, bench planned
    * - R7
      - A unit is bound to a block while an earlier unit in that block is
@@ -95,8 +94,8 @@ it, finds the fault (design specification, section 11).
      - Block and page are bound at command issue, after the previous status.
        A die with no good block left is retired and its queued pages are
        refetched. The refetch names the failed die, and the pick excludes it.
-     - testbench runs with a fail followed by a queued unit on the same die,
-       and with a fail in a die's last good block, model/page_protocol.m
+     - ``+test=fail`` (a fail with the die's next unit queued, a fail in its
+       last good block), model/page_protocol.m
      - model passed, bench planned
    * - R8
      - A TAP start during a flush drops a beat, overwrites staged pages and
@@ -106,7 +105,7 @@ it, finds the fault (design specification, section 11).
      - breaks function, IR and EM
      - A start is accepted only with the core idle, checked twice, and is
        otherwise refused. Macros are tested two at a time.
-     - testbench MBIST run (a refused start in traffic, then a full pass),
+     - ``+test=mbist`` (starts refused while pages are held, then a full run),
        tests/unit/fws_mbist_tb.sv
      - planned
    * - R9
@@ -116,8 +115,8 @@ it, finds the fault (design specification, section 11).
      - breaks function
      - A canceled page keeps its tag until its refetch is accepted, so the 256
        tags bound the refetches and a full table stops the ingress.
-     - testbench run with ``cache_refetch_ready`` low for 10,000 cycles
-       under notices, model/page_protocol.m (deadlock)
+     - ``+test=stall`` (``cache_refetch_ready`` low for 10,000 cycles under
+       notices), model/page_protocol.m (deadlock)
      - model passed, bench planned
    * - R10
      - Hold fails at every macro input from a register at the pins, not only
@@ -164,7 +163,7 @@ fixes below are stated in the specification.
      - breaks function
      - The engine only preselects during the drain. The grant is made at the
        unit's first read, and its pages stay cancelable until then.
-     - testbench run with notices during the preceding unit's drain,
+     - ``+test=cancel`` (a unit queued behind one in transfer), ``+test=grant``,
        model/page_table_pipeline.m
      - model passed, bench planned
    * - C2
@@ -174,8 +173,7 @@ fixes below are stated in the specification.
      - breaks function
      - The die is picked when the unit closes, excluding every die named by
        its pages.
-     - testbench run with re-sent pages as first and second page of a unit,
-       model/page_protocol.m
+     - ``+test=fail`` (reissued pages avoid the failed die), model/page_protocol.m
      - model passed, bench planned
    * - C3
      - A page fills bank 0 while bank 1 of the same unit is reserved, and the
@@ -185,8 +183,8 @@ fixes below are stated in the specification.
      - breaks function
      - A one-page unit closes only with no accepted descriptor on its other
        bank. Closing withdraws that bank's reservation in the same cycle.
-     - testbench run with a descriptor arriving around the idle timeout,
-       model/page_protocol.m
+     - ``+test=timeout`` (a second page just before and just after the
+       timeout), model/page_table_pipeline.m
      - model passed, bench planned
    * - C4
      - In scan capture every flip-flop is on ``clk``, and a held crossing bit
@@ -205,8 +203,8 @@ fixes below are stated in the specification.
      - breaks function
      - Every die is disabled after a core reset until firmware loads an erased
        block and a start page. A status with no matching program is stray.
-     - testbench run with ``rst_n`` alone in mid-traffic, then the dies
-       loaded again
+     - ``+test=reset`` (``rst_n`` alone in mid-traffic, then the dies loaded
+       again)
      - planned
    * - C6
      - Page numbers kept per plane drift apart after a single-plane program,
@@ -214,7 +212,6 @@ fixes below are stated in the specification.
      - breaks function
      - One next-page number per die serves both planes, and every program
        advances it.
-     - testbench run with a single-plane program followed by two-plane
-       programs, page numbers checked by the sequencer model,
-       model/page_protocol.m
+     - ``+test=timeout`` (one page number for both planes and the block
+       advance), model/page_protocol.m
      - model passed, bench planned
