@@ -52,6 +52,18 @@ place:     $(FLOW_DIR)/6_2_place.odb
 cts:       $(FLOW_DIR)/7_cts.odb
 route:     $(FLOW_DIR)/8_route.odb
 
+# ----------------------------------------------------------------------------
+# Hand-off and sign-off
+# ----------------------------------------------------------------------------
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW_DIR)/final.def $@
+
+gds: $(FLOW_DIR)/final.gds
+
+signoff: $(FLOW_DIR)/final.gds
+	signoff run signoff/fws.toml --out $(SIGNOFF_OUT)/fws
+
 # CI takes the flow through global placement and its checks
 ci-flow: $(FLOW_DIR)/6_1_global.odb
 
