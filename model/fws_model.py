@@ -425,8 +425,9 @@ class Scheduler:
             self.queues[die % CHANNELS].append(unit)
             self.picks.append((self.arbiter.cycle - 1, die))
 
+    # A retry only wakes the event loop, which tries the picks again.
     def on_retry(self) -> None:
-        pass
+        return None
 
     # ---- channel engines ----
 

@@ -30,8 +30,9 @@
 # The inputs are driven after a rising edge and held for the cycle. The
 # expected outputs are sampled just before the next rising edge, so tokens and
 # charge are the register values in that cycle and pick_taken and pick_die
-# follow from them and the inputs of the same line. Line 1 is the first cycle
-# after reset is released.
+# follow from them and the inputs of the same line. The first vector is the
+# first cycle after reset is released. A new token_rate or token_cap takes
+# effect one cycle later, because the arbiter registers both.
 
 import argparse
 import pathlib
