@@ -1,0 +1,6 @@
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+place_first,52122d3,6_2_place,0.662,0.000,-0.686,,,2764944,router estimate 902 violations at the column gaps; hold is macro input hold on ideal clocks
+place_channels,3d278f1,6_2_place,0.741,0.000,-0.696,,,2763068,column gaps closed to cells; estimate 120 violations
+place_trial,3b60c41,6_2_place,0.750,0.000,-0.678,,,2764527,capture registers at their pins; estimate 199 violations; utilization 55.9%
+cts_first,3b60c41,7_cts,0.604,0.000,0.100,,,2794238,macro clocks 0.33 to 0.74 ns ahead of their slices
+route_first,3b60c41,8_route,0.619,0.000,0.097,0,0,2798344,extracted; no antenna violation; utilization 56.6% fails the floorplan check
