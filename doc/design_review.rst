@@ -126,8 +126,9 @@ it, finds the fault (design specification, section 11).
        and DIN are still met only with some wire delay (specification,
        section 3.3).
      - hold at slow and fast after the clock tree, with each macro's clock
-       arrival in the run record
-     - planned
+       lead in the table of runs (0.33 to 0.74 ns)
+     - passed on the trial layout (hold +0.10 ns after the tree, +0.097 ns
+       after routing)
    * - R11
      - A size bar of 62,000 with the check's factor of 1.5 let 93,000 cells
        pass, and unlocked corners let a project file replace the slow corner.
