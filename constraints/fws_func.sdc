@@ -15,10 +15,6 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan flip-flops and clock gates take their functional inputs
 set_case_analysis 0 [get_ports scan_en]
 
-# MBIST is idle, so every macro's BIST port is closed. The macro's checks on
-# its BIST pins depend on A_BIST_MEN, not on A_BIST_EN, which has no arcs.
-set_case_analysis 0 [get_pins */A_BIST_MEN]
-
 # ----------------------------------------------------------------------------
 # Ports and crossings
 # ----------------------------------------------------------------------------

@@ -16,7 +16,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # MBIST holds every macro on its BIST port, so the functional port is closed.
-# The macro's checks on its functional pins depend on A_MEN.
+# The macro's checks on its functional pins depend on A_MEN; A_BIST_EN has no
+# arcs, so a value there would change no check. The functional mode keeps
+# both ports timed, so that the layout repairs hold into the BIST pins too.
 set_case_analysis 0 [get_pins */A_MEN]
 
 # ----------------------------------------------------------------------------
