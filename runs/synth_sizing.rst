@@ -75,7 +75,7 @@ Unit                        Cells    Plan
 ==========================  =======  ======
 ``fws_chan_engine`` (x4)    8,626    6,000
 ``fws_die_arbiter``         6,361    3,000
-``fws_skid_buffer`` (all)   3,402    --
+``fws_skid_buffer`` (all)   3,402    none
 ``fws_csr``, APB slave      3,416    3,000
 ``fws_page_table``          3,071    2,500
 ``fws_status``              2,882    2,500
@@ -88,12 +88,35 @@ ingress, xbar, MBIST, TAP   2,438    3,700
 The size bar holds at every value: synthesized logic cells must stay under
 1.5 x 41,334 = 62,001, and D = 6 gives 42,275 (68%).
 
-5 Open points
+5 Check against the first layout
+================================
+
+The first routed layout was built from a netlist of four dies a channel
+with 37,980 cells, of a slightly later RTL than the sizing copy. Its final
+netlist holds the instances listed below, fill and decap cells left out.
+
+===========  ==========  ========
+Class        Synthesis   Routed
+===========  ==========  ========
+Buffers      2,275       8,229
+Ties         2           1,744
+Flip-flops   7,721       7,721
+Other        27,982      30,349
+All          37,980      48,043
+===========  ==========  ========
+
+The estimate of section 3 gives about 45,200 for that netlist, so it runs 6%
+low, mostly in the buffers that timing and hold repair add. Scaled by the
+measured growth of 1.265, three dies a channel come to about 43,300 placed
+instances, and the choice stands. The package now holds
+``DIES_PER_CHANNEL`` = 3, which synthesizes to 34,370 cells.
+
+6 Open points
 =============
 
 The repair share is an assumption, and the tie term assumes the layout ties
-each pin alone. If the layout ties the 128 mask pins of a macro to one cell,
-the estimates fall by about 1,700. The RTL was still being written, and the
-count at D = 4 moved between 37,820 and 40,802 within the hour, so the
-figures are good to some 5%. The choice holds over that range. No layout has
-been run, so no estimate has been checked against a placed count.
+each pin alone, as the routed layout does. If the layout ties the 128 mask
+pins of a macro to one cell, the estimates fall by about 1,700. The RTL was
+still being written, and the count at D = 4 moved between 37,820 and 40,802
+within the hour, so the figures are good to some 5%. The choice holds over
+that range.
