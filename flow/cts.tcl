@@ -14,7 +14,10 @@ set stage 7_cts
 
 # The macros' clock pins leave the core clock net here and are fed from an
 # earlier point of the finished tree below, so that each macro is clocked
-# about 0.7 ns ahead of its slice's registers.
+# ahead of its slice's registers. DIN and BIST_DIN ask up to 1.11 ns of hold
+# at the slow corner against 0.35 ns from a register's clock to its output,
+# so the lead is 0.9 ns: at 0.7 ns 185 hold buffers were still needed at
+# macro inputs.
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set macros {}
 foreach inst [[block] getInsts] {
@@ -55,9 +58,10 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-set macro_lead     0.70
-set tap_reach    600.0
-set tap_buffer     sg13g2_buf_4
+set macro_lead     0.90
+set tap_reach   1500.0
+set tap_buffer     sg13g2_buf_8
+set pin_buffer     sg13g2_buf_4
 
 proc pin_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max]
@@ -99,17 +103,20 @@ foreach inst [[block] getInsts] {
   lappend tree_drivers [list $inst [microns $x] [microns $y]]
 }
 
-# Picks the tree buffer near a macro whose output, plus the delay of the
-# macro's own tap, arrives closest to the target
+# Picks the tree buffer whose output, plus the delay of the macro's own tap,
+# arrives closest to the target. Early levels of the tree lie in the south
+# band, far from the upper banks, so distance costs 0.1 ns a millimetre
+# rather than barring a buffer.
 proc best_driver {pin_x pin_y target tap_delay} {
   global tree_drivers tap_reach
   set best {}
   foreach driver $tree_drivers {
     lassign $driver inst x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) > $tap_reach} {
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $tap_reach} {
       continue
     }
-    set error [expr {abs([pin_arrival "[$inst getName]/X"] + $tap_delay - $target)}]
+    set error [expr {abs([pin_arrival "[$inst getName]/X"] + $tap_delay - $target) + 1e-4 * $distance}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $inst]
     }
@@ -141,21 +148,31 @@ foreach macro $macros {
   set pin_box [[$macro findITerm A_CLK] getBBox]
   set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
   set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  set driver [best_driver $pin_x $pin_y $target 0.15]
+  set driver [best_driver $pin_x $pin_y $target 0.30]
 
-  # The tap buffer sits in the spine beside the macro's clock pin
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $tap_buffer] \
-    "macro_clock_[regsub -all {[^A-Za-z0-9]+} [regsub {\.u_sram\.u_macro$} $name {}] _]"]
-  set clock_net [odb::dbNet_create [block] "[$buffer getName]_net"]
+  # Two tap buffers: one beside the tree buffer that feeds it, so the tree's
+  # nets carry no long branch, and one at the macro's clock pin. The macro's
+  # input hold grows with the slew at A_CLK, by 0.4 ns behind a long wire.
+  set base "macro_clock_[regsub -all {[^A-Za-z0-9]+} [regsub {\.u_sram\.u_macro$} $name {}] _]"
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $tap_buffer] ${base}_far]
+  set near   [odb::dbInst_create [block] [[ord::get_db] findMaster $pin_buffer] ${base}_near]
+  set long_net  [odb::dbNet_create [block] ${base}_wire]
+  set clock_net [odb::dbNet_create [block] ${base}_net]
+  $long_net  setSigType CLOCK
   $clock_net setSigType CLOCK
   [$buffer findITerm A] connect [[$driver findITerm X] getNet]
-  [$buffer findITerm X] connect $clock_net
+  [$buffer findITerm X] connect $long_net
+  [$near findITerm A] connect $long_net
+  [$near findITerm X] connect $clock_net
   foreach pin $macro_clock_pins {
     [$macro findITerm $pin] connect $clock_net
   }
+  $buffer setLocation {*}[$driver getLocation]
   set below [expr {$pin_y < [microns [[$macro getBBox] yMin]] + 1.0}]
-  $buffer setLocation [dbu $pin_x] [dbu [expr {$below ? $pin_y - 6.0 : $pin_y + 6.0}]]
+  $near setLocation [dbu $pin_x] [dbu [expr {$below ? $pin_y - 6.0 : $pin_y + 6.0}]]
   $buffer setPlacementStatus PLACED
+  $near setPlacementStatus PLACED
+  set_dont_touch [$near getName]
   lappend taps [list $macro $buffer $driver $slice_arrival $target $pin_x $pin_y]
 }
 
@@ -174,10 +191,13 @@ foreach tap $taps {
   if {$better ne $driver} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [[$better findITerm X] getNet]
+    $buffer setLocation {*}[$better getLocation]
   }
   set_dont_touch [$buffer getName]
   lappend retapped [list $macro $buffer $better $slice_arrival $target $pin_x $pin_y]
 }
+detailed_placement
+connect_supplies
 estimate_parasitics -placement
 
 set lead_report [open $report_dir/$stage.macro_clock.rpt w]
