@@ -3,7 +3,7 @@
 # ============================================================================
 
 PNR         ?= laypnr
-PNR_TIMEOUT ?= 3600
+PNR_TIMEOUT ?= 7200
 
 # $(call pnr_stage,STAGE,SCRIPT): one stage in a fresh session, with its log
 # beside its database; a failed stage leaves no database behind

@@ -55,6 +55,11 @@ set_dont_touch [get_cells -hierarchical *.u_cell]
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# The die pick is planned to end by 6.5 ns after placement. Left at the full
+# period, synthesis spends that time on area, so the pick's own registers get
+# a margin of their own here.
+set_path_margin 1.6 -to [get_cells {u_die_arbiter.tokens* u_die_arbiter.pointer*}]
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
