@@ -84,12 +84,35 @@ Start point                      End point                        Slack   Depth
 Both clocks have room. ``tdo`` keeps 1.21 ns of the 1.5 ns that its budget
 leaves after the falling edge, before the output buffer and wire.
 
-4 Feedback and open points
+4 Die pick after the first layout
+=================================
+
+The first routed layout, built from the netlist above, met setup at the slow
+corner with 0.60 ns to spare, and its worst paths were the bucket update from
+the rate register into the token counts, which arrive about 7.3 ns after the
+clock, past the 6.5 ns planned for the pick. The arbiter was then rewritten
+with the cap less the rate in a register of its own and the refilled and
+charged values formed side by side. Synthesis still spent the time it was
+given on area, so the arbiter's token and pointer registers got a margin of
+1.6 ns in synthesis alone, which takes them to the plan's 6.5 ns.
+
+The die pick's longest paths before and after these changes are listed
+below, at three dies a channel for the last two rows, ideal clocks and no
+wires, with cells and slack.
+
+==========================================  =====  =======  ==============
+Netlist                                     Cells  Slack    Synthesis cells
+==========================================  =====  =======  ==============
+first netlist, rate to token count          41     1.79     37,820
+rewritten arbiter, headroom to token count  51     1.89     34,370
+with the pick's margin, headroom to count   34     3.11     34,726
+==========================================  =====  =======  ==============
+
+5 Feedback and open points
 ==========================
 
-The paths were passed to the RTL owners with two changes proposed: compute
-the refilled and the charged token values side by side, so that the pick
-selects between two values that each take one adder, and take the ready
-inputs into a register before logic beyond the skid buffer. Paths in the
-shift and mbist modes, hold, wires, the clock tree and OCV on a placed
-design were not timed in this run.
+The paths were passed to the RTL owners with two changes proposed: form the
+refilled and the charged token values side by side, which is now done, and
+take the ready inputs into a register before logic beyond the skid buffer.
+Paths in the shift and mbist modes, hold, wires, the clock tree and OCV on a
+placed design were not timed in this run; the layout's own runs cover them.
