@@ -122,9 +122,9 @@ it, finds the fault (design specification, section 11).
      - Hold fails at every macro input from a register at the pins, not only
        at DIN, which takes 1,200 to 2,400 delay cells in the spines.
      - blocks sign-off
-     - Each macro's clock leads its slice's registers by about 0.7 ns. ADDR
-       and DIN are still met only with some wire delay (specification,
-       section 3.3).
+     - Each macro's clock leads its slice's registers, by 0.9 ns as built
+       because 0.7 ns still left 185 hold buffers. DIN is still met only with
+       some wire delay (specification, section 3.3).
      - hold at slow and fast after the clock tree, with each macro's clock
        lead in the table of runs (0.33 to 0.74 ns)
      - passed on the trial layout (hold +0.10 ns after the tree, +0.097 ns
