@@ -24,13 +24,18 @@ module fws_die_arbiter_tb;
   logic [NUM_DIES-1:0]                   die_enabled;
   logic [NUM_DIES-1:0]                   die_retired;
   logic [CHANNELS-1:0]                   queue_room;
+  logic [CHANNELS-1:0]                   queue_empty;
   logic [NUM_DIES-1:0]                   exclude;
   logic                                  take_request;
+  logic [UNIT_W-1:0]                     take_unit;
   logic [CHANNELS-1:0]                   charge_valid;
   logic [CHANNELS-1:0][LOCAL_DIE_W-1:0]  charge_die;
   logic [CHANNELS-1:0][CHARGE_W-1:0]     charge_value;
   logic                                  pick_taken;
   logic [DIE_W-1:0]                      pick_die;
+  logic [CHANNELS-1:0]                   push;
+  logic [UNIT_W-1:0]                     push_unit;
+  logic [LOCAL_DIE_W-1:0]                push_die;
   logic [NUM_DIES-1:0][TOKEN_W-1:0]      tokens;
   logic [NUM_DIES-1:0][CHARGE_W-1:0]     charge;
 
@@ -44,13 +49,18 @@ module fws_die_arbiter_tb;
     .die_enabled  (die_enabled),
     .die_retired  (die_retired),
     .queue_room   (queue_room),
+    .queue_empty  (queue_empty),
     .exclude      (exclude),
     .take_request (take_request),
+    .take_unit    (take_unit),
     .charge_valid (charge_valid),
     .charge_die   (charge_die),
     .charge_value (charge_value),
     .pick_taken   (pick_taken),
     .pick_die     (pick_die),
+    .push         (push),
+    .push_unit    (push_unit),
+    .push_die     (push_die),
     .tokens       (tokens),
     .charge       (charge)
   );
@@ -74,6 +84,18 @@ module fws_die_arbiter_tb;
   bit model_taken;
   bit model_eligible [NUM_DIES];
 
+  // Channel queues as the engines hold them. A taken pick's unit is on its
+  // way to the queue for one cycle, and a queue held full stands for an
+  // engine whose two entries are taken.
+  int                  occupancy    [CHANNELS];
+  int                  in_flight    [CHANNELS];
+  logic [CHANNELS-1:0] queue_full;
+  int                  pop_percent;
+  bit                  queue_model;
+  int                  flight_unit;
+  int                  flight_die;
+  bit                  flight_valid;
+
   // TOKEN_RATE and TOKEN_CAP reach the buckets a cycle after they change.
   // A register write takes several cycles to cross anyway, so the interface
   // leaves this latency free; the settings start from 0 after a reset.
@@ -90,6 +112,25 @@ module fws_die_arbiter_tb;
     model_pointer = NUM_DIES - 1;
     rate_value    = 0;
     cap_value     = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      occupancy[c] = 0;
+      in_flight[c] = 0;
+    end
+    flight_valid = 1'b0;
+  endfunction
+
+  // A channel has room while fewer than two units are in or bound for its queue
+  function automatic bit channel_room(int c);
+    if (!queue_model) return queue_room[c];
+    return !queue_full[c] && occupancy[c] + in_flight[c] < 2;
+  endfunction
+
+  function automatic void drive_queues();
+    if (!queue_model) return;
+    for (int c = 0; c < CHANNELS; c++) begin
+      queue_room[c]  = !queue_full[c] && occupancy[c] < 2;
+      queue_empty[c] = !queue_full[c] && occupancy[c] == 0;
+    end
   endfunction
 
   function automatic int to_signed20(logic [TOKEN_W-1:0] value);
@@ -100,7 +141,7 @@ module fws_die_arbiter_tb;
     return die_enabled[d]
         && !die_retired[d]
         && model_tokens[d] >= 0
-        && queue_room[d % CHANNELS]
+        && channel_room(d % CHANNELS)
         && !exclude[d];
   endfunction
 
@@ -165,6 +206,31 @@ module fws_die_arbiter_tb;
     end
     rate_value = int'(token_rate);
     cap_value  = int'(token_cap);
+
+    // The unit in flight lands, the engine may pop one, and a new pick leaves
+    for (int c = 0; c < CHANNELS; c++) begin
+      int pop;
+      pop = (occupancy[c] > 0 && ($urandom % 100) < pop_percent) ? 1 : 0;
+      occupancy[c] = occupancy[c] + in_flight[c] - pop;
+      check(occupancy[c] <= 2, $sformatf("queue of channel %0d overflows", c));
+      in_flight[c] = (model_taken && model_pick % CHANNELS == c) ? 1 : 0;
+    end
+    flight_valid = model_taken;
+    flight_unit  = int'(take_unit);
+    flight_die   = model_pick;
+  endfunction
+
+  // The push of the last cycle's pick, registered on its way to the engines
+  function automatic void check_push(string where);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(push[c] === (flight_valid && flight_die % CHANNELS == c),
+            $sformatf("%s: push of channel %0d is %b", where, c, push[c]));
+    end
+    if (flight_valid) begin
+      check(int'(push_unit) == flight_unit && int'(push_die) == flight_die / CHANNELS,
+            $sformatf("%s: push of unit %0d local die %0d, expected unit %0d die %0d", where,
+                      push_unit, push_die, flight_unit, flight_die / CHANNELS));
+    end
   endfunction
 
   // Counts and charges have no specified value before the die's first load
@@ -185,6 +251,7 @@ module fws_die_arbiter_tb;
   // Inputs change half a cycle before the edge; the pick is compared just
   // before the edge and the registers just after it.
   task automatic step(string where);
+    drive_queues();
     #(HALF - 1.0);
     predict();
     check_pick(where);
@@ -192,12 +259,14 @@ module fws_die_arbiter_tb;
     @(posedge clk);
     #1.0;
     check_state(where);
+    if (queue_model) check_push(where);
     @(negedge clk);
   endtask
 
   task automatic idle_inputs();
     die_load     = '0;
     take_request = 1'b0;
+    take_unit    = UNIT_W'($urandom % UNITS);
     charge_valid = '0;
     charge_die   = '0;
     charge_value = '0;
@@ -211,6 +280,10 @@ module fws_die_arbiter_tb;
     die_enabled  = '0;
     die_retired  = '0;
     queue_room   = '1;
+    queue_empty  = '1;
+    queue_full   = '0;
+    queue_model  = 1'b1;
+    pop_percent  = 100;
     exclude      = '0;
     idle_inputs();
     model_reset();
@@ -333,13 +406,13 @@ module fws_die_arbiter_tb;
 
     // Channel 2 holds dies 2, 6, 10 and 14
     aim_pointer(5);
-    queue_room[2] = 1'b0;
+    queue_full[2] = 1'b1;
     take_one("channel 2 full", die);
     check(die == 7, $sformatf("full channel 2: pick %0d, expected 7", die));
     aim_pointer(9);
     take_one("channel 2 full", die);
     check(die == 11, $sformatf("full channel 2: pick %0d, expected 11", die));
-    queue_room[2] = 1'b1;
+    queue_full[2] = 1'b0;
 
     // Wrap from the last die to die 0
     aim_pointer(NUM_DIES - 1);
@@ -355,12 +428,12 @@ module fws_die_arbiter_tb;
 
     // Nothing eligible: no pick, and the pointer stays
     aim_pointer(3);
-    queue_room = '0;
+    queue_full = '1;
     repeat (3) begin
       take_one("no queue room", die);
       check(die < 0, "a pick with no queue room anywhere");
     end
-    queue_room = '1;
+    queue_full = '0;
     take_one("room again", die);
     check(die == 4, $sformatf("pointer moved without a taken pick: pick %0d, expected 4", die));
   endtask
@@ -455,6 +528,9 @@ module fws_die_arbiter_tb;
     while (lines < VEC_LINES && !$isunknown(vectors[lines])) lines++;
     check(lines > 0, "no vector lines read");
 
+    // The vectors' room is the room that the pick sees, so it drives both
+    // queue inputs and holds whatever is in flight
+    queue_model = 1'b0;
     rst_n = 1'b0;
     idle_inputs();
     repeat (3) @(negedge clk);
@@ -473,6 +549,7 @@ module fws_die_arbiter_tb;
       die_enabled  = field(vectors[i], top, DIE_DIGITS);
       die_retired  = field(vectors[i], top, DIE_DIGITS);
       queue_room   = field(vectors[i], top, 1);
+      queue_empty  = queue_room;
       exclude      = field(vectors[i], top, DIE_DIGITS);
       charge_valid = field(vectors[i], top, 1);
       for (int c = CHANNELS - 1; c >= 0; c--) charge_die[c] = field(vectors[i], top, 1);
@@ -524,7 +601,8 @@ module fws_die_arbiter_tb;
       take_request = ($urandom % 4) != 0;
       if ($urandom % 64 == 0) die_enabled[$urandom % NUM_DIES] ^= 1'b1;
       if ($urandom % 128 == 0) die_retired[$urandom % NUM_DIES] ^= 1'b1;
-      if ($urandom % 16 == 0) queue_room = 4'($urandom);
+      if ($urandom % 16 == 0) queue_full = CHANNELS'($urandom) & CHANNELS'($urandom);
+      if ($urandom % 64 == 0) pop_percent = $urandom % 101;
       if ($urandom % 8 == 0) begin
         case ($urandom % 3)
           0:       exclude = '0;
