@@ -21,7 +21,7 @@ SIGNOFF_OUT ?= build/signoff
 # A stage runs again only when the content of its inputs changes: its
 # script, the shared flow and constraint files, its settings and the key of
 # the stage before it. Dates do not count.
-STAGE_SHARED = flow/common.tcl $(wildcard constraints/*.sdc)
+STAGE_SHARED = flow/common.tcl $(wildcard $(FLOW_CONSTRAINTS)/*.sdc)
 
 # $(call stage,NAME,SCRIPT,PREVIOUS,SETTINGS,INPUTS)
 define stage

@@ -8,6 +8,7 @@ set report_dir $flow_dir/reports
 
 file mkdir $report_dir
 set_thread_count $::env(FLOW_THREADS)
+set flow_scenes {}
 
 set macro_cells {
   RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -27,13 +28,22 @@ proc read_libraries {} {
     read_lef $platform/lef/$cell.lef
   }
 
-  define_corners slow fast
-  read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  foreach cell $macro_cells {
-    read_liberty -corner slow $platform/lib/${cell}_slow_1p08V_125C.lib
-    read_liberty -corner fast $platform/lib/${cell}_fast_1p32V_m55C.lib
+  foreach corner {slow fast} {
+    foreach file [corner_libraries $corner] {
+      read_liberty $file
+    }
   }
+}
+
+proc corner_libraries {corner} {
+  global platform macro_cells
+  set suffix  [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+  set macro   [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+  set files [list $platform/lib/sg13g2_stdcell_$suffix.lib]
+  foreach cell $macro_cells {
+    lappend files $platform/lib/${cell}_$macro.lib
+  }
+  return $files
 }
 
 proc set_wire_values {} {
@@ -52,8 +62,22 @@ proc set_cell_rules {} {
 # Stage hand-over
 # ----------------------------------------------------------------------------
 
+# Every mode is timed at the slow and the fast corner, so that repairs see
+# shift and MBIST hold as well as the functional paths
 proc read_constraints {} {
-  check_sdc_names $::env(FLOW_SDC)
+  foreach mode $::env(FLOW_MODES) {
+    check_sdc_names $mode $::env(FLOW_CONSTRAINTS)/fws_$mode.sdc
+    foreach corner {slow fast} {
+      if {[lsearch -exact $::flow_scenes ${mode}_$corner] < 0} {
+        define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        lappend ::flow_scenes ${mode}_$corner
+      }
+    }
+  }
+}
+
+proc scenes {corner} {
+  return [lmap mode $::env(FLOW_MODES) {string cat $mode _ $corner}]
 }
 
 proc load_stage {name} {
@@ -95,7 +119,7 @@ proc flow_fail {message} {
 # Every object query of the constraints must match something. The queries
 # are wrapped while the file is read, and an empty answer without -quiet is
 # counted as a constraint that matches nothing.
-proc check_sdc_names {sdc_file} {
+proc check_sdc_names {mode sdc_file} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   set ::sdc_misses {}
   foreach query $queries {
@@ -108,7 +132,7 @@ proc check_sdc_names {sdc_file} {
       return $found
     }]
   }
-  set status [catch {read_sdc $sdc_file} message]
+  set status [catch {read_sdc -mode $mode $sdc_file} message]
   foreach query $queries {
     rename ::$query {}
     rename ::_flow_$query ::$query
@@ -256,12 +280,12 @@ proc check_supplies {{stage placed}} {
 # hold binds at the slow one
 proc report_stage_timing {stage} {
   global report_dir
-  report_checks -path_delay max -corner slow -group_path_count 20 \
+  report_checks -path_delay max -scenes [scenes slow] -group_path_count 20 \
     -fields {slew capacitance fanout} -format full_clock_expanded \
     > $report_dir/$stage.setup.rpt
-  report_checks -path_delay min -corner fast -group_path_count 10 \
+  report_checks -path_delay min -scenes [scenes fast] -group_path_count 10 \
     -format full_clock_expanded > $report_dir/$stage.hold_fast.rpt
-  report_checks -path_delay min -corner slow -group_path_count 10 \
+  report_checks -path_delay min -scenes [scenes slow] -group_path_count 10 \
     -format full_clock_expanded > $report_dir/$stage.hold_slow.rpt
   report_failing_paths -format tsv -max_count 200 -file $report_dir/$stage.failing.tsv
 

@@ -9,7 +9,8 @@
 export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export FLOW_DIR      ?= build/flow
 export FLOW_NETLIST  ?= build/synth/fws_top.v
-export FLOW_SDC      ?= constraints/fws_func.sdc
+export FLOW_CONSTRAINTS ?= constraints
+export FLOW_MODES       ?= func shift mbist
 export FLOW_THREADS  ?= 8
 
 # ----------------------------------------------------------------------------
@@ -49,6 +50,6 @@ export UTILIZATION_TOLERANCE = 3.0
 # Settings that key each stage
 # ----------------------------------------------------------------------------
 
-COMMON_SETTINGS     = FLOW_SDC SIGNAL_LAYERS
+COMMON_SETTINGS     = FLOW_CONSTRAINTS FLOW_MODES SIGNAL_LAYERS
 floorplan_settings  = DIE_AREA CORE_AREA FUSE_KEEPOUT
 scan_settings       = SCAN_CHAINS SYNC_FIRST_STAGE

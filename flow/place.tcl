@@ -14,8 +14,11 @@ set stage 6_2_place
 
 estimate_parasitics -placement
 
-# Fanout 8 from the library turns scan_en and the resets into buffer trees
-repair_design
+# A buffer at every port that switches, and fanout 8 from the library, which
+# turns scan_en and the resets into buffer trees. Margins of 10% keep slew
+# and load within the limits once the wires are extracted.
+buffer_ports
+repair_design -slew_margin 10 -cap_margin 10
 
 detailed_placement
 improve_placement

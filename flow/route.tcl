@@ -74,7 +74,8 @@ detailed_route \
 set extraction_rules $platform/rcx_patterns.rules
 set_extraction_rules_file $extraction_rules
 repair_routed_timing -hold_margin 0.05 \
-  -extract_args [list -ext_model_file $extraction_rules]
+  -extract_args [list -ext_model_file $extraction_rules] \
+  -design_args  {-slew_margin 10 -cap_margin 10}
 connect_supplies
 
 set antennas [check_antennas -report_file $report_dir/$stage.antenna.rpt]
