@@ -381,8 +381,17 @@ module fws_chan_engine
   logic                   pin_last;
   logic [LOCAL_DIE_W-1:0] pin_die;
 
-  assign pin_last = data_valid & data_ready & pin_beat[16];
-  assign pin_die  = pin_beat[19:17];
+  // The last beat is registered before it starts the timer, which then
+  // starts at 1, so the pin reaches no further than one flip-flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_last <= 1'b0;
+      pin_die  <= '0;
+    end else begin
+      pin_last <= data_valid & data_ready & pin_beat[16];
+      pin_die  <= pin_beat[19:17];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Status intake
@@ -505,13 +514,11 @@ module fws_chan_engine
           result_valid[d] <= 1'b1;
           result_fail[d]  <= done_fail;
           timer_run[d]    <= 1'b0;
-        end else begin
-          if (pin_last && (pin_die == LOCAL_DIE_W'(d))) begin
-            timer_run[d] <= 1'b1;
-          end
-          if (timer_run[d] && (timer[d] != {CHARGE_W{1'b1}})) begin
-            timer[d] <= timer[d] + 1'b1;
-          end
+        end else if (pin_last && (pin_die == LOCAL_DIE_W'(d))) begin
+          timer[d]     <= CHARGE_W'(1);
+          timer_run[d] <= 1'b1;
+        end else if (timer_run[d] && (timer[d] != {CHARGE_W{1'b1}})) begin
+          timer[d] <= timer[d] + 1'b1;
         end
         if (result_take[d]) begin
           result_valid[d] <= 1'b0;

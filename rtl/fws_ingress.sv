@@ -83,12 +83,13 @@ module fws_ingress
   assign claim    = pin_fire & (pin_pos == '0);
 
 
-  always_comb begin
-    pin_pos_next = pin_pos;
-    if (pin_fire) begin
-      pin_pos_next = (pin_pos == POS_W'(LAST_POS)) ? '0 : pin_pos + 1'b1;
-    end
-  end
+  // The pin only selects between values formed from registers
+  logic [POS_W-1:0] pin_pos_step;
+  logic             pin_pos_busy;
+
+  assign pin_pos_step = (pin_pos == POS_W'(LAST_POS)) ? '0 : pin_pos + 1'b1;
+  assign pin_pos_next = pin_fire ? pin_pos_step : pin_pos;
+  assign pin_pos_busy = pin_fire ? (pin_pos != POS_W'(LAST_POS)) : (pin_pos != '0);
 
   // A descriptor is taken only with a reservation in hand. While the
   // reservation is the free plane of a unit that the idle close may take, no
@@ -97,7 +98,7 @@ module fws_ingress
   // reservation taken back in this cycle is not offered either.
   logic idle_reached;
 
-  assign accept = (pin_pos_next != '0)
+  assign accept = pin_pos_busy
                 | (ingress_enable & ~mbist_active & res_valid & ~claim & ~revoke
                    & ~(idle_reached & reserve_at_risk & ~close_window));
 

@@ -58,13 +58,14 @@ module fws_skid_buffer #(
 
   // ---- Data ----
 
+  // The enables and selects below come from registers and from in_valid, so
+  // out_ready, which arrives late from the pin, only gates the main enable.
+  // Either register may load a word that no valid flag follows.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
-    end else if (main_load && skid_valid) begin
-      out_data <= skid_data;
-    end else if (main_load && in_fire) begin
-      out_data <= in_data;
+    end else if (main_load && (skid_valid || in_valid)) begin
+      out_data <= skid_valid ? skid_data : in_data;
     end
   end
 
@@ -77,7 +78,7 @@ module fws_skid_buffer #(
         skid_data  <= '0;
       end else begin
         skid_valid <= skid_valid_next;
-        if (!main_load && in_fire) begin
+        if (!skid_valid && in_valid) begin
           skid_data <= in_data;
         end
       end
