@@ -199,8 +199,10 @@ enabled and not retired, its count is 0 or more, its channel queue has room
 first eligible die at or after the die following the last taken pick, in die
 order. When a unit takes the pick, the picked die's count falls by its charge
 in the same cycle, and the pointer moves to that die. The pointer does not move
-in a cycle with no taken pick. Die numbers interleave channels, so
-consecutive picks spread over channels.
+in a cycle with no taken pick. After a core reset the pointer is at the last
+die, so the first pick is the lowest eligible die. A new ``TOKEN_RATE`` or
+``TOKEN_CAP`` takes effect one cycle after it is written. Die numbers
+interleave channels, so consecutive picks spread over channels.
 
 A die's charge is its last measured program time in cycles (from the last data
 beat of a command to its status, saturating at 524,287 cycles, which covers
@@ -213,14 +215,19 @@ completed a program since its load.
 A channel engine takes the unit at the head of its queue once the die has no
 program outstanding. In the cycle that it issues the unit's first bank read,
 the page table grants the unit, which binds the pages still valid. A page is
-cancelable until that cycle. The engine then presents the command, with the
-plane mask of the granted pages and the die's open block and next page, and
-sends the data. A unit whose pages were all canceled before the grant is
-dropped without a command.
+cancelable until that cycle. The engine presents the command in the cycle
+after the grant, with the plane mask of the granted pages and the die's open
+block and next page, and sends the data. The first data beat of a command is
+presented no earlier than the cycle after the command is accepted. A unit
+whose pages were all canceled before the grant stays in its queue and is
+dropped without a command when it reaches the head. The die's tokens stay
+charged. The command ``id`` counts from 0 after a core reset.
 
 Each engine reads one 64-bit word every four cycles, which is its drain rate
 of one beat a cycle. Between two units on a channel, with ``chanN_data_ready``
-high, at most 8 cycles pass without a beat. A bank is free once its last word
+high and the next unit queued with its die free, at most 8 cycles pass
+without a beat. In the full flush a unit reaches each channel every 4,104
+cycles and the gap is 8 cycles. A bank is free once its last word
 has been read.
 
 3.5 Program status
@@ -252,6 +259,10 @@ page produces one refetch with ``cancel`` = 1, and its tag stays held until
 that refetch is accepted. A page canceled while it arrives or fills has all
 its 512 beats accepted and not written. A canceled page's bank is free for the
 next page of the same unit.
+
+A page whose descriptor is accepted at the pin in the cycle of the notice or
+earlier is canceled by it. One accepted in the next cycle may be canceled or
+not, and one accepted two or more cycles after the notice is not canceled.
 
 A notice that matches a page already granted, in transfer, programming or
 awaiting its commit changes nothing. That page commits or fails as usual with
@@ -301,8 +312,8 @@ The outcome of each case below is fixed, or its order is stated as free.
        after ``rst_n`` falls until the core is out of reset; a start is ignored
    * - MBIST start while a tag is in use or an engine is busy
      - refused: ``MBIST.REFUSED`` = 1, traffic goes on unchanged
-   * - MBIST start from APB and TAP in the same cycle
-     - one run
+   * - MBIST start while a run is busy, from APB or TAP
+     - ignored; the run goes on
 
 4 Registers
 ===========
@@ -326,7 +337,9 @@ Offset  Name                 Type  Reset         Fields
 ======  ===================  ====  ============  ===========================================
 0x000   ``ID``               RO    0x46575301    block identifier
 0x004   ``CTRL``             RW    0x00000001    [0] ENABLE: ingress accepts pages
-0x008   ``STATUS``           RO    --            [0] IDLE, [24:16] TAGS_IN_USE
+0x008   ``STATUS``           RO    --            [0] IDLE: no tag in use, no page in
+                                                 the ingress, every engine and queue
+                                                 empty; [24:16] TAGS_IN_USE
 0x00C   ``IRQ_STATUS``       W1C   0             [0] PROGRAM_FAIL, [1] DIE_RETIRED,
                                                  [2] FRAME_ERROR, [3] STRAY_STATUS,
                                                  [4] MBIST_DONE
