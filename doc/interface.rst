@@ -315,6 +315,37 @@ The outcome of each case below is fixed, or its order is stated as free.
    * - MBIST start while a run is busy, from APB or TAP
      - ignored; the run goes on
 
+3.8 Further rules at the ports
+------------------------------
+
+The rules below complete sections 3.1 to 3.7.
+
+* ``CTRL.ENABLE`` = 0 and an MBIST run hold ``cache_wb_ready`` low only before
+  a descriptor. The data beats of a page whose descriptor was accepted are
+  always accepted as offered.
+* While an open unit holds one complete page, its idle time has passed and
+  the ingress holds its other bank for the next descriptor, the unit closes
+  in every second cycle, and ``cache_wb_ready`` is low before a descriptor in
+  the cycles in which it may close. The next descriptor then goes to a new
+  unit.
+* A unit closed by the idle rule is programmed with the plane mask of its one
+  page, which is plane 1 alone when its plane-0 page was canceled.
+* The program timer counts from the cycle after the command's last data beat
+  is accepted to the cycle its status is accepted. A status accepted before
+  the last data beat gives a charge of 0.
+* A die is retired when a fail, or a page wrap at ``PAGES_PER_BLOCK``, would
+  move it past ``DIE_LIMIT``. ``DIE_CFG`` then keeps its last block and page.
+  Its queued units are dropped when they reach the head of the channel's
+  queue, and their pages are refetched then. Until then they can be canceled
+  by a notice.
+* A refetch with ``cancel`` = 1 has ``die`` = 0.
+* A unit's commits leave plane 0 first. While ``cache_commit_ready`` is low, a
+  die whose program passed does not start its next program until its commits
+  have been taken from it. Refetches never wait for commits.
+* ``TAGS_IN_USE`` counts pages from the acceptance of their descriptor at the
+  pin to the acceptance of their commit or refetch.
+* A status whose ``die`` is ``DIES_PER_CHANNEL`` or more is stray.
+
 4 Registers
 ===========
 
