@@ -245,15 +245,16 @@ module fws_chan_engine
   fws_skid_buffer #(
     .WIDTH (32)
   ) u_cmd (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .accept    (1'b1),
-    .in_valid  (granted),
-    .in_ready  (cmd_push_ready),
-    .in_data   (cmd_word),
-    .out_valid (cmd_valid),
-    .out_ready (cmd_ready),
-    .out_data  (cmd_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .accept      (1'b1),
+    .accept_fire (1'b1),
+    .in_valid    (granted),
+    .in_ready    (cmd_push_ready),
+    .in_data     (cmd_word),
+    .out_valid   (cmd_valid),
+    .out_ready   (cmd_ready),
+    .out_data    (cmd_data)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -365,15 +366,16 @@ module fws_chan_engine
   fws_skid_buffer #(
     .WIDTH (20)
   ) u_data (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .accept    (1'b1),
-    .in_valid  (beat_valid),
-    .in_ready  (beat_ready),
-    .in_data   ({buffer_die[head_pointer], beat_last, beat_word}),
-    .out_valid (data_valid),
-    .out_ready (data_ready),
-    .out_data  (pin_beat)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .accept      (1'b1),
+    .accept_fire (1'b1),
+    .in_valid    (beat_valid),
+    .in_ready    (beat_ready),
+    .in_data     ({buffer_die[head_pointer], beat_last, beat_word}),
+    .out_valid   (data_valid),
+    .out_ready   (data_ready),
+    .out_data    (pin_beat)
   );
 
   assign data_word = pin_beat[15:0];
@@ -410,15 +412,16 @@ module fws_chan_engine
     .WIDTH  (16),
     .STALLS (1'b0)
   ) u_sts (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .accept    (1'b1),
-    .in_valid  (sts_valid),
-    .in_ready  (sts_ready),
-    .in_data   (sts_data),
-    .out_valid (status_valid),
-    .out_ready (1'b1),
-    .out_data  (status_word)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .accept      (1'b1),
+    .accept_fire (1'b1),
+    .in_valid    (sts_valid),
+    .in_ready    (sts_ready),
+    .in_data     (sts_data),
+    .out_valid   (status_valid),
+    .out_ready   (1'b1),
+    .out_data    (status_word)
   );
 
   assign status_die   = status_word[STS_DIE_LSB +: LOCAL_DIE_W];

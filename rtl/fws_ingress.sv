@@ -67,96 +67,108 @@ module fws_ingress
   localparam int LAST_POS = BANK_WORDS;
 
   // --------------------------------------------------------------------------
-  // Pin framing by count
+  // Pin register
   // --------------------------------------------------------------------------
 
-  logic [POS_W-1:0] pin_pos;
-  logic [POS_W-1:0] pin_pos_next;
-  logic             pin_fire;
-  logic             claim;
-  logic             accept;
+  // Only the pin register sees the pins. The ingress takes a beat in every
+  // cycle, so the beat taken at the pin in one cycle is popped in the next.
+  logic        beat_valid;
+  logic [64:0] beat;
+  logic        accept_hold;
+  logic        accept_fire;
+
+  fws_skid_buffer #(
+    .WIDTH  (65),
+    .STALLS (1'b0)
+  ) u_pin (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .accept      (accept_hold),
+    .accept_fire (accept_fire),
+    .in_valid    (cache_wb_valid),
+    .in_ready    (cache_wb_ready),
+    .in_data     ({cache_wb_desc, cache_wb_data}),
+    .out_valid   (beat_valid),
+    .out_ready   (1'b1),
+    .out_data    (beat)
+  );
+
+  // --------------------------------------------------------------------------
+  // Framing by count
+  // --------------------------------------------------------------------------
+
+  logic [POS_W-1:0]  beat_pos;
+  logic [POS_W-1:0]  beat_pos_step;
+  logic [POS_W-1:0]  pin_pos;
+  logic [POS_W-1:0]  pin_pos_step;
+  logic              beat_is_desc;
   logic              res_valid;
   logic [BANK_W-1:0] res_bank;
   logic [TAG_W-1:0]  res_tag;
 
-  assign pin_fire = cache_wb_valid & cache_wb_ready;
-  assign claim    = pin_fire & (pin_pos == '0);
-
-
-  // The pin only selects between values formed from registers
-  logic [POS_W-1:0] pin_pos_step;
-  logic             pin_pos_busy;
-
-  assign pin_pos_step = (pin_pos == POS_W'(LAST_POS)) ? '0 : pin_pos + 1'b1;
-  assign pin_pos_next = pin_fire ? pin_pos_step : pin_pos;
-  assign pin_pos_busy = pin_fire ? (pin_pos != POS_W'(LAST_POS)) : (pin_pos != '0);
-
-  // A descriptor is taken only with a reservation in hand. While the
-  // reservation is the free plane of a unit that the idle close may take, no
-  // descriptor is taken in the window cycles, which alternate, so the unit
-  // can close in one cycle and take its second page in the next. A
-  // reservation taken back in this cycle is not offered either.
-  logic idle_reached;
-
-  assign accept = pin_pos_busy
-                | (ingress_enable & ~mbist_active & res_valid & ~claim & ~revoke
-                   & ~(idle_reached & reserve_at_risk & ~close_window));
+  // beat_pos is the place of the beat now popped, and pin_pos that of the
+  // next beat at the pin, counting the one popped now
+  assign beat_is_desc  = (beat_pos == '0);
+  assign beat_pos_step = (beat_pos == POS_W'(LAST_POS)) ? '0 : beat_pos + 1'b1;
+  assign pin_pos       = beat_valid ? beat_pos_step : beat_pos;
+  assign pin_pos_step  = (pin_pos == POS_W'(LAST_POS)) ? '0 : pin_pos + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pin_pos      <= '0;
-      frame_error  <= 1'b0;
+      beat_pos    <= '0;
+      frame_error <= 1'b0;
+    end else begin
+      beat_pos    <= pin_pos;
+      frame_error <= beat_valid & (beat[64] != beat_is_desc);
+    end
+  end
+
+  // ---- Ready for the next cycle ----
+
+  // A descriptor is taken only with a reservation that no descriptor now
+  // popped takes and no close takes back in this cycle. While the reservation
+  // is the free plane of a unit that the idle close may take, no descriptor is
+  // taken in the window cycles, which alternate, so the unit can close in one
+  // cycle and take its second page in the next. The pin register uses
+  // accept_fire when it takes a beat in this cycle, and accept_hold otherwise.
+  logic idle_reached;
+  logic descriptor_ok;
+
+  assign descriptor_ok = ingress_enable & ~mbist_active & res_valid & ~start & ~revoke
+                       & ~(idle_reached & reserve_at_risk & ~close_window);
+  assign accept_hold   = (pin_pos != '0) | descriptor_ok;
+  assign accept_fire   = (pin_pos_step != '0) | descriptor_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       close_window <= 1'b0;
     end else begin
-      pin_pos      <= pin_pos_next;
-      frame_error  <= pin_fire & (cache_wb_desc != (pin_pos == '0));
       close_window <= ~close_window;
     end
   end
 
   // ---- Idle time ----
 
+  // Counted from the pin register, so a beat taken in the last cycle still
+  // holds the idle close off in this one. The count lags the pin by two
+  // cycles, which the compare adds back.
   logic [15:0] idle_count;
   logic [15:0] idle_step;
+  logic        idle_held;
 
   assign idle_step    = (idle_count == 16'hFFFF) ? idle_count : idle_count + 1'b1;
-  assign idle_reached = (idle_step >= idle_timeout);
+  assign idle_reached = ({1'b0, idle_count} + 17'd2) >= {1'b0, idle_timeout};
+  assign idle_expired = idle_held & ~beat_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      idle_count   <= '0;
-      idle_expired <= 1'b0;
+      idle_count <= '0;
+      idle_held  <= 1'b0;
     end else begin
-      idle_count   <= pin_fire ? '0 : idle_step;
-      idle_expired <= ~pin_fire & idle_reached;
+      idle_count <= beat_valid ? '0 : idle_step;
+      idle_held  <= ~beat_valid & idle_reached;
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Pin register
-  // --------------------------------------------------------------------------
-
-  logic        beat_valid;
-  logic [64:0] beat;
-  logic        beat_is_desc;
-
-  // The ingress never stalls its side, because every descriptor carries a reservation
-  fws_skid_buffer #(
-    .WIDTH  (65),
-    .STALLS (1'b0)
-  ) u_pin (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .accept    (accept),
-    .in_valid  (cache_wb_valid),
-    .in_ready  (cache_wb_ready),
-    .in_data   ({(pin_pos == '0), cache_wb_data}),
-    .out_valid (beat_valid),
-    .out_ready (1'b1),
-    .out_data  (beat)
-  );
-
-  assign beat_is_desc = beat[64];
 
   // --------------------------------------------------------------------------
   // Reservation a page ahead
@@ -268,6 +280,6 @@ module fws_ingress
     end
   end
 
-  assign ingress_idle = ~cur_valid & ~beat_valid & ~desc_write_valid & (pin_pos == '0);
+  assign ingress_idle = ~cur_valid & ~beat_valid & ~desc_write_valid & (beat_pos == '0);
 
 endmodule

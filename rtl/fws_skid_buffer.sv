@@ -11,8 +11,10 @@ module fws_skid_buffer #(
   input  logic             clk,
   input  logic             rst_n,
 
-  // in_ready may rise only in the cycle after accept is seen high
+  // in_ready may rise only in the cycle after an accept is seen high:
+  // accept_fire in a cycle that takes a beat, accept otherwise
   input  logic             accept,
+  input  logic             accept_fire,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -52,7 +54,7 @@ module fws_skid_buffer #(
       if (main_load) begin
         out_valid <= skid_valid | in_fire;
       end
-      in_ready <= accept & ~skid_valid_next;
+      in_ready <= (in_fire ? accept_fire : accept) & ~skid_valid_next;
     end
   end
 

@@ -361,29 +361,31 @@ module fws_status
   fws_skid_buffer #(
     .WIDTH (TAG_W + 64)
   ) u_commit (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .accept    (1'b1),
-    .in_valid  (read_data_valid & ~read_refetch),
-    .in_ready  (commit_room),
-    .in_data   ({record_tag, record}),
-    .out_valid (cache_commit_valid),
-    .out_ready (cache_commit_ready),
-    .out_data  (commit_out)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .accept      (1'b1),
+    .accept_fire (1'b1),
+    .in_valid    (read_data_valid & ~read_refetch),
+    .in_ready    (commit_room),
+    .in_data     ({record_tag, record}),
+    .out_valid   (cache_commit_valid),
+    .out_ready   (cache_commit_ready),
+    .out_data    (commit_out)
   );
 
   fws_skid_buffer #(
     .WIDTH (TAG_W + 64)
   ) u_refetch (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .accept    (1'b1),
-    .in_valid  (read_data_valid & read_refetch),
-    .in_ready  (refetch_room),
-    .in_data   ({record_tag, record}),
-    .out_valid (cache_refetch_valid),
-    .out_ready (cache_refetch_ready),
-    .out_data  (refetch_out)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .accept      (1'b1),
+    .accept_fire (1'b1),
+    .in_valid    (read_data_valid & read_refetch),
+    .in_ready    (refetch_room),
+    .in_data     ({record_tag, record}),
+    .out_valid   (cache_refetch_valid),
+    .out_ready   (cache_refetch_ready),
+    .out_data    (refetch_out)
   );
 
   assign cache_commit_data  = commit_out[63:0];
