@@ -1,0 +1,413 @@
+# ============================================================================
+# check_em.py   Supply electromigration against the derated limit
+# ============================================================================
+
+import argparse
+import csv
+import os
+import re
+import sys
+from collections import defaultdict
+
+import odb
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+PEAK_MARGIN    = 1.25   # the reports hold the peak workload's current
+DESIGN_SHARE   = 0.7    # of the LEF's DC limit
+LIFETIME_SHARE = 0.5    # 125 C junction over 15 years
+BUCKET_UM      = 10.0
+TOLERANCE_UM   = 0.005
+
+PLATFORM = os.environ.get("PLATFORM_DIR", "")
+KIT_LEF = os.path.join(os.environ.get("PDK_ROOT", ""),
+                       "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
+MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
+
+COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+CURRENT_UNITS = {"a": 1.0e3, "ma": 1.0, "ua": 1.0e-3}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("report_dir")
+parser.add_argument("--lef", default=KIT_LEF)
+arguments = parser.parse_args()
+
+faults = []
+
+
+def fault(text):
+    faults.append(text)
+    print("FAIL: " + text)
+
+
+def give_up(text):
+    print("FAIL: " + text)
+    print("check_em FAIL: " + text)
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# DC limits of the technology LEF
+# ----------------------------------------------------------------------------
+
+# A routing layer's value is in mA per um of width. The kit states its cut
+# layers' values per cut, as its layout rules do, so they are read that way.
+def read_lef_limits(path):
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError as error:
+        give_up(f"cannot read the technology LEF: {error}")
+    text = re.sub(r"#[^\n]*", "", text)
+    limits = {}
+    for match in re.finditer(r"^\s*LAYER\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        name, body = match.group(1), match.group(2)
+        kind = re.search(r"\bTYPE\s+(\w+)\s*;", body)
+        if not kind or kind.group(1) not in ("ROUTING", "CUT"):
+            continue
+        density = re.search(r"\bDCCURRENTDENSITY\s+AVERAGE\s+([^;]*);", body)
+        if not density:
+            limits[name] = None
+            continue
+        value = density.group(1).split()
+        if len(value) != 1 or not re.fullmatch(r"[0-9.eE+-]+", value[0]):
+            limits[name] = "table"
+            continue
+        limits[name] = float(value[0])
+    if not limits:
+        give_up(f"no routing or cut layer found in {path}")
+    return limits
+
+
+dc_limits = read_lef_limits(arguments.lef)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+db = odb.dbDatabase.create()
+lefs = ["sg13g2_tech.lef", "sg13g2_stdcell.lef"] + [m + ".lef" for m in MACROS]
+for lef in lefs:
+    if not os.path.isfile(os.path.join(PLATFORM, "lef", lef)):
+        give_up(f"no {lef} under PLATFORM_DIR ({PLATFORM or 'not set'})")
+    odb.read_lef(db, os.path.join(PLATFORM, "lef", lef))
+if not os.path.isfile(arguments.def_file):
+    give_up(f"no layout {arguments.def_file}")
+try:
+    chip = odb.read_def(db.getTech(), arguments.def_file)
+except RuntimeError as error:
+    give_up(f"cannot read {arguments.def_file}: {error}")
+if chip is None:
+    give_up(f"cannot read {arguments.def_file}")
+block = db.getChip().getBlock()
+unit = block.getDbUnitsPerMicron()
+tech = db.getTech()
+
+supply_nets = [net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")]
+if not supply_nets:
+    give_up(f"{arguments.def_file} has no net of USE POWER or GROUND")
+
+
+def cut_between(lower, upper):
+    low, high = tech.findLayer(lower), tech.findLayer(upper)
+    if low is None or high is None:
+        return None
+    if low.getRoutingLevel() > high.getRoutingLevel():
+        low, high = high, low
+    cut = low.getUpperLayer()
+    if cut is None or cut.getUpperLayer() is None or cut.getUpperLayer().getName() != high.getName():
+        return None
+    return cut.getName()
+
+
+# Rectangles in um, filed by layer and by square buckets of the die
+class ShapeIndex:
+    def __init__(self):
+        self.buckets = defaultdict(list)
+
+    def add(self, layer, box, payload):
+        x0, y0, x1, y1 = box
+        for i in range(int(x0 // BUCKET_UM), int(x1 // BUCKET_UM) + 1):
+            for j in range(int(y0 // BUCKET_UM), int(y1 // BUCKET_UM) + 1):
+                self.buckets[(layer, i, j)].append((box, payload))
+
+    def holding(self, layer, points):
+        x, y = points[0]
+        found = []
+        for box, payload in self.buckets.get((layer, int(x // BUCKET_UM), int(y // BUCKET_UM)), []):
+            if all(box[0] - TOLERANCE_UM <= px <= box[2] + TOLERANCE_UM and
+                   box[1] - TOLERANCE_UM <= py <= box[3] + TOLERANCE_UM for px, py in points):
+                found.append((box, payload))
+        return found
+
+
+def um_box(rect):
+    return (rect.xMin() / unit, rect.yMin() / unit, rect.xMax() / unit, rect.yMax() / unit)
+
+
+def box_gap(first, second):
+    return max(first[0] - second[2], second[0] - first[2], first[1] - second[3], second[1] - first[3])
+
+
+# Vias of one net on one cut layer closer than that layer's cut spacing form
+# one array, because the solver joins them and reports the array's current
+# over a few of its nodes, not cut by cut
+def via_arrays(placed, spacing):
+    parent = list(range(len(placed)))
+
+    def root(i):
+        while parent[i] != i:
+            parent[i] = parent[parent[i]]
+            i = parent[i]
+        return i
+
+    index = ShapeIndex()
+    for i, (box, _, _) in enumerate(placed):
+        index.add("cut", box, i)
+    for i, (box, _, _) in enumerate(placed):
+        x0, y0, x1, y1 = box
+        seen = set()
+        for bi in range(int((x0 - spacing) // BUCKET_UM), int((x1 + spacing) // BUCKET_UM) + 1):
+            for bj in range(int((y0 - spacing) // BUCKET_UM), int((y1 + spacing) // BUCKET_UM) + 1):
+                for other_box, j in index.buckets.get(("cut", bi, bj), []):
+                    if j > i and j not in seen and box_gap(box, other_box) < spacing:
+                        seen.add(j)
+                        parent[root(j)] = root(i)
+    arrays = {}
+    for i, (box, name, cuts) in enumerate(placed):
+        array = arrays.setdefault(root(i), {"names": set(), "cuts": 0, "box": list(box),
+                                            "current": 0.0, "rows": 0})
+        array["names"].add(name)
+        array["cuts"] += cuts
+        array["box"] = [min(array["box"][0], box[0]), min(array["box"][1], box[1]),
+                        max(array["box"][2], box[2]), max(array["box"][3], box[3])]
+    return list(arrays.values())
+
+
+# Grid wires are judged. The solver also places nodes on the supply pins of
+# cells and macros, whose metal belongs to their own layouts; those rows are
+# placed and counted but not judged.
+wires = {}
+vias = {}
+for net in supply_nets:
+    wire_index, via_index = ShapeIndex(), ShapeIndex()
+    placed = defaultdict(list)
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            box = um_box(sbox)
+            if not sbox.isVia():
+                wire_index.add(sbox.getTechLayer().getName(), box,
+                               (min(box[2] - box[0], box[3] - box[1]), "grid"))
+                continue
+            via = sbox.getBlockVia() or sbox.getTechVia()
+            cuts = defaultdict(int)
+            for shape in via.getBoxes():
+                if shape.getTechLayer().getType() == "CUT":
+                    cuts[shape.getTechLayer().getName()] += 1
+            for cut_layer, count in cuts.items():
+                placed[cut_layer].append((box, via.getName(), count))
+    for cut_layer, cut_vias in placed.items():
+        spacing = tech.findLayer(cut_layer).getSpacing() / unit
+        for array in via_arrays(cut_vias, spacing):
+            via_index.add(cut_layer, tuple(array["box"]), array)
+
+    for iterm in net.getITerms():
+        for layer, rect in iterm.getGeometries():
+            if layer.getType() == "ROUTING":
+                box = um_box(rect)
+                wire_index.add(layer.getName(), box, (min(box[2] - box[0], box[3] - box[1]), "pin"))
+    wires[net.getName()] = wire_index
+    vias[net.getName()] = via_index
+
+# ----------------------------------------------------------------------------
+# Current reports
+# ----------------------------------------------------------------------------
+
+def limit_of(layer):
+    value = dc_limits.get(layer, "missing")
+    if value == "missing":
+        return None, f"layer {layer} is not in {arguments.lef}"
+    if value is None:
+        return None, f"layer {layer} has no DCCURRENTDENSITY in {arguments.lef}"
+    if value == "table":
+        return None, f"layer {layer} has a DCCURRENTDENSITY table, which this check does not read"
+    return value * DESIGN_SHARE * LIFETIME_SHARE, None
+
+
+def read_header(row, path):
+    names = [field.strip() for field in row]
+    unit_scale = None
+    stripped = []
+    for name in names:
+        match = re.fullmatch(r"(.*?)\s*\((\w+)\)", name)
+        if match and match.group(1) == "Current":
+            if match.group(2).lower() not in CURRENT_UNITS:
+                give_up(f"{path}: current unit {match.group(2)} is not known")
+            unit_scale = CURRENT_UNITS[match.group(2).lower()]
+            name = "Current"
+        stripped.append(name)
+    if stripped != COLUMNS:
+        give_up(f"{path}: header is {','.join(names)}, not {','.join(COLUMNS)}")
+    # The solver writes amperes and says so nowhere in the file
+    return CURRENT_UNITS["a"] if unit_scale is None else unit_scale
+
+
+# The solver's nodes lie on a coarse grid, so a via connection can end a
+# little outside its array. It then goes to the nearest array, if that lies
+# closer to its middle than the connection is long.
+def nearest_array(index, cut_layer, points):
+    (x0, y0), (x1, y1) = points
+    middle = ((x0 + x1) / 2, (y0 + y1) / 2)
+    reach = max(abs(x1 - x0), abs(y1 - y0))
+    best = []
+    for bi in range(int((middle[0] - reach) // BUCKET_UM), int((middle[0] + reach) // BUCKET_UM) + 1):
+        for bj in range(int((middle[1] - reach) // BUCKET_UM), int((middle[1] + reach) // BUCKET_UM) + 1):
+            for box, record in index.buckets.get((cut_layer, bi, bj), []):
+                gap = box_gap(box, (middle[0], middle[1], middle[0], middle[1]))
+                if gap < reach and (not best or gap < best[0][0]):
+                    best = [(gap, box, record)]
+    return [(box, record) for _, box, record in best]
+
+
+worst = {}
+
+
+def judge(layer, kind, ratio, figure, where):
+    if layer not in worst or ratio > worst[layer][1]:
+        worst[layer] = (kind, ratio, figure, where)
+
+
+for net in supply_nets:
+    name = net.getName()
+    path = os.path.join(arguments.report_dir, f"{name}.current.csv")
+    try:
+        stream = open(path, newline="")
+    except OSError as error:
+        fault(f"no current report for {name}: {error}")
+        continue
+    with stream:
+        reader = csv.reader(stream)
+        header = next(reader, None)
+        if header is None:
+            fault(f"{path} is empty")
+            continue
+        to_ma = read_header(header, path)
+        segments = 0
+        unplaced = []
+        used_vias = []
+        pin_rows = 0
+        nearby = 0
+        pin_worst = 0.0
+        for line, row in enumerate(reader, start=2):
+            if len(row) != len(COLUMNS):
+                fault(f"{path}:{line}: {len(row)} fields, not {len(COLUMNS)}")
+                continue
+            try:
+                layer0, layer1 = row[0].strip(), row[3].strip()
+                points = [(float(row[1]), float(row[2])), (float(row[4]), float(row[5]))]
+                current = abs(float(row[6])) * to_ma * PEAK_MARGIN
+            except ValueError:
+                fault(f"{path}:{line}: cannot read {','.join(row)}")
+                continue
+            segments += 1
+
+            # Wire segment: the widest shape that holds both nodes sets the
+            # width, and a segment across two shapes takes the narrower end
+            if layer0 == layer1:
+                limit, problem = limit_of(layer0)
+                if problem:
+                    fault(f"{path}:{line}: {problem}")
+                    continue
+                shapes = [payload for _, payload in wires[name].holding(layer0, points)]
+                grid = [width for width, kind in shapes if kind == "grid"]
+                if grid:
+                    width, kind = max(grid), "grid"
+                elif shapes:
+                    width, kind = max(width for width, _ in shapes), "pin"
+                else:
+                    ends = [[payload for _, payload in wires[name].holding(layer0, [point])]
+                            for point in points]
+                    if not all(ends):
+                        unplaced.append(line)
+                        continue
+                    width = min(max(width for width, _ in end) for end in ends)
+                    kind = "grid" if any(k == "grid" for end in ends for _, k in end) else "pin"
+                density = current / width
+                if kind == "pin":
+                    pin_rows += 1
+                    pin_worst = max(pin_worst, density / limit)
+                    continue
+                judge(layer0, "wire", density / limit,
+                      f"{density:.3f} mA/um over {width:.2f} um", f"{name} {points[0]} {points[1]}")
+                continue
+
+            # Via: the report splits an array into several connections, so
+            # they are summed back into the array and shared over its cuts
+            cut_layer = cut_between(layer0, layer1)
+            if cut_layer is None:
+                fault(f"{path}:{line}: {layer0} and {layer1} are not adjacent layers")
+                continue
+            # A node of the lower layer may lie off the array, on the rail
+            # beside it, so an array that holds either node will do
+            holders = vias[name].holding(cut_layer, points)
+            if not holders:
+                holders = (vias[name].holding(cut_layer, points[1:])
+                           or vias[name].holding(cut_layer, points[:1]))
+            if not holders:
+                holders = nearest_array(vias[name], cut_layer, points)
+                nearby += 1 if holders else 0
+            if not holders:
+                unplaced.append(line)
+                continue
+            _, record = min(holders, key=lambda item: (item[0][2] - item[0][0]) * (item[0][3] - item[0][1]))
+            if record["rows"] == 0:
+                used_vias.append((cut_layer, record))
+            record["current"] += current
+            record["rows"] += 1
+
+        if segments == 0:
+            fault(f"{path} holds no segment")
+        if unplaced:
+            fault(f"{path}: {len(unplaced)} rows lie on no {name} shape of the layout, "
+                  f"first at line {unplaced[0]}")
+        for cut_layer, record in used_vias:
+            limit, problem = limit_of(cut_layer)
+            if problem:
+                fault(f"{path}: {problem}")
+                continue
+            per_cut = record["current"] / record["cuts"]
+            x0, y0, x1, y1 = record["box"]
+            judge(cut_layer, "via", per_cut / limit,
+                  f"{per_cut:.4f} mA a cut of {record['cuts']}",
+                  f"{name} {'/'.join(sorted(record['names']))} at ({(x0 + x1) / 2:.2f}, {(y0 + y1) / 2:.2f})")
+        print(f"{name}: {segments} rows from {path}, {len(used_vias)} via arrays, "
+              f"{nearby} via rows placed by the nearest array, "
+              f"{pin_rows} rows on cell and macro pins not judged (worst {pin_worst:.1%})")
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+print()
+print(f"Current x {PEAK_MARGIN}, limit {DESIGN_SHARE * LIFETIME_SHARE:.0%} of the LEF's DC value")
+print(f"{'layer':<10} {'kind':<5} {'worst':>8}  {'figure':<32} place")
+for net_layer in tech.getLayers():
+    layer = net_layer.getName()
+    if layer in worst:
+        kind, ratio, figure, where = worst[layer]
+        print(f"{layer:<10} {kind:<5} {ratio:8.1%}  {figure:<32} {where}")
+        if ratio > 1.0:
+            fault(f"{layer} at {ratio:.1%} of its derated limit ({where})")
+
+if not worst:
+    fault("no segment was judged")
+top_layer = max(worst, key=lambda layer: worst[layer][1]) if worst else None
+figure = f"worst {worst[top_layer][1]:.1%} of the derated limit, on {top_layer}" if worst else "nothing judged"
+if faults:
+    print(f"check_em FAIL: {len(faults)} faults, {figure}")
+    sys.exit(1)
+print(f"check_em PASS: {figure}")

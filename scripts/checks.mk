@@ -1,0 +1,203 @@
+# ============================================================================
+# checks.mk   Own sign-off checks and their bad-input runs
+# ============================================================================
+
+CHECKS_DIR     ?= build/checks
+CHECKS_TIMEOUT ?= 1800
+CHECKS_PYTHON  ?= openroad -python -exit
+CHECKS_TCL     ?= openroad -no_splash -exit -threads 2
+CHECKS_SIGNOFF ?= $(or $(SIGNOFF_OUT),build/signoff)/fws
+CHECKS_MAKE    := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+comma          := ,
+
+# Layout, netlist, corners and modes as the sign-off configuration names them
+CHECKS_TOML    := python3 -c 'import sys, tomllib; data = tomllib.load(open(sys.argv[1], "rb")); print(eval(sys.argv[2]))'
+CHECKS_DEF     ?= $(shell $(CHECKS_TOML) signoff/fws.toml 'data["files"]["def"]')
+CHECKS_NETLIST ?= $(basename $(CHECKS_DEF)).v
+CHECKS_IR      ?= $(CHECKS_SIGNOFF)/ir
+CHECKS_CORNERS ?= $(shell $(CHECKS_TOML) signoff/fws.limits.toml '" ".join(c["name"] for c in data["corner"])')
+CHECKS_MODES   ?= $(shell $(CHECKS_TOML) signoff/fws.toml '" ".join(m["name"] + "=" + m["sdc"][0] for m in data["mode"])')
+
+CLOCK_RUNS := $(foreach corner,$(CHECKS_CORNERS),$(foreach mode,$(CHECKS_MODES),check-clocks-$(corner)-$(firstword $(subst =, ,$(mode)))))
+
+.PHONY: own-checks check-em check-taps check-clocks $(CLOCK_RUNS) check-scan-sim check-xcheck \
+        checks-selftest
+
+# ----------------------------------------------------------------------------
+# One check with its log and one-line result
+# ----------------------------------------------------------------------------
+
+# $(call checks_run,NAME,COMMAND): passes only on exit status 0 with the
+# script's own PASS line, so a crash or a time-out fails
+define checks_run
+	@mkdir -p $(CHECKS_DIR)
+	@timeout $(CHECKS_TIMEOUT) $(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	line=$$(grep -E '^check_[a-z]+ (PASS|FAIL)' $(CHECKS_DIR)/$(1).log | tail -n 1); \
+	if [ $$status -eq 0 ] && echo "$$line" | grep -q '^check_[a-z]* PASS'; then verdict=PASS; else verdict=FAIL; fi; \
+	printf '%-44s %s  %s\n' "$(1)" "$$verdict" "$${line:-no result line (exit $$status)}" \
+	  | tee $(CHECKS_DIR)/$(1).result; \
+	[ $$verdict = PASS ] || { grep '^FAIL' $(CHECKS_DIR)/$(1).log | head -n 10; exit 1; }
+endef
+
+# $(call checks_make,NAME,TARGET AND ARGUMENTS): a target of another make
+# include, judged by its exit status and summed up by its last line
+define checks_make
+	@mkdir -p $(CHECKS_DIR)
+	@timeout $(CHECKS_TIMEOUT) $(CHECKS_MAKE) $(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
+	line=$$(grep -v '^make' $(CHECKS_DIR)/$(1).log | tail -n 1); \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	printf '%-44s %s  %s\n' "$(1)" "$$verdict" "$${line:-no output (exit $$status)}" \
+	  | tee $(CHECKS_DIR)/$(1).result; \
+	[ $$verdict = PASS ]
+endef
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-em:
+	$(call checks_run,check_em,$(CHECKS_PYTHON) scripts/check_em.py $(CHECKS_DEF) $(CHECKS_IR))
+
+check-taps:
+	$(call checks_run,check_taps,$(CHECKS_PYTHON) scripts/check_taps.py $(CHECKS_DEF))
+
+# $(call clock_run,CORNER,MODE=SDC)
+define clock_run
+check-clocks-$(1)-$(firstword $(subst =, ,$(2))):
+	$$(call checks_run,check_clocks_$(1)_$(firstword $(subst =, ,$(2))),env CLOCK_DEF=$(CHECKS_DEF) \
+	  CLOCK_CORNER=$(1) CLOCK_SDC=$(lastword $(subst =, ,$(2))) \
+	  CLOCK_SPEF=$(CHECKS_SIGNOFF)/parasitics/$(1).spef $(CHECKS_TCL) scripts/check_clocks.tcl)
+endef
+$(foreach corner,$(CHECKS_CORNERS),$(foreach mode,$(CHECKS_MODES),$(eval $(call clock_run,$(corner),$(mode)))))
+
+check-clocks:
+	@$(CHECKS_MAKE) -k $(CLOCK_RUNS)
+
+check-scan-sim:
+	$(call checks_make,scan_sim,scan-sim NETLIST=$(CHECKS_NETLIST))
+
+check-xcheck:
+	$(call checks_make,xcheck,xcheck)
+
+# Every check runs even when an earlier one fails, and each leaves one line
+# in the summary
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/*.result $(CHECKS_DIR)/summary.txt
+	@$(CHECKS_MAKE) -k check-em check-taps $(CLOCK_RUNS) check-scan-sim check-xcheck; \
+	status=$$?; \
+	for name in check_em check_taps $(subst -,_,$(CLOCK_RUNS)) scan_sim xcheck; do \
+	  if [ -f $(CHECKS_DIR)/$$name.result ]; then cat $(CHECKS_DIR)/$$name.result; \
+	  else printf '%-44s %s  %s\n' $$name FAIL "did not run"; fi; \
+	done > $(CHECKS_DIR)/summary.txt; \
+	echo; echo "summary in $(CHECKS_DIR)/summary.txt"; cat $(CHECKS_DIR)/summary.txt; \
+	! grep -q ' FAIL ' $(CHECKS_DIR)/summary.txt && [ $$status -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Bad-input runs
+# ----------------------------------------------------------------------------
+
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+CHECK_CASES  := tests/cases/checks
+CLOCK_CASE    = env CLOCK_CORNER=slow_1p08V_125C CLOCK_SPEF=none CLOCK_DEF=$(1) CLOCK_SDC=$(2) \
+                $(CHECKS_TCL) scripts/check_clocks.tcl
+
+SELFTEST_CASES := selftest-em-good selftest-em-over selftest-em-unplaced selftest-em-missing \
+                  selftest-em-header selftest-taps-good selftest-taps-narrow selftest-taps-keepout \
+                  selftest-taps-count selftest-clocks-good selftest-clocks-trunk selftest-clocks-slew \
+                  selftest-clocks-lead
+
+.PHONY: $(SELFTEST_CASES)
+
+# $(call selftest,NAME,pass|fail,PATTERN,COMMAND): the run must end as
+# expected and print PATTERN, so a bad copy that fails for another reason
+# is caught
+define selftest
+	@mkdir -p $(SELFTEST_DIR)
+	@timeout 600 $(4) > $(SELFTEST_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ $(2) = pass ]; then [ $$status -eq 0 ]; else [ $$status -ne 0 ]; fi; expected=$$?; \
+	if [ $$expected -eq 0 ] && grep -q -E "$(3)" $(SELFTEST_DIR)/$(1).log; then \
+	  echo "$(1): $(if $(filter pass,$(2)),passes,fails) as it should (exit $$status)"; \
+	else \
+	  echo "$(1): should $(2) with \"$(3)\", exit $$status"; \
+	  grep -E '^FAIL|check_' $(SELFTEST_DIR)/$(1).log | head -n 5; exit 1; \
+	fi
+endef
+
+# $(call bad_copy,GOOD,BAD,SED SCRIPT): a copy that must differ from the good
+# case, so a sed that no longer matches is caught
+define bad_copy
+	@mkdir -p $(dir $(2))
+	@sed -e '$(3)' $(1) > $(2)
+	@! cmp -s $(1) $(2) || { echo "bad copy $(2) equals $(1)"; exit 1; }
+endef
+
+selftest-em-good:
+	$(call selftest,$@,pass,worst 81.2% of the derated limit$(comma) on Metal1,\
+	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(CHECK_CASES)/ir)
+
+selftest-em-over:
+	@mkdir -p $(SELFTEST_DIR)/em_over
+	@cp $(CHECK_CASES)/ir/VSS.current.csv $(SELFTEST_DIR)/em_over/
+	$(call bad_copy,$(CHECK_CASES)/ir/VDD.current.csv,$(SELFTEST_DIR)/em_over/VDD.current.csv,2s/2.000e-02$$/6.000e-02/)
+	$(call selftest,$@,fail,TopMetal2 at 111.6% of its derated limit,\
+	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(SELFTEST_DIR)/em_over)
+
+selftest-em-unplaced:
+	@mkdir -p $(SELFTEST_DIR)/em_unplaced
+	@cp $(CHECK_CASES)/ir/VSS.current.csv $(SELFTEST_DIR)/em_unplaced/
+	$(call bad_copy,$(CHECK_CASES)/ir/VDD.current.csv,$(SELFTEST_DIR)/em_unplaced/VDD.current.csv,$$aTopMetal2$(comma)395.0$(comma)5.0$(comma)TopMetal2$(comma)395.0$(comma)9.0$(comma)1.0e-03)
+	$(call selftest,$@,fail,1 rows lie on no VDD shape,\
+	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(SELFTEST_DIR)/em_unplaced)
+
+selftest-em-missing:
+	@mkdir -p $(SELFTEST_DIR)/em_missing
+	@rm -f $(SELFTEST_DIR)/em_missing/*.csv
+	@cp $(CHECK_CASES)/ir/VDD.current.csv $(SELFTEST_DIR)/em_missing/
+	$(call selftest,$@,fail,no current report for VSS,\
+	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(SELFTEST_DIR)/em_missing)
+
+selftest-em-header:
+	@mkdir -p $(SELFTEST_DIR)/em_header
+	@cp $(CHECK_CASES)/ir/VSS.current.csv $(SELFTEST_DIR)/em_header/
+	$(call bad_copy,$(CHECK_CASES)/ir/VDD.current.csv,$(SELFTEST_DIR)/em_header/VDD.current.csv,1s/Current/Power/)
+	$(call selftest,$@,fail,header is,\
+	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(SELFTEST_DIR)/em_header)
+
+selftest-taps-good:
+	$(call selftest,$@,pass,check_taps PASS,$(CHECKS_PYTHON) scripts/check_taps.py $(CHECK_CASES)/grid.def)
+
+selftest-taps-narrow:
+	$(call bad_copy,$(CHECK_CASES)/grid.def,$(SELFTEST_DIR)/taps_narrow.def,s/( -6000 -14000 ) ( 6000 14000 ) + FIXED ( 350000 186000 )/( -4000 -14000 ) ( 4000 14000 ) + FIXED ( 350000 186000 )/)
+	$(call selftest,$@,fail,is 8.00 um wide,$(CHECKS_PYTHON) scripts/check_taps.py $(SELFTEST_DIR)/taps_narrow.def)
+
+selftest-taps-keepout:
+	$(call bad_copy,$(CHECK_CASES)/grid.def,$(SELFTEST_DIR)/taps_keepout.def,s/( 50000 100000 ) ( 50000 200000 )/( 50000 20000 ) ( 50000 200000 )/)
+	$(call selftest,$@,fail,VDD shapes on TopMetal1 inside the keep-out,\
+	  $(CHECKS_PYTHON) scripts/check_taps.py $(SELFTEST_DIR)/taps_keepout.def)
+
+selftest-taps-count:
+	$(call bad_copy,$(CHECK_CASES)/grid.def,$(SELFTEST_DIR)/taps_count.def,/FIXED ( 370000 186000 )/d)
+	$(call selftest,$@,fail,VSS has 2 taps on the north edge,\
+	  $(CHECKS_PYTHON) scripts/check_taps.py $(SELFTEST_DIR)/taps_count.def)
+
+selftest-clocks-good:
+	$(call selftest,$@,pass,check_clocks PASS,$(call CLOCK_CASE,$(CHECK_CASES)/clock.def,$(CHECK_CASES)/clock.sdc))
+
+selftest-clocks-trunk:
+	$(call bad_copy,$(CHECK_CASES)/clock.def,$(SELFTEST_DIR)/clock_trunk.def,s/NEW Metal5 ( 500000 12000 )/NEW Metal5 TAPER ( 500000 12000 )/)
+	$(call selftest,$@,fail,on Metal5 at 0.200 um wide,\
+	  $(call CLOCK_CASE,$(SELFTEST_DIR)/clock_trunk.def,$(CHECK_CASES)/clock.sdc))
+
+selftest-clocks-slew:
+	$(call bad_copy,$(CHECK_CASES)/clock.sdc,$(SELFTEST_DIR)/clock_slew.sdc,s/-clock_path 0.5/-clock_path 0.01/)
+	$(call selftest,$@,fail,over the 10 ps limit,\
+	  $(call CLOCK_CASE,$(CHECK_CASES)/clock.def,$(SELFTEST_DIR)/clock_slew.sdc))
+
+selftest-clocks-lead:
+	$(call bad_copy,$(CHECK_CASES)/clock.def,$(SELFTEST_DIR)/clock_lead.def,s/ ( macro_clock A )//;s/( clkbuf_2 X )/( clkbuf_2 X ) ( macro_clock A )/)
+	$(call selftest,$@,fail,after its slice,\
+	  $(call CLOCK_CASE,$(SELFTEST_DIR)/clock_lead.def,$(CHECK_CASES)/clock.sdc))
+
+checks-selftest:
+	@$(CHECKS_MAKE) -k $(SELFTEST_CASES)
