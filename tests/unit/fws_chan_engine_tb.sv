@@ -162,6 +162,7 @@ module fws_chan_engine_tb;
     int         page;
     bit         dropped;
     int         cycle;
+    bit         pin_busy;
   } grant_t;
 
   typedef struct {
@@ -198,6 +199,7 @@ module fws_chan_engine_tb;
         record.block   = int'(die_block[record.die]);
         record.page    = int'(die_page[record.die]);
         record.cycle   = cycle;
+        record.pin_busy = cmd_valid && !cmd_ready;
         grants.push_back(record);
         if (!record.dropped) die_unit[record.die] = u;
         if (!record.dropped) begin
@@ -292,6 +294,22 @@ module fws_chan_engine_tb;
   bit            seen_beat;
   bit            gap_watch;
 
+  // The cycle in which each command first shows, and no first beat of a
+  // command's data before the cycle after that command is accepted
+  int presented_cycle;
+  bit command_pending;
+
+  always @(negedge clk) begin
+    if (rst_n && cmd_valid && !command_pending) begin
+      command_pending = 1'b1;
+      presented_cycle = cycle;
+    end
+    if (rst_n && data_valid && beat_in_command == 0) begin
+      check(command_count > data_commands,
+            $sformatf("first beat of a command's data presented in cycle %0d before the command was accepted", cycle));
+    end
+  end
+
   // Commands: fields from the grant in order, id counting by one
   always @(posedge clk) begin
     if (rst_n && cmd_valid && cmd_ready) begin
@@ -313,7 +331,14 @@ module fws_chan_engine_tb;
         if (command_count > 0) begin
           check(int'(cmd_data[28:25]) == (last_id + 1) % 16,
                 $sformatf("command id %0d after %0d", cmd_data[28:25], last_id));
+        end else begin
+          check(cmd_data[28:25] == 4'd0, $sformatf("first command id after reset is %0d", cmd_data[28:25]));
         end
+        if (!g.pin_busy) begin
+          check(presented_cycle == g.cycle + 1,
+                $sformatf("command of unit %0d presented in cycle %0d, granted in %0d", g.unit, presented_cycle, g.cycle));
+        end
+        command_pending = 1'b0;
         last_id = int'(cmd_data[28:25]);
         c.die  = g.die;
         c.id   = last_id;
@@ -481,6 +506,7 @@ module fws_chan_engine_tb;
     status_word.delete();
     dones.delete();
     command_count   = 0;
+    command_pending = 1'b0;
     data_commands   = 0;
     last_id         = -1;
     beat_in_command = 0;
