@@ -96,9 +96,8 @@ module fws_die_arbiter_tb;
   int                  flight_die;
   bit                  flight_valid;
 
-  // TOKEN_RATE and TOKEN_CAP reach the buckets a cycle after they change.
-  // A register write takes several cycles to cross anyway, so the interface
-  // leaves this latency free; the settings start from 0 after a reset.
+  // TOKEN_RATE and TOKEN_CAP take effect a cycle after they change, and
+  // start from 0 after a reset
   int rate_value;
   int cap_value;
   int taken_total;
