@@ -80,8 +80,12 @@ proc scenes {corner} {
   return [lmap mode $::env(FLOW_MODES) {string cat $mode _ $corner}]
 }
 
-proc load_stage {name} {
+# Behind the tree the constraints must be read once, with clock_tree_built
+# set: port delays then count from the propagated clock, and a second
+# reading in the same session would add to the ideal delays, not replace them
+proc load_stage {name {tree_built 0}} {
   global flow_dir
+  set ::clock_tree_built $tree_built
   read_libraries
   read_db $flow_dir/$name.odb
   read_constraints

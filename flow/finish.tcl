@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 8_route
+load_stage 8_route 1
 
 check_placement
 check_macros

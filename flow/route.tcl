@@ -4,11 +4,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 7_cts
+load_stage 7_cts 1
 
 set stage 8_route
-set ::clock_tree_built 1
-read_constraints
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -18,6 +16,9 @@ read_constraints
 # Metal2) left the global route over its adjusted capacity on 870 to 4,400
 # gcell edges, and the detailed route closes clean without one.
 set_global_routing_layer_adjustment Metal2-$::env(TOP_SIGNAL_LAYER) 0.0
+
+# The clk trunk keeps to Metal4 and Metal5 with its doubled rule
+set_net_routing -layers Metal4-Metal5 [get_nets [[[[block] findBTerm clk] getNet] getName]]
 
 # No -allow_congestion: a route that ends with overflow stops the stage, and
 # no wire may leave the tracks to make room

@@ -1,0 +1,201 @@
+# ============================================================================
+# clock_repair.tcl   Early macro clocks and repair behind the tree
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 7_1_tree 1
+
+set stage 7_cts
+set macro_clock_pins {A_CLK A_BIST_CLK}
+set trunk [[[block] findBTerm clk] getNet]
+set macros {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Early macro clocks
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set macro_lead     0.90
+set tap_reach   1500.0
+set tap_buffer     sg13g2_buf_8
+set pin_buffer     sg13g2_buf_4
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max]
+}
+
+# g_bank[3].u_slice for a bank, u_desc_table for both descriptor macros
+proc slice_of {macro_name} {
+  regsub {(\.g_macro\\?\[\d+\\?\])?\.u_sram\.u_macro$} $macro_name {} slice
+  return $slice
+}
+
+# Buffers of the ungated core clock tree, which reach the clk pin through
+# buffers alone, with their places
+proc on_core_trunk {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL"} {
+    if {[$net getName] eq [$::trunk getName]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set tree_drivers {}
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![on_core_trunk $inst]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend tree_drivers [list $inst [microns $x] [microns $y]]
+}
+
+# Picks the tree buffer whose output, plus the delay of the macro's own tap,
+# arrives closest to the target. Early levels of the tree lie in the south
+# band, far from the upper banks, so distance costs 0.1 ns a millimetre
+# rather than barring a buffer.
+proc best_driver {pin_x pin_y target tap_delay} {
+  global tree_drivers tap_reach
+  set best {}
+  foreach driver $tree_drivers {
+    lassign $driver inst x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $tap_reach} {
+      continue
+    }
+    set error [expr {abs([pin_arrival "[$inst getName]/X"] + $tap_delay - $target) + 1e-4 * $distance}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $inst]
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no core clock buffer within $tap_reach um of $pin_x $pin_y"
+  }
+  return [lindex $best 1]
+}
+
+set taps {}
+foreach macro $macros {
+  set name  [$macro getName]
+  set slice [slice_of $name]
+
+  # Mean clock arrival of the slice's own registers
+  set arrivals {}
+  foreach inst [[block] getInsts] {
+    if {[string first "$slice." [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL"} {
+      lappend arrivals [pin_arrival "[$inst getName]/CLK"]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    flow_fail "no registers found for the slice of $name"
+  }
+  set slice_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$slice_arrival - $macro_lead}]
+
+  set pin_box [[$macro findITerm A_CLK] getBBox]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set driver [best_driver $pin_x $pin_y $target 0.30]
+
+  # Two tap buffers: one beside the tree buffer that feeds it, so the tree's
+  # nets carry no long branch, and one at the macro's clock pin. The macro's
+  # input hold grows with the slew at A_CLK, by 0.4 ns behind a long wire.
+  set base "macro_clock_[regsub -all {[^A-Za-z0-9]+} [regsub {\.u_sram\.u_macro$} $name {}] _]"
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $tap_buffer] ${base}_far]
+  set near   [odb::dbInst_create [block] [[ord::get_db] findMaster $pin_buffer] ${base}_near]
+  set long_net  [odb::dbNet_create [block] ${base}_wire]
+  set clock_net [odb::dbNet_create [block] ${base}_net]
+  $long_net  setSigType CLOCK
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm X] getNet]
+  [$buffer findITerm X] connect $long_net
+  [$near findITerm A] connect $long_net
+  [$near findITerm X] connect $clock_net
+  foreach pin $macro_clock_pins {
+    [$macro findITerm $pin] connect $clock_net
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  set below [expr {$pin_y < [microns [[$macro getBBox] yMin]] + 1.0}]
+  $near setLocation [dbu $pin_x] [dbu [expr {$below ? $pin_y - 6.0 : $pin_y + 6.0}]]
+  $buffer setPlacementStatus PLACED
+  $near setPlacementStatus PLACED
+  set_dont_touch [$near getName]
+  lappend taps [list $macro $buffer $driver $slice_arrival $target $pin_x $pin_y]
+}
+
+detailed_placement
+connect_supplies
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A second choice of tap, now that the delay of each tap buffer and its wire
+# is known
+set retapped {}
+foreach tap $taps {
+  lassign $tap macro buffer driver slice_arrival target pin_x pin_y
+  set tap_delay [expr {[pin_arrival "[$macro getName]/A_CLK"] - [pin_arrival "[$driver getName]/X"]}]
+  set better [best_driver $pin_x $pin_y $target $tap_delay]
+  if {$better ne $driver} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$better findITerm X] getNet]
+    $buffer setLocation {*}[$better getLocation]
+  }
+  set_dont_touch [$buffer getName]
+  lappend retapped [list $macro $buffer $better $slice_arrival $target $pin_x $pin_y]
+}
+detailed_placement
+connect_supplies
+estimate_parasitics -placement
+
+set lead_report [open $report_dir/$stage.macro_clock.rpt w]
+puts $lead_report [format "%-44s %8s %8s %8s" macro slice_ns macro_ns lead_ns]
+foreach tap $retapped {
+  lassign $tap macro buffer driver slice_arrival
+  set macro_arrival [pin_arrival "[$macro getName]/A_CLK"]
+  puts $lead_report [format "%-44s %8.3f %8.3f %8.3f" [$macro getName] \
+    $slice_arrival $macro_arrival [expr {$slice_arrival - $macro_arrival}]]
+}
+close $lead_report
+puts [exec cat $report_dir/$stage.macro_clock.rpt]
+
+# ----------------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------------
+
+repair_timing -setup
+repair_timing -hold -hold_margin 0.10
+detailed_placement
+connect_supplies
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+check_placement
+check_macros
+check_supplies
+check_constraints $stage
+
+estimate_parasitics -placement
+report_stage_timing $stage
+report_clock_skew > $report_dir/$stage.skew.rpt
+report_design_area > $report_dir/$stage.area.rpt
+
+save_stage $stage
