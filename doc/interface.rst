@@ -186,7 +186,10 @@ A unit that meets its close condition requests the die pick of section 3.3
 in every cycle, and is closed and queued in the cycle in which a pick is
 taken for it. The die must not be any ``avoid_die`` named by the unit's
 pages. Until then a one-page unit is still open and can take its second page,
-and the close condition is checked again. A closed unit waits in its
+and the close condition is checked again. The pin registers, the close
+request and the pick take up to four cycles, so a descriptor accepted up to
+four cycles after the idle time is reached may still join the unit, and one
+accepted later never does when a die is eligible. A closed unit waits in its
 channel's queue, in order, until its transfer starts.
 
 3.3 Die pick
