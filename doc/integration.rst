@@ -170,9 +170,10 @@ The design specification, section 11, gives the model that checks it.
 * It accepts refetches whatever its write-back port is doing, so
   ``cache_refetch_ready`` never depends on ``cache_wb_ready``. Otherwise the
   block stops once every tag waits for a refetch.
-* It sends the new data of a re-dirtied line at least one cycle after the
-  notice, because a write-back at the pins in the cycle of the notice is
-  canceled with the old one.
+* It sends the new descriptor of a re-dirtied line at least two cycles after
+  the notice, because a write-back accepted in the cycle of the notice is
+  canceled with the old one, and one accepted in the next cycle may be (the
+  interface specification, section 3.6).
 
 9 Test
 ======
