@@ -196,6 +196,7 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+set figures {}
 puts ""
 puts [format "%-6s %9s %8s %8s %8s %8s %9s %9s" clock registers min_ns mean_ns max_ns skew_ns slew_ps limit_ps]
 array set register_arrival {}
@@ -272,6 +273,7 @@ foreach clock [all_clocks] {
   set limit_text [expr {[info exists slew_limit($name)] ? [format %.0f [expr {1000 * $slew_limit($name)}]] : "none"}]
   puts [format "%-6s %9d %8.3f %8.3f %8.3f %8.3f %9.0f %9s" $name [llength $leaves] \
     $low [mean $arrivals] $high [expr {$high - $low}] [expr {1000 * $worst_slew}] $limit_text]
+  lappend figures [format "%s skew %.3f ns" $name [expr {$high - $low}]]
 
   if {[info exists slew_limit($name)]} {
     set over 0
@@ -301,6 +303,7 @@ if {[array size slew_limit] == 0} {
 
 puts ""
 puts [format "%-46s %-6s %9s %9s %9s %8s" macro clock registers slice_ns macro_ns lead_ns]
+set leads {}
 foreach entry [lsort -dictionary -index 1 $macro_pins] {
   lassign $entry name pin_name macro_arrival
   set macro [file dirname $pin_name]
@@ -318,12 +321,16 @@ foreach entry [lsort -dictionary -index 1 $macro_pins] {
   set lead [expr {$slice_arrival - $macro_arrival}]
   puts [format "%-46s %-6s %9d %9.3f %9.3f %8.3f" $pin_name \
     $name [llength $arrivals] $slice_arrival $macro_arrival $lead]
+  lappend leads $lead
   if {$lead <= 0.0} {
     fault [format "%s is clocked %.3f ns after its slice's registers" $macro [expr {-$lead}]]
   }
 }
 if {[llength $macro_pins] == 0} {
   note "no macro clock pin found"
+}
+if {[llength $leads] > 0} {
+  lappend figures [format "macro lead %.3f to %.3f ns" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 
 # ----------------------------------------------------------------------------
@@ -455,9 +462,10 @@ foreach net $trunk {
 # Result
 # ----------------------------------------------------------------------------
 
+set run "$corner [file rootname [file tail $sdc_file]]"
 puts ""
 if {[llength $faults] > 0} {
-  puts "check_clocks FAIL: $corner [file rootname [file tail $sdc_file]], [llength $faults] faults, first: [lindex $faults 0]"
+  puts "check_clocks FAIL: $run, [join $figures {, }], [llength $faults] faults, first: [lindex $faults 0]"
   exit 1
 }
-puts "check_clocks PASS: $corner [file rootname [file tail $sdc_file]], trunk on rule, no macro clocked after its slice"
+puts "check_clocks PASS: $run, [join $figures {, }], trunk on rule"

@@ -4,6 +4,7 @@
 
 import argparse
 import csv
+import glob
 import os
 import re
 import sys
@@ -274,6 +275,10 @@ def nearest_array(index, cut_layer, points):
 
 
 worst = {}
+supply_names = {net.getName() for net in supply_nets}
+for path in sorted(glob.glob(os.path.join(arguments.report_dir, "*.current.csv"))):
+    if os.path.basename(path)[:-len(".current.csv")] not in supply_names:
+        fault(f"{path} is for a net that the layout does not hold as a supply")
 
 
 def judge(layer, kind, ratio, figure, where):

@@ -34,7 +34,8 @@ define checks_run
 	@timeout $(CHECKS_TIMEOUT) $(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
 	line=$$(grep -E '^check_[a-z]+ (PASS|FAIL)' $(CHECKS_DIR)/$(1).log | tail -n 1); \
 	if [ $$status -eq 0 ] && echo "$$line" | grep -q '^check_[a-z]* PASS'; then verdict=PASS; else verdict=FAIL; fi; \
-	printf '%-44s %s  %s\n' "$(1)" "$$verdict" "$${line:-no result line (exit $$status)}" \
+	text=$${line#*: }; [ -n "$$line" ] || text="no result line (exit $$status)"; \
+	printf '%-40s %s  %s\n' "$(1)" "$$verdict" "$$text" \
 	  | tee $(CHECKS_DIR)/$(1).result; \
 	[ $$verdict = PASS ] || { grep '^FAIL' $(CHECKS_DIR)/$(1).log | head -n 10; exit 1; }
 endef
@@ -44,9 +45,9 @@ endef
 define checks_make
 	@mkdir -p $(CHECKS_DIR)
 	@timeout $(CHECKS_TIMEOUT) $(CHECKS_MAKE) $(2) > $(CHECKS_DIR)/$(1).log 2>&1; status=$$?; \
-	line=$$(grep -v '^make' $(CHECKS_DIR)/$(1).log | tail -n 1); \
+	line=$$(grep -v '^make.*Error\|^make.*Leaving\|^make.*Entering' $(CHECKS_DIR)/$(1).log | grep . | tail -n 1); \
 	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-	printf '%-44s %s  %s\n' "$(1)" "$$verdict" "$${line:-no output (exit $$status)}" \
+	printf '%-40s %s  %s\n' "$(1)" "$$verdict" "$${line:-no output (exit $$status)}" \
 	  | tee $(CHECKS_DIR)/$(1).result; \
 	[ $$verdict = PASS ]
 endef
@@ -88,7 +89,7 @@ own-checks:
 	status=$$?; \
 	for name in check_em check_taps $(subst -,_,$(CLOCK_RUNS)) scan_sim xcheck; do \
 	  if [ -f $(CHECKS_DIR)/$$name.result ]; then cat $(CHECKS_DIR)/$$name.result; \
-	  else printf '%-44s %s  %s\n' $$name FAIL "did not run"; fi; \
+	  else printf '%-40s %s  %s\n' $$name FAIL "did not run"; fi; \
 	done > $(CHECKS_DIR)/summary.txt; \
 	echo; echo "summary in $(CHECKS_DIR)/summary.txt"; cat $(CHECKS_DIR)/summary.txt; \
 	! grep -q ' FAIL ' $(CHECKS_DIR)/summary.txt && [ $$status -eq 0 ]
