@@ -275,6 +275,7 @@ def nearest_array(index, cut_layer, points):
 
 
 worst = {}
+pin_worst = {}
 supply_names = {net.getName() for net in supply_nets}
 for path in sorted(glob.glob(os.path.join(arguments.report_dir, "*.current.csv"))):
     if os.path.basename(path)[:-len(".current.csv")] not in supply_names:
@@ -282,8 +283,9 @@ for path in sorted(glob.glob(os.path.join(arguments.report_dir, "*.current.csv")
 
 
 def judge(layer, kind, ratio, figure, where):
-    if layer not in worst or ratio > worst[layer][1]:
-        worst[layer] = (kind, ratio, figure, where)
+    table = pin_worst if kind == "pin" else worst
+    if layer not in table or ratio > table[layer][1]:
+        table[layer] = (kind, ratio, figure, where)
 
 
 for net in supply_nets:
@@ -306,7 +308,6 @@ for net in supply_nets:
         used_vias = []
         pin_rows = 0
         nearby = 0
-        pin_worst = 0.0
         for line, row in enumerate(reader, start=2):
             if len(row) != len(COLUMNS):
                 fault(f"{path}:{line}: {len(row)} fields, not {len(COLUMNS)}")
@@ -344,9 +345,7 @@ for net in supply_nets:
                 density = current / width
                 if kind == "pin":
                     pin_rows += 1
-                    pin_worst = max(pin_worst, density / limit)
-                    continue
-                judge(layer0, "wire", density / limit,
+                judge(layer0, kind, density / limit,
                       f"{density:.3f} mA/um over {width:.2f} um", f"{name} {points[0]} {points[1]}")
                 continue
 
@@ -391,7 +390,7 @@ for net in supply_nets:
                   f"{name} {'/'.join(sorted(record['names']))} at ({(x0 + x1) / 2:.2f}, {(y0 + y1) / 2:.2f})")
         print(f"{name}: {segments} rows from {path}, {len(used_vias)} via arrays, "
               f"{nearby} via rows placed by the nearest array, "
-              f"{pin_rows} rows on cell and macro pins not judged (worst {pin_worst:.1%})")
+              f"{pin_rows} rows on cell and macro pins")
 
 # ----------------------------------------------------------------------------
 # Result
@@ -407,6 +406,17 @@ for net_layer in tech.getLayers():
         print(f"{layer:<10} {kind:<5} {ratio:8.1%}  {figure:<32} {where}")
         if ratio > 1.0:
             fault(f"{layer} at {ratio:.1%} of its derated limit ({where})")
+
+# Supply pins of cells and macros are their own layouts' metal, so they are
+# shown and not judged
+if pin_worst:
+    print()
+    print("Supply pins of cells and macros, not judged")
+    for net_layer in tech.getLayers():
+        layer = net_layer.getName()
+        if layer in pin_worst:
+            kind, ratio, figure, where = pin_worst[layer]
+            print(f"{layer:<10} {kind:<5} {ratio:8.1%}  {figure:<32} {where}")
 
 if not worst:
     fault("no segment was judged")
