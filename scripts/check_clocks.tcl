@@ -130,10 +130,12 @@ if {$spef_file ne "none" && [file exists $spef_file]} {
     give_up "cannot read $spef_file: $message"
   }
   puts "parasitics $spef_file"
+  set wires extracted
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
   note "no extracted parasitics ($spef_file), wires estimated from placement"
+  set wires estimated
 }
 
 # Limit per clock name, the smallest one that names it
@@ -462,7 +464,7 @@ foreach net $trunk {
 # Result
 # ----------------------------------------------------------------------------
 
-set run "$corner [file rootname [file tail $sdc_file]]"
+set run "$corner [file rootname [file tail $sdc_file]] with $wires wires"
 puts ""
 if {[llength $faults] > 0} {
   puts "check_clocks FAIL: $run, [join $figures {, }], [llength $faults] faults, first: [lindex $faults 0]"
