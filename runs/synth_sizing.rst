@@ -32,6 +32,23 @@ D   Cells    Logic    Combinational  Flip-flops  Clock gates  Buffers  Ties
 
 Each die adds about 900 cells, against the 550 of the plan.
 
+The standard-cell area of each netlist, without the macros (1,942,929 um2
+for all 14), is listed below. The scan column swaps every flip-flop for its
+scan twin of the same drive (49.0 to 63.5 um2 for the common one) and adds
+nothing else.
+
+==  ============  ============
+D   Cells (um2)   With scan
+==  ============  ============
+3   601,579       707,075
+4   652,305       764,500
+5   704,304       823,220
+6   754,145       879,738
+==  ============  ============
+
+The package value of 3 with the RTL of the following hour gives 614,649 um2,
+and 720,879 um2 with scan.
+
 3 Placed estimate
 =================
 
