@@ -13,7 +13,6 @@ module fws_chan_engine_tb;
   localparam int  ENGINE       = 2;
   localparam int  READ_LATENCY = 4;
   localparam int  UNIT_GAP_MAX = 8;
-  localparam int  TIMER_SLACK  = 3;
   localparam int  CHARGE_MAX   = (1 << CHARGE_W) - 1;
   localparam int  LONG_PROGRAM = CHARGE_MAX + 10000;
   localparam int  DPC          = DIES_PER_CHANNEL;
@@ -388,8 +387,13 @@ module fws_chan_engine_tb;
           command_t c;
           c = commands.pop_front();
           beat_in_command = 0;
-          status_due.push_back(cycle + program_time[c.die]);
-          status_word.push_back({8'h00, 4'(c.id), fail_next[c.die], 3'(c.die)});
+          last_beat_cycle[c.die] = cycle;
+          if (skip_status[c.die]) begin
+            skip_status[c.die] = 1'b0;
+          end else begin
+            status_due.push_back(cycle + program_time[c.die]);
+            status_word.push_back({8'h00, 4'(c.id), fail_next[c.die], 3'(c.die)});
+          end
         end
       end
       seen_beat = 1'b1;
@@ -434,6 +438,24 @@ module fws_chan_engine_tb;
 
   done_t dones [$];
   int    strays;
+  int    last_beat_cycle   [DPC];
+  int    status_pin_cycle  [DPC];
+  bit    skip_status       [DPC];
+
+  // The timer counts from the cycle after the last data beat is accepted to
+  // the cycle the status is accepted; a status ahead of the last beat gives 0
+  always @(posedge clk) begin
+    if (rst_n && sts_valid && sts_ready && sts_data[2:0] < DPC) begin
+      status_pin_cycle[sts_data[2:0]] = cycle;
+    end
+  end
+
+  function automatic int expected_charge(int die);
+    int count;
+    if (last_beat_cycle[die] < 0 || status_pin_cycle[die] <= last_beat_cycle[die]) return 0;
+    count = status_pin_cycle[die] - last_beat_cycle[die];
+    return (count > CHARGE_MAX) ? CHARGE_MAX : count;
+  endfunction
 
   always @(posedge clk) begin
     if (rst_n && done_valid) begin
@@ -441,6 +463,9 @@ module fws_chan_engine_tb;
       d.die    = int'(done_die);
       d.fail   = done_fail;
       d.charge = int'(done_charge);
+      check(d.charge == expected_charge(d.die),
+            $sformatf("charge %0d for die %0d, expected %0d", d.charge, d.die, expected_charge(d.die)));
+      last_beat_cycle[d.die] = -1;
       d.cycle  = cycle;
       dones.push_back(d);
     end
@@ -487,6 +512,9 @@ module fws_chan_engine_tb;
       die_page[d]        = PAGE_W'(3 * d);
       program_time[d]    = 50 + 10 * d;
       fail_next[d]       = 1'b0;
+      last_beat_cycle[d]  = -1;
+      status_pin_cycle[d] = -1;
+      skip_status[d]      = 1'b0;
     end
     for (int u = 0; u < UNITS; u++) begin
       unit_mask[u]    = 2'b11;
@@ -698,8 +726,6 @@ module fws_chan_engine_tb;
 
   // Status matching, stray statuses and the program timer
   task automatic test_status();
-    int charge_first;
-    int offset;
     do_reset();
 
     // A status for a die with nothing outstanding is stray
@@ -717,9 +743,7 @@ module fws_chan_engine_tb;
     wait_idle("second program", 20000);
     check(dones.size() == 2, $sformatf("%0d statuses matched, expected 2", dones.size()));
     if (dones.size() == 2) begin
-      offset = dones[0].charge - 200;
-      check(offset >= -TIMER_SLACK && offset <= TIMER_SLACK,
-            $sformatf("charge %0d for a program time of 200 cycles", dones[0].charge));
+      check(dones[0].charge == 200, $sformatf("charge %0d for a program time of 200 cycles", dones[0].charge));
       check(dones[1].charge - dones[0].charge == 1234 - 200,
             $sformatf("charges %0d and %0d for program times 200 and 1234", dones[0].charge, dones[1].charge));
       check(!dones[0].fail && dones[1].fail, "fail bit of the status not passed on");
@@ -735,16 +759,31 @@ module fws_chan_engine_tb;
     check(strays == 2 && dones.size() == 2, "status with a wrong id not dropped");
     check(die_busy[LAST_DIE], "stray status ended the program");
 
-    // A die number the channel does not have is stray
+    // Die numbers the channel does not have are stray
     inject_status({8'h00, 4'(last_id), 1'b0, 3'd7});
     tick(6);
-    check(strays == 3 && dones.size() == 2, "status of die 7 not dropped");
+    inject_status({8'h00, 4'(last_id), 1'b0, 3'(DPC)});
+    tick(6);
+    check(strays == 4 && dones.size() == 2, "status of a die the channel lacks not dropped");
 
     // The timer holds at its largest value
     wait_idle("long program", LONG_PROGRAM + 20000);
     check(dones.size() == 3 && dones[2].charge == CHARGE_MAX,
           $sformatf("charge after a program of %0d cycles is %0d, expected %0d", LONG_PROGRAM,
                     dones.size() == 3 ? dones[2].charge : -1, CHARGE_MAX));
+
+    // A status accepted ahead of the command's last data beat charges 0
+    skip_status[0] = 1'b1;
+    push_one(3, 0);
+    tick(1500);
+    check(die_busy[0] && command_count == 4, "no program running for the early status");
+    inject_status({8'h00, 4'(last_id), 1'b0, 3'd0});
+    tick(6);
+    check(dones.size() == 4 && dones[3].charge == 0,
+          $sformatf("status ahead of the last beat: %0d matched, charge %0d", dones.size(),
+                    dones.size() == 4 ? dones[3].charge : -1));
+    wait_idle("early status", 20000);
+    check(strays == 4, "stray status around the early status");
   endtask
 
   // --------------------------------------------------------------------------
