@@ -458,6 +458,26 @@ module fws_page_table_tb;
     unit = bank0 / 2;
     do_reserve("reserve the partner", bank0 ^ 1, bank1);
     idle_expired = 1'b1;
+    tick(CLOSE_WAIT);
+    begin
+      int requested;
+      int alternations;
+      bit last_seen;
+      requested    = 0;
+      alternations = 0;
+      last_seen    = 1'b0;
+      for (int c = 0; c < 10; c++) begin
+        bit seen;
+        #1.0;
+        seen = close_request === 1'b1 && int'(close_unit) == unit;
+        if (seen) requested++;
+        if (c > 0 && seen != last_seen) alternations++;
+        last_seen = seen;
+        tick();
+      end
+      check(requested == 5 && alternations == 9,
+            $sformatf("unit over a reservation requested its close in %0d of 10 cycles, expected every second", requested));
+    end
     take_close("close over a reservation", unit, '0, 6, 1'b1);
     idle_expired = 1'b0;
     tick();
