@@ -308,6 +308,7 @@ for net in supply_nets:
         used_vias = []
         pin_rows = 0
         nearby = 0
+        side_by_side = defaultdict(list)
         for line, row in enumerate(reader, start=2):
             if len(row) != len(COLUMNS):
                 fault(f"{path}:{line}: {len(row)} fields, not {len(COLUMNS)}")
@@ -328,10 +329,16 @@ for net in supply_nets:
                 if problem:
                     fault(f"{path}:{line}: {problem}")
                     continue
-                shapes = [payload for _, payload in wires[name].holding(layer0, points)]
-                grid = [width for width, kind in shapes if kind == "grid"]
+                held = wires[name].holding(layer0, points)
+                shapes = [payload for _, payload in held]
+                grid = [(payload[0], box) for box, payload in held if payload[1] == "grid"]
                 if grid:
-                    width, kind = max(grid), "grid"
+                    width, box = max(grid)
+                    kind = "grid"
+                    along = 0 if box[2] - box[0] >= box[3] - box[1] else 1
+                    start, end = sorted((points[0][along], points[1][along]))
+                    if end > start:
+                        side_by_side[(layer0, box)].append((start, end, current))
                 elif shapes:
                     width, kind = max(width for width, _ in shapes), "pin"
                 else:
@@ -372,6 +379,28 @@ for net in supply_nets:
                 used_vias.append((cut_layer, record))
             record["current"] += current
             record["rows"] += 1
+
+        # The solver meshes a wide strap near vias with nodes side by side,
+        # so rows that run in parallel share one cross-section: their
+        # currents are added wherever they overlap along the strap
+        for (layer, box), spans in side_by_side.items():
+            if len(spans) < 2:
+                continue
+            width = min(box[2] - box[0], box[3] - box[1])
+            limit, _ = limit_of(layer)
+            events = sorted([(start, current, 1) for start, _, current in spans] +
+                            [(end, -current, -1) for _, end, current in spans])
+            total, rows = 0.0, 0
+            for index, (place, change, count) in enumerate(events):
+                total += change
+                rows += count
+                following = events[index + 1][0] if index + 1 < len(events) else place
+                if rows > 1 and following > place:
+                    density = total / width
+                    judge(layer, "grid", density / limit,
+                          f"{density:.3f} mA/um over {width:.2f} um, {rows} rows",
+                          f"{name} strap ({box[0]:.2f}, {box[1]:.2f}) ({box[2]:.2f}, {box[3]:.2f}) "
+                          f"from {place:.2f} to {following:.2f}")
 
         if segments == 0:
             fault(f"{path} holds no segment")

@@ -103,8 +103,8 @@ CHECK_CASES  := tests/cases/checks
 CLOCK_CASE    = env CLOCK_CORNER=slow_1p08V_125C CLOCK_SPEF=none CLOCK_DEF=$(1) CLOCK_SDC=$(2) \
                 $(CHECKS_TCL) scripts/check_clocks.tcl
 
-SELFTEST_CASES := selftest-em-good selftest-em-over selftest-em-unplaced selftest-em-missing \
-                  selftest-em-header selftest-taps-good selftest-taps-narrow selftest-taps-keepout \
+SELFTEST_CASES := selftest-em-good selftest-em-over selftest-em-parallel selftest-em-unplaced \
+                  selftest-em-missing selftest-em-header selftest-taps-good selftest-taps-narrow selftest-taps-keepout \
                   selftest-taps-count selftest-clocks-good selftest-clocks-trunk selftest-clocks-slew \
                   selftest-clocks-lead
 
@@ -143,6 +143,14 @@ selftest-em-over:
 	$(call bad_copy,$(CHECK_CASES)/ir/VDD.current.csv,$(SELFTEST_DIR)/em_over/VDD.current.csv,2s/2.000e-02$$/6.000e-02/)
 	$(call selftest,$@,fail,TopMetal2 at 111.6% of its derated limit,\
 	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(SELFTEST_DIR)/em_over)
+
+# Two rows side by side in one strap, each under the limit and over it together
+selftest-em-parallel:
+	@mkdir -p $(SELFTEST_DIR)/em_parallel
+	@cp $(CHECK_CASES)/ir/VSS.current.csv $(SELFTEST_DIR)/em_parallel/
+	$(call bad_copy,$(CHECK_CASES)/ir/VDD.current.csv,$(SELFTEST_DIR)/em_parallel/VDD.current.csv,s/80.0000$(comma)1.600e-02$$/80.0000$(comma)2.400e-02/)
+	$(call selftest,$@,fail,TopMetal1 at 114.3% of its derated limit,\
+	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(SELFTEST_DIR)/em_parallel)
 
 selftest-em-unplaced:
 	@mkdir -p $(SELFTEST_DIR)/em_unplaced
