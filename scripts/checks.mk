@@ -104,9 +104,9 @@ CLOCK_CASE    = env CLOCK_CORNER=slow_1p08V_125C CLOCK_SPEF=none CLOCK_DEF=$(1) 
                 $(CHECKS_TCL) scripts/check_clocks.tcl
 
 SELFTEST_CASES := selftest-em-good selftest-em-over selftest-em-parallel selftest-em-unplaced \
-                  selftest-em-missing selftest-em-header selftest-taps-good selftest-taps-narrow selftest-taps-keepout \
-                  selftest-taps-count selftest-clocks-good selftest-clocks-trunk selftest-clocks-slew \
-                  selftest-clocks-lead
+                  selftest-em-missing selftest-em-header \
+                  selftest-taps-good selftest-taps-narrow selftest-taps-keepout selftest-taps-count \
+                  selftest-clocks-good selftest-clocks-trunk selftest-clocks-slew selftest-clocks-lead
 
 .PHONY: $(SELFTEST_CASES)
 
