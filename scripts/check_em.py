@@ -310,6 +310,8 @@ for net in supply_nets:
         nearby = 0
         side_by_side = defaultdict(list)
         for line, row in enumerate(reader, start=2):
+            if not row:
+                continue
             if len(row) != len(COLUMNS):
                 fault(f"{path}:{line}: {len(row)} fields, not {len(COLUMNS)}")
                 continue
