@@ -57,7 +57,7 @@ synth: $(SYNTH_DIR)/fws_top.v
 NETLIST ?= $(SYNTH_DIR)/fws_top.v
 EQ_DIR  ?= $(SYNTH_DIR)/eqcheck
 
-eqcheck: $(SYNTH_DIR)/fws_top.v
+eqcheck: $(SYNTH_DIR)/fws_top.v $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top fws_top $(addprefix --lib ,$(CELL_LIB) $(MACRO_LIBS)) \
