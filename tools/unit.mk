@@ -62,7 +62,7 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 
 UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-mbist unit-sizes
 
-.PHONY: test-units $(UNIT_TESTS) xcheck xcheck-bad scan-sim
+.PHONY: test-units $(UNIT_TESTS) xcheck xcheck-bad xcheck-netlist scan-sim
 
 # Every bench runs even when an earlier one fails
 test-units:
@@ -121,6 +121,12 @@ XCHECK_BAD ?=
 xcheck-bad:
 	@test -n "$(XCHECK_RTL)" -a -f "$(XCHECK_BAD)" || { echo "set XCHECK_RTL and XCHECK_BAD"; exit 1; }
 	$(call unit_run,fws_xcheck_bad,fws_xcheck_tb,tests/unit/fws_unit_pkg.sv $(patsubst $(XCHECK_RTL),$(XCHECK_BAD),$(TOP_RTL)) $(KIT_CELLS) $(KIT_SRAMS) tests/xcheck/fws_xcheck_tb.sv)
+
+# The same check on a stitched netlist, whose scan outputs come from the
+# chains' last flip-flops
+xcheck-netlist:
+	@test "$(origin NETLIST)" = "command line" -a -f "$(NETLIST)" || { echo "give NETLIST=<stitched netlist of fws_top>"; exit 1; }
+	$(call unit_run,fws_xcheck_netlist,fws_xcheck_tb,-nospecify tests/unit/fws_unit_pkg.sv $(KIT_CELLS) $(KIT_SRAMS) $(NETLIST) tests/xcheck/fws_xcheck_tb.sv)
 
 # ----------------------------------------------------------------------------
 # Scan shift on a stitched netlist
