@@ -141,6 +141,35 @@ proc is_sync_first {entry} {
   return [string match *$::sync_first_stage* [[lindex $entry 0] getName]]
 }
 
+# The scan outputs are timed against clk, so a chain that ends on a pclk or
+# tck register makes a crossing at its port. The clock is traced back
+# through buffers, inverters and clock gates: a core register reaches the clk
+# pin, the others meet their test clock mux first.
+proc on_core_clock {entry} {
+  set net [[[lindex $entry 0] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    switch -glob $cell {
+      sg13g2_buf*   -
+      sg13g2_inv*   { set input A }
+      sg13g2_slgcp* -
+      sg13g2_lgcp*  { set input CLK }
+      default       { return 0 }
+    }
+    set net [[[$driver getInst] findITerm $input] getNet]
+  }
+  return 0
+}
+
 # A driver whose outputs drive nothing any more goes, with its own dead
 # drivers, such as the tie and buffers that held a scan output low.
 proc remove_dead_drivers {net} {
@@ -182,10 +211,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr start $count
   set order [concat [strip_order $body $strip_height] $tail]
 
-  # Keep a synchronizer's first stage off the end of the chain
+  # End on a core register that is no synchronizer's first stage
   set last [expr {[llength $order] - 1}]
   set swap $last
-  while {$swap > 0 && [is_sync_first [lindex $order $swap]]} {
+  while {$swap > 0 && [llength $tail] == 0
+         && ([is_sync_first [lindex $order $swap]] || ![on_core_clock [lindex $order $swap]])} {
     incr swap -1
   }
   if {$swap != $last} {

@@ -45,7 +45,7 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 # Metal5 straps cross the Metal4 VDD!, VDDARRAY! and VSS! pins of every macro
 # and end at its halo, so the spines keep Metal5 for the read and write buses.
 set macro_halo  5.0
-set m5_width    4.0
+set m5_width    6.0
 set m5_pitch   24.0
 set m5_offset   4.0
 
