@@ -12,6 +12,7 @@ SEED        ?= 1
 PERIOD_NS   ?= 8.333
 SIM_THREADS ?= 4
 SIM_TIMEOUT ?= 600
+SIM_ARGS    ?=
 
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 DESIGN_KEY   = python3 -c "import json, sys; d = json.load(open('design.json')); print(' '.join(eval(sys.argv[1])))"
@@ -42,7 +43,7 @@ VLT_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 sim:
 	mkdir -p $(SIM_DIR)
 	timeout $(SIM_TIMEOUT) poppy sim $(SIM_FLAGS) $(SIM_MODELS) $(RTL_FILES) $(TB_FILES) \
-	  --top fws_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) \
+	  --top fws_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED) $(SIM_ARGS) +period_ns=$(PERIOD_NS) \
 	  2>&1 | tee $(SIM_DIR)/$(TEST).log
 	grep -qx "BENCH PASS" $(SIM_DIR)/$(TEST).log && ! grep -q "BENCH FAIL" $(SIM_DIR)/$(TEST).log
 
@@ -65,6 +66,6 @@ sim-build:
 	poppy verilate $(VLT_FLAGS) $(SIM_MODELS) $(RTL_FILES) $(TB_FILES) > $(SIM_DIR)/build.log 2>&1
 
 sim-fast:
-	timeout $(SIM_TIMEOUT) $(SIM_DIR)/obj/bench +test=$(TEST) +seed=$(SEED) +period_ns=$(PERIOD_NS) \
+	timeout $(SIM_TIMEOUT) $(SIM_DIR)/obj/bench +test=$(TEST) +seed=$(SEED) $(SIM_ARGS) +period_ns=$(PERIOD_NS) \
 	  2>&1 | tee $(SIM_DIR)/$(TEST).fast.log
 	grep -qx "BENCH PASS" $(SIM_DIR)/$(TEST).fast.log && ! grep -q "BENCH FAIL" $(SIM_DIR)/$(TEST).fast.log
