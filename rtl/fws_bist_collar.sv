@@ -77,7 +77,7 @@ module fws_bist_collar
       check_pipe  <= '0;
       expect_pipe <= '0;
     end else begin
-      check_pipe  <= {check_pipe[1:0], cmd.check && cmd.ren && selected};
+      check_pipe  <= {check_pipe[1:0], cmd.check && selected};
       expect_pipe <= {expect_pipe[1:0], cmd.data};
     end
   end
