@@ -134,7 +134,7 @@ module fws_scan_tb;
     .tdo                 (tdo)
   );
 
-  // One 25 MHz shift clock; in test mode it also clocks the APB and TAP
+  // One 25 MHz shift clock, which in test mode also clocks the APB and TAP
   // flip-flops through the clock muxes
   initial begin
     #5.0;
@@ -217,7 +217,7 @@ module fws_scan_tb;
     end
     check(zero_run >= SETTLED, $sformatf("chains not flushed after %0d shifts, scan_out %b", cycles, seen));
 
-    // One marker into every chain; its arrival gives each length
+    // Chain lengths from one marker
     for (int c = 0; c < CHAINS; c++) length[c] = -1;
     shift('1, seen, seen_early);
     cycles = 1;

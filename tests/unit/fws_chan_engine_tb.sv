@@ -134,8 +134,8 @@ module fws_chan_engine_tb;
   // Page table stand-in
   // --------------------------------------------------------------------------
 
-  // Masks and tags of the units as the page table would grant them; a grant
-  // can be refused a number of times, as a registered cancel match does
+  // Masks and tags of the units as the page table would grant them. A grant
+  // can be refused a number of times, as a registered cancel match does.
   logic [1:0]       unit_mask    [UNITS];
   int               unit_tag     [UNITS][2];
   int               grant_blocks [UNITS];
@@ -443,7 +443,7 @@ module fws_chan_engine_tb;
   bit    skip_status       [DPC];
 
   // The timer counts from the cycle after the last data beat is accepted to
-  // the cycle the status is accepted; a status ahead of the last beat gives 0
+  // the cycle the status is accepted. A status ahead of the last beat gives 0.
   always @(posedge clk) begin
     if (rst_n && sts_valid && sts_ready && sts_data[2:0] < DPC) begin
       status_pin_cycle[sts_data[2:0]] = cycle;
@@ -472,7 +472,7 @@ module fws_chan_engine_tb;
     if (rst_n && stray_status) strays++;
   end
 
-  // The status unit takes each result at once; its fields are those granted
+  // Results taken at once, with the granted fields
   assign result_take = result_valid;
 
   always @(posedge clk) begin
@@ -733,7 +733,7 @@ module fws_chan_engine_tb;
     tick(6);
     check(strays == 1 && dones.size() == 0, $sformatf("idle-die status: %0d strays, %0d matched", strays, dones.size()));
 
-    // Two program times on one die; the charge follows the time
+    // Two program times on one die
     program_time[2] = 200;
     push_one(0, 2);
     wait_idle("first program", 20000);

@@ -247,7 +247,7 @@ module fws_die_arbiter_tb;
   // Cycle driver
   // --------------------------------------------------------------------------
 
-  // Inputs change half a cycle before the edge; the pick is compared just
+  // Inputs change half a cycle before the edge. The pick is compared just
   // before the edge and the registers just after it.
   task automatic step(string where);
     drive_queues();

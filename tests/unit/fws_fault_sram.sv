@@ -30,7 +30,7 @@ module fws_fault_sram #(
   // Fault selection
   // --------------------------------------------------------------------------
 
-  // The kind and the cells come from plusargs; the testbench arms one
+  // The kind and the cells come from plusargs. The testbench arms one
   // instance at a time by writing armed.
   localparam int NONE     = 0;
   localparam int STUCK    = 1;

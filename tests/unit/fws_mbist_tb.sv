@@ -300,8 +300,8 @@ module fws_mbist_tb;
     core_idle = 1'b1;
   endtask
 
-  // A core reset in mid-run ends it and clears every result; the reset is
-  // the interface's minimum of 250 ns, 30 core cycles
+  // A core reset in mid-run ends it and clears every result. The reset is
+  // held for 250 ns (30 core cycles), its minimum.
   task automatic reset_in_run(string where, int after);
     int accesses;
     core_idle = 1'b1;

@@ -108,7 +108,7 @@ module fws_page_table_tb;
   // --------------------------------------------------------------------------
 
   // A bank is busy from its reservation until it is released or its event
-  // is taken; the ingress side of the protocol is played by the tasks below.
+  // is taken. The tasks below play the ingress side.
   bit               bank_busy    [BANKS];
   bit               bank_filling [BANKS];
   bit               unit_closed  [UNITS];
@@ -224,7 +224,7 @@ module fws_page_table_tb;
     tick(2);
   endtask
 
-  // Reserve the bank on offer; expect names the bank it must be, or -1
+  // Reserve the bank on offer, which must be expect_bank unless that is -1
   task automatic do_reserve(string where, int expect_bank, output int bank);
     #1.0;
     check(target_valid === 1'b1, $sformatf("%s: no bank on offer", where));
@@ -314,7 +314,7 @@ module fws_page_table_tb;
     check(!seen, $sformatf("%s: close requested for unit %0d", where, unit));
   endtask
 
-  // One grant attempt by engine k; the result is compared when expect_ok is 1
+  // One grant attempt by engine k
   task automatic try_grant(string where, int k, int unit, bit drop, output bit ok, output logic [1:0] mask,
                            output int tag0, output int tag1);
     grant_request[k] = 1'b1;
@@ -676,7 +676,7 @@ module fws_page_table_tb;
   endtask
 
   // A notice whose clear falls around the end of the page's fill, and around
-  // the close of its unit; each must cancel the page exactly once
+  // the close of its unit, must cancel the page exactly once
   task automatic test_cancel_transitions();
     for (int offset = -4; offset <= 3; offset++) begin
       int         bank0;

@@ -24,7 +24,7 @@ package fws_unit_pkg;
     end
   endfunction
 
-  // A bench ends here; the simulator's exit code follows $fatal on a failure
+  // End of a bench, with a failing exit code after any failed check
   function automatic void summary(string bench);
     $display("%s", bench);
     $display("%0d passed, %0d failed", passed, failed);

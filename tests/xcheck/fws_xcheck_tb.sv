@@ -183,8 +183,8 @@ module fws_xcheck_tb;
   // Sequence
   // --------------------------------------------------------------------------
 
-  // Control inputs are held at their idle values; data inputs stay unknown,
-  // as they may while no transfer is offered
+  // Control inputs are held at their idle values. Data inputs stay unknown,
+  // as they may while no transfer is offered.
   initial begin
     rst_n               = 1'b0;
     presetn             = 1'b0;
