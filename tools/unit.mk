@@ -132,8 +132,8 @@ xcheck-netlist:
 # Scan shift on a stitched netlist
 # ----------------------------------------------------------------------------
 
-# NETLIST must be given on the command line; the bench finds each chain's
-# length by shifting a marker through it
+# NETLIST must be given on the command line. The bench finds each chain's
+# length by shifting a marker through it.
 scan-sim:
 	@test "$(origin NETLIST)" = "command line" -a -f "$(NETLIST)" || { echo "give NETLIST=<stitched netlist of fws_top>"; exit 1; }
 	$(call unit_run,fws_scan,fws_scan_tb,-nospecify tests/unit/fws_unit_pkg.sv $(KIT_CELLS) $(KIT_SRAMS) $(NETLIST) tests/scan/fws_scan_tb.sv)
