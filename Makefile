@@ -2,14 +2,16 @@
 # Makefile   Synthesis, layout and sign-off of the flush write scheduler
 # ============================================================================
 
+PYTHON_OR   ?= openroad -python -exit
+SIGNOFF_OUT ?= build/signoff
+
 include flow/config.mk
 include tools/pnr.mk
 -include tools/synth.mk
 -include tools/sim.mk
+-include tools/unit.mk
 -include model/model.mk
-
-PYTHON_OR   ?= openroad -python -exit
-SIGNOFF_OUT ?= build/signoff
+-include scripts/checks.mk
 
 .PHONY: floorplan place ci-flow early check-floorplan cts route gds signoff \
         layout-image clean-flow FORCE
@@ -62,8 +64,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/merge_gds.py
 
 gds: $(FLOW_DIR)/final.gds
 
+# The project's own checks read the sign-off run's currents and parasitics,
+# so they follow it; both run even when the first one fails
 signoff: $(FLOW_DIR)/final.gds
-	signoff run signoff/fws.toml --out $(SIGNOFF_OUT)/fws
+	signoff run signoff/fws.toml --out $(SIGNOFF_OUT)/fws; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # CI takes the flow through global placement and its checks
 ci-flow: $(FLOW_DIR)/6_1_global.odb

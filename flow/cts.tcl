@@ -40,12 +40,24 @@ clock_tree_synthesis \
   -max_skew 0.30 \
   -apply_ndr none
 
+# The root buffer moves right above the clk pin. The router draws the first
+# segment from a pin at default width whatever the net's rule, so the trunk
+# is kept to that short riser.
+set trunk [[[block] findBTerm clk] getNet]
+set pin_box [lindex [[lindex [[[block] findBTerm clk] getBPins] 0] getBoxes] 0]
+foreach iterm [$trunk getITerms] {
+  set root [$iterm getInst]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+  $root setLocation $x [[[block] getCoreArea] yMin]
+}
+detailed_placement
+connect_supplies
+
 # Root trunk at twice minimum width and spacing, for electromigration over
 # the mission life
 create_ndr -name clock_trunk \
   -width   {Metal4 *2 Metal5 *2} \
   -spacing {Metal4 *2 Metal5 *2}
-set trunk [[[block] findBTerm clk] getNet]
 assign_ndr -ndr clock_trunk -net [$trunk getName]
 set_net_routing -layers Metal4-Metal5 [get_nets [$trunk getName]]
 

@@ -203,6 +203,9 @@ proc remove_dead_drivers {net} {
   }
 }
 
+set scan_en  [[[block] findBTerm scan_en] getNet]
+set and_cell [[ord::get_db] findMaster sg13g2_and2_1]
+
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set tail  [lindex $tails $chain]
@@ -230,10 +233,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
   }
+  # The scan output passes an AND with scan_en, so it rests at 0 outside
+  # shift: the last register may hold read data that is unknown after reset,
+  # and may be clocked by tck
+  set last_flop [lindex [lindex $order end] 0]
+  set gate [odb::dbInst_create [block] $and_cell scan_out_gate_$chain]
+  set gated [odb::dbNet_create [block] scan_out_gated_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_en
+  [$gate findITerm X] connect $gated
+  $gate setLocation {*}[$last_flop getLocation]
+  $gate setPlacementStatus PLACED
+
   set port    [[block] findBTerm "scan_out\[$chain\]"]
   set old_net [$port getNet]
   $port disconnect
-  $port connect $previous
+  $port connect $gated
   remove_dead_drivers $old_net
 
   puts [format "chain %d: %5d flip-flops, ends on %s" $chain [llength $order] \

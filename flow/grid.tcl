@@ -49,12 +49,21 @@ set m5_width    6.0
 set m5_pitch   24.0
 set m5_offset   4.0
 
-define_pdn_grid -name macro_grid -macro -cells {RM_IHPSG13_1P_.*} \
-  -voltage_domains CORE -halo $macro_halo -grid_over_boundary -starts_with POWER
-add_pdn_stripe -grid macro_grid -layer Metal5 -width $m5_width \
-  -pitch $m5_pitch -offset $m5_offset
-add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
+# The descriptor macros lie under the south taps, below the first TopMetal2
+# strap, so their straps also spread a tap's current to the next TopMetal1
+# straps; at 4 um they carried 1.5 times the derated limit there.
+set desc_m5_width 8.0
+
+foreach {grid cells width} [list \
+    bank_grid RM_IHPSG13_1P_512x64_c2_bm_bist $m5_width \
+    desc_grid RM_IHPSG13_1P_256x48_c2_bm_bist $desc_m5_width] {
+  define_pdn_grid -name $grid -macro -cells $cells \
+    -voltage_domains CORE -halo $macro_halo -grid_over_boundary -starts_with POWER
+  add_pdn_stripe -grid $grid -layer Metal5 -width $width \
+    -pitch $m5_pitch -offset $m5_offset
+  add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+  add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+}
 
 pdngen -dont_add_pins
 

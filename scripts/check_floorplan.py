@@ -281,6 +281,8 @@ if high == 0:
 # ----------------------------------------------------------------------------
 
 PASS_CELLS = re.compile(r"sg13g2_(buf|inv|dlygate|dlyb|clkbuf)")
+# The scan outputs leave through an AND with scan_en
+GATE_CELLS = re.compile(r"sg13g2_and2_")
 
 
 def is_scan_flop(inst):
@@ -307,6 +309,18 @@ def falling_edge(flop):
     return inversions % 2 == 1
 
 
+def reaches_port(net, port):
+    # True where the net comes from the port through buffers alone
+    while net is not None:
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        driver = driver_of(net)
+        if driver is None or not PASS_CELLS.match(driver.getInst().getMaster().getName()):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+    return False
+
+
 def next_in_chain(net):
     # Scan inputs and the scan output reached from a net through buffers
     found = []
@@ -326,7 +340,12 @@ def next_in_chain(net):
             inst = iterm.getInst()
             if is_scan_flop(inst) and iterm.getMTerm().getName() == "SCD":
                 found.append(inst)
-            elif PASS_CELLS.match(inst.getMaster().getName()):
+            elif PASS_CELLS.match(inst.getMaster().getName()) or (
+                    GATE_CELLS.match(inst.getMaster().getName())
+                    and any(reaches_port(other.getNet(), "scan_en")
+                            for other in inst.getITerms()
+                            if other.isInputSignal() and other.getNet() is not None
+                            and other.getId() != iterm.getId())):
                 for output in inst.getITerms():
                     if output.isOutputSignal() and output.getNet() is not None:
                         todo.append(output.getNet())
