@@ -452,7 +452,8 @@ if pin_worst:
 if not worst:
     fault("no segment was judged")
 top_layer = max(worst, key=lambda layer: worst[layer][1]) if worst else None
-figure = f"worst {worst[top_layer][1]:.1%} of the derated limit, on {top_layer}" if worst else "nothing judged"
+figure = (f"worst {worst[top_layer][1]:.1%} of the derated limit, on {top_layer} at {worst[top_layer][3]}"
+          if worst else "nothing judged")
 if faults:
     print(f"check_em FAIL: {len(faults)} faults, {figure}")
     sys.exit(1)

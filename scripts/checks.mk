@@ -134,7 +134,7 @@ define bad_copy
 endef
 
 selftest-em-good:
-	$(call selftest,$@,pass,worst 81.2% of the derated limit$(comma) on Metal1,\
+	$(call selftest,$@,pass,worst 81.2% of the derated limit$(comma) on Metal1 at VDD,\
 	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(CHECK_CASES)/ir)
 
 selftest-em-over:
