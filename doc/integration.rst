@@ -85,8 +85,9 @@ The top must connect all ten taps. At 1.25 times the estimated peak power,
 107 mW, each rail draws 89 mA at 1.2 V, or 17.8 mA a tap if shared evenly. A
 tap's cuts carry up to 35 mA within the electromigration limit, and the IR
 report gives each tap's current at the peak workload. The top's wires to the
-taps must meet the same limit of 35% of the LEF's DC current density at 1.25
-times peak current.
+taps carry these currents over the same 15 years at 125 C, so they need the
+same derating, 35% of the LEF's DC current density at 1.25 times peak
+current.
 
 The chip budget for static IR drop is 2% a rail at 1.25 times peak power.
 Because the block is one flat level, that whole budget belongs to it,
