@@ -12,6 +12,7 @@ include tools/pnr.mk
 -include tools/unit.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include ci.mk
 
 .PHONY: floorplan place ci-flow early check-floorplan cts route gds signoff \
         layout-image clean-flow FORCE
