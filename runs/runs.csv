@@ -4,3 +4,5 @@ place_channels,3d278f1,6_2_place,0.741,0.000,-0.696,,,2763068,column gaps closed
 place_trial,3b60c41,6_2_place,0.750,0.000,-0.678,,,2764527,capture registers at their pins; estimate 199 violations; utilization 55.9%
 cts_first,3b60c41,7_cts,0.604,0.000,0.100,,,2794238,macro clocks 0.33 to 0.74 ns ahead of their slices
 route_first,3b60c41,8_route,0.619,0.000,0.097,0,0,2798344,extracted; no antenna violation; utilization 56.6% fails the floorplan check
+route_ports,8ae34f8,8_route,0.885,0.000,0.107,0,0,2754472,constraints read once behind the tree; sign-off setup +0.936 hold +0.068 DRC 0 LVS pass IR 0.54%; crossings fail at chain ends
+route_gated,365b25f,8_route,0.856,0.000,0.062,0,0,2765189,scan outputs gated by scan_en; 8 um Metal5 over the descriptor macros; macro lead 0.58 to 0.94 ns
