@@ -5,6 +5,8 @@
 PYTHON_OR   ?= openroad -python -exit
 SIGNOFF_OUT ?= build/signoff
 
+.DEFAULT_GOAL := gds
+
 include flow/config.mk
 include tools/pnr.mk
 -include tools/synth.mk
