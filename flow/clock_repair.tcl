@@ -22,6 +22,10 @@ foreach inst [[block] getInsts] {
 
 estimate_parasitics -placement
 
+# Each macro is clocked ahead of its slice's registers. DIN and BIST_DIN ask
+# up to 1.11 ns of hold at the slow corner against 0.35 ns from a register's
+# clock to its output, so the lead is 0.9 ns: at 0.7 ns about 185 hold
+# buffers were still needed at macro inputs.
 set macro_lead     0.90
 set tap_reach   1500.0
 set tap_buffer     sg13g2_buf_8

@@ -6,17 +6,12 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 6_2_place
 
-
 # ----------------------------------------------------------------------------
 # Macro clock pins off the register tree
 # ----------------------------------------------------------------------------
 
-# The macros' clock pins leave the core clock net here and are fed from an
-# earlier point of the finished tree below, so that each macro is clocked
-# ahead of its slice's registers. DIN and BIST_DIN ask up to 1.11 ns of hold
-# at the slow corner against 0.35 ns from a register's clock to its output,
-# so the lead is 0.9 ns: at 0.7 ns 185 hold buffers were still needed at
-# macro inputs.
+# The macros' clock pins leave the core clock net here, and the next stage
+# feeds them from an earlier level of the finished tree
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set macros {}
 foreach inst [[block] getInsts] {
