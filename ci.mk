@@ -5,7 +5,7 @@
 CI_JOBS ?= 6
 CI_OUT  ?= build/signoff/ci
 
-.PHONY: ci ci-function ci-units ci-layout
+.PHONY: ci ci-function ci-units ci-layout check-floorplan-bad
 
 # The three groups are independent, so `make -j3 ci` runs them side by side
 ci: ci-function ci-units ci-layout
@@ -31,6 +31,25 @@ ci-units:
 # ----------------------------------------------------------------------------
 
 ci-layout: ci-flow
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad $(FLOW_DIR)/6_1_global.v
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_DIR)/6_1_global.v
 	$(MAKE) --no-print-directory early
+
+# The placed netlist, for the equivalence check
+$(FLOW_DIR)/6_1_global.v: $(FLOW_DIR)/6_1_global.odb
+	NETLIST_DEF=$(FLOW_DIR)/6_1_global.def NETLIST_OUT=$@ \
+	  openroad -no_splash -exit scripts/def_netlist.tcl > $(FLOW_DIR)/6_1_global_netlist.log 2>&1
+
+# The floorplan check must fail on a copy with one bank turned by 90 degrees
+BAD_DEF = $(FLOW_DIR)/bad/6_1_global_turned.def
+
+check-floorplan-bad: $(FLOW_DIR)/6_1_global.odb
+	mkdir -p $(dir $(BAD_DEF))
+	sed -e '0,/RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( \([0-9]*\) \([0-9]*\) ) N ;/s//RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( \1 \2 ) E ;/' \
+	  $(FLOW_DIR)/6_1_global.def > $(BAD_DEF)
+	! cmp -s $(FLOW_DIR)/6_1_global.def $(BAD_DEF)
+	if $(PYTHON_OR) scripts/check_floorplan.py $(BAD_DEF) > $(BAD_DEF).log 2>&1; then \
+	  echo "the floorplan check passed a turned bank"; exit 1; \
+	else \
+	  grep -m3 "FAIL" $(BAD_DEF).log; \
+	fi
