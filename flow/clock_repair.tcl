@@ -31,8 +31,10 @@ set tap_reach   1500.0
 set tap_buffer     sg13g2_buf_8
 set pin_buffer     sg13g2_buf_4
 
+# Rising edges only: the latest arrival of a pin is the falling edge of the
+# 40 ns shift clock
 proc pin_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max]
+  return [get_property [get_pins $pin] arrival_max_rise]
 }
 
 # g_bank[3].u_slice for a bank, u_desc_table for both descriptor macros
