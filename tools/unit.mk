@@ -120,6 +120,7 @@ XCHECK_RTL ?=
 XCHECK_BAD ?=
 xcheck-bad:
 	@test -n "$(XCHECK_RTL)" -a -f "$(XCHECK_BAD)" || { echo "set XCHECK_RTL and XCHECK_BAD"; exit 1; }
+	@! cmp -s "$(XCHECK_RTL)" "$(XCHECK_BAD)" || { echo "$(XCHECK_BAD) is the same as $(XCHECK_RTL)"; exit 1; }
 	$(call unit_run,fws_xcheck_bad,fws_xcheck_tb,tests/unit/fws_unit_pkg.sv $(patsubst $(XCHECK_RTL),$(XCHECK_BAD),$(TOP_RTL)) $(KIT_CELLS) $(KIT_SRAMS) tests/xcheck/fws_xcheck_tb.sv)
 
 # The same check on a stitched netlist, whose scan outputs come from the
