@@ -184,9 +184,9 @@ chains of equal length on ``scan_in[7:0]`` and ``scan_out[7:0]``. To shift,
 ``test_mode`` = 1 and ``scan_en`` = 1, with at most 25 MHz on ``clk``. In test
 mode every flip-flop, the ``pclk`` and ``tck`` logic included, runs on
 ``clk``, so a capture is one pulse on ``clk`` with ``scan_en`` = 0 and
-``test_mode`` still 1. In the trial layout the chains hold 965 and 966
-flip-flops, so a load takes 966 shifts, 38.6 us at 25 MHz. The final lengths
-come with the netlist.
+``test_mode`` still 1. In the routed layout the chains hold 913 and 914
+flip-flops, so a load takes 914 shifts, 36.6 us at 25 MHz. Each scan output
+rests at 0 outside shift. The final lengths come with the netlist.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and IDCODE
 0x1F5A5001 as its reset instruction. It has no boundary register, because
