@@ -127,8 +127,7 @@ it, finds the fault (design specification, section 11).
        some wire delay (specification, section 3.3).
      - hold at slow and fast after the clock tree, with each macro's clock
        lead in the table of runs (0.33 to 0.74 ns)
-     - passed on the trial layout (hold +0.10 ns after the tree, +0.097 ns
-       after routing)
+     - passed (hold +0.068 ns in the first routed sign-off run)
    * - R11
      - A size bar of 62,000 with the check's factor of 1.5 let 93,000 cells
        pass, and unlocked corners let a project file replace the slow corner.
@@ -196,7 +195,8 @@ fixes below are stated in the specification.
      - In ``shift`` only ``test_mode`` is held by case analysis, and
        ``scan_en`` is free, so capture is timed on the 25 MHz clock.
      - setup and hold of ``shift`` at slow and fast in the sign-off timing run
-     - planned
+       (run record *First full pass to a routed block*)
+     - passed on the first routed layout
    * - C5
      - ``rst_n`` alone returns every die's block and page to reset values
        while committed data sits in them. A new page is programmed over it,

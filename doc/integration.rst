@@ -91,9 +91,10 @@ current.
 
 The chip budget for static IR drop is 2% a rail at 1.25 times peak power.
 Because the block is one flat level, that whole budget belongs to it,
-measured from its taps, which is 1.6% at the peak workload. The drop of the
-chip's grid and package up to the taps is outside it, and the top must keep
-that drop within its own share of the supply.
+measured from its taps, which is 1.6% at the peak workload. The first
+routed layout read 0.54% on its worst rail. The drop of the chip's grid and
+package up to the taps is outside it, and the top must keep that drop within
+its own share of the supply.
 
 6 Clocks and resets
 ===================
