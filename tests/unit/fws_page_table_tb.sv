@@ -813,10 +813,333 @@ module fws_page_table_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Random traffic with page outcome checks
+  // --------------------------------------------------------------------------
+
+  // Every page started must end exactly once: granted, canceled or dropped.
+  // A page held when a notice with its LPA was at the pin in cycle n is
+  // canceled unless its unit was granted by cycle n + 1, and a grant in cycle
+  // n + 2 is refused.
+  typedef struct {
+    int  bank;
+    int  lpa;
+    bit  avoid;
+    int  avoid_die;
+    bit  canceled_at_start;
+    int  start_cycle;
+    int  notice_cycle;
+    int  grant_cycle;
+    bit  drop_expected;
+    int  die;
+    int  outcomes;
+    bit  granted;
+    bit  canceled;
+    bit  dropped;
+  } page_t;
+
+  typedef struct {
+    int unit;
+    int die;
+  } queued_t;
+
+  page_t   pages        [int];
+  int      bank_page    [BANKS];
+  queued_t chan_queue   [CHANNELS][$];
+  int      release_at   [BANKS];
+  int      unit_pages   [UNITS][2];
+  int      cyc;
+  int      events_seen;
+
+  task automatic random_cycle(bit traffic, bit drain);
+    int reserved_now;
+    int grant_units [CHANNELS];
+
+    idle_inputs();
+    reserved_now = -1;
+
+    // Notices on a small LPA pool, so pages of one LPA meet
+    if (traffic && $urandom % 20 == 0) begin
+      dirty_valid = 1'b1;
+      dirty_lpa   = LPA_W'(32'h7000 + $urandom % 6);
+    end
+
+    // Ingress: one reservation, one page filling
+    idle_expired = drain ? 1'b1 : random_idle;
+    if (traffic && res_bank < 0 && target_valid && $urandom % 2 == 0) begin
+      reserve      = 1'b1;
+      reserved_now = int'(target_bank);
+    end
+    if (traffic && res_bank >= 0 && fill_bank_tb < 0 && $urandom % 3 == 0
+        && !(reserve_at_risk && close_window)) begin
+      page_t page;
+      start           = 1'b1;
+      start_bank      = BANK_W'(res_bank);
+      page.bank       = res_bank;
+      page.lpa        = 32'h7000 + $urandom % 6;
+      page.avoid      = ($urandom % 5 == 0);
+      page.avoid_die  = $urandom % NUM_DIES;
+      page.canceled_at_start = ($urandom % 20 == 0);
+      page.start_cycle  = cyc;
+      page.notice_cycle = -1;
+      page.grant_cycle  = -1;
+      page.drop_expected = 1'b0;
+      page.die      = -1;
+      page.outcomes = 0;
+      page.granted  = 1'b0;
+      page.canceled = 1'b0;
+      page.dropped  = 1'b0;
+      start_lpa       = LPA_W'(page.lpa);
+      start_tag       = TAG_W'(next_tag);
+      start_avoid     = page.avoid;
+      start_avoid_die = DIE_W'(page.avoid_die);
+      start_canceled  = page.canceled_at_start;
+      pages[next_tag] = page;
+      bank_page[res_bank] = next_tag;
+      fill_bank_tb = res_bank;
+      fill_left    = 1 + $urandom % 30;
+      next_tag     = next_tag + 1;
+    end else if (fill_bank_tb >= 0) begin
+      fill_left--;
+      if (fill_left == 0) begin
+        fill_done = 1'b1;
+        fill_bank = BANK_W'(fill_bank_tb);
+      end
+    end
+
+    // A page started in this cycle or earlier meets this cycle's notice
+    if (dirty_valid) begin
+      foreach (pages[t]) begin
+        if (pages[t].lpa == int'(dirty_lpa) && pages[t].start_cycle <= cyc && pages[t].notice_cycle < 0
+            && pages[t].outcomes == 0 && pages[t].grant_cycle < 0) begin
+          pages[t].notice_cycle = cyc;
+        end
+      end
+    end
+
+    // Engines: the head of each channel queue asks for its grant
+    for (int k = 0; k < CHANNELS; k++) begin
+      grant_units[k] = -1;
+      if (chan_queue[k].size() > 0 && (drain || $urandom % 4 == 0)) begin
+        grant_request[k] = 1'b1;
+        grant_unit[k]    = UNIT_W'(chan_queue[k][0].unit);
+        grant_drop[k]    = !drain && ($urandom % 20 == 0);
+        grant_units[k]   = chan_queue[k][0].unit;
+      end
+    end
+
+    // Banks whose last word is read
+    for (int b = 0; b < BANKS; b++) begin
+      if (release_at[b] == cyc) bank_release[b] = 1'b1;
+    end
+
+    // Close: the arbiter takes a pick on a die outside the exclusion
+    #1.0;
+    if (close_request === 1'b1 && (drain || $urandom % 3 != 0)) begin
+      int u;
+      int die;
+      logic [NUM_DIES-1:0] expect_exclude;
+      u = int'(close_unit);
+      expect_exclude = '0;
+      for (int p = 0; p < 2; p++) begin
+        int t;
+        t = bank_page[2 * u + p];
+        if (t >= 0 && pages.exists(t) && pages[t].avoid && !bank_filling[2 * u + p]) begin
+          expect_exclude[pages[t].avoid_die] = 1'b1;
+        end
+      end
+      check(close_exclude === expect_exclude,
+            $sformatf("random cycle %0d: unit %0d exclusion %b, expected %b", cyc, u, close_exclude, expect_exclude));
+      die = $urandom % NUM_DIES;
+      for (int tries = 0; tries < NUM_DIES && close_exclude[die]; tries++) die = (die + 1) % NUM_DIES;
+      if (!close_exclude[die]) begin
+        pick_taken = 1'b1;
+        pick_die   = DIE_W'(die);
+        #1.0;
+        check(revoke === (res_bank >= 0 && res_bank / 2 == u && !reserve),
+              $sformatf("random cycle %0d: revoke %b at the close of unit %0d, reservation %0d", cyc, revoke, u, res_bank));
+        check(!(revoke && start),
+              $sformatf("random cycle %0d: a reservation revoked in the cycle its descriptor starts", cyc));
+        if (revoke === 1'b1) begin
+          bank_busy[res_bank] = 1'b0;
+          res_bank = -1;
+        end
+        unit_closed[u] = 1'b1;
+        unit_die[u]    = die;
+        for (int p = 0; p < 2; p++) unit_pages[u][p] = bank_page[2 * u + p];
+        begin
+          queued_t entry;
+          entry.unit = u;
+          entry.die  = die;
+          chan_queue[die % CHANNELS].push_back(entry);
+        end
+      end
+    end
+    #1.0;
+
+    // Grants, against the pages that a notice can no longer cancel
+    for (int k = 0; k < CHANNELS; k++) begin
+      if (grant_units[k] >= 0) begin
+        int         u;
+        bit         blocked;
+        logic [1:0] expect_mask;
+        u = grant_units[k];
+        blocked     = 1'b0;
+        expect_mask = '0;
+        for (int p = 0; p < 2; p++) begin
+          int t;
+          t = unit_pages[u][p];
+          if (t >= 0 && pages.exists(t) && pages[t].outcomes == 0 && !pages[t].canceled_at_start) begin
+            if (pages[t].notice_cycle >= 0 && pages[t].notice_cycle == cyc - 2) blocked = 1'b1;
+            if (pages[t].notice_cycle < 0 || pages[t].notice_cycle > cyc - 2) expect_mask[p] = 1'b1;
+          end
+        end
+        check(grant_ok[k] === !blocked,
+              $sformatf("random cycle %0d: grant of unit %0d %b, a match registered this cycle %b", cyc, u, grant_ok[k], blocked));
+        if (grant_ok[k] === 1'b1) begin
+          check(grant_mask[k] === expect_mask,
+                $sformatf("random cycle %0d: grant mask %b of unit %0d, expected %b", cyc, grant_mask[k], u, expect_mask));
+          for (int p = 0; p < 2; p++) begin
+            int t;
+            t = unit_pages[u][p];
+            if (expect_mask[p] && grant_mask[k][p]) begin
+              check(int'(grant_tag[k][p]) == t % 256, $sformatf("random cycle %0d: grant tag %0d, expected %0d",
+                                                                cyc, grant_tag[k][p], t));
+              if (grant_drop[k]) begin
+                pages[t].drop_expected = 1'b1;
+                pages[t].die           = unit_die[u];
+                pages[t].grant_cycle   = cyc;
+              end else begin
+                pages[t].granted     = 1'b1;
+                pages[t].grant_cycle = cyc;
+                pages[t].outcomes++;
+                release_at[2 * u + p] = cyc + 5 + $urandom % 60;
+              end
+            end
+          end
+          void'(chan_queue[k].pop_front());
+          unit_closed[u] = 1'b0;
+        end
+      end
+    end
+
+    @(negedge clk);
+    cyc++;
+
+    // State after the edge
+    if (reserved_now >= 0) begin
+      res_bank = reserved_now;
+      bank_busy[reserved_now] = 1'b1;
+    end
+    if (start) begin
+      bank_filling[int'(start_bank)] = 1'b1;
+    end
+    if (fill_done) begin
+      bank_filling[fill_bank_tb] = 1'b0;
+      fill_bank_tb = -1;
+    end
+    if (start && int'(start_bank) == res_bank) res_bank = -1;
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_release[b]) begin
+        bank_busy[b]  = 1'b0;
+        bank_page[b]  = -1;
+        release_at[b] = -1;
+      end
+    end
+
+    // Events taken at the edge: each one page's only outcome
+    while (events_seen < events.size()) begin
+      event_t e;
+      int     t;
+      e = events[events_seen];
+      events_seen++;
+      t = bank_page[e.bank];
+      check(t >= 0 && pages.exists(t) && e.tag == t % 256,
+            $sformatf("random cycle %0d: event on bank %0d with tag %0d, page %0d there", cyc, e.bank, e.tag, t));
+      if (t >= 0 && pages.exists(t)) begin
+        pages[t].outcomes++;
+        if (e.cancel) begin
+          pages[t].canceled = 1'b1;
+          check(pages[t].canceled_at_start || pages[t].notice_cycle >= 0,
+                $sformatf("random cycle %0d: page %0d canceled with no notice", cyc, t));
+        end else begin
+          pages[t].dropped = 1'b1;
+          check(pages[t].drop_expected && e.die == pages[t].die,
+                $sformatf("random cycle %0d: page %0d dropped (die %0d) without a drop of its unit", cyc, t, e.die));
+        end
+        bank_page[e.bank] = -1;
+      end
+    end
+  endtask
+
+  int  res_bank;
+  int  fill_bank_tb;
+  int  fill_left;
+  int  next_tag;
+  bit  random_idle;
+
+  task automatic test_random(int cycles);
+    int unresolved;
+    int granted_count;
+    int canceled_count;
+    int dropped_count;
+    do_reset();
+    pages.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      bank_page[b]  = -1;
+      release_at[b] = -1;
+    end
+    for (int k = 0; k < CHANNELS; k++) chan_queue[k].delete();
+    for (int u = 0; u < UNITS; u++) begin
+      unit_pages[u][0] = -1;
+      unit_pages[u][1] = -1;
+    end
+    res_bank     = -1;
+    fill_bank_tb = -1;
+    fill_left    = 0;
+    next_tag     = 0;
+    random_idle  = 1'b0;
+    cyc          = 0;
+    events_seen  = 0;
+
+    for (int i = 0; i < cycles; i++) begin
+      if (i % 300 == 0) random_idle = ($urandom % 3 == 0);
+      random_cycle(1'b1, 1'b0);
+    end
+
+    // Drain: no new page, every unit closes, is granted and released
+    for (int i = 0; i < 3000; i++) random_cycle(1'b0, 1'b1);
+
+    unresolved     = 0;
+    granted_count  = 0;
+    canceled_count = 0;
+    dropped_count  = 0;
+    foreach (pages[t]) begin
+      if (pages[t].outcomes != 1) begin
+        unresolved++;
+        check(1'b0, $sformatf("page %0d (bank %0d, started in cycle %0d) has %0d outcomes",
+                              t, pages[t].bank, pages[t].start_cycle, pages[t].outcomes));
+      end
+      if (pages[t].notice_cycle >= 0 && !pages[t].canceled) begin
+        check((pages[t].granted || pages[t].dropped) && pages[t].grant_cycle <= pages[t].notice_cycle + 1,
+              $sformatf("page %0d not canceled by the notice of cycle %0d (granted %b, dropped %b in cycle %0d)",
+                        t, pages[t].notice_cycle, pages[t].granted, pages[t].dropped, pages[t].grant_cycle));
+      end
+      granted_count  += pages[t].granted;
+      canceled_count += pages[t].canceled;
+      dropped_count  += pages[t].dropped;
+    end
+    check(unresolved == 0, $sformatf("%0d pages without exactly one outcome", unresolved));
+    $display("random: %0d pages, %0d granted, %0d canceled, %0d dropped", pages.size(), granted_count,
+             canceled_count, dropped_count);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
   initial begin
+    int random_cycles;
+    if (!$value$plusargs("cycles=%d", random_cycles)) random_cycles = 100000;
     target_faults = 0;
     close_faults  = 0;
     @(negedge clk);
@@ -826,6 +1149,7 @@ module fws_page_table_tb;
     test_notice_against_grant();
     test_cancel_transitions();
     test_drop_and_release();
+    test_random(random_cycles);
     check(target_faults == 0, $sformatf("%0d cycles with a wrong bank on offer", target_faults));
     check(close_faults == 0, $sformatf("%0d cycles with a forbidden close request", close_faults));
     summary("fws_page_table_tb");
