@@ -501,6 +501,27 @@ module fws_page_table_tb;
     grant_expect("two-plane grant after the wait", 3, unit, 2'b11, 5, 6);
     release_unit(unit);
 
+    // A reservation of the other bank made in the cycle of the idle close
+    // must be revoked with it, or the close must wait
+    do_reset();
+    fill_page("page closing as a reservation is made", -1, 32'h0000_0900, 9, bank0);
+    unit = bank0 / 2;
+    idle_expired = 1'b1;
+    tick(CLOSE_WAIT);
+    #1.0;
+    check(close_request === 1'b1 && int'(close_unit) == unit && target_valid && int'(target_bank) == (bank0 ^ 1),
+          "no close request with the other bank on offer");
+    reserve    = 1'b1;
+    pick_taken = 1'b1;
+    pick_die   = DIE_W'(5);
+    #1.0;
+    check(revoke === 1'b1 || close_request !== 1'b1,
+          "unit closed in the cycle its other bank is reserved, and the reservation is not revoked");
+    tick();
+    reserve      = 1'b0;
+    pick_taken   = 1'b0;
+    idle_expired = 1'b0;
+
     // A close request with no pick taken does not close the unit: the unit
     // still takes its second page, and then programs both planes
     do_reset();
