@@ -10,9 +10,12 @@ and got only the requirements and the plan.
 
 Each finding below came with a failing case worked through the plan. The
 plan was fixed before the RTL was written, and the specification states each
-rule as built. Severity says what the fault would have cost. A model result
-means that the model holds with the fix and, where the fault was seeded into
-it, finds the fault (design specification, section 11).
+rule as built. Severity says what the fault would have cost. The results come
+from the sign-off run of the routed layout (run route_ports in the table of
+runs in runs/), whose bench check ran all twelve testbench runs and passed, the
+unit tests at 3 to 6 dies a channel, and ``make model``. A model passes when it
+holds with the fix and, where the fault was seeded into it, finds the fault
+(design specification, section 11).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +37,7 @@ it, finds the fault (design specification, section 11).
        clear never acts on a granted page.
      - ``+test=grant`` (a notice at each cycle around a grant),
        model/page_table_pipeline.m
-     - model passed, bench planned
+     - passed
    * - R2
      - With all banks full, a descriptor waits in the west skid buffer. A
        notice for it is compared only with the staged pages, and the stale page
@@ -45,7 +48,7 @@ it, finds the fault (design specification, section 11).
        has its beats accepted and dropped.
      - ``+test=cancel`` (every bank full with the next descriptor waiting, and
        a notice in each ingress state), model/page_protocol.m
-     - model passed, bench planned
+     - passed
    * - R3
      - The cache writes back three pages and stops. The third waits for a
        partner bank for ever and never commits.
@@ -53,7 +56,7 @@ it, finds the fault (design specification, section 11).
      - After ``IDLE_TIMEOUT`` cycles without a beat, a one-page unit is
        programmed single-plane.
      - ``+test=timeout`` (an odd page count), model/page_protocol.m
-     - model passed, bench planned
+     - passed
    * - R4
      - The pointer follows every pick, but only one pick in 1,026 cycles is
        taken. Since 1,026 mod 16 = 2, units land on even dies only, on two
@@ -62,7 +65,7 @@ it, finds the fault (design specification, section 11).
      - The pointer moves only on a taken pick.
      - tests/unit/fws_die_arbiter_tb.sv, ``+test=workload`` (unit counts of
        the four channels within one)
-     - planned
+     - passed
    * - R5
      - A channel has 8 spare cycles a unit, and a unit boundary cost 7 to 10.
        A two-word engine buffer turned a one-cycle stall into four. The
@@ -75,7 +78,7 @@ it, finds the fault (design specification, section 11).
        8,333 ps, over a window of at least 32 units.
      - ``+test=workload`` (fails on a ready-low cycle or a gap over 8),
        ``+test=stall`` (random stalls on every port)
-     - planned
+     - passed, 960.04 MB/s
    * - R6
      - Two write-backs of one LPA program on dies of unequal program time,
        and the newer commit returns first. The cache cannot tell them apart.
@@ -84,7 +87,7 @@ it, finds the fault (design specification, section 11).
        refetch records.
      - ``+test=rewrite`` (write-backs of one LPA on a slow and a fast die, and
        in one unit), model/page_protocol.m
-     - model passed, bench planned
+     - passed
    * - R7
      - A unit is bound to a block while an earlier unit in that block is
        programming. The earlier one fails and retires the block, and the later
@@ -96,7 +99,7 @@ it, finds the fault (design specification, section 11).
        refetched. The refetch names the failed die, and the pick excludes it.
      - ``+test=fail`` (a fail with the die's next unit queued, a fail in its
        last good block), model/page_protocol.m
-     - model passed, bench planned
+     - passed
    * - R8
      - A TAP start during a flush drops a beat, overwrites staged pages and
        table entries and sends BIST data to the NAND. All 14 macros at once
@@ -107,7 +110,7 @@ it, finds the fault (design specification, section 11).
        otherwise refused. Macros are tested two at a time.
      - ``+test=mbist`` (starts refused while pages are held, then a full run),
        tests/unit/fws_mbist_tb.sv
-     - planned
+     - passed
    * - R9
      - Notices have no ready. With ``cache_refetch_ready`` low for 9,000
        cycles under notices, any fixed refetch queue overflows, and a refetch
@@ -117,7 +120,7 @@ it, finds the fault (design specification, section 11).
        tags bound the refetches and a full table stops the ingress.
      - ``+test=stall`` (``cache_refetch_ready`` low for 10,000 cycles under
        notices), model/page_protocol.m (deadlock)
-     - model passed, bench planned
+     - passed
    * - R10
      - Hold fails at every macro input from a register at the pins, not only
        at DIN, which takes 1,200 to 2,400 delay cells in the spines.
@@ -127,7 +130,7 @@ it, finds the fault (design specification, section 11).
        some wire delay (specification, section 3.3).
      - hold at slow and fast after the clock tree, with each macro's clock
        lead in the table of runs (0.33 to 0.74 ns)
-     - passed (hold +0.068 ns in the first routed sign-off run)
+     - passed, hold +0.068 ns
    * - R11
      - A size bar of 62,000 with the check's factor of 1.5 let 93,000 cells
        pass, and unlocked corners let a project file replace the slow corner.
@@ -163,9 +166,10 @@ fixes below are stated in the specification.
      - breaks function
      - The engine only preselects during the drain. The grant is made at the
        unit's first read, and its pages stay cancelable until then.
-     - ``+test=cancel`` (a unit queued behind one in transfer), ``+test=grant``,
+     - ``+test=grant`` (a notice while the unit waits behind a drain on its
+       channel), ``+test=cancel`` (a unit queued behind one in transfer),
        model/page_table_pipeline.m
-     - model passed, bench planned
+     - passed
    * - C2
      - A unit's die is reserved while the previous page fills, before the
        descriptor that names a failed die has arrived. A re-sent page then
@@ -174,7 +178,7 @@ fixes below are stated in the specification.
      - The die is picked when the unit closes, excluding every die named by
        its pages.
      - ``+test=fail`` (reissued pages avoid the failed die), model/page_protocol.m
-     - model passed, bench planned
+     - passed
    * - C3
      - A page fills bank 0 while bank 1 of the same unit is reserved, and the
        next page stops after 100 beats for 2,048 cycles. The unit is sent
@@ -185,7 +189,7 @@ fixes below are stated in the specification.
        bank. Closing withdraws that bank's reservation in the same cycle.
      - ``+test=timeout`` (a second page just before and just after the
        timeout), model/page_table_pipeline.m
-     - model passed, bench planned
+     - passed
    * - C4
      - In scan capture every flip-flop is on ``clk``, and a held crossing bit
        goes from a core flip-flop to an APB flip-flop on one edge. That path
@@ -196,7 +200,7 @@ fixes below are stated in the specification.
        ``scan_en`` is free, so capture is timed on the 25 MHz clock.
      - setup and hold of ``shift`` at slow and fast in the sign-off timing run
        (run record *First full pass to a routed block*)
-     - passed on the first routed layout
+     - passed
    * - C5
      - ``rst_n`` alone returns every die's block and page to reset values
        while committed data sits in them. A new page is programmed over it,
@@ -204,9 +208,9 @@ fixes below are stated in the specification.
      - breaks function
      - Every die is disabled after a core reset until firmware loads an erased
        block and a start page. A status with no matching program is stray.
-     - ``+test=reset`` (``rst_n`` alone in mid-traffic, then the dies loaded
-       again)
-     - planned
+     - ``+test=reset`` (``rst_n`` alone in mid-traffic, no command before the
+       dies are loaded again)
+     - passed
    * - C6
      - Page numbers kept per plane drift apart after a single-plane program,
        and the next two-plane program names two pages.
@@ -214,5 +218,6 @@ fixes below are stated in the specification.
      - One next-page number per die serves both planes, and every program
        advances it.
      - ``+test=timeout`` (one page number for both planes and the block
-       advance), model/page_protocol.m
-     - model passed, bench planned
+       advance), ``+test=fail`` (block and page after a fail),
+       model/page_protocol.m
+     - passed
