@@ -173,6 +173,8 @@ module fws_chan_engine_tb;
   push_t  pushed        [$];
   int     refused_cycle [UNITS];
   int     die_unit      [DPC];
+  logic [1:0] die_mask  [DPC];
+  int     die_tags      [DPC][2];
 
   always @(posedge clk) begin
     if (rst_n && grant_request) begin
@@ -200,7 +202,12 @@ module fws_chan_engine_tb;
         record.cycle   = cycle;
         record.pin_busy = cmd_valid && !cmd_ready;
         grants.push_back(record);
-        if (!record.dropped) die_unit[record.die] = u;
+        if (!record.dropped) begin
+          die_unit[record.die]    = u;
+          die_mask[record.die]    = unit_mask[u];
+          die_tags[record.die][0] = unit_tag[u][0];
+          die_tags[record.die][1] = unit_tag[u][1];
+        end
         if (!record.dropped) begin
           int first_bank;
           first_bank = 2 * u + (unit_mask[u][0] ? 0 : 1);
@@ -479,13 +486,12 @@ module fws_chan_engine_tb;
     if (rst_n) begin
       for (int d = 0; d < DPC; d++) begin
         if (result_valid[d]) begin
-          int u;
-          u = die_unit[d];
-          check(u >= 0 && result_mask[d] == unit_mask[u]
-                && (!unit_mask[u][0] || int'(result_tag[d][0]) == unit_tag[u][0])
-                && (!unit_mask[u][1] || int'(result_tag[d][1]) == unit_tag[u][1]),
-                $sformatf("result of die %0d: mask %b tags %0d %0d, unit %0d granted", d, result_mask[d],
-                          result_tag[d][0], result_tag[d][1], u));
+          check(die_unit[d] >= 0 && result_mask[d] == die_mask[d]
+                && (!die_mask[d][0] || int'(result_tag[d][0]) == die_tags[d][0])
+                && (!die_mask[d][1] || int'(result_tag[d][1]) == die_tags[d][1]),
+                $sformatf("result of die %0d: mask %b tags %0d %0d, granted mask %b tags %0d %0d", d,
+                          result_mask[d], result_tag[d][0], result_tag[d][1], die_mask[d],
+                          die_tags[d][0], die_tags[d][1]));
         end
       end
     end
@@ -786,6 +792,71 @@ module fws_chan_engine_tb;
     check(strays == 4, "stray status around the early status");
   endtask
 
+  // Random units, masks, refused grants, program times and fails, with both
+  // channel ports stalling at random
+  task automatic test_random(int units);
+    int expected_commands;
+    int expected_releases;
+    int released;
+    do_reset();
+    expected_commands = 0;
+    expected_releases = 0;
+    fork
+      begin
+        for (int n = 0; n < units; n++) begin
+          int u;
+          u = n % UNITS;
+          // A unit number is reused only once its earlier turn has been granted
+          forever begin
+            bit waiting;
+            waiting = 1'b0;
+            foreach (pushed[i]) if (pushed[i].unit == u) waiting = 1'b1;
+            if (!waiting) break;
+            tick();
+          end
+          unit_mask[u]    = 2'($urandom % 4);
+          unit_tag[u][0]  = $urandom % 256;
+          unit_tag[u][1]  = $urandom % 256;
+          grant_blocks[u] = ($urandom % 8 == 0) ? 1 + $urandom % 3 : 0;
+          begin
+            int die;
+            die = $urandom % DPC;
+            program_time[die] = $urandom % 3000;
+            fail_next[die]    = ($urandom % 6 == 0);
+            if (unit_mask[u] != 2'b00) begin
+              expected_commands++;
+              expected_releases += unit_mask[u][0] + unit_mask[u][1];
+            end
+            push_one(u, die);
+          end
+          tick($urandom % 3000);
+        end
+      end
+      begin
+        repeat (units * 1500) begin
+          data_ready = ($urandom % 6) != 0;
+          cmd_ready  = ($urandom % 3) != 0;
+          tick();
+        end
+        data_ready = 1'b1;
+        cmd_ready  = 1'b1;
+      end
+    join
+    data_ready = 1'b1;
+    cmd_ready  = 1'b1;
+    wait_idle("random units", 200000);
+    released = 0;
+    for (int b = 0; b < BANKS; b++) released += release_count[b];
+    check(command_count == expected_commands,
+          $sformatf("random: %0d commands, expected %0d", command_count, expected_commands));
+    check(dones.size() == expected_commands,
+          $sformatf("random: %0d statuses matched, expected %0d", dones.size(), expected_commands));
+    check(released == expected_releases, $sformatf("random: %0d banks released, expected %0d", released, expected_releases));
+    check(bubbles == 0, $sformatf("random: %0d idle cycles inside units", bubbles));
+    check(strays == 0, $sformatf("random: %0d stray statuses", strays));
+    $display("random: %0d units, %0d commands, %0d banks released", units, command_count, released);
+  endtask
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
@@ -800,6 +871,7 @@ module fws_chan_engine_tb;
     test_stalls();
     test_command_stall();
     test_status();
+    test_random(200);
     check(grant_faults == 0, "grants outside the read slot");
     summary("fws_chan_engine_tb");
   end
