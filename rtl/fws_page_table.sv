@@ -282,9 +282,15 @@ module fws_page_table
   assign offer_both_full      = (offer_state0 == FULL) & (offer_state1 == FULL);
   assign offer_other_free     = (offer_state0 == FREE) | (offer_state1 == FREE);
   assign offer_other_reserved = (offer_state0 == RESERVED) | (offer_state1 == RESERVED);
+  // A one-page unit whose other bank the ingress reserves in this cycle
+  // waits a cycle, so the reservation never lands in a queued unit
+  logic reserve_closing;
+
+  assign reserve_closing      = reserve & (target_bank[BANK_W-1:1] == close_unit);
   assign close_request        = offer_valid & ~offer_closed & offer_any_full
                               & (offer_both_full
-                                 | (idle_expired & (offer_other_free | (offer_other_reserved & close_window))));
+                                 | (idle_expired & ((offer_other_free & ~reserve_closing)
+                                                    | (offer_other_reserved & close_window))));
   assign closing              = pick_taken;
 
   assign revoke = closing & ((offer_state0 == RESERVED) | (offer_state1 == RESERVED));
