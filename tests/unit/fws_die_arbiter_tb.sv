@@ -585,16 +585,13 @@ module fws_die_arbiter_tb;
   // Random traffic against the model
   // --------------------------------------------------------------------------
 
-  task automatic test_random(int cycles, int seed_value);
-    int seed;
-    seed = seed_value;
+  task automatic test_random(int cycles);
     do_reset();
     load_all(CHARGE_W'(200));
     for (int cycle = 0; cycle < cycles; cycle++) begin
       if (cycle % 2000 == 0) begin
-        token_rate = 8'(($urandom(seed) % 8 == 0) ? 0 : 1 + $urandom % 32);
+        token_rate = 8'(($urandom % 8 == 0) ? 0 : 1 + $urandom % 32);
         token_cap  = 19'(($urandom % 4) == 0 ? 16384 : 20 + $urandom % 3000);
-        seed++;
       end
       idle_inputs();
       take_request = ($urandom % 4) != 0;
@@ -646,7 +643,7 @@ module fws_die_arbiter_tb;
     test_spread();
     test_eligibility();
     test_tokens();
-    test_random(cycles, 1);
+    test_random(cycles);
     if ($value$plusargs("vectors=%s", vector_path)) test_vectors(vector_path);
     $display("random run: %0d cycles, %0d taken picks", cycles, taken_total);
     summary("fws_die_arbiter_tb");

@@ -870,6 +870,7 @@ module fws_page_table_tb;
   int      unit_pages   [UNITS][2];
   int      cyc;
   int      events_seen;
+  int      notice_at    [int];
 
   task automatic random_cycle(bit traffic, bit drain);
     int reserved_now;
@@ -929,6 +930,7 @@ module fws_page_table_tb;
 
     // A page started in this cycle or earlier meets this cycle's notice
     if (dirty_valid) begin
+      notice_at[cyc] = int'(dirty_lpa);
       foreach (pages[t]) begin
         if (pages[t].lpa == int'(dirty_lpa) && pages[t].start_cycle <= cyc && pages[t].notice_cycle < 0
             && pages[t].outcomes == 0 && pages[t].grant_cycle < 0) begin
@@ -1010,7 +1012,10 @@ module fws_page_table_tb;
           int t;
           t = unit_pages[u][p];
           if (t >= 0 && pages.exists(t) && pages[t].outcomes == 0 && !pages[t].canceled_at_start) begin
-            if (pages[t].notice_cycle >= 0 && pages[t].notice_cycle == cyc - 2) blocked = 1'b1;
+            // A notice two cycles back blocks the grant if the page was still
+            // valid at its compare, which a notice before that ends
+            if (notice_at.exists(cyc - 2) && notice_at[cyc - 2] == pages[t].lpa && pages[t].start_cycle <= cyc - 2
+                && pages[t].notice_cycle >= cyc - 3) blocked = 1'b1;
             if (pages[t].notice_cycle < 0 || pages[t].notice_cycle > cyc - 2) expect_mask[p] = 1'b1;
           end
         end
@@ -1114,6 +1119,7 @@ module fws_page_table_tb;
       unit_pages[u][0] = -1;
       unit_pages[u][1] = -1;
     end
+    notice_at.delete();
     res_bank     = -1;
     fill_bank_tb = -1;
     fill_left    = 0;
