@@ -8,7 +8,8 @@
 
 UNIT_DIR     ?= build/unit
 UNIT_TIMEOUT ?= 900
-UNIT_SIM     := poppy sim --threads 1 --build-threads 2
+UNIT_SEED    ?= 1
+UNIT_SIM     := poppy sim --threads 1 --build-threads 2 --seed $(UNIT_SEED)
 
 KIT_VERILOG  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_SRAMS    := +define+FUNCTIONAL \
