@@ -23,7 +23,14 @@ module fws_reset_sync (
     end
   end
 
-  // The pin drives the resets directly in test mode, so ATPG controls them
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // The pin drives the resets directly in test mode, so ATPG controls them.
+  // A kit mux keeps synthesis from building the select of gates that could
+  // glitch the reset.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
