@@ -35,18 +35,28 @@ clock_tree_synthesis \
   -max_skew 0.30 \
   -apply_ndr none
 
-# The root buffer moves right above the clk pin. The router draws the first
-# segment from a pin at default width whatever the net's rule, so the trunk
-# is kept to that short riser.
+# The root buffer moves right above the clk pin, and the pin then becomes a
+# Metal4 bar at the trunk's double width, up from the die edge over the
+# buffer's input. The router draws the first segment from a pin at default
+# width whatever the net's rule, so the trunk is left with no such segment.
 set trunk [[[block] findBTerm clk] getNet]
 set pin_box [lindex [[lindex [[[block] findBTerm clk] getBPins] 0] getBoxes] 0]
-foreach iterm [$trunk getITerms] {
-  set root [$iterm getInst]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
-  $root setLocation $x [[[block] getCoreArea] yMin]
+set root [[lindex [$trunk getITerms] 0] getInst]
+if {[llength [$trunk getITerms]] != 1} {
+  flow_fail "the clk pin drives [llength [$trunk getITerms]] cells, not one root buffer"
 }
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+$root setLocation $x [[[block] getCoreArea] yMin]
 detailed_placement
 connect_supplies
+$root setPlacementStatus FIRM
+set_dont_touch [$root getName]
+
+set root_input [[$root findITerm A] getBBox]
+set track_x [expr {round(([$root_input xMin] + [$root_input xMax]) / 2.0 / [dbu 0.48]) * 0.48}]
+set bar_top [expr {[microns [$root_input yMax]] + 1.0}]
+place_pin -pin_name clk -layer Metal4 -location [list $track_x [expr {$bar_top / 2}]] \
+  -pin_size [list 0.4 $bar_top]
 
 # Root trunk at twice minimum width and spacing, for electromigration over
 # the mission life

@@ -99,6 +99,24 @@ proc strap_boxes {net layer {width 0}} {
   return $boxes
 }
 
+# True where a strap's stretch of x meets a macro, with its halo, within
+# 150 um of the tap
+proc over_macro {x0 x1 y0 y1} {
+  set reach [dbu 150.0]
+  set halo  [dbu $::macro_halo]
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x0 < [$box xMax] + $halo && [$box xMin] - $halo < $x1
+        && $y0 - $reach < [$box yMax] && [$box yMin] < $y1 + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc add_supply_tap {net_name x edge} {
   global tm1 tm2 top_via top_width tap_width tap_length cut_pitch cut_inset
   set net   [[block] findNet $net_name]
@@ -112,7 +130,8 @@ proc add_supply_tap {net_name x edge} {
   }
 
   # Nearest full TopMetal1 strap of the net that reaches the tap; the
-  # narrower ones that pdngen adds in channels between macros are passed over
+  # narrower ones that pdngen adds in channels between macros are passed
+  # over, and one clear of the macros beside the edge counts 100 um nearer
   set best {}
   foreach box [strap_boxes $net $tm1 $top_width] {
     lassign $box sx0 sy0 sx1 sy1
@@ -120,6 +139,9 @@ proc add_supply_tap {net_name x edge} {
       continue
     }
     set distance [expr {abs(($sx0 + $sx1) / 2 - [dbu $x])}]
+    if {![over_macro $sx0 $sx1 $y0 $y1]} {
+      set distance [expr {$distance - [dbu 100.0]}]
+    }
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $sx0 $sy0 $sx1 $sy1]
     }

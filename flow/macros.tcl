@@ -63,8 +63,11 @@ for {set unit 0} {$unit < 6} {incr unit} {
 # Descriptor macros
 # ----------------------------------------------------------------------------
 
-# Along the south edge east of the keep-out, pins up towards the south band
-set desc_columns {616.0 1252.48}
+# Along the south edge east of the keep-out, pins up towards the south band.
+# The 75 um gap between them takes the TopMetal1 straps of both south taps
+# near x 1250 clear of their Metal5 straps, which would otherwise carry a
+# tap's current sideways.
+set desc_columns {581.0 1252.48}
 set desc_y       7.56
 
 for {set half 0} {$half < 2} {incr half} {
