@@ -11,11 +11,11 @@ CI_OUT  ?= build/signoff/ci
 ci: ci-function ci-units ci-layout
 
 # ----------------------------------------------------------------------------
-# Function: lock, design description, testbench and mutants
+# Function: lock, design description, testbench, coverage and mutants
 # ----------------------------------------------------------------------------
 
 ci-function:
-	signoff run signoff/fws.toml --only lock,design,bench,mutants \
+	signoff run signoff/fws.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out $(CI_OUT)/function
 
 # ----------------------------------------------------------------------------
