@@ -82,6 +82,10 @@ proc best_driver {pin_x pin_y target tap_delay} {
   set best {}
   foreach driver $tree_drivers {
     lassign $driver inst x y
+    # A tap adds a load, and the library allows fanout 8
+    if {[llength [[[$inst findITerm X] getNet] getITerms]] > 8} {
+      continue
+    }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance > $tap_reach} {
       continue

@@ -17,7 +17,22 @@ estimate_parasitics -placement
 # A buffer at every port that switches, and fanout 8 from the library, which
 # turns scan_en and the resets into buffer trees. Margins of 10% keep slew
 # and load within the limits once the wires are extracted.
-buffer_ports
+buffer_ports -buffer_cell sg13g2_buf_4
+
+# Later repairs took single port buffers out again, so they are held, and
+# strong enough that no repair needs to resize them
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [[$iterm getInst] getName]
+    }
+  }
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 
 detailed_placement

@@ -24,7 +24,10 @@ set_net_routing -layers Metal4-Metal5 [get_nets [[[[block] findBTerm clk] getNet
 # no wire may leave the tracks to make room
 global_route -keep_to_tracks -congestion_report_file $report_dir/$stage.congestion.rpt
 
+# Global routes detour round the macros, and some nets grow past the slew
+# and load limits that placement met
 estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 0.10
 detailed_placement
