@@ -5,10 +5,15 @@
 include = ["signoff/fws.limits.toml", "signoff/fws_constraints.toml"]
 design  = "design.json"
 
+# A release run reads a frozen copy of the layout: -D layout=build/release
+[vars]
+layout = "build/flow"
+netlist = "build/synth"
+
 [files]
-synth = "build/synth/fws_top.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$netlist/fws_top.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # --------------------------------------------------------------------------
 # Modes
