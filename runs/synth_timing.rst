@@ -108,11 +108,48 @@ rewritten arbiter, headroom to token count  51     1.89     34,370
 with the pick's margin, headroom to count   34     3.11     34,726
 ==========================================  =====  =======  ==============
 
-5 Feedback and open points
+5 Latest netlist
+================
+
+The latest netlist (three dies a channel, 35,753 cells, with the pick's
+margin) was timed the same way. The paths that were followed from the first
+netlist are listed below, with slack in ns and the number of cells.
+
+=========================================================  ===========  ===========
+Path                                                       First        Latest
+=========================================================  ===========  ===========
+bank macro to ``capture``                                  1.14 (2)     1.14 (2)
+bucket update, into ``u_die_arbiter.tokens``               1.79 (41)    3.06 (35)
+pick select, ``pointer`` to ``pointer``                    3.52 (30)    4.46 (20)
+``chan*_cmd_ready`` to ``u_cmd.out_data``                  1.95 (10)    1.62 (11)
+``cache_wb_valid`` to ``u_ingress.pin_pos``                3.12 (9)     removed
+``u_csr.refetch_count`` carry chain                        2.46 (34)    2.50 (32)
+=========================================================  ===========  ===========
+
+The worst ``clk`` paths of the latest netlist are listed below.
+
+==========================================  ==========================================  ======  =====
+Start point                                 End point                                   Slack   Depth
+==========================================  ==========================================  ======  =====
+``g_bank[0].u_slice.u_sram.u_macro``        ``g_bank[0].u_slice.capture[0]``              1.14  2
+``chan2_cmd_ready``                         ``g_chan[2].u_engine.u_cmd.out_data[17]``     1.62  11
+``chan0_data_ready``                        ``g_chan[0].u_engine.u_data.out_data[16]``    2.20  11
+``u_desc_table.g_macro[0].u_sram.u_macro``  ``u_desc_table.capture[0]``                   2.36  2
+``u_csr.refetch_count[0]``                  ``u_csr.refetch_count[31]``                   2.50  32
+``u_csr.commit_count[0]``                   ``u_csr.commit_count[31]``                    2.55  32
+``u_csr.fail_count[0]``                     ``u_csr.fail_count[31]``                      2.58  31
+``u_csr.cancel_count[0]``                   ``u_csr.cancel_count[31]``                    2.67  29
+``cache_refetch_ready``                     ``u_status.u_refetch.out_data[27]``           2.75  11
+``chan3_data_ready``                        ``g_chan[3].u_engine.u_data.skid_valid``      2.83  7
+==========================================  ==========================================  ======  =====
+
+6 Feedback and open points
 ==========================
 
-The paths were passed to the RTL owners with two changes proposed: form the
-refilled and the charged token values side by side, which is now done, and
-take the ready inputs into a register before logic beyond the skid buffer.
-Paths in the shift and mbist modes, hold, wires, the clock tree and OCV on a
-placed design were not timed in this run; the layout's own runs cover them.
+The refilled and charged token values are now formed side by side, the
+ingress idle count starts from the pin register, and the pick keeps its
+synthesis margin. The ready inputs of the command and data ports still fan
+out to the skid buffers' data registers through 11 cells, which leaves
+1.62 ns before wires inside the east edge's 3.88 ns. Paths in the shift and
+mbist modes, hold, wires, the clock tree and OCV on a placed design were not
+timed in these runs; the layout's own runs cover them.
