@@ -126,7 +126,14 @@ The estimate of section 3 gives about 45,200 for that netlist, so it runs 6%
 low, mostly in the buffers that timing and hold repair add. Scaled by the
 measured growth of 1.265, three dies a channel come to about 43,300 placed
 instances, and the choice stands. The package now holds
-``DIES_PER_CHANNEL`` = 3, which synthesizes to 34,370 cells.
+``DIES_PER_CHANNEL`` = 3.
+
+A later layout at three dies a channel, from a netlist of 35,599 cells of the
+finished RTL, holds 46,522 instances without fill and decap (7,307
+flip-flops, 1,743 ties, 14 macros). Its growth of 1.307 is larger again,
+since the flow now holds 4x buffers at every port and repairs slew on the
+global routes. The block is therefore about half again the planned 31,000
+instances, at the smallest value that the architects accept.
 
 6 Open points
 =============
