@@ -298,6 +298,12 @@ The outcome of each case below is fixed, or its order is stated as free.
    * - Two write-backs of one LPA
      - both are programmed and committed, each with its own ``wbn``; their
        commits may return in either order
+   * - Two write-backs of one LPA in one unit (one two-plane program)
+     - both commit, from one die, in either order; the cache orders them by
+       ``wbn``
+   * - A unit whose pages avoid every die still eligible
+     - the unit waits and keeps requesting the pick; other units still close
+       and program
    * - Commits of one LPA from two dies
      - each commit names its die and ``wbn``; order free
    * - Program fail and a notice on one page
