@@ -339,29 +339,36 @@ if {[llength $leads] > 0} {
 # Clock trunk
 # ----------------------------------------------------------------------------
 
-# Nets from the root pin up to the first buffer or inverter, through any
-# mux or gate that comes first
-set trunk [list [port_net $trunk_port]]
-while 1 {
-  set net [lindex $trunk end]
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  set next {}
-  set level 0
-  foreach pin $loads {
+# Cells on a net that pass a clock on, leaving out antenna diodes and
+# other loads that end there
+proc clock_stages {net} {
+  set stages {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-      set level 1
-    }
     foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
       if {[llength [get_property $output clocks]] > 0} {
-        lappend next [get_nets -of_objects $output]
+        lappend stages [get_nets -of_objects $output]
       }
     }
   }
-  if {$level || [llength $next] != 1 || [llength $trunk] > 8} {
+  return $stages
+}
+
+# The trunk runs from the root pin to the first buffer level, the first
+# stage whose output branches. A buffer or mux that only repeats the clock
+# to a single next stage, such as a root buffer placed at the pin, does not
+# end it, so the long wire behind such a buffer is held to the rule too.
+set trunk [list [port_net $trunk_port]]
+while {[llength $trunk] <= 8} {
+  set stages [clock_stages [lindex $trunk end]]
+  if {[llength $stages] != 1} {
     break
   }
-  lappend trunk [lindex $next 0]
+  set next [lindex $stages 0]
+  if {[llength [clock_stages $next]] != 1} {
+    break
+  }
+  lappend trunk $next
 }
 
 puts ""
@@ -373,6 +380,7 @@ foreach layer_name $trunk_layers {
 }
 
 puts [format "%-12s %-10s %8s %8s %10s %10s" net layer width_um space_um on_rule_um off_rule_um]
+set trunk_length 0.0
 foreach net $trunk {
   set db_net [sta::sta_to_db_net $net]
   set name [$db_net getName]
@@ -383,20 +391,20 @@ foreach net $trunk {
 
   array unset on_rule
   array unset off_rule
+  array unset rule_text
   foreach layer_name $trunk_layers {
     set on_rule($layer_name) 0.0
     set off_rule($layer_name) 0.0
-    set width 0
-    set spacing 0
-    if {$rule ne "NULL"} {
-      set layer_rule [$rule getLayerRule [$tech findLayer $layer_name]]
-      if {$layer_rule eq "NULL"} {
-        fault "rule [$rule getName] of $name has no entry for $layer_name"
-      } else {
-        set width   [$layer_rule getWidth]
-        set spacing [$layer_rule getSpacing]
-      }
+    if {$rule eq "NULL"} {
+      continue
     }
+    set layer_rule [$rule getLayerRule [$tech findLayer $layer_name]]
+    if {$layer_rule eq "NULL"} {
+      fault "rule [$rule getName] of $name has no entry for $layer_name"
+      continue
+    }
+    set width   [$layer_rule getWidth]
+    set spacing [$layer_rule getSpacing]
     if {$width < $trunk_factor * $min_width($layer_name) || $spacing < $trunk_factor * $min_spacing($layer_name)} {
       fault [format "rule of %s on %s is %.3f um wide at %.3f um spacing, under %.1f times %.3f and %.3f um" \
         $name $layer_name [expr {double($width) / $dbu}] [expr {double($spacing) / $dbu}] $trunk_factor \
@@ -429,6 +437,7 @@ foreach net $trunk {
       set length [expr {max($dx, $dy)}]
       set kept [expr {[lsearch -exact $trunk_layers $layer_name] >= 0
                       && $width >= $trunk_factor * $min_width($layer_name) / double($dbu) - 1e-6}]
+      set trunk_length [expr {$trunk_length + $length}]
       if {$kept} {
         set on_rule($layer_name) [expr {$on_rule($layer_name) + $length}]
         continue
@@ -470,4 +479,5 @@ if {[llength $faults] > 0} {
   puts "check_clocks FAIL: $run, [join $figures {, }], [llength $faults] faults, first: [lindex $faults 0]"
   exit 1
 }
-puts "check_clocks PASS: $run, [join $figures {, }], trunk on rule"
+puts [format "check_clocks PASS: %s, %s, trunk of %d nets and %.1f um on rule" $run [join $figures {, }] \
+  [llength $trunk] $trunk_length]

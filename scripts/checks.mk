@@ -106,7 +106,8 @@ CLOCK_CASE    = env CLOCK_CORNER=slow_1p08V_125C CLOCK_SPEF=none CLOCK_DEF=$(1) 
 SELFTEST_CASES := selftest-em-good selftest-em-over selftest-em-parallel selftest-em-unplaced \
                   selftest-em-missing selftest-em-header \
                   selftest-taps-good selftest-taps-narrow selftest-taps-keepout selftest-taps-count \
-                  selftest-clocks-good selftest-clocks-trunk selftest-clocks-slew selftest-clocks-lead
+                  selftest-clocks-good selftest-clocks-trunk selftest-clocks-repeater \
+                  selftest-clocks-slew selftest-clocks-lead
 
 .PHONY: $(SELFTEST_CASES)
 
@@ -197,6 +198,12 @@ selftest-clocks-trunk:
 	$(call bad_copy,$(CHECK_CASES)/clock.def,$(SELFTEST_DIR)/clock_trunk.def,s/NEW Metal5 ( 500000 12000 )/NEW Metal5 TAPER ( 500000 12000 )/)
 	$(call selftest,$@,fail,on Metal5 at 0.200 um wide,\
 	  $(call CLOCK_CASE,$(SELFTEST_DIR)/clock_trunk.def,$(CHECK_CASES)/clock.sdc))
+
+# A root buffer that only repeats the clock does not end the trunk
+selftest-clocks-repeater:
+	$(call bad_copy,$(CHECK_CASES)/clock.def,$(SELFTEST_DIR)/clock_repeater.def,s/( clkbuf_r A ) + USE CLOCK + NONDEFAULTRULE clock_trunk/( clkbuf_r A ) + USE CLOCK/)
+	$(call selftest,$@,fail,trunk net clk_spine has no non-default rule,\
+	  $(call CLOCK_CASE,$(SELFTEST_DIR)/clock_repeater.def,$(CHECK_CASES)/clock.sdc))
 
 selftest-clocks-slew:
 	$(call bad_copy,$(CHECK_CASES)/clock.sdc,$(SELFTEST_DIR)/clock_slew.sdc,s/-clock_path 0.5/-clock_path 0.01/)

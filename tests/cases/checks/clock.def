@@ -19,8 +19,9 @@ NONDEFAULTRULES 1 ;
       + LAYER TopMetal2 WIDTH 2000
     ;
 END NONDEFAULTRULES
-COMPONENTS 9 ;
+COMPONENTS 10 ;
     - clkbuf_0 sg13g2_buf_8 + PLACED ( 520000 18900 ) N ;
+    - clkbuf_r sg13g2_buf_8 + PLACED ( 560000 22680 ) N ;
     - clkbuf_1 sg13g2_buf_8 + PLACED ( 520000 60480 ) N ;
     - clkbuf_2 sg13g2_buf_8 + PLACED ( 540000 90720 ) N ;
     - macro_clock sg13g2_buf_8 + PLACED ( 480000 105840 ) N ;
@@ -40,7 +41,7 @@ PINS 4 ;
     - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER Metal3 ( -100 -360 ) ( 100 360 ) + FIXED ( 640000 360 ) N ;
 END PINS
-NETS 11 ;
+NETS 12 ;
     - clk ( PIN clk ) ( clkbuf_0 A ) + USE CLOCK + NONDEFAULTRULE clock_trunk
       + ROUTED Metal4 TAPER ( 500000 0 ) ( 500000 720 )
       NEW Metal4 ( 500000 720 ) ( 500000 12000 )
@@ -51,7 +52,19 @@ NETS 11 ;
       NEW Metal3 TAPER ( 521000 20800 ) Via3_XY
       NEW Metal2 TAPER ( 521000 20800 ) Via2_YX
       NEW Metal1 TAPER ( 521000 20800 ) Via1_XY ;
-    - clk_root ( clkbuf_0 X ) ( clkbuf_1 A ) ( macro_clock A ) + USE CLOCK ;
+    - clk_spine ( clkbuf_0 X ) ( clkbuf_r A ) + USE CLOCK + NONDEFAULTRULE clock_trunk
+      + ROUTED Metal4 ( 524000 20800 ) ( 524000 24000 )
+      NEW Metal4 ( 524000 24000 ) Via4_YX
+      NEW Metal5 ( 524000 24000 ) ( 561000 24000 )
+      NEW Metal4 ( 561000 24000 ) Via4_YX
+      NEW Metal4 ( 561000 24000 ) ( 561000 24600 )
+      NEW Metal3 TAPER ( 524000 20800 ) Via3_XY
+      NEW Metal2 TAPER ( 524000 20800 ) Via2_YX
+      NEW Metal1 TAPER ( 524000 20800 ) Via1_XY
+      NEW Metal3 TAPER ( 561000 24600 ) Via3_XY
+      NEW Metal2 TAPER ( 561000 24600 ) Via2_YX
+      NEW Metal1 TAPER ( 561000 24600 ) Via1_XY ;
+    - clk_root ( clkbuf_r X ) ( clkbuf_1 A ) ( macro_clock A ) + USE CLOCK ;
     - clk_mid ( clkbuf_1 X ) ( clkbuf_2 A ) + USE CLOCK ;
     - clk_leaf ( clkbuf_2 X ) ( g_bank\[0\].u_slice.capture\[0\] CLK ) ( g_bank\[0\].u_slice.capture\[1\] CLK ) ( g_bank\[0\].u_slice.capture\[2\] CLK ) + USE CLOCK ;
     - macro_clk ( macro_clock X ) ( g_bank\[0\].u_slice.u_sram.u_macro A_CLK ) + USE CLOCK ;
