@@ -479,5 +479,5 @@ if {[llength $faults] > 0} {
   puts "check_clocks FAIL: $run, [join $figures {, }], [llength $faults] faults, first: [lindex $faults 0]"
   exit 1
 }
-puts [format "check_clocks PASS: %s, %s, trunk of %d nets and %.1f um on rule" $run [join $figures {, }] \
+puts [format "check_clocks PASS: %s, %s, trunk of %d nets, %.1f um long, on rule" $run [join $figures {, }] \
   [llength $trunk] $trunk_length]
