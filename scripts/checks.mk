@@ -12,7 +12,7 @@ comma          := ,
 
 # Layout, netlist, corners and modes as the sign-off configuration names them
 CHECKS_TOML    := python3 -c 'import sys, tomllib; data = tomllib.load(open(sys.argv[1], "rb")); print(eval(sys.argv[2]))'
-CHECKS_DEF     ?= $(shell $(CHECKS_TOML) signoff/fws.toml 'data["files"]["def"]')
+CHECKS_DEF     ?= $(shell $(CHECKS_TOML) signoff/fws.toml '__import__("string").Template(data["files"]["def"]).substitute(data.get("vars", {}))')
 CHECKS_NETLIST ?= $(basename $(CHECKS_DEF)).v
 CHECKS_IR      ?= $(CHECKS_SIGNOFF)/ir
 CHECKS_CORNERS ?= $(shell $(CHECKS_TOML) signoff/fws.limits.toml '" ".join(c["name"] for c in data["corner"])')
