@@ -99,9 +99,51 @@ spreads sideways through the macro straps. The bank straps were widened to
 Metal5 at default width, because the router tapers the first segment from a
 pin. The root buffer now stands above the pin, which leaves 8.6 um tapered.
 
-4 Not checked
+3.5 Last fixes
+--------------
+
+Two further passes fixed what the next sign-off runs showed. The Metal5 strap
+under the south VSS tap still read 110% with 8 um straps, so the descriptor
+macros were moved apart (x 581 and 1,252.48 um) and both south taps now stand
+on TopMetal1 straps in the 75 um gap between them. The electrical check then
+failed on 14 long nets over their load limit after global routing, on two
+tree buffers with fanout 10 after the macro taps, and on one port whose
+buffer a repair had taken out. Repair of slew and load now also runs on the
+global routes, a tap takes only a tree buffer with fanout to spare, and the
+port buffers are placed at 4x drive and held.
+
+4 Final sign-off
+================
+
+The last sign-off run (``make signoff`` on commit fa52d1a, 45 minutes) gave
+29 passes, among them crossings, electrical, slack, clocks, drc, lvs, ir and
+routing. Only ``record`` failed, since no row was written to the sign-off
+table. Its figures and those of the project's own checks are listed below.
+
+=====================================  =====================================
+Figure                                 Value
+=====================================  =====================================
+Setup and hold slack, all scenes       +0.292 ns, +0.081 ns
+Power of the workload                  63.2 mW
+Supply electromigration (own check)    PASS, worst 83.3% on Metal1
+Taps (own check)                       PASS
+Scan shift and four-state runs         PASS
+Clock trees (own check)                FAIL, trunk net ``clknet_0_clk``
+Macro lead at slow, typical, fast      0.63 to 1.06, 0.40 to 0.70,
+                                       0.27 to 0.48 ns
+=====================================  =====================================
+
+The clock check counts the net from the root buffer, which only repeats the
+clock, to the first branching level as part of the trunk, and that 0.9 mm net
+has no doubled rule. Giving it the rule with Metal4 and Metal5 only cost
+0.30 ns of setup at global route, where the flow stops short of detailed
+routing, so it is left for the next pass: a root buffer near the centre of
+the south band, as the plan draws it, would shorten that net.
+
+5 Not checked
 =============
 
-Electromigration and the trunk figure rest on the project's own checks, which
-were not yet run on the new layout. Fill of the top metals for their density
-rules was not added. The macro timing rests on the kit's Liberty views.
+Fill of the top metals for their density rules was not added. The macro
+timing rests on the kit's Liberty views. The own checks ran with the layout
+path given on the command line, because the check makefile did not read it
+from the sign-off configuration.

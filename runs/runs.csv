@@ -6,3 +6,6 @@ cts_first,3b60c41,7_cts,0.604,0.000,0.100,,,2794238,macro clocks 0.33 to 0.74 ns
 route_first,3b60c41,8_route,0.619,0.000,0.097,0,0,2798344,extracted; no antenna violation; utilization 56.6% fails the floorplan check
 route_ports,8ae34f8,8_route,0.885,0.000,0.107,0,0,2754472,constraints read once behind the tree; sign-off setup +0.936 hold +0.068 DRC 0 LVS pass IR 0.54%; crossings fail at chain ends
 route_gated,365b25f,8_route,0.856,0.000,0.062,0,0,2765189,scan outputs gated by scan_en; 8 um Metal5 over the descriptor macros; macro lead 0.58 to 0.94 ns
+place_final,fa52d1a,6_2_place,0.614,0.000,-0.682,,,2727423,port buffers held at 4x drive; estimate 153 violations; utilization 55.1%
+route_final,fa52d1a,8_route,0.573,0.000,0.098,0,0,2762749,sign-off electrical and slack pass; macro lead 0.51 to 0.99 ns; utilization 55.8%
+signoff_final,fa52d1a,final,0.292,,0.081,0,0,,make signoff: 29 checks pass and record fails; own checks pass but for the clock trunk past the root buffer
