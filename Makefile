@@ -17,7 +17,7 @@ include tools/pnr.mk
 -include ci.mk
 
 .PHONY: floorplan place ci-flow early check-floorplan cts route gds signoff \
-        layout-image clean-flow handoff FORCE
+        layout-image clean-flow handoff release FORCE
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -75,6 +75,22 @@ signoff: $(FLOW_DIR)/final.gds
 
 # CI takes the flow through global placement and its checks
 ci-flow: $(FLOW_DIR)/6_1_global.odb
+
+# A release freezes a copy of the layout and the synthesized netlist, runs
+# sign-off on it with --record, then the own checks and the MBIST power run
+RELEASE_DIR ?= build/release
+
+release: $(FLOW_DIR)/final.gds
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	cp $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_NETLIST) $(RELEASE_DIR)/
+	signoff run signoff/fws.toml -D layout=$(RELEASE_DIR) -D netlist=$(RELEASE_DIR) --record \
+	  --out $(SIGNOFF_OUT)/release; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks CHECKS_DEF=$(RELEASE_DIR)/final.def \
+	    CHECKS_SIGNOFF=$(SIGNOFF_OUT)/release CHECKS_DIR=build/checks-release || status=1; \
+	  signoff run signoff/fws_mbist_power.toml -D layout=$(RELEASE_DIR) -D netlist=$(RELEASE_DIR) \
+	    --only bench,power,ir --out $(SIGNOFF_OUT)/mbist_power || status=1; \
+	  exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks
