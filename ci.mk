@@ -19,12 +19,12 @@ ci-function:
 	  -j $(CI_JOBS) --out $(CI_OUT)/function
 
 # ----------------------------------------------------------------------------
-# Model tests, unit tests and the four-state check
+# Model tests, unit tests, the four-state check and the own checks on bad inputs
 # ----------------------------------------------------------------------------
 
 ci-units:
 	python3 -m pytest -q tests
-	$(MAKE) --no-print-directory test-units xcheck
+	$(MAKE) --no-print-directory test-units xcheck checks-selftest
 
 # ----------------------------------------------------------------------------
 # Layout through global placement, its checks, equivalence and early sign-off
