@@ -109,7 +109,8 @@ holds with the fix and, where the fault was seeded into it, finds the fault
      - A start is accepted only with the core idle, checked twice, and is
        otherwise refused. Macros are tested two at a time.
      - ``+test=mbist`` (starts refused while pages are held, then a full run),
-       tests/unit/fws_mbist_tb.sv
+       tests/unit/fws_mbist_tb.sv, and the run record on the BIST run's power
+       (51.2 mW and 0.41% IR drop against 63.2 mW and 0.47% for the flush)
      - passed
    * - R9
      - Notices have no ready. With ``cache_refetch_ready`` low for 9,000
@@ -129,8 +130,10 @@ holds with the fix and, where the fault was seeded into it, finds the fault
        because 0.7 ns still left 185 hold buffers. DIN is still met only with
        some wire delay (specification, section 3.3).
      - hold at slow and fast after the clock tree, with each macro's clock
-       lead in the table of runs (0.33 to 0.74 ns)
-     - passed, hold +0.068 ns
+       lead measured by the project's clock check on the released layout
+       (0.63 to 1.06 ns at slow, 0.27 to 0.48 ns at fast); about 120 hold
+       buffers remain at macro inputs
+     - passed, hold +0.081 ns
    * - R11
      - A size bar of 62,000 with the check's factor of 1.5 let 93,000 cells
        pass, and unlocked corners let a project file replace the slow corner.
