@@ -9,3 +9,4 @@ route_gated,365b25f,8_route,0.856,0.000,0.062,0,0,2765189,scan outputs gated by 
 place_final,fa52d1a,6_2_place,0.614,0.000,-0.682,,,2727423,port buffers held at 4x drive; estimate 153 violations; utilization 55.1%
 route_final,fa52d1a,8_route,0.573,0.000,0.098,0,0,2762749,sign-off electrical and slack pass; macro lead 0.51 to 0.99 ns; utilization 55.8%
 signoff_final,fa52d1a,final,0.292,,0.081,0,0,,make signoff: 29 checks pass and record fails; own checks pass but for the clock trunk past the root buffer
+release,fa52d1a,9_final,0.292,0.000,0.081,0,0,2762749,sign-off PASS with --record; own clock check fails on the clk trunk width; EM 83.3%; IR 0.47%
