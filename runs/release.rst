@@ -16,6 +16,8 @@ it), then by the project's own checks on the same files::
       CHECKS_SIGNOFF=build/signoff/release CHECKS_DIR=build/checks-release
 
 ``make release`` repeats both, and the MBIST power run of its own record.
+A second build of the layout from the same commit gave a byte-identical DEF
+and netlist.
 
 2 Sign-off command
 ==================
@@ -69,6 +71,23 @@ Clock trees, 3 corners, 3 modes   fail    clknet_0_clk, 909 um at 0.20 um with
 Scan shift, final netlist         pass    8 chains of 913 to 914 flip-flops
 Four-state check after reset      pass    183,627 checks
 ================================  ======  ======================================
+
+The electromigration check read the sign-off run's grid currents at the
+workload (the full flush), scaled them by 1.25 and gave, for each layer::
+
+    layer      kind     worst  figure                           place
+    Metal1     grid     83.3%  0.291 mA/um over 0.44 um         VSS (1487.48, 808.92)
+    Via1       via      29.2%  0.0409 mA a cut of 2             VSS at (1492.10, 1126.44)
+    Via4       via      29.2%  0.0409 mA a cut of 2             VSS at (1492.10, 1126.44)
+    Metal5     grid     55.5%  0.388 mA/um over 6.00 um         VSS strap (209.88, 1859.70)
+    TopVia1    via      14.2%  0.0698 mA a cut of 66            VSS at (2392.10, 1862.70)
+    TopMetal1  grid     31.1%  1.632 mA/um over 10.00 um        VDD strap (1224.60, 0.00)
+    TopVia2    via      11.5%  0.4026 mA a cut of 25            VDD at (1229.60, 50.00)
+    TopMetal2  grid      9.4%  0.526 mA/um over 10.00 um        VDD (1231.56, 50.0)
+
+The static IR drop of the same run was 5.7 mV (0.47%) on the worst rail, fed
+over its five TopMetal2 taps, against the specification's 1.6% at the peak
+workload.
 
 The clock check also measured skew of 0.418, 0.257 and 0.185 ns at the slow,
 typical and fast corners, and macro clock leads of 0.63 to 1.06 ns at slow.
