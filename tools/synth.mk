@@ -57,6 +57,9 @@ synth: $(SYNTH_DIR)/fws_top.v
 NETLIST ?= $(SYNTH_DIR)/fws_top.v
 EQ_DIR  ?= $(SYNTH_DIR)/eqcheck
 
+# The tool-neutral name that other make files use
+equivalence: eqcheck
+
 eqcheck: $(SYNTH_DIR)/fws_top.v $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
