@@ -32,7 +32,7 @@ ci-units:
 
 ci-layout: ci-flow
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad $(FLOW_DIR)/6_1_global.v
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_DIR)/6_1_global.v
+	$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/6_1_global.v
 	$(MAKE) --no-print-directory early
 
 # The placed netlist, for the equivalence check
