@@ -16,7 +16,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
-# Ports and crossings
+# Ports, resets and crossings
 # ----------------------------------------------------------------------------
 
 source $constraints/fws_environment.sdc
@@ -25,7 +25,7 @@ set apb_clock   pclk
 set tap_clock   tck
 set tdo_budget  22.0
 set test_budget 3.3
-set reset_bound 8.333
 source $constraints/fws_ports.sdc
+source $constraints/fws_resets.sdc
 
 source $constraints/fws_crossings.sdc

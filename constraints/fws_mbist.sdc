@@ -22,7 +22,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins */A_MEN]
 
 # ----------------------------------------------------------------------------
-# Ports and crossings
+# Ports, resets and crossings
 # ----------------------------------------------------------------------------
 
 source $constraints/fws_environment.sdc
@@ -31,7 +31,7 @@ set apb_clock   pclk
 set tap_clock   tck
 set tdo_budget  22.0
 set test_budget 3.3
-set reset_bound 8.333
 source $constraints/fws_ports.sdc
+source $constraints/fws_resets.sdc
 
 source $constraints/fws_crossings.sdc

@@ -1,9 +1,9 @@
 # ============================================================================
-# fws_ports.sdc   Port budgets by interface, and reset bounds
+# fws_ports.sdc   Port budgets by interface
 # ============================================================================
 
-# The mode file sets apb_clock, tap_clock, tdo_budget, test_budget and
-# reset_bound before it sources this file.
+# The mode file sets apb_clock, tap_clock, tdo_budget and test_budget
+# before it sources this file, and times the resets itself.
 
 source /opt/signoff/sdc.tcl
 
@@ -66,23 +66,3 @@ set_input_delay  {*}$core -max $test_budget [get_ports {test_mode scan_en scan_i
 set_input_delay  {*}$core -min 0.0          [get_ports {test_mode scan_en scan_in*}]
 set_output_delay {*}$core -max $test_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0          [get_ports scan_out*]
-
-# ----------------------------------------------------------------------------
-# Resets
-# ----------------------------------------------------------------------------
-
-# rst_n is asserted without a clock and released through its synchronizer,
-# so only its delay to the synchronizer is bounded
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer takes the release, so hold has no meaning at its input
-set_false_path -hold -from [get_ports rst_n]
-
-# presetn is asynchronous to every clock, as rst_n
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports presetn]
-# The synchronizer takes the release, so hold has no meaning at its input
-set_false_path -hold -from [get_ports presetn]
-
-# trst_n is asynchronous to every clock, as rst_n
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports trst_n]
-# The synchronizer takes the release, so hold has no meaning at its input
-set_false_path -hold -from [get_ports trst_n]

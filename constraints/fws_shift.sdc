@@ -34,5 +34,15 @@ set apb_clock   clk
 set tap_clock   clk
 set tdo_budget  12.0
 set test_budget 12.0
-set reset_bound 40.0
 source $constraints/fws_ports.sdc
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# The synchronizers are bypassed, so the tester drives every reset pin from
+# the port in step with clk. Release is then timed as recovery and removal
+# at each flip-flop, with the test ports' budget.
+set reset_ports [get_ports {rst_n presetn trst_n}]
+set_input_delay {*}$core -max $test_budget $reset_ports
+set_input_delay {*}$core -min 0.0          $reset_ports

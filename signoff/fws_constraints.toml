@@ -94,7 +94,7 @@ reason = "TAP reset, asserted at once and released by its two-stage synchronizer
 scheme = "other"
 from   = ["rst_n", "presetn", "trst_n"]
 modes  = ["shift"]
-reason = "the tester holds the resets still through scan shift and capture and changes them only with the test clock stopped"
+reason = "the tester drives the resets in step with clk, and the shift constraints time their release as recovery and removal at every flip-flop"
 
 # --------------------------------------------------------------------------
 # Register crossing, clk and pclk
