@@ -17,7 +17,7 @@ include tools/pnr.mk
 -include ci.mk
 -include handoff.mk
 
-.PHONY: floorplan place ci-flow early check-floorplan cts route gds signoff \
+.PHONY: floorplan place ci-flow early check-floorplan cts global-route route gds signoff \
         layout-image clean-flow handoff release FORCE
 
 # ----------------------------------------------------------------------------
@@ -49,14 +49,16 @@ $(eval $(call stage,4_scan,flow/scan_swap.tcl,3_pins))
 $(eval $(call stage,5_grid,flow/grid.tcl,4_scan))
 $(eval $(call stage,6_1_global,flow/global_place.tcl,5_grid,$(scan_settings)))
 $(eval $(call stage,6_2_place,flow/place.tcl,6_1_global))
-$(eval $(call stage,7_1_tree,flow/cts.tcl,6_2_place))
+$(eval $(call stage,7_1_tree,flow/cts.tcl,6_2_place,$(tree_settings)))
 $(eval $(call stage,7_cts,flow/clock_repair.tcl,7_1_tree))
-$(eval $(call stage,8_route,flow/route.tcl,7_cts))
+$(eval $(call stage,8_1_global,flow/global_route.tcl,7_cts))
+$(eval $(call stage,8_route,flow/route.tcl,8_1_global))
 $(eval $(call stage,9_final,flow/finish.tcl,8_route))
 
 floorplan: $(FLOW_DIR)/5_grid.odb
 place:     $(FLOW_DIR)/6_2_place.odb
 cts:       $(FLOW_DIR)/7_cts.odb
+global-route: $(FLOW_DIR)/8_1_global.odb
 route:     $(FLOW_DIR)/8_route.odb
 
 # ----------------------------------------------------------------------------

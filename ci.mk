@@ -40,8 +40,10 @@ $(FLOW_DIR)/6_1_global.v: $(FLOW_DIR)/6_1_global.odb
 	NETLIST_DEF=$(FLOW_DIR)/6_1_global.def NETLIST_OUT=$@ \
 	  openroad -no_splash -exit scripts/def_netlist.tcl > $(FLOW_DIR)/6_1_global_netlist.log 2>&1
 
-# The floorplan check must fail on a copy with one bank turned by 90 degrees
-BAD_DEF = $(FLOW_DIR)/bad/6_1_global_turned.def
+# The floorplan check must fail on a copy with one bank turned by 90 degrees,
+# and on one whose outline is 10% wider than the setting
+BAD_DEF   = $(FLOW_DIR)/bad/6_1_global_turned.def
+WIDE_DEF  = $(FLOW_DIR)/bad/6_1_global_wide.def
 
 check-floorplan-bad: $(FLOW_DIR)/6_1_global.odb
 	mkdir -p $(dir $(BAD_DEF))
@@ -52,4 +54,11 @@ check-floorplan-bad: $(FLOW_DIR)/6_1_global.odb
 	  echo "the floorplan check passed a turned bank"; exit 1; \
 	else \
 	  grep -m3 "FAIL" $(BAD_DEF).log; \
+	fi
+	awk '/^DIEAREA/ { $$7 = int($$7 * 1.1) } { print }' $(FLOW_DIR)/6_1_global.def > $(WIDE_DEF)
+	! cmp -s $(FLOW_DIR)/6_1_global.def $(WIDE_DEF)
+	if $(PYTHON_OR) scripts/check_floorplan.py $(WIDE_DEF) > $(WIDE_DEF).log 2>&1; then \
+	  echo "the floorplan check passed a wider outline"; exit 1; \
+	else \
+	  grep -m3 "FAIL" $(WIDE_DEF).log; \
 	fi

@@ -112,6 +112,67 @@ proc dbu {um} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock trunks
+# ----------------------------------------------------------------------------
+
+set clock_ports {clk pclk tck}
+
+# Cells that pass a clock on: tree buffers, the test clock muxes and the
+# clock gates. Antenna diodes and data loads end there.
+proc clock_stage_outputs {net} {
+  set outputs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {![string match sg13g2_buf* $cell] && ![string match sg13g2_inv* $cell]
+        && ![string match *_mux.u_cell [$inst getName]] && ![string match sg13g2_*lgcp* $cell]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend outputs [$output getNet]
+      }
+    }
+  }
+  return $outputs
+}
+
+# The trunk runs from the clock pin to the first buffer level, the first
+# stage whose output branches. A stage that only repeats the clock, such as
+# a root buffer at the pin or a test clock mux, does not end it.
+proc trunk_nets {port} {
+  set bterm [[block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    flow_fail "clock port $port has no net"
+  }
+  set trunk [list [$bterm getNet]]
+  while {[llength $trunk] <= 8} {
+    set stages [clock_stage_outputs [lindex $trunk end]]
+    if {[llength $stages] != 1} {
+      break
+    }
+    set next [lindex $stages 0]
+    if {[llength [clock_stage_outputs $next]] != 1} {
+      break
+    }
+    lappend trunk $next
+  }
+  return $trunk
+}
+
+# Routing layers are a setting of the session, not of the database
+proc set_trunk_layers {} {
+  foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Checks that end a stage with an error
 # ----------------------------------------------------------------------------
 

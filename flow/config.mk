@@ -17,10 +17,21 @@ export FLOW_THREADS  ?= 8
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die and core in um; the keep-out is the fuse bank with its halo
-export DIE_AREA      = 0 0 2830 1890
-export CORE_AREA     = 9.6 7.56 2820.0 1882.44
-export FUSE_KEEPOUT  = 0 0 576 576
+# Die in um, 3:2 and long east-west, at 53% utilization (specification,
+# section 10.8); everything else in the floorplan is computed from it
+export DIE_WIDTH   = 2910
+export DIE_HEIGHT  = 1940
+
+# The core keeps whole sites and rows inside the die edge
+export CORE_AREA   := $(shell awk -v w=$(DIE_WIDTH) -v h=$(DIE_HEIGHT) \
+                        'BEGIN { printf "9.6 7.56 %.2f %.2f", w - 10.0, h - 7.56 }')
+export DIE_AREA     = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+
+# The fuse bank is a square of a fifth of the die width at the south-west
+# corner, and its halo is kept free with it
+export FUSE_HALO    = 10
+export FUSE_KEEPOUT := $(shell awk -v w=$(DIE_WIDTH) -v halo=$(FUSE_HALO) \
+                        'BEGIN { side = w / 5 + halo; printf "0 0 %g %g", side, side }')
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -39,12 +50,22 @@ export SCAN_CHAINS      = 8
 export SYNC_FIRST_STAGE = stage1
 
 # ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Doubled width and spacing on the clock trunks; 0 builds the same trees
+# without the rule, to measure what it costs
+export TRUNK_RULE       ?= 1
+
+# ----------------------------------------------------------------------------
 # Targets held by the floorplan check
 # ----------------------------------------------------------------------------
 
-# Standard cells and macros over the core less the keep-out, in percent
+# Standard cells and macros over the core less the keep-out, in percent. The
+# check reads the first placement, which lies about 1.2 points under the
+# routed layout, before repair and the trees.
 export UTILIZATION_TARGET    = 53.0
-export UTILIZATION_TOLERANCE = 3.0
+export UTILIZATION_TOLERANCE = 1.5
 
 # ----------------------------------------------------------------------------
 # Settings that key each stage
@@ -53,3 +74,4 @@ export UTILIZATION_TOLERANCE = 3.0
 COMMON_SETTINGS     = FLOW_CONSTRAINTS FLOW_MODES SIGNAL_LAYERS
 floorplan_settings  = DIE_AREA CORE_AREA FUSE_KEEPOUT
 scan_settings       = SCAN_CHAINS SYNC_FIRST_STAGE
+tree_settings       = TRUNK_RULE

@@ -35,35 +35,75 @@ clock_tree_synthesis \
   -max_skew 0.30 \
   -apply_ndr none
 
-# The root buffer moves right above the clk pin, and the pin then becomes a
-# Metal4 bar at the trunk's double width, up from the die edge over the
-# buffer's input. The router draws the first segment from a pin at default
-# width whatever the net's rule, so the trunk is left with no such segment.
-set trunk [[[block] findBTerm clk] getNet]
-set pin_box [lindex [[lindex [[[block] findBTerm clk] getBPins] 0] getBoxes] 0]
-set root [[lindex [$trunk getITerms] 0] getInst]
-if {[llength [$trunk getITerms]] != 1} {
-  flow_fail "the clk pin drives [llength [$trunk getITerms]] cells, not one root buffer"
+# ----------------------------------------------------------------------------
+# Root buffers at the clock pins
+# ----------------------------------------------------------------------------
+
+# Each root buffer moves right beside its pin, and the pin becomes a Metal4
+# bar at the trunk's double width, from the die edge over the buffer's
+# input. The router draws the first segment from a pin at default width
+# whatever the net's rule, so the trunk is left with no such segment.
+set core [[block] getCoreArea]
+set die  [[block] getDieArea]
+foreach port $clock_ports {
+  set bterm [[block] findBTerm $port]
+  set net   [$bterm getNet]
+  if {[llength [$net getITerms]] != 1} {
+    flow_fail "the $port pin drives [llength [$net getITerms]] cells, not one root buffer"
+  }
+  set root    [[lindex [$net getITerms] 0] getInst]
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set north   [expr {[$pin_box yMax] >= [$die yMax]}]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+  set y [expr {$north ? [$core yMax] - [[$root getMaster] getHeight] : [$core yMin]}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  lappend root_buffers $port $root
 }
-set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
-$root setLocation $x [[[block] getCoreArea] yMin]
 detailed_placement
 connect_supplies
-$root setPlacementStatus FIRM
-set_dont_touch [$root getName]
 
-set root_input [[$root findITerm A] getBBox]
-set track_x [expr {round(([$root_input xMin] + [$root_input xMax]) / 2.0 / [dbu 0.48]) * 0.48}]
-set bar_top [expr {[microns [$root_input yMax]] + 1.0}]
-place_pin -pin_name clk -layer Metal4 -location [list $track_x [expr {$bar_top / 2}]] \
-  -pin_size [list 0.4 $bar_top]
+foreach {port root} $root_buffers {
+  $root setPlacementStatus FIRM
+  set_dont_touch [$root getName]
+  set input  [[$root findITerm A] getBBox]
+  set die_y1 [microns [$die yMax]]
+  set track_x [expr {round(([$input xMin] + [$input xMax]) / 2.0 / [dbu 0.48]) * 0.48}]
+  set pin_box [lindex [[lindex [[[block] findBTerm $port] getBPins] 0] getBoxes] 0]
+  if {[$pin_box yMax] >= [$die yMax]} {
+    set bar [expr {$die_y1 - [microns [$input yMin]] + 1.0}]
+    set centre [expr {$die_y1 - $bar / 2}]
+  } else {
+    set bar [expr {[microns [$input yMax]] + 1.0}]
+    set centre [expr {$bar / 2}]
+  }
+  place_pin -pin_name $port -layer Metal4 -location [list $track_x $centre] \
+    -pin_size [list 0.4 $bar]
+}
 
-# Root trunk at twice minimum width and spacing, for electromigration over
-# the mission life
-create_ndr -name clock_trunk \
-  -width   {Metal4 *2 Metal5 *2} \
-  -spacing {Metal4 *2 Metal5 *2}
-assign_ndr -ndr clock_trunk -net [$trunk getName]
-set_net_routing -layers Metal4-Metal5 [get_nets [$trunk getName]]
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+
+# Each clock's trunk, from its pin through root buffers and test clock muxes
+# to the first buffer level, is routed at twice minimum width and spacing on
+# Metal4 and Metal5, for electromigration over the mission life. The rule
+# is set on the built tree, before any repair or routing sees it.
+if {$::env(TRUNK_RULE)} {
+  create_ndr -name clock_trunk \
+    -width   {Metal4 *2 Metal5 *2} \
+    -spacing {Metal4 *2 Metal5 *2}
+}
+set trunk_report [open $report_dir/7_1_tree.trunk.rpt w]
+foreach port $clock_ports {
+  foreach net [trunk_nets $port] {
+    if {$::env(TRUNK_RULE)} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+    puts $trunk_report "$port [$net getName]"
+  }
+}
+close $trunk_report
+puts [exec cat $report_dir/7_1_tree.trunk.rpt]
 
 save_stage 7_1_tree

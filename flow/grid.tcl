@@ -27,7 +27,19 @@ set rail_width  0.44
 set top_width   10.0
 set top_pitch   75.0
 set tm1_offset  20.0
-set tm2_offset  42.44
+
+# The TopMetal2 straps keep 30 to 42 um from the core's north and south
+# edges, clear of the supply taps there. The generator fills the core from
+# the offset upwards, so the offset sets the gap at both ends.
+set tap_clearance 30.0
+set strap_step  [expr {$top_pitch / 2}]
+set core_height [microns [expr {[[[block] getCoreArea] yMax] - [[[block] getCoreArea] yMin]}]]
+set tm2_offset  [expr {fmod($core_height - $tap_clearance - $strap_step / 6, $strap_step)}]
+while {$tm2_offset < $tap_clearance} {
+  set tm2_offset [expr {$tm2_offset + $strap_step}]
+}
+set tm2_offset  [expr {round(100.0 * $tm2_offset) / 100.0}]
+puts "TopMetal2 straps from $tm2_offset um above the core"
 
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
@@ -200,8 +212,24 @@ proc add_supply_tap {net_name x edge} {
   puts [format "tap %-3s %-5s x %8.2f  %2d cuts" $net_name $edge [microns $centre] $cuts]
 }
 
-set north_taps {470.0 1415.0 2360.0}
-set south_taps {1250.0 2200.0}
+# North taps at a sixth, a half and five sixths of the width. South of the
+# array, one tap stands in the gap between the descriptor macros and one
+# midway between their east end and the east edge.
+set die_width [microns [[[block] getDieArea] xMax]]
+set north_taps [lmap share {0.16667 0.5 0.83333} {expr {$share * $die_width}}]
+set desc_boxes {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
+    lappend desc_boxes [list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]]
+  }
+}
+set desc_boxes [lsort -real -index 0 $desc_boxes]
+if {[llength $desc_boxes] != 2} {
+  flow_fail "[llength $desc_boxes] descriptor macros, expected 2"
+}
+set south_taps [list \
+  [expr {([lindex $desc_boxes 0 1] + [lindex $desc_boxes 1 0]) / 2.0}] \
+  [expr {([lindex $desc_boxes 1 1] + $die_width) / 2.0}]]
 
 foreach net {VDD VSS} {
   foreach x $north_taps {

@@ -38,17 +38,58 @@ set banks [macros_by_index RM_IHPSG13_1P_512x64_c2_bm_bist 12]
 set descs [macros_by_index RM_IHPSG13_1P_256x48_c2_bm_bist 2]
 
 # ----------------------------------------------------------------------------
+# Outline and macro sizes
+# ----------------------------------------------------------------------------
+
+proc master_size {cell} {
+  set master [[ord::get_db] findMaster $cell]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc grid_round {value} {
+  return [expr {round($value * 100.0) / 100.0}]
+}
+
+lassign [master_size RM_IHPSG13_1P_512x64_c2_bm_bist] bank_width bank_height
+lassign [master_size RM_IHPSG13_1P_256x48_c2_bm_bist] desc_width desc_height
+set die  [[block] getDieArea]
+set core [[block] getCoreArea]
+set die_width  [microns [$die xMax]]
+set core_y0    [microns [$core yMin]]
+set core_y1    [microns [$core yMax]]
+lassign $::env(FUSE_KEEPOUT) keep_x0 keep_y0 keep_x1 keep_y1
+set macro_halo 5.0
+
+# ----------------------------------------------------------------------------
 # Bank array
 # ----------------------------------------------------------------------------
 
+# Three columns of banks with 40 um gaps between them. Of the width left
+# over, the east band takes the larger share, because the engines, the
+# arbiter and the status logic sit there beside the channel pins; the west
+# band holds only the ingress and the page table.
+set column_gap  40.0
+set west_share  0.38
+set free_width  [expr {$die_width - 3 * $bank_width - 2 * $column_gap}]
+set west_band   [grid_round [expr {$west_share * $free_width}]]
+set bank_columns {}
+for {set column 0} {$column < 3} {incr column} {
+  lappend bank_columns [grid_round [expr {$west_band + $column * ($bank_width + $column_gap)}]]
+}
+
 # Unit u is banks 2u (plane 0) and 2u+1 (plane 1). Units 0 to 2 face each
 # other across spine 1 and units 3 to 5 across spine 2, one column each.
-# Plane 0 sits above its spine (R0, pins down), plane 1 below it (MX, pins up).
-set bank_columns {200.0 1024.5 1849.0}
-set unit_rows {
-  {1678.7 R0  1367.3 MX}
-  {1136.0 R0   824.6 MX}
-}
+# Plane 0 sits above its spine (R0, pins down), plane 1 below it (MX, pins
+# up). The array hangs from the north edge, so the south band takes the
+# height that the outline adds.
+set north_clearance 12.4
+set spine_width     120.0
+set row_gap         40.0
+set row_1 [grid_round [expr {$core_y1 - $north_clearance - $bank_height}]]
+set row_2 [grid_round [expr {$row_1 - $spine_width - $bank_height}]]
+set row_3 [grid_round [expr {$row_2 - $row_gap - $bank_height}]]
+set row_4 [grid_round [expr {$row_3 - $spine_width - $bank_height}]]
+set unit_rows [list [list $row_1 R0 $row_2 MX] [list $row_3 R0 $row_4 MX]]
 
 for {set unit 0} {$unit < 6} {incr unit} {
   set x [lindex $bank_columns [expr {$unit % 3}]]
@@ -58,22 +99,25 @@ for {set unit 0} {$unit < 6} {incr unit} {
   place_macro -macro_name [[dict get $banks [expr {2 * $unit + 1}]] getName] \
     -location [list $x $y1] -orientation $orient1 -exact
 }
+puts [format "bank columns %s, rows %.2f %.2f %.2f %.2f" $bank_columns $row_1 $row_2 $row_3 $row_4]
 
 # ----------------------------------------------------------------------------
 # Descriptor macros
 # ----------------------------------------------------------------------------
 
 # Along the south edge east of the keep-out, pins up towards the south band.
-# The 75 um gap between them takes the TopMetal1 straps of both south taps
-# near x 1250 clear of their Metal5 straps, which would otherwise carry a
-# tap's current sideways.
-set desc_columns {581.0 1252.48}
-set desc_y       7.56
+# The 75 um gap between them takes the TopMetal1 straps of the first south
+# tap clear of their Metal5 straps, which would otherwise carry the tap's
+# current sideways.
+set desc_gap 75.0
+set desc_columns [list [grid_round [expr {$keep_x1 + $macro_halo}]]]
+lappend desc_columns [grid_round [expr {[lindex $desc_columns 0] + $desc_width + $desc_gap}]]
 
 for {set half 0} {$half < 2} {incr half} {
   place_macro -macro_name [[dict get $descs $half] getName] \
-    -location [list [lindex $desc_columns $half] $desc_y] -orientation MX -exact
+    -location [list [lindex $desc_columns $half] $core_y0] -orientation MX -exact
 }
+puts "descriptor columns $desc_columns"
 
 foreach inst [concat [dict values $banks] [dict values $descs]] {
   $inst setPlacementStatus FIRM
@@ -82,8 +126,6 @@ foreach inst [concat [dict values $banks] [dict values $descs]] {
 # ----------------------------------------------------------------------------
 # Rows around the macros
 # ----------------------------------------------------------------------------
-
-set macro_halo 5.0
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -105,7 +147,7 @@ foreach left $bank_boxes {
   foreach right $bank_boxes {
     lassign $left  lx0 ly0 lx1 ly1
     lassign $right rx0 ry0 rx1 ry1
-    if {$ly0 == $ry0 && $rx0 > $lx1 && $rx0 - $lx1 < 50.0} {
+    if {$ly0 == $ry0 && $rx0 > $lx1 && $rx0 - $lx1 < $column_gap + 1.0} {
       create_blockage -region [list $lx1 $ly0 $rx0 $ly1]
     }
   }
@@ -114,9 +156,9 @@ foreach left $bank_boxes {
 set array_west [tcl::mathfunc::min {*}[lmap box $bank_boxes {lindex $box 0}]]
 set array_east [tcl::mathfunc::max {*}[lmap box $bank_boxes {lindex $box 2}]]
 set lower_top  [tcl::mathfunc::max {*}[lmap box $bank_boxes {
-  expr {[lindex $box 1] == [lindex $unit_rows 1 0] ? [lindex $box 3] : 0}
+  expr {abs([lindex $box 1] - $row_3) < 0.01 ? [lindex $box 3] : 0}
 }]]
-set upper_base [lindex $unit_rows 0 2]
+set upper_base $row_2
 create_blockage -region [list $array_west $lower_top $array_east $upper_base]
 
 check_macros

@@ -8,13 +8,15 @@ load_stage 2_macros
 
 # Spreads the ports that match the patterns evenly along one stretch of an
 # edge, in pattern order and bus order, from the first coordinate to the
-# second.
-proc place_edge_pins {patterns edge layer from to} {
+# second, leaving out the ports named in skip.
+proc place_edge_pins {patterns edge layer from to {skip {}}} {
   set names {}
   foreach pattern $patterns {
     set matched {}
     foreach port [get_ports $pattern] {
-      lappend matched [get_full_name $port]
+      if {[get_full_name $port] ni $skip} {
+        lappend matched [get_full_name $port]
+      }
     }
     lappend names {*}[lsort -dictionary $matched]
   }
@@ -39,22 +41,30 @@ proc place_edge_pins {patterns edge layer from to} {
   return $count
 }
 
+set die         [[block] getDieArea]
+set die_width   [microns [$die xMax]]
+set die_height  [microns [$die yMax]]
+lassign $::env(FUSE_KEEPOUT) keep_x0 keep_y0 keep_x1 keep_y1
+set edge_margin 30.0
+
 # ----------------------------------------------------------------------------
 # West edge, cache controller
 # ----------------------------------------------------------------------------
 
 # North to south above the keep-out, write-back first
 place_edge_pins {cache_commit_* cache_refetch_* cache_dirty_* cache_wb_*} \
-  west Metal3 600.0 1860.0
+  west Metal3 [expr {$keep_y1 + 24.0}] [expr {$die_height - $edge_margin}]
 
 # ----------------------------------------------------------------------------
 # East edge, channel sequencers
 # ----------------------------------------------------------------------------
 
-# One stretch for each channel, channel 0 in the south, beside its engine
-set channel_stretch 330.0
-set channel_gap      20.0
-set channel_base    420.0
+# One stretch for each channel, channel 0 in the south beside its engine,
+# channel 3 level with the upper spine
+set channel_gap  20.0
+set channel_base [expr {round(0.22 * $die_height)}]
+set channel_top  [expr {$die_height - 3 * $edge_margin}]
+set channel_stretch [expr {($channel_top - $channel_base - 3 * $channel_gap) / 4.0}]
 
 for {set channel 0} {$channel < 4} {incr channel} {
   set from [expr {$channel_base + $channel * ($channel_stretch + $channel_gap)}]
@@ -66,17 +76,32 @@ for {set channel 0} {$channel < 4} {incr channel} {
 # North-east corner, TAP and APB
 # ----------------------------------------------------------------------------
 
-place_edge_pins {tck trst_n tms tdi tdo p* irq} north Metal2 2400.0 2810.0
+# The two clocks come in on Metal4 at the east end, over the east band,
+# where their root buffers can stand right at the pins
+set north_span 410.0
+place_edge_pins {trst_n tms tdi tdo p* irq} north Metal2 \
+  [expr {$die_width - 20.0 - $north_span}] [expr {$die_width - 60.0}] {pclk tck}
+foreach {port offset} {tck 45.0 pclk 25.0} {
+  set x [expr {round(($die_width - $offset) / 0.48) * 0.48}]
+  place_edge_pins [list $port] north Metal4 $x $x
+}
 
 # ----------------------------------------------------------------------------
 # South edge, clock, reset and test
 # ----------------------------------------------------------------------------
 
-# The clock enters just east of the descriptor macros, below the first
-# level of its tree in the south band
-place_edge_pins {clk} south Metal4 1856.0 1856.0
+# The clock enters just east of the descriptor macros, where the south band
+# has Metal4 and Metal5 to spare for its trunk
+set desc_east 0.0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
+    set desc_east [expr {max($desc_east, [microns [[$inst getBBox] xMax]])}]
+  }
+}
+set clock_x [expr {round(($desc_east + 7.0) / 0.48) * 0.48}]
+place_edge_pins {clk} south Metal4 $clock_x $clock_x
 place_edge_pins {rst_n test_mode scan_en scan_in* scan_out*} \
-  south Metal2 1880.0 2100.0
+  south Metal2 [expr {$clock_x + 24.0}] [expr {$clock_x + 244.0}]
 
 # ----------------------------------------------------------------------------
 # Every port placed

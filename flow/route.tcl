@@ -1,68 +1,13 @@
 # ============================================================================
-# route.tcl   Global and detailed routing, antennas and fill
+# route.tcl   Detailed routing and routed repair
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 7_cts 1
+load_stage 8_1_global 1
 
 set stage 8_route
-
-# ----------------------------------------------------------------------------
-# Global routing
-# ----------------------------------------------------------------------------
-
-# No capacity is held back on any layer: each cut tried (up to 0.65 on
-# Metal2) left the global route over its adjusted capacity on 870 to 4,400
-# gcell edges, and the detailed route closes clean without one.
-set_global_routing_layer_adjustment Metal2-$::env(TOP_SIGNAL_LAYER) 0.0
-
-# The clk trunk keeps to Metal4 and Metal5 with its doubled rule
-set_net_routing -layers Metal4-Metal5 [get_nets [[[[block] findBTerm clk] getNet] getName]]
-
-# No -allow_congestion: a route that ends with overflow stops the stage, and
-# no wire may leave the tracks to make room
-global_route -keep_to_tracks -congestion_report_file $report_dir/$stage.congestion.rpt
-
-# Global routes detour round the macros, and some nets grow past the slew
-# and load limits that placement met
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup
-repair_timing -hold -hold_margin 0.10
-detailed_placement
-connect_supplies
-global_route -start_incremental
-global_route -end_incremental
-
-# ----------------------------------------------------------------------------
-# Antennas and fill
-# ----------------------------------------------------------------------------
-
-repair_antennas sg13g2_antennanp -ratio_margin 30
-detailed_placement
-connect_supplies
-
-# Fill cells only: the kit's decap cells break rule M1.b
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-connect_supplies
-check_placement
-
-# ----------------------------------------------------------------------------
-# Gate to detailed routing
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-set global_wns [sta::worst_slack -max]
-set global_hold [sta::worst_slack -min]
-puts [format "global route: wns %.3f ns, hold %.3f ns" $global_wns $global_hold]
-
-# Detailed routing takes most of the run, so it starts only on a clean global
-# route with timing within 2% of the core period
-if {$global_wns < -0.17 || $global_hold < -0.05} {
-  save_stage ${stage}_global
-  flow_fail "timing at global route is too far from met for detailed routing"
-}
+set_trunk_layers
 
 # ----------------------------------------------------------------------------
 # Detailed routing

@@ -45,8 +45,8 @@ set macro_cells {
   RM_IHPSG13_1P_256x48_c2_bm_bist
 }
 
-# Trunk from the root pin to the first buffer level
-set trunk_port     clk
+# Trunks from the clock pins to the first buffer level
+set trunk_ports    {clk pclk tck}
 set trunk_layers   {Metal4 Metal5}
 set trunk_factor   2.0
 # Off-rule pieces up to this length are the router's access to a pin
@@ -339,133 +339,153 @@ if {[llength $leads] > 0} {
 # Clock trunk
 # ----------------------------------------------------------------------------
 
-# Cells on a net that pass a clock on, leaving out antenna diodes and
-# other loads that end there
-proc clock_stages {net} {
-  set stages {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-      if {[llength [get_property $output clocks]] > 0} {
-        lappend stages [get_nets -of_objects $output]
+# Cells that pass a clock on: tree buffers, the test clock muxes and the
+# clock gates. Antenna diodes and data loads end there. The walk follows
+# the layout, not the timer's clocks, so it reads the same in every mode.
+proc clock_stage_outputs {net} {
+  set outputs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {![string match sg13g2_buf* $cell] && ![string match sg13g2_inv* $cell]
+        && ![string match *_mux.u_cell [$inst getName]] && ![string match sg13g2_*lgcp* $cell]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend outputs [$output getNet]
       }
     }
   }
-  return $stages
+  return $outputs
 }
 
 # The trunk runs from the root pin to the first buffer level, the first
 # stage whose output branches. A buffer or mux that only repeats the clock
 # to a single next stage, such as a root buffer placed at the pin, does not
 # end it, so the long wire behind such a buffer is held to the rule too.
-set trunk [list [port_net $trunk_port]]
-while {[llength $trunk] <= 8} {
-  set stages [clock_stages [lindex $trunk end]]
-  if {[llength $stages] != 1} {
-    break
+proc trunk_nets {port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    give_up "clock port $port has no net"
   }
-  set next [lindex $stages 0]
-  if {[llength [clock_stages $next]] != 1} {
-    break
+  set trunk [list [$bterm getNet]]
+  while {[llength $trunk] <= 8} {
+    set stages [clock_stage_outputs [lindex $trunk end]]
+    if {[llength $stages] != 1} {
+      break
+    }
+    set next [lindex $stages 0]
+    if {[llength [clock_stage_outputs $next]] != 1} {
+      break
+    }
+    lappend trunk $next
   }
-  lappend trunk $next
+  return $trunk
 }
 
-puts ""
-puts "trunk of $trunk_port: [lmap net $trunk {get_full_name $net}]"
 foreach layer_name $trunk_layers {
   set layer [$tech findLayer $layer_name]
   set min_width($layer_name)   [$layer getWidth]
   set min_spacing($layer_name) [$layer getSpacing]
 }
 
-puts [format "%-12s %-10s %8s %8s %10s %10s" net layer width_um space_um on_rule_um off_rule_um]
 set trunk_length 0.0
-foreach net $trunk {
-  set db_net [sta::sta_to_db_net $net]
-  set name [$db_net getName]
-  set rule [$db_net getNonDefaultRule]
-  if {$rule eq "NULL"} {
-    fault "trunk net $name has no non-default rule"
-  }
-
-  array unset on_rule
-  array unset off_rule
-  array unset rule_text
-  foreach layer_name $trunk_layers {
-    set on_rule($layer_name) 0.0
-    set off_rule($layer_name) 0.0
+set trunk_count  0
+foreach trunk_port $trunk_ports {
+  set trunk [trunk_nets $trunk_port]
+  incr trunk_count [llength $trunk]
+  puts ""
+  puts "trunk of $trunk_port: [lmap net $trunk {$net getName}]"
+  puts [format "%-12s %-10s %8s %8s %10s %10s" net layer width_um space_um on_rule_um off_rule_um]
+  foreach db_net $trunk {
+    set name [$db_net getName]
+    set rule [$db_net getNonDefaultRule]
     if {$rule eq "NULL"} {
-      continue
+      fault "trunk net $name has no non-default rule"
     }
-    set layer_rule [$rule getLayerRule [$tech findLayer $layer_name]]
-    if {$layer_rule eq "NULL"} {
-      fault "rule [$rule getName] of $name has no entry for $layer_name"
-      continue
-    }
-    set width   [$layer_rule getWidth]
-    set spacing [$layer_rule getSpacing]
-    if {$width < $trunk_factor * $min_width($layer_name) || $spacing < $trunk_factor * $min_spacing($layer_name)} {
-      fault [format "rule of %s on %s is %.3f um wide at %.3f um spacing, under %.1f times %.3f and %.3f um" \
-        $name $layer_name [expr {double($width) / $dbu}] [expr {double($spacing) / $dbu}] $trunk_factor \
-        [expr {double($min_width($layer_name)) / $dbu}] [expr {double($min_spacing($layer_name)) / $dbu}]]
-    }
-    set rule_text($layer_name) [list [expr {double($width) / $dbu}] [expr {double($spacing) / $dbu}]]
-  }
 
-  set wire [$db_net getWire]
-  if {$wire eq "NULL"} {
-    fault "trunk net $name is not routed"
-    continue
-  }
-  set paths [odb::dbWirePathItr]
-  set path  [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  $paths begin $wire
-  set pieces 0
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      if {[$shape isVia]} {
+    array unset on_rule
+    array unset off_rule
+    array unset rule_text
+    foreach layer_name $trunk_layers {
+      set on_rule($layer_name) 0.0
+      set off_rule($layer_name) 0.0
+      if {$rule eq "NULL"} {
         continue
       }
-      incr pieces
-      set layer_name [[$piece cget -layer] getName]
-      set dx [expr {double([$shape xMax] - [$shape xMin]) / $dbu}]
-      set dy [expr {double([$shape yMax] - [$shape yMin]) / $dbu}]
-      set width  [expr {min($dx, $dy)}]
-      set length [expr {max($dx, $dy)}]
-      set kept [expr {[lsearch -exact $trunk_layers $layer_name] >= 0
-                      && $width >= $trunk_factor * $min_width($layer_name) / double($dbu) - 1e-6}]
-      set trunk_length [expr {$trunk_length + $length}]
-      if {$kept} {
-        set on_rule($layer_name) [expr {$on_rule($layer_name) + $length}]
+      set layer_rule [$rule getLayerRule [$tech findLayer $layer_name]]
+      if {$layer_rule eq "NULL"} {
+        fault "rule [$rule getName] of $name has no entry for $layer_name"
         continue
       }
-      if {![info exists off_rule($layer_name)]} {
-        set off_rule($layer_name) 0.0
+      set width   [$layer_rule getWidth]
+      set spacing [$layer_rule getSpacing]
+      if {$width < $trunk_factor * $min_width($layer_name) || $spacing < $trunk_factor * $min_spacing($layer_name)} {
+        fault [format "rule of %s on %s is %.3f um wide at %.3f um spacing, under %.1f times %.3f and %.3f um" \
+          $name $layer_name [expr {double($width) / $dbu}] [expr {double($spacing) / $dbu}] $trunk_factor \
+          [expr {double($min_width($layer_name)) / $dbu}] [expr {double($min_spacing($layer_name)) / $dbu}]]
       }
-      set off_rule($layer_name) [expr {$off_rule($layer_name) + $length}]
-      if {$length > $pin_access_um} {
-        fault [format "trunk %s has %.2f um on %s at %.3f um wide, from (%.2f, %.2f)" $name $length \
-          $layer_name $width [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}]]
+      set rule_text($layer_name) [list [expr {double($width) / $dbu}] [expr {double($spacing) / $dbu}]]
+    }
+
+    set wire [$db_net getWire]
+    if {$wire eq "NULL"} {
+      fault "trunk net $name is not routed"
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    set pieces 0
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        incr pieces
+        set layer_name [[$piece cget -layer] getName]
+        set dx [expr {double([$shape xMax] - [$shape xMin]) / $dbu}]
+        set dy [expr {double([$shape yMax] - [$shape yMin]) / $dbu}]
+        set width  [expr {min($dx, $dy)}]
+        set length [expr {max($dx, $dy)}]
+        set kept [expr {[lsearch -exact $trunk_layers $layer_name] >= 0
+                        && $width >= $trunk_factor * $min_width($layer_name) / double($dbu) - 1e-6}]
+        set trunk_length [expr {$trunk_length + $length}]
+        if {$kept} {
+          set on_rule($layer_name) [expr {$on_rule($layer_name) + $length}]
+          continue
+        }
+        if {![info exists off_rule($layer_name)]} {
+          set off_rule($layer_name) 0.0
+        }
+        set off_rule($layer_name) [expr {$off_rule($layer_name) + $length}]
+        if {$length > $pin_access_um} {
+          fault [format "trunk %s has %.2f um on %s at %.3f um wide, from (%.2f, %.2f)" $name $length \
+            $layer_name $width [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}]]
+        }
       }
     }
-  }
-  if {$pieces == 0} {
-    fault "trunk net $name has no wire"
-  }
-  foreach layer_name [lsort [array names off_rule]] {
-    set on 0.0
-    if {[info exists on_rule($layer_name)]} {
-      set on $on_rule($layer_name)
+    if {$pieces == 0} {
+      fault "trunk net $name has no wire"
     }
-    set rule_width -
-    set rule_space -
-    if {[info exists rule_text($layer_name)]} {
-      lassign [lmap value $rule_text($layer_name) {format %.3f $value}] rule_width rule_space
+    foreach layer_name [lsort [array names off_rule]] {
+      set on 0.0
+      if {[info exists on_rule($layer_name)]} {
+        set on $on_rule($layer_name)
+      }
+      set rule_width -
+      set rule_space -
+      if {[info exists rule_text($layer_name)]} {
+        lassign [lmap value $rule_text($layer_name) {format %.3f $value}] rule_width rule_space
+      }
+      puts [format "%-12s %-10s %8s %8s %10.2f %10.2f" $name $layer_name $rule_width $rule_space $on $off_rule($layer_name)]
     }
-    puts [format "%-12s %-10s %8s %8s %10.2f %10.2f" $name $layer_name $rule_width $rule_space $on $off_rule($layer_name)]
   }
 }
 
@@ -479,5 +499,5 @@ if {[llength $faults] > 0} {
   puts "check_clocks FAIL: $run, [join $figures {, }], [llength $faults] faults, first: [lindex $faults 0]"
   exit 1
 }
-puts [format "check_clocks PASS: %s, %s, trunk of %d nets, %.1f um long, on rule" $run [join $figures {, }] \
-  [llength $trunk] $trunk_length]
+puts [format "check_clocks PASS: %s, %s, trunks of %s, %d nets, %.1f um long, on rule" $run [join $figures {, }] \
+  [join $trunk_ports {, }] $trunk_count $trunk_length]

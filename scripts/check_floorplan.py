@@ -20,6 +20,7 @@ SIGNAL_STACK = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "
 die_setting = [float(v) for v in os.environ["DIE_AREA"].split()]
 core_setting = [float(v) for v in os.environ["CORE_AREA"].split()]
 keepout = [float(v) for v in os.environ["FUSE_KEEPOUT"].split()]
+fuse_halo = float(os.environ["FUSE_HALO"])
 signal_layers = os.environ["SIGNAL_LAYERS"].split("-")
 top_signal = os.environ["TOP_SIGNAL_LAYER"]
 supply_layers = os.environ["SUPPLY_LAYERS"].split()
@@ -76,6 +77,20 @@ def overlaps(a, b):
 die = box_um(block.getDieArea())
 if any(abs(a - b) > 0.001 for a, b in zip(die, die_setting)):
     fault(f"die {die} differs from the setting {die_setting}")
+width = die[2] - die[0]
+height = die[3] - die[1]
+if abs(width / height - 1.5) > 0.005:
+    fault(f"die {width} x {height} um is not 3:2 east-west")
+else:
+    note(f"die {width:g} x {height:g} um, 3:2 east-west")
+
+# The fuse bank is a square of a fifth of the width, kept with its halo
+fuse_side = width / 5.0 + fuse_halo
+expected_keepout = [die[0], die[1], die[0] + fuse_side, die[1] + fuse_side]
+if any(abs(a - b) > 0.01 for a, b in zip(keepout, expected_keepout)):
+    fault(f"keep-out {keepout} is not a fifth of the width plus the halo, {expected_keepout}")
+else:
+    note(f"keep-out {fuse_side:g} um square, a fifth of the width plus {fuse_halo:g} um")
 
 rows = [box_um(row.getBBox()) for row in block.getRows()]
 for row in rows:
@@ -180,7 +195,8 @@ desc_east = max(um(inst.getBBox().xMax()) for inst in block.getInsts()
 pin_rules = [
     (r"cache_", "west", "Metal3", lambda b: b[1] >= keepout[3]),
     (r"chan\d_", "east", "Metal3", lambda b: True),
-    (r"(p|irq$|tck$|trst_n$|tms$|tdi$|tdo$)", "north", "Metal2",
+    (r"(pclk|tck)$", "north", "Metal4", lambda b: b[0] >= die[2] * 2.0 / 3.0),
+    (r"(p|irq$|trst_n$|tms$|tdi$|tdo$)", "north", "Metal2",
      lambda b: b[0] >= die[2] * 2.0 / 3.0),
     (r"clk$", "south", "Metal4", lambda b: b[0] >= desc_east),
     (r"(rst_n|test_mode|scan_en|scan_in|scan_out)", "south", None,
