@@ -49,6 +49,8 @@ PAGE_TABLE_FILES := $(UNIT_COMMON) $(KIT_CELLS) rtl/fws_clock_gate.sv rtl/fws_pa
 ENGINE_FILES := $(UNIT_COMMON) $(KIT_CELLS) rtl/fws_clock_gate.sv rtl/fws_skid_buffer.sv \
                 rtl/fws_chan_engine.sv tests/unit/fws_chan_engine_tb.sv
 
+SKID_FILES := $(UNIT_COMMON) rtl/fws_skid_buffer.sv tests/unit/fws_skid_buffer_tb.sv
+
 # The faulty stand-ins take the macros' names, so the kit models stay out
 MBIST_FILES := $(UNIT_COMMON) rtl/fws_sync.sv rtl/fws_mbist.sv rtl/fws_bist_collar.sv \
                rtl/fws_sram_512x64.sv rtl/fws_sram_256x48.sv \
@@ -61,7 +63,7 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 # Unit tests
 # ----------------------------------------------------------------------------
 
-UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-mbist unit-sizes
+UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-skid-buffer unit-mbist unit-sizes
 
 .PHONY: test-units $(UNIT_TESTS) xcheck xcheck-bad xcheck-netlist scan-sim
 
@@ -80,6 +82,11 @@ unit-page-table:
 
 unit-chan-engine:
 	$(call unit_run,fws_chan_engine$(UNIT_TAG),fws_chan_engine_tb,$(ENGINE_FILES))
+
+# With and without the skid entry
+unit-skid-buffer:
+	$(call unit_run,fws_skid_buffer,fws_skid_buffer_tb,$(SKID_FILES))
+	$(call unit_run,fws_skid_buffer_nostall,fws_skid_buffer_tb,$(SKID_FILES) -G STALLS=0)
 
 # Fault-free, stuck at 1 and at 0, and coupling in both address orders
 unit-mbist:
