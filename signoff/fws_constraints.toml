@@ -34,6 +34,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 
+# The reset synchronizers are bypassed, so the tester drives the resets in
+# step with the test clock, as the scan ports
+[[timing.port]]
+name      = ["rst_n", "trst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 12.0]
+
 # The functional ports keep their budgets against the test clock
 [[timing.port]]
 name      = ["cache_*"]
