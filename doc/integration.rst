@@ -6,200 +6,346 @@ Flush write scheduler: integration notes
 =======
 
 The flush write scheduler (``fws_top``) is one hard block in IHP SG13G2 with
-14 kit SRAM macros. Its trial outline is 2,830 x 1,890 um, and the final
-outline is set at RTL freeze (design specification, section 10.8). A square
-of 576 x 576 um at its south-west corner is left empty on every layer for the
-chip's fuse bank. The block routes signals on Metal1 to Metal5 and its supply
-grid on Metal5, TopMetal1 and TopMetal2, so no top-level wire crosses it. Its
-ports, registers and behaviour are given in the interface specification.
+14 kit SRAM macros, built with ``DIES_PER_CHANNEL`` = 3. It takes dirty pages
+from the cache controller on its west edge and sends two-plane program units
+to four channel sequencers on its east edge. APB and the TAP enter on the
+north edge, and the clock, the core reset and the test ports on the south
+edge. Signals are routed on Metal1 to Metal5 and the supply grid on Metal5,
+TopMetal1 and TopMetal2. The abstract blocks every layer over the block
+except the fuse keep-out, so no top-level wire crosses it. The ports,
+registers and behaviour are specified in the interface specification.
 
-2 Hand-off views
-================
+Every figure of these notes that comes from the layout or its analysis is
+generated from one layout and its sign-off runs, named below, and is
+generated again whenever the layout changes.
 
-The views below are built by make from the signed-off database. None of them
-is kept in the repository.
+.. include:: integration_tables.rst
+   :start-after: .. sources-start
+   :end-before: .. sources-end
 
-=============  =====================================================================
-View           Content
-=============  =====================================================================
-GDS            the block merged with the kit's cells and the 14 macros
-LEF abstract   outline, pins with their layers, obstructions on Metal1 to TopMetal2
-               over the whole outline except the keep-out, and the supply taps
-Liberty        one model per corner (slow_1p08V_125C, typ_1p20V_25C,
-               fast_1p32V_m40C), with every port timed against its clock pin
-netlist        the routed Verilog netlist with the scan chains stitched
-SPEF           the routed parasitics at each RC corner (max, nom, min)
-SDC            one per mode (``func``, ``shift``, ``mbist``)
-IR and EM      static IR drop and supply electromigration at the peak workload
-MBIST          the testbench's MBIST run passing on the routed netlist
-=============  =====================================================================
+2 Outline and keep-out
+======================
 
-The Liberty and SPEF views pair by corner: slow with max, typical with nom and
-fast with min.
+The outline is a rectangle of about 3:2, long east-west. A square at its
+south-west corner, a fifth of the block's width plus a 10 um halo on a side,
+is kept free for the chip's fuse bank. The block puts no cell, wire, pin or
+supply strap in it on any layer. The top must keep every other cell, wire
+and strap out of it too, so the fuse bank's own wiring leaves it on its west
+and south sides, outside the block. The square follows the width of the
+outline.
+
+.. include:: integration_tables.rst
+   :start-after: .. outline-start
+   :end-before: .. outline-end
 
 3 Pins
 ======
 
-The pins lie on the sides listed below. The LEF abstract gives each position.
+The cache interface lies on the west edge above the keep-out and each
+channel's interface on the east edge beside its engine, both on Metal3. APB,
+``irq`` and the TAP take the east end of the north edge on Metal2. The clock,
+``rst_n`` and the test ports lie on the south edge east of the descriptor
+table. The ``clk`` pin is a double-width Metal4 bar that reaches from the
+edge to the root buffer of the clock tree. Every port is registered at its
+pin behind a buffer, which the top sees as the pin's load.
 
-===============================  ============================  =======
-Ports                            Side                          Layer
-===============================  ============================  =======
-``cache_*``                      west, north of the keep-out   Metal3
-``chanN_*``                      east, beside each engine      Metal3
-APB, ``irq`` and TAP             north, at the east end        Metal2
-``clk``                          south, near x = 1,850 um      Metal4
-``rst_n``, test and scan ports   south                         Metal2
-===============================  ============================  =======
+.. include:: integration_tables.rst
+   :start-after: .. pins-start
+   :end-before: .. pins-end
 
-4 Keep-out
-==========
-
-The keep-out is the square from the block's south-west corner to
-x = y = 576 um. It holds the fuse bank (566 x 566 um, W/5 of the trial width,
-at the corner) and a 10 um halo on its north and east sides. The block puts no
-cell, wire, pin or supply strap in it, on any layer. The top must keep every
-other cell, wire and strap out of it too, so the fuse bank's own wiring
-leaves it on its west and south sides, outside the block. If the final
-outline changes the width, the square changes with it to W/5 + 10 um.
-
-5 Supply
+4 Clocks
 ========
 
-The block has two rails, VDD and VSS. The macros' VDDARRAY! is strapped to
-VDD inside the block. Each rail has five taps on TopMetal2 at the positions
-below. A tap is a pad of 12 x 28 um from the die edge, with at least ten
-TopVia2 cuts under it.
-
-====  =====  ==============
-Tap   Edge   x (um)
-====  =====  ==============
-1     north  about 470
-2     north  about 1,415
-3     north  about 2,360
-4     south  about 1,250
-5     south  about 2,200
-====  =====  ==============
-
-The top must connect all ten taps. At 1.25 times the estimated peak power,
-107 mW, each rail draws 89 mA at 1.2 V, or 17.8 mA a tap if shared evenly. A
-tap's cuts carry up to 35 mA within the electromigration limit, and the IR
-report gives each tap's current at the peak workload. The top's wires to the
-taps carry these currents over the same 15 years at 125 C, so they need the
-same derating, 35% of the LEF's DC current density at 1.25 times peak
-current.
-
-The chip budget for static IR drop is 2% a rail at 1.25 times peak power.
-Because the block is one flat level, that whole budget belongs to it,
-measured from its taps, which is 1.6% at the peak workload. The first
-routed layout read 0.54% on its worst rail. The drop of the chip's grid and
-package up to the taps is outside it, and the top must keep that drop within
-its own share of the supply.
-
-6 Clocks and resets
-===================
-
 The clocks at the pins are listed below. The three are asynchronous to each
-other.
+other, and every crossing between them is synchronized inside the block.
 
-=========  =================  ==============================================
-Pin        Frequency          Requirement
-=========  =================  ==============================================
-``clk``    120 MHz            jitter within 0.25 ns setup and 0.05 ns hold
-                              uncertainty, and 25 MHz in scan shift
-``pclk``   50 MHz             jitter within 0.60 ns setup uncertainty
-``tck``    20 MHz             falling edge at half the period
-=========  =================  ==============================================
+=========  ===============  =========================================================
+Pin        Frequency        Requirement
+=========  ===============  =========================================================
+``clk``    120 MHz          jitter within the uncertainty below, 25 MHz in scan shift
+``pclk``   50 MHz           jitter within the uncertainty below
+``tck``    20 MHz           jitter within the uncertainty below, falling edge at half
+                            the period
+=========  ===============  =========================================================
 
-``tdo`` is launched on the falling edge of ``tck`` and has 1.5 ns from that
-edge to the pin. A low phase that starts later than half the period takes
-that time one for one. Port budgets count from the mean clock arrival at the
-block's port registers, and the Liberty model carries the block's own tree
-from the clock pin.
+The timing of each clock pin is given below. The top must drive the pin at
+least as strongly as the cell listed, so that the slew at the pin stays at
+or below the listed value.
 
-The resets are asynchronous and active low, and the block synchronizes their
-release. Each must be held low for the minimum below, with every clock of the
-table running. The design specification, section 5.5, derives the lengths.
+.. include:: integration_tables.rst
+   :start-after: .. clock-pins-start
+   :end-before: .. clock-pins-end
 
-=============  ============  =====================================
-Pin            Minimum low   Clocks that must run
-=============  ============  =====================================
-``rst_n``      250 ns        ``clk``, ``pclk``, ``tck``
-``presetn``    100 ns        ``pclk``, ``clk``
-``trst_n``     250 ns        ``tck``, ``clk``
-=============  ============  =====================================
+The block has its own clock trees from each clock pin. The timing models
+carry their insertion delay, so the top balances its clock to the block's
+clock pins and not to its registers. The trees are listed below.
 
-After a core reset every die is disabled until firmware loads it through
-``DIE_CFG``, and firmware must first confirm with each channel sequencer that
-no earlier program or status of that die is pending. In test mode the
-resets reach the flip-flops directly.
+.. include:: integration_tables.rst
+   :start-after: .. clocks-start
+   :end-before: .. clocks-end
 
-7 Port timing
+Each macro's clock is tapped from an earlier level of the tree, so that it
+runs ahead of the registers of its slice and the macro inputs meet their
+hold. That lead is internal to the block and needs nothing from the top.
+
+.. include:: integration_tables.rst
+   :start-after: .. macro-lead-start
+   :end-before: .. macro-lead-end
+
+5 Port timing
 =============
 
-The budgets below are the external delays that the block's constraints
-assume, counted as in section 6. Every port is registered at the pin.
+Every port budget counts from the mean clock arrival at the block's port
+registers, which the clock table gives, and the design specification,
+section 10.1, derives the time that each budget leaves inside the block.
+Inputs are timed as driven by a ``sg13g2_buf_4`` and outputs as loaded with
+10 fF. The timing models leave that driver out, so the top's own driver is
+timed in its place. Longer top-level wires need repeaters at the top.
 
-====================  ======  ========  ===========================
-Interface             Clock   External  Left inside the block
-====================  ======  ========  ===========================
-west, ``cache_*``     clk     3.3 ns    4.78 ns
-east, ``chanN_*``     clk     4.2 ns    3.88 ns
-APB and ``irq``       pclk    9.0 ns    10.4 ns
-``tms``, ``tdi``      tck     22 ns     26.5 ns
-``tdo``               tck     22 ns     1.5 ns after the falling edge
-scan ports in shift   clk     12 ns     26.8 ns
-====================  ======  ========  ===========================
+``tdo`` leaves a flip-flop on the falling edge of ``tck``, so its budget
+counts from that edge, and a low phase that starts later than half the
+period takes from it one for one. ``cache_dirty_valid`` has no ready, and the
+block takes one notice a cycle. The resets are asynchronous. In the
+functional and MBIST modes each is bounded to one core period up to its
+synchronizer. In scan shift the resets are timed against ``clk`` (section
+8.1).
 
-Inputs are assumed to be driven as by a ``sg13g2_buf_4`` at the pin, and
-outputs to carry at most 10 fF. Longer top-level wires need repeaters at the
-top. ``cache_dirty_valid`` has no ready, and the block takes one notice a
-cycle at most.
+The budgets of each interface and the slack left at its ports in each mode
+follow.
 
-8 Cache controller
-==================
+.. include:: integration_tables.rst
+   :start-after: .. ports-start
+   :end-before: .. ports-end
 
-The page protocol holds only with a cache controller that behaves as below.
-The design specification, section 11, gives the model that checks it.
+6 Supply
+========
 
-* It keeps a copy of every write-back until its commit.
-* On a refetch with ``avoid`` it re-sends that copy with the same ``wbn``,
-  ``avoid`` and ``avoid_die``.
-* On a refetch with ``cancel`` it sends the line again only if the canceled
-  ``wbn`` is the newest that it sent.
-* It maps an LPA to the commit with the highest ``wbn``, because commits of
-  one LPA can return in either order, even from one die.
-* It accepts refetches whatever its write-back port is doing, so
-  ``cache_refetch_ready`` never depends on ``cache_wb_ready``. Otherwise the
-  block stops once every tag waits for a refetch.
-* It sends the new descriptor of a re-dirtied line at least two cycles after
-  the notice, because a write-back accepted in the cycle of the notice is
-  canceled with the old one, and one accepted in the next cycle may be (the
-  interface specification, section 3.6).
+6.1 Taps
+--------
 
-9 Test
+The block has two rails, VDD and VSS. The macros' VDDARRAY! is strapped to
+VDD inside the block. Each rail has five taps on TopMetal2, three on the
+north edge and two on the south edge east of the keep-out, each a pad at the
+die edge over its own TopVia2 cuts. The top must connect all ten taps. Its
+wires to the taps carry the currents below for 15 years at 125 C, so they
+need the block's own derating, 35% of the technology LEF's DC current
+density at 1.25 times the peak current.
+
+.. include:: integration_tables.rst
+   :start-after: .. taps-start
+   :end-before: .. taps-end
+
+6.2 Static IR drop
+------------------
+
+The chip's budget for static IR drop is 2% a rail at 1.25 times peak power.
+Static drop scales with current, so at the peak workload, the full flush,
+the budget is 1.6%. The block is signed off against that limit from its
+taps. Its own drop takes the share of the budget listed below, and the rest
+is left for the chip's grid and package up to the taps, within which the top
+must keep its own drop. The MBIST run draws less than the flush.
+
+.. include:: integration_tables.rst
+   :start-after: .. ir-start
+   :end-before: .. ir-end
+
+6.3 Electromigration
+--------------------
+
+Every wire and via of the block's grid must stay under 70% of the technology
+LEF's DC limit, halved for 125 C over 15 years, at 1.25 times the peak
+current. That derated limit is 35% of the LEF's value. The worst segment of
+each layer and the margin left below the limit are listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. em-start
+   :end-before: .. em-end
+
+7 Resets and bring-up
+=====================
+
+7.1 Resets
+----------
+
+The resets are active low and asserted asynchronously, and the block
+synchronizes their release on each domain's own clock. Each must be held low
+for the minimum below, with every clock of its row running. The design
+specification, section 5.5, derives the lengths.
+
+=============  ===========  ============  =====================================
+Pin            Domain       Minimum low   Clocks that must run
+=============  ===========  ============  =====================================
+``rst_n``      core         250 ns        ``clk``, ``pclk``, ``tck``
+``presetn``    APB slave    100 ns        ``pclk``, ``clk``
+``trst_n``     TAP          250 ns        ``tck``, ``clk``
+=============  ===========  ============  =====================================
+
+At power-up the three resets are asserted together. Their release needs no
+order, because each domain leaves reset through its own synchronizer and
+each side of a crossing waits for the other (design specification, sections
+5.2 to 5.4). Each reset can also be applied alone. A core reset loses every
+page, tag and die state, and the cache keeps every page without a commit.
+While ``rst_n`` is low and for two ``clk`` cycles after its release, no west
+or east port accepts a transfer.
+
+7.2 Firmware bring-up after a core reset
+----------------------------------------
+
+After a core reset every die is disabled and takes no pick, because the
+block keeps no record of erased blocks or of programs in flight. Firmware
+brings the block up through APB in the steps below. ``CTRL.ENABLE`` is 1 out
+of reset, so pages are accepted at once and wait in the banks until a die is
+loaded.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Read ``ID`` until it completes without ``pslverr``. Every access while the
+      core is in reset completes with ``pslverr``.
+2     Write the settings that differ from their reset values (``IDLE_TIMEOUT``,
+      ``TOKEN_RATE``, ``TOKEN_CAP``, ``PAGES_PER_BLOCK``, ``CHARGE_INIT``, and
+      ``DIE_LIMIT`` of each die) and ``IRQ_ENABLE``.
+3     For each die, confirm with its channel sequencer that no program or status
+      of that die from before the reset is pending. A status of an earlier
+      program would be taken as stray.
+4     Write the die's ``DIE_CFG`` with LOAD = 1, an erased block and a start page.
+      This enables the die, clears RETIRED and sets its tokens to 0.
+====  ==========================================================================
+
+An APB reset alone or a TAP reset alone leaves the dies and pages as they
+are.
+
+8 Test
 ======
 
-The pins ``test_mode`` and ``scan_en`` are 0 in use. Scan is full, with eight
-chains of equal length on ``scan_in[7:0]`` and ``scan_out[7:0]``. To shift,
-``test_mode`` = 1 and ``scan_en`` = 1, with at most 25 MHz on ``clk``. In test
-mode every flip-flop, the ``pclk`` and ``tck`` logic included, runs on
-``clk``, so a capture is one pulse on ``clk`` with ``scan_en`` = 0 and
-``test_mode`` still 1. In the routed layout the chains hold 913 and 914
-flip-flops, so a load takes 914 shifts, 36.6 us at 25 MHz. Each scan output
-rests at 0 outside shift. The final lengths come with the netlist.
+8.1 Scan
+--------
+
+``test_mode`` and ``scan_en`` are 0 in use. With ``test_mode`` = 1 every
+flip-flop, the ``pclk`` and ``tck`` logic included, runs on ``clk``, and the
+reset synchronizers are bypassed. Scan is full, with eight chains of 913 and
+914 flip-flops (7,307 in all) from ``scan_in[7:0]`` to ``scan_out[7:0]``. To
+shift, ``scan_en`` = 1 and ``clk`` runs at up to 25 MHz, so a load takes 914
+shifts, 36.6 us. A capture is one pulse on ``clk`` with ``scan_en`` = 0 and
+``test_mode`` still 1. Each scan output rests at 0 outside shift.
+
+In shift the scan ports have 12 ns of input and output delay against
+``clk``, and the functional ports keep their budgets against the same clock.
+The tester drives every reset pin in step with ``clk``, with the scan ports'
+12 ns, and the reset's release is timed as recovery and removal at every
+flip-flop. The ports table of section 5 gives the slack in shift. A run made
+before these reset constraints shows the reset pins bounded instead.
+
+8.2 TAP
+-------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and IDCODE
-0x1F5A5001 as its reset instruction. It has no boundary register, because
-that belongs to the chip. It can have its own pins at the chip or sit behind
-the chip's TAP in one chain, with 4 bits of instruction and the selected data
-register added.
+0x1F5A5001 as its reset instruction. It has no boundary register, which
+belongs to the chip. It can have its own pins at the chip or sit behind the
+chip's TAP in one chain, adding 4 bits of instruction and the selected data
+register.
 
-Memory BIST tests all 14 macros. It is started by APB (``MBIST.START``) or by
-the TAP (``MBIST_CTRL``) and is accepted only with the core idle. It holds the
-write-back port not ready for its 33,547 cycles (0.28 ms at 120 MHz), and it
-overwrites every macro, so it must run with no page held. Pass, done and the
-fail bit of each macro are read from ``MBIST`` and ``MBIST_FAIL`` or from
-``MBIST_STATUS``. By the estimate of the design specification, section 10.4,
-a run draws less power than the full flush, so the supply figures of section 5
-cover it.
+8.3 Memory BIST
+---------------
+
+Memory BIST runs March C- over all 14 macros. A run is accepted only with
+the core idle, holds the write-back port not ready for its 33,547 cycles
+(0.28 ms at 120 MHz) and overwrites every macro, so it must run with no page
+held. A start while the core is busy sets REFUSED and changes nothing else.
+It is run from APB or from the TAP as below.
+
+=====  =======================================================  =========================================================
+Step   From APB                                                 From the TAP
+=====  =======================================================  =========================================================
+start  write ``MBIST`` with START = 1                           load MBIST_CTRL (0b1000), Update-DR with 1
+wait   poll ``MBIST`` until BUSY = 0, or take ``irq`` with      load MBIST_STATUS (0b1001), then capture and shift it
+       ``MBIST_DONE`` enabled                                   until BUSY = 0
+read   DONE, PASS and REFUSED in ``MBIST``, one fail bit a      DONE, PASS, REFUSED and the 14 fail bits in MBIST_STATUS,
+       macro in ``MBIST_FAIL``                                  READY = 1 while the core is out of reset
+=====  =======================================================  =========================================================
+
+The fail bits number banks 0 to 11 and then descriptor macros 0 and 1. The
+results read 0 while BUSY is 1. The supply figures of section 6 include the
+MBIST run.
+
+9 Hand-off views
+================
+
+The views below are built by make from one layout and its sign-off run.
+None of them is kept in the repository.
+
+=====================================  =====================================================================
+View                                   Content
+=====================================  =====================================================================
+``fws_top.gds``                        the block merged with the kit's cells and the 14 macros
+``fws_top.lef``                        abstract: outline, pins with their layers, supply taps, and
+                                       obstructions on every layer from Metal1 to TopMetal2 over the
+                                       outline, with the fuse keep-out left free of every shape
+``fws_top_func_<corner>.lib``          timing model of the functional mode at each corner
+``fws_top_shift_<corner>.lib``         timing model of scan shift at each corner
+``fws_top_<corner>.spef``              parasitics of the routed block at each corner (max, nom, min RC)
+``fws_top_func.sdc``, ``_shift``,      stand-alone constraints of each mode, written from the block's own
+``_mbist``                             against the routed layout, so they source no other file
+``fws_top.v``                          routed netlist with the scan chains stitched
+``fws_top.pg.v``                       routed netlist with supply connections, for LVS
+``ir/flush``, ``ir/mbist``             IR drop and grid currents of the full flush and of the MBIST run,
+                                       each with the electromigration check of those currents
+=====================================  =====================================================================
+
+The Liberty and SPEF views pair by corner, slow with max, typical with nom
+and fast with min. What each view models, and what it leaves out, is listed
+below.
+
+=================  ===================================================  ==================================================
+View               Models                                               Leaves out
+=================  ===================================================  ==================================================
+abstract           outline, pin shapes, taps, a blockage on each        cell and wire detail, so no top-level wire or via
+                   layer over the block                                 may use the block's area
+timing models      each port against its clock pin, with the block's    the port driving cell, the paths inside the block,
+                   tree, wires and port registers at one corner         the crossings between clocks among them, and the
+                                                                        MBIST mode, which runs with the functional ports
+                                                                        idle
+constraints        clocks, port budgets, case analysis and every        the chip's clocks and the top's own wires
+                   exception of the mode
+IR and EM reports  static drop and grid current at the peak workload    dynamic drop, and the drop of the chip's grid up
+                   and in the MBIST run, from ideal supplies at the     to the taps
+                   taps
+=================  ===================================================  ==================================================
+
+10 Models and estimates
+=======================
+
+The views and corners that the runs used are listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. models-start
+   :end-before: .. models-end
+
+The kit has no -40 C view of the SRAM macros. Their 1.32 V, -55 C view
+stands in at the fast corner, so the fast-corner timing at the macro pins is
+an estimate. Power, and with it the IR drop, the tap currents and the
+electromigration figures, rests on the typical corner, on the macros' own
+Liberty energies and on activity from a simulation without cell delays, so
+glitch power is left out and these figures are estimates. The macros enter
+the IR analysis as currents at their supply pins, and their internal grid is
+not analyzed. The electromigration check judges the block's grid and not the
+supply pins of cells and macros.
+
+11 Netlist verification
+=======================
+
+The sign-off testbench runs every test, the workload, reset and MBIST runs
+included, on the synthesized netlist and on the final routed netlist, as
+listed below.
+
+.. include:: integration_tables.rst
+   :start-after: .. gatesim-start
+   :end-before: .. gatesim-end
+
+The project's own checks of the same layout gave the results below. A check
+that fails here is an open item of the block and is listed with its cause
+among the block's pending items.
+
+.. include:: integration_tables.rst
+   :start-after: .. checks-start
+   :end-before: .. checks-end
