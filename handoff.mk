@@ -58,17 +58,21 @@ HANDOFF_COPIES = $(HANDOFF_DIR)/fws_top.gds \
 # ----------------------------------------------------------------------------
 
 # Every run starts from empty folders, so no view of an earlier layout is
-# left behind. The checks and their bad-input runs come before the index,
-# which is written last.
+# left behind. Each check runs even when another one fails, and the index,
+# written last, carries their results, so that a failed run still leaves a
+# complete record of what was built.
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(HANDOFF_MAKE) handoff-sources
 	$(HANDOFF_MAKE) -j $(HANDOFF_JOBS) handoff-views
-	$(HANDOFF_MAKE) handoff-keepout handoff-keepout-bad
-	$(HANDOFF_MAKE) -j $(HANDOFF_JOBS) handoff-sdc-check handoff-sdc-bad
-	$(HANDOFF_MAKE) $(HANDOFF_DIR)/index.txt
-	@cat $(HANDOFF_DIR)/index.txt
+	@status=0; \
+	$(HANDOFF_MAKE) -k handoff-keepout handoff-keepout-bad || status=1; \
+	$(HANDOFF_MAKE) -k -j $(HANDOFF_JOBS) handoff-sdc-check handoff-sdc-bad || status=1; \
+	$(HANDOFF_MAKE) $(HANDOFF_DIR)/index.txt || status=1; \
+	[ -f $(HANDOFF_DIR)/index.txt ] && cat $(HANDOFF_DIR)/index.txt; \
+	[ $$status -eq 0 ] || echo "make handoff: a check failed, see the results above"; \
+	exit $$status
 
 handoff-sources:
 	@missing=0; for file in $(HANDOFF_SOURCES); do \
@@ -134,20 +138,24 @@ $(HANDOFF_DIR)/ir/flush $(HANDOFF_DIR)/ir/mbist:
 	cp $(if $(filter %/flush,$@),$(HANDOFF_CHECKS),$(HANDOFF_MBIST_CHECKS))/check_em.log $@/
 
 # ----------------------------------------------------------------------------
-# Fuse keep-out in the abstract
+# Fuse keep-out in the abstract and the GDS
 # ----------------------------------------------------------------------------
 
 HANDOFF_KEEPOUT_CHECK = python3 scripts/handoff_keepout.py --keepout "$$(cat $(HANDOFF_KEEPOUT))" \
-                        --layers "$(HANDOFF_LAYERS)"
+                        --layers "$(HANDOFF_LAYERS)" --layer-names $(PLATFORM_DIR)/sg13g2.lyp
 
 handoff-keepout:
-	$(HANDOFF_KEEPOUT_CHECK) $(HANDOFF_DIR)/fws_top.lef > $(HANDOFF_WORK)/keepout.log 2>&1; \
-	  status=$$?; tail -n 12 $(HANDOFF_WORK)/keepout.log; \
-	  [ $$status -eq 0 ] && grep -q '^handoff_keepout PASS' $(HANDOFF_WORK)/keepout.log
+	$(HANDOFF_KEEPOUT_CHECK) --gds $(HANDOFF_DIR)/fws_top.gds $(HANDOFF_DIR)/fws_top.lef \
+	  > $(HANDOFF_WORK)/keepout.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|handoff_keepout)' $(HANDOFF_WORK)/keepout.log > $(HANDOFF_DIR)/keepout_check.txt; \
+	  cat $(HANDOFF_DIR)/keepout_check.txt; \
+	  [ $$status -eq 0 ] && grep -q '^handoff_keepout PASS' $(HANDOFF_DIR)/keepout_check.txt
 
-# A copy with an obstruction over the whole keep-out on TopMetal2, as an
-# abstract that blocks every used layer over the die has, must fail
+# Copies with a shape over the keep-out must fail: an abstract with an
+# obstruction over the whole square on TopMetal2, as one that blocks every
+# used layer over the die has, and a GDS with a Metal3 square inside it
 HANDOFF_BAD_LEF = $(HANDOFF_WORK)/bad/fws_top_keepout.lef
+HANDOFF_BAD_GDS = $(HANDOFF_WORK)/bad/fws_top_keepout.gds
 
 handoff-keepout-bad:
 	mkdir -p $(dir $(HANDOFF_BAD_LEF))
@@ -158,7 +166,16 @@ handoff-keepout-bad:
 	  echo "the keep-out check passed an obstruction in the keep-out"; exit 1; \
 	fi
 	grep -m1 'obstruction on TopMetal2 .* lies in the keep-out' $(HANDOFF_BAD_LEF).log
-	@echo "handoff-keepout-bad: the check fails on the planted obstruction, as it should"
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  x0, y0, x1, y1 = (float(value) for value in open(sys.argv[3]).read().split()); \
+	  middle = db.DBox((x0 + x1) / 2 - 5, (y0 + y1) / 2 - 5, (x0 + x1) / 2 + 5, (y0 + y1) / 2 + 5); \
+	  layout.top_cell().shapes(layout.layer(30, 0)).insert(middle.to_itype(layout.dbu)); \
+	  layout.write(sys.argv[2])' $(HANDOFF_DIR)/fws_top.gds $(HANDOFF_BAD_GDS) $(HANDOFF_KEEPOUT)
+	if $(HANDOFF_KEEPOUT_CHECK) --gds $(HANDOFF_BAD_GDS) $(HANDOFF_DIR)/fws_top.lef > $(HANDOFF_BAD_GDS).log 2>&1; then \
+	  echo "the keep-out check passed a GDS shape in the keep-out"; exit 1; \
+	fi
+	grep -m1 'GDS layer Metal3.drawing (30/0) has 1 shapes in the keep-out' $(HANDOFF_BAD_GDS).log
+	@echo "handoff-keepout-bad: the check fails on each planted shape, as it should"
 
 # ----------------------------------------------------------------------------
 # Constraints read alone, every mode at every corner
@@ -214,6 +231,7 @@ HANDOFF_REVISION = $(shell git rev-parse --short HEAD)$(shell git diff --quiet H
 $(HANDOFF_DIR)/index.txt:
 	python3 scripts/handoff_index.py --dir $(HANDOFF_DIR) --layout $(HANDOFF_DEF) \
 	  --revision "$(HANDOFF_REVISION)" \
+	  --result $(HANDOFF_DIR)/keepout_check.txt --result $(HANDOFF_DIR)/sdc_check.txt \
 	  --signoff $(HANDOFF_SIGNOFF)/report.json --signoff $(HANDOFF_MBIST_SIGNOFF)/report.json \
 	  --em-log $(HANDOFF_CHECKS)/check_em.log=$(HANDOFF_SIGNOFF)/ir \
 	  --em-log $(HANDOFF_MBIST_CHECKS)/check_em.log=$(HANDOFF_MBIST_SIGNOFF)/ir \
@@ -226,6 +244,7 @@ $(HANDOFF_DIR)/index.txt:
 	  $(foreach mode,$(HANDOFF_MODES), \
 	    fws_top_$(mode).sdc="constraints/fws_$(mode).sdc written against $(HANDOFF_DEF)") \
 	  $(foreach corner,$(HANDOFF_CORNERS),fws_top_$(corner).spef=$(HANDOFF_SPEF)/$(corner).spef) \
+	  keepout_check.txt="fuse keep-out in fws_top.lef and fws_top.gds" \
 	  sdc_check.txt="constraints read alone at every corner" \
 	  $(foreach net,VDD VSS,$(foreach file,log voltage.csv current.csv, \
 	    ir/flush/$(net).$(file)=$(HANDOFF_SIGNOFF)/ir/$(net).$(file) \

@@ -15,6 +15,7 @@ parser.add_argument("--layout", required=True, help="DEF that every view must co
 parser.add_argument("--revision", default="unknown")
 parser.add_argument("--signoff", action="append", default=[], help="report.json of a sign-off run")
 parser.add_argument("--em-log", action="append", default=[], help="LOG=IR_FOLDER of an EM check")
+parser.add_argument("--result", action="append", default=[], help="result file of a check")
 parser.add_argument("views", nargs="+", help="FILE=SOURCE, FILE relative to the hand-off folder")
 args = parser.parse_args()
 
@@ -79,6 +80,23 @@ for pair in args.em_log:
     em_results.append((log, result[-1] if result else "no result line"))
 
 # ----------------------------------------------------------------------------
+# Results of the checks
+# ----------------------------------------------------------------------------
+
+# The index is written also when a check has failed, and then says so
+results = []
+for path in args.result:
+    if not os.path.isfile(path):
+        results.append(f"{os.path.basename(path)}: FAIL, no result")
+        continue
+    with open(path) as stream:
+        lines = [line.strip() for line in stream if line.strip()]
+    verdicts = [line for line in lines if re.match(r"^handoff_\w+ (PASS|FAIL)", line)]
+    if not verdicts:
+        results.append(f"{os.path.basename(path)}: FAIL, no result line")
+    results.extend(verdicts)
+
+# ----------------------------------------------------------------------------
 # Index
 # ----------------------------------------------------------------------------
 
@@ -114,6 +132,9 @@ with open(os.path.join(args.dir, "index.txt"), "w") as stream:
             stream.write(f"          {path} has changed since this run\n")
     for log, result in em_results:
         stream.write(f"EM check  {log}: {result}\n")
+    stream.write("\n")
+    for line in results:
+        stream.write(f"check     {line}\n")
     stream.write("\n")
     stream.write(f"{'file':<{width}}  {'bytes':>10}  {'sha256':<64}  source\n")
     for name, size, value, source in rows:

@@ -10,6 +10,8 @@ parser.add_argument("lef")
 parser.add_argument("--keepout", required=True, help="x0 y0 x1 y1 in um")
 parser.add_argument("--layers", required=True, help="layers that must carry obstructions")
 parser.add_argument("--macro", default="fws_top")
+parser.add_argument("--gds", help="GDS of the block, checked as well")
+parser.add_argument("--layer-names", help="KLayout layer properties of the kit")
 args = parser.parse_args()
 
 keep_x0, keep_y0, keep_x1, keep_y1 = (float(value) for value in args.keepout.split())
@@ -98,11 +100,58 @@ pins = {shape[0] for shape in shapes if shape[0].startswith("pin ")}
 if not pins:
     fault("the abstract has no pin shapes")
 
+# ----------------------------------------------------------------------------
+# Shapes of the GDS
+# ----------------------------------------------------------------------------
+
+# Every layer counts, implants and wells included. The prBoundary outline
+# spans the whole die, as the abstract's SIZE does, and is not a shape of
+# the layout.
+gds_layers = 0
+if args.gds:
+    import xml.etree.ElementTree as ElementTree
+
+    import klayout.db as db
+
+    names = {}
+    if args.layer_names:
+        for entry in ElementTree.parse(args.layer_names).iter("properties"):
+            source = (entry.findtext("source") or "").split("@")[0].strip()
+            if source:
+                names.setdefault(source, entry.findtext("name") or source)
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    cells = [cell for cell in layout.top_cells() if cell.name == args.macro]
+    if not cells:
+        fault(f"no top cell {args.macro} in {args.gds}")
+    else:
+        top = cells[0]
+        square = db.DBox(keep_x0, keep_y0, keep_x1, keep_y1).to_itype(layout.dbu)
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            source = f"{info.layer}/{info.datatype}"
+            name = names.get(source, source)
+            if name.startswith("prBoundary"):
+                continue
+            gds_layers += 1
+            found = db.Region(top.begin_shapes_rec_overlapping(index, square)) & db.Region(square)
+            found.merge()
+            if found.is_empty():
+                continue
+            box = found.bbox().to_dtype(layout.dbu)
+            depth = min(keep_x1 - box.left, keep_y1 - box.bottom)
+            text = (f"GDS layer {name} ({source}) has {found.count()} shapes in the keep-out "
+                    f"within ({box.left:g} {box.bottom:g}) ({box.right:g} {box.top:g}), "
+                    f"up to {depth:.2f} um from its inner edges")
+            fault(text)
+
 if faults:
-    print(f"handoff_keepout FAIL: {len(faults)} faults in {args.lef}")
+    print(f"handoff_keepout FAIL: {len(faults)} faults, keep-out ({keep_x0:g} {keep_y0:g}) ({keep_x1:g} {keep_y1:g})")
     sys.exit(1)
 
 pin_shapes = sum(1 for shape in shapes if shape[0] != "obstruction")
-print(f"handoff_keepout PASS: {pin_shapes} pin shapes of {len(pins)} pins and "
-      f"{len(shapes) - pin_shapes} obstructions on {len(obstructed)} layers, "
+checked = f" and shapes on {gds_layers} GDS layers" if args.gds else ""
+print(f"handoff_keepout PASS: {pin_shapes} pin shapes of {len(pins)} pins, "
+      f"{len(shapes) - pin_shapes} obstructions on {len(obstructed)} layers{checked}, "
       f"none in the keep-out ({keep_x0:g} {keep_y0:g}) ({keep_x1:g} {keep_y1:g})")
