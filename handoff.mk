@@ -75,6 +75,7 @@ handoff:
 	exit $$status
 
 handoff-sources:
+	@[ -n "$(HANDOFF_CORNERS)" ] || { echo "no sign-off corners in signoff/fws.limits.toml"; exit 1; }
 	@missing=0; for file in $(HANDOFF_SOURCES); do \
 	  [ -s $$file ] || { echo "hand-off source missing: $$file"; missing=1; }; \
 	done; exit $$missing

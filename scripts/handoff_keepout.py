@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff_keepout.py   Fuse keep-out against the LEF abstract
+# handoff_keepout.py   Fuse keep-out in the abstract and the GDS
 # ============================================================================
 
 import argparse
@@ -26,7 +26,7 @@ def fault(text):
 
 
 # ----------------------------------------------------------------------------
-# Shapes of the macro
+# Shapes of the abstract
 # ----------------------------------------------------------------------------
 
 # Each shape is (owner, layer, x0, y0, x1, y1); a polygon counts by its
