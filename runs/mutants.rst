@@ -175,6 +175,9 @@ it, and that test runs with the other unit tests in CI. Both bars of the
 mutant check pass, so neither survivor needs a row in ``signoff/pending``.
 
 The mutated copies were run with the project's simulator, and the sign-off
-command ran its own build of the same bench. Gate-level runs of the new
-checks, in particular the test-mode reset on the netlist, were not made here
-and come with the next full sign-off.
+command ran its own build of the same bench. The four runs with new checks
+(fail, stall, timeout and reset) also passed on the released synthesized
+netlist, and the reset run with its test-mode check on the released final
+netlist, all without delays from one start state. The sign-off's gate-level
+check, from three random starts and all ones, was not run and comes with the
+next full sign-off.
