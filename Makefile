@@ -80,8 +80,10 @@ signoff: $(FLOW_DIR)/final.gds
 ci-flow: $(FLOW_DIR)/6_1_global.odb
 
 # A release freezes a copy of the layout and the synthesized netlist, runs
-# sign-off on it with --record, then the own checks and the MBIST power run
-RELEASE_DIR ?= build/release
+# sign-off on it with --record, then the own checks, and the MBIST power run
+# with its own supply electromigration check
+RELEASE_DIR    ?= build/release
+RELEASE_CHECKS ?= build/checks-release
 
 release: $(FLOW_DIR)/final.gds
 	rm -rf $(RELEASE_DIR)
@@ -90,9 +92,11 @@ release: $(FLOW_DIR)/final.gds
 	signoff run signoff/fws.toml -D layout=$(RELEASE_DIR) -D netlist=$(RELEASE_DIR) --record \
 	  --out $(SIGNOFF_OUT)/release; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks CHECKS_DEF=$(RELEASE_DIR)/final.def \
-	    CHECKS_SIGNOFF=$(SIGNOFF_OUT)/release CHECKS_DIR=build/checks-release || status=1; \
+	    CHECKS_SIGNOFF=$(SIGNOFF_OUT)/release CHECKS_DIR=$(RELEASE_CHECKS) || status=1; \
 	  signoff run signoff/fws_mbist_power.toml -D layout=$(RELEASE_DIR) -D netlist=$(RELEASE_DIR) \
 	    --only bench,power,ir --out $(SIGNOFF_OUT)/mbist_power || status=1; \
+	  $(MAKE) --no-print-directory check-em CHECKS_DEF=$(RELEASE_DIR)/final.def \
+	    CHECKS_IR=$(SIGNOFF_OUT)/mbist_power/ir CHECKS_DIR=$(RELEASE_CHECKS)-mbist || status=1; \
 	  exit $$status
 
 # ----------------------------------------------------------------------------
