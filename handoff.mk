@@ -6,9 +6,11 @@
 # Inputs and folders
 # ----------------------------------------------------------------------------
 
-# The released copy and its sign-off run by default. The flow's own layout
-# is handed off with HANDOFF_LAYOUT=$(FLOW_DIR) HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/fws
-# HANDOFF_CHECKS=build/checks, once its sign-off and own checks have run.
+# The released copy and its sign-off run by default. A release made with
+# other folders is handed off by naming them, as in
+#   make handoff HANDOFF_LAYOUT=R SIGNOFF_OUT=S HANDOFF_CHECKS=C HANDOFF_MBIST_CHECKS=C-mbist
+# and the flow's own layout with HANDOFF_LAYOUT=$(FLOW_DIR)
+# HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/fws HANDOFF_CHECKS=build/checks.
 HANDOFF_LAYOUT        ?= build/release
 HANDOFF_SIGNOFF       ?= $(SIGNOFF_OUT)/release
 HANDOFF_CHECKS        ?= build/checks-release
