@@ -120,12 +120,15 @@ early: $(FLOW_DIR)/6_1_global.odb
 # Pictures
 # ----------------------------------------------------------------------------
 
-IMAGE_STAGE ?= 6_2_place
+IMAGE_STAGE  ?= 6_2_place
+IMAGE_FILE   ?= runs/layout.png
+IMAGE_HIDDEN ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 
+# Under about one pixel a row the viewer leaves the cells out, so the
+# picture is 1,000 pixels wide
 layout-image: $(FLOW_DIR)/$(IMAGE_STAGE).odb
-	IMAGE_DEF=$(FLOW_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=$(abspath runs/layout.png) \
-	  IMAGE_WIDTH=800 \
-	  IMAGE_HIDE="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" \
+	IMAGE_DEF=$(FLOW_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=$(abspath $(IMAGE_FILE)) \
+	  IMAGE_WIDTH=1000 IMAGE_HIDE="$(IMAGE_HIDDEN)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	  > $(FLOW_DIR)/layout_image.log 2>&1
 
