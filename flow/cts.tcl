@@ -40,9 +40,12 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 
 # Each root buffer moves right beside its pin, and the pin becomes a Metal4
-# bar at the trunk's double width, from the die edge over the buffer's
-# input. The router draws the first segment from a pin at default width
-# whatever the net's rule, so the trunk is left with no such segment.
+# bar from the die edge over the buffer's input. The router draws the first
+# segment from a pin at default width whatever the net's rule, so the trunk
+# is left with no such segment. At the trunk's double width of 0.4 um, the
+# router still reached the input through a 1 um jog at default width, so the
+# bar spans three Metal4 tracks.
+set bar_width 1.44
 set core [[block] getCoreArea]
 set die  [[block] getDieArea]
 foreach port $clock_ports {
@@ -78,7 +81,7 @@ foreach {port root} $root_buffers {
     set centre [expr {$bar / 2}]
   }
   place_pin -pin_name $port -layer Metal4 -location [list $track_x $centre] \
-    -pin_size [list 0.4 $bar]
+    -pin_size [list $bar_width $bar]
 }
 
 # ----------------------------------------------------------------------------

@@ -26,13 +26,43 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set rail_width  0.44
 set top_width   10.0
 set top_pitch   75.0
-set tm1_offset  20.0
+
+# A TopMetal1 strap that ends part-way over the end of a row makes a short
+# rail stack beside the macro grid's own vias at a macro's halo, and the two
+# broke the TopVia1 size and spacing rules. The offset is the one that
+# keeps every strap's edges furthest from every row end.
+set strap_step [expr {$top_pitch / 2}]
+set core_x0    [microns [[[block] getCoreArea] xMin]]
+set row_ends {}
+foreach row [[block] getRows] {
+  lappend row_ends [microns [[$row getBBox] xMin]] [microns [[$row getBBox] xMax]]
+}
+set phases [lmap edge [lsort -unique -real $row_ends] {expr {fmod($edge - $core_x0, $strap_step)}}]
+set tm1_offset 0.0
+set tm1_clearance -1.0
+for {set step 0} {$step < round(100 * $strap_step)} {incr step} {
+  set centre [expr {$step / 100.0}]
+  set clearance 1e9
+  foreach phase $phases {
+    set apart [expr {abs($centre - $phase)}]
+    set apart [expr {min($apart, $strap_step - $apart) - $top_width / 2}]
+    set clearance [expr {min($clearance, $apart)}]
+  }
+  if {$clearance > $tm1_clearance} {
+    set tm1_offset $centre
+    set tm1_clearance $clearance
+  }
+}
+if {$tm1_clearance < 0.5} {
+  flow_fail "no TopMetal1 offset keeps the straps 0.5 um from the row ends ([format %.2f $tm1_clearance] um at best)"
+}
+puts [format "TopMetal1 straps from %.2f um east of the core, %.2f um clear of every row end" \
+  $tm1_offset $tm1_clearance]
 
 # The TopMetal2 straps keep 30 to 42 um from the core's north and south
 # edges, clear of the supply taps there. The generator fills the core from
 # the offset upwards, so the offset sets the gap at both ends.
 set tap_clearance 30.0
-set strap_step  [expr {$top_pitch / 2}]
 set core_height [microns [expr {[[[block] getCoreArea] yMax] - [[[block] getCoreArea] yMin]}]]
 set tm2_offset  [expr {fmod($core_height - $tap_clearance - $strap_step / 6, $strap_step)}]
 while {$tm2_offset < $tap_clearance} {

@@ -32,7 +32,17 @@ puts "antenna violations: $antennas"
 if {$antennas > 0} {
   flow_fail "$antennas antenna violations after routing"
 }
-set drc [detailed_route -check_only -output_drc $report_dir/$stage.drc_check.rpt]
+# The router's own check also reads the supply wiring, which the routing
+# passes leave alone, so a fault of the grid shows only here
+detailed_route -check_only -output_drc $report_dir/$stage.drc_check.rpt
+set stream [open $report_dir/$stage.drc_check.rpt]
+set drc [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+puts "router check: $drc violations"
+if {$drc > 0} {
+  save_stage ${stage}_rejected
+  flow_fail "$drc violations in the router's check of the routed layout"
+}
 
 # ----------------------------------------------------------------------------
 # Checks and reports
