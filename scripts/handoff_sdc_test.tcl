@@ -5,7 +5,8 @@
 set corner $::env(HANDOFF_CORNER)
 set mode   $::env(HANDOFF_MODE)
 set sdc    $::env(HANDOFF_SDC)
-set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The libraries that the layout and its sign-off were timed with
+set libs   $::env(PLATFORM_DIR)/lib
 
 proc fail {text} {
   puts "handoff_sdc FAIL: $::mode $::corner: $text"
@@ -16,9 +17,9 @@ proc fail {text} {
 # Kit libraries, hand-off netlist and parasitics
 # ----------------------------------------------------------------------------
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $libs/sg13g2_stdcell_$corner.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_[string map {m40C m55C} $corner].lib
+  read_liberty $libs/${macro}_[string map {m40C m55C} $corner].lib
 }
 read_verilog $::env(HANDOFF_NETLIST)
 link_design fws_top
