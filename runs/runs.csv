@@ -10,3 +10,8 @@ place_final,fa52d1a,6_2_place,0.614,0.000,-0.682,,,2727423,port buffers held at 
 route_final,fa52d1a,8_route,0.573,0.000,0.098,0,0,2762749,sign-off electrical and slack pass; macro lead 0.51 to 0.99 ns; utilization 55.8%
 signoff_final,fa52d1a,final,0.292,,0.081,0,0,,make signoff: 29 checks pass and record fails; own checks pass but for the clock trunk past the root buffer
 release,fa52d1a,9_final,0.292,0.000,0.081,0,0,2762749,sign-off PASS with --record; own clock check fails on the clk trunk width; EM 83.3%; IR 0.47%
+outline_place,9d30c9d,6_2_place,0.645,0.000,-0.677,,,2726837,final outline 2910 x 1940 um on ideal clocks; 51.8% at the first placement
+trunk_rule,9d30c9d,8_1_global,0.546,0.000,0.100,0,,2765683,doubled rule on every trunk from the tree stage
+trunk_plain,9d30c9d,8_1_global,0.517,0.000,0.101,0,,2766664,same placement and trees without the rule
+outline_route,9d30c9d,8_route,0.747,0.000,0.105,0,273,2766149,router check finds 273 TopVia1 faults at macro halo edges; utilization 53.0%
+outline_signoff,9d30c9d,final,0.797,,0.093,0,335,,sign-off fails drc on TV1.a TV1.b and M5.b and record; own clock check fails on three pin pieces
