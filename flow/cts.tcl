@@ -46,6 +46,11 @@ clock_tree_synthesis \
 # router still reached the input through a 1 um jog at default width, so the
 # bar spans three Metal4 tracks.
 set bar_width 1.44
+
+# Every root drives its long trunk with the strongest buffer. The tree
+# builder gave tck a 4x root, whose narrow input the router reached through
+# a 1.2 um jog at default width on Metal3.
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
 set core [[block] getCoreArea]
 set die  [[block] getDieArea]
 foreach port $clock_ports {
@@ -55,6 +60,7 @@ foreach port $clock_ports {
     flow_fail "the $port pin drives [llength [$net getITerms]] cells, not one root buffer"
   }
   set root    [[lindex [$net getITerms] 0] getInst]
+  $root swapMaster $root_master
   set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set north   [expr {[$pin_box yMax] >= [$die yMax]}]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
@@ -73,11 +79,12 @@ foreach {port root} $root_buffers {
   set die_y1 [microns [$die yMax]]
   set track_x [expr {round(([$input xMin] + [$input xMax]) / 2.0 / [dbu 0.48]) * 0.48}]
   set pin_box [lindex [[lindex [[[block] findBTerm $port] getBPins] 0] getBoxes] 0]
+  # Whole hundredths of a micron keep both ends of the bar on the 5 nm grid
   if {[$pin_box yMax] >= [$die yMax]} {
-    set bar [expr {$die_y1 - [microns [$input yMin]] + 1.0}]
+    set bar [expr {ceil(100.0 * ($die_y1 - [microns [$input yMin]] + 1.0)) / 100.0}]
     set centre [expr {$die_y1 - $bar / 2}]
   } else {
-    set bar [expr {[microns [$input yMax]] + 1.0}]
+    set bar [expr {ceil(100.0 * ([microns [$input yMax]] + 1.0)) / 100.0}]
     set centre [expr {$bar / 2}]
   }
   place_pin -pin_name $port -layer Metal4 -location [list $track_x $centre] \

@@ -48,11 +48,14 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Rows that reach into the keep-out restart at its east edge, on the site grid
+# Rows that reach into the keep-out restart east of it, on the site grid.
+# The cells' wells and implants reach up to 0.24 um past their outlines, so
+# the rows keep 1 um from the keep-out on both sides.
+set keep_margin 1.0
 set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
 foreach row [[block] getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= [dbu $keep_y1] || [$box xMin] >= [dbu $keep_x1]} {
+  if {[$box yMin] >= [dbu [expr {$keep_y1 + $keep_margin}]] || [$box xMin] >= [dbu [expr {$keep_x1 + $keep_margin}]]} {
     continue
   }
   set name   [$row getName]
@@ -60,7 +63,7 @@ foreach row [[block] getRows] {
   set orient [$row getOrient]
   set row_y  [$box yMin]
   set row_x1 [$box xMax]
-  set sites_cut [expr {int(ceil(double([dbu $keep_x1] - [$box xMin]) / $site_width))}]
+  set sites_cut [expr {int(ceil(double([dbu [expr {$keep_x1 + $keep_margin}]] - [$box xMin]) / $site_width))}]
   set row_x0 [expr {[$box xMin] + $sites_cut * $site_width}]
   set count  [expr {($row_x1 - $row_x0) / $site_width}]
   odb::dbRow_destroy $row

@@ -46,7 +46,7 @@ set macro_cells {
 }
 
 # Trunks from the clock pins to the first buffer level
-set trunk_ports    {clk pclk tck}
+set trunk_ports    [setting CLOCK_TRUNK_PORTS "clk pclk tck"]
 set trunk_layers   {Metal4 Metal5}
 set trunk_factor   2.0
 # Off-rule pieces up to this length are the router's access to a pin
@@ -387,6 +387,26 @@ proc trunk_nets {port} {
   return $trunk
 }
 
+# A piece that lies wholly inside a pin shape of its own net on its layer
+# is no narrow wire: the router draws its access over the pin, and the pin
+# bar at the die edge is wider than the rule
+proc inside_pin {net layer_name shape} {
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer_name
+            && [$box xMin] <= [$shape xMin] && [$shape xMax] <= [$box xMax]
+            && [$box yMin] <= [$shape yMin] && [$shape yMax] <= [$box yMax]
+            && min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])
+               >= $::trunk_factor * $::min_width($layer_name)} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 foreach layer_name $trunk_layers {
   set layer [$tech findLayer $layer_name]
   set min_width($layer_name)   [$layer getWidth]
@@ -455,7 +475,8 @@ foreach trunk_port $trunk_ports {
         set width  [expr {min($dx, $dy)}]
         set length [expr {max($dx, $dy)}]
         set kept [expr {[lsearch -exact $trunk_layers $layer_name] >= 0
-                        && $width >= $trunk_factor * $min_width($layer_name) / double($dbu) - 1e-6}]
+                        && ($width >= $trunk_factor * $min_width($layer_name) / double($dbu) - 1e-6
+                            || [inside_pin $db_net $layer_name $shape])}]
         set trunk_length [expr {$trunk_length + $length}]
         if {$kept} {
           set on_rule($layer_name) [expr {$on_rule($layer_name) + $length}]

@@ -100,7 +100,7 @@ own-checks:
 
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 CHECK_CASES  := tests/cases/checks
-CLOCK_CASE    = env CLOCK_CORNER=slow_1p08V_125C CLOCK_SPEF=none CLOCK_DEF=$(1) CLOCK_SDC=$(2) \
+CLOCK_CASE    = env CLOCK_CORNER=slow_1p08V_125C CLOCK_SPEF=none CLOCK_DEF=$(1) CLOCK_SDC=$(2) CLOCK_TRUNK_PORTS=clk \
                 $(CHECKS_TCL) scripts/check_clocks.tcl
 
 SELFTEST_CASES := selftest-em-good selftest-em-over selftest-em-parallel selftest-em-unplaced \
