@@ -16,6 +16,7 @@ include tools/pnr.mk
 -include scripts/checks.mk
 -include ci.mk
 -include handoff.mk
+-include scripts/docs.mk
 
 .PHONY: floorplan place ci-flow early check-floorplan cts global-route route gds signoff \
         layout-image clean-flow handoff release FORCE
