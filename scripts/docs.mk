@@ -6,7 +6,7 @@ TABLES_DEF           ?= build/release/final.def
 TABLES_SIGNOFF       ?= build/signoff/release
 TABLES_CHECKS        ?= build/checks-release
 TABLES_MBIST_SIGNOFF ?= build/signoff/mbist_power
-TABLES_MBIST_CHECKS  ?= build/checks-mbist
+TABLES_MBIST_CHECKS  ?= build/checks-release-mbist
 TABLES_OUTPUT        ?= doc/integration_tables.rst
 
 .PHONY: integration-tables
