@@ -15,3 +15,8 @@ trunk_rule,9d30c9d,8_1_global,0.546,0.000,0.100,0,,2765683,doubled rule on every
 trunk_plain,9d30c9d,8_1_global,0.517,0.000,0.101,0,,2766664,same placement and trees without the rule
 outline_route,9d30c9d,8_route,0.747,0.000,0.105,0,273,2766149,router check finds 273 TopVia1 faults at macro halo edges; utilization 53.0%
 outline_signoff,9d30c9d,final,0.797,,0.093,0,335,,sign-off fails drc on TV1.a TV1.b and M5.b and record; own clock check fails on three pin pieces
+grid_fixed,1a86c4b,8_route,,,,0,5,,TopMetal1 offset from the row ends; detailed route stops on five faults at the tck pin bar off the 5 nm grid and 276 antenna violations
+final_place,0b58e41,6_2_place,0.732,0.000,-0.689,,,2728965,rows 1 um from the keep-out; 51.7% at the first placement
+final_global,0b58e41,8_1_global,0.748,0.000,0.100,0,,2764750,doubled trunks; 16x roots; pin bars on the 5 nm grid
+final_route,0b58e41,8_route,0.766,0.000,0.065,0,0,2764750,router check 0; antennas 0; utilization 52.9%; own clock check passes
+release_1.0,0b58e41,final,0.466,0.000,0.079,0,0,,SIGNOFF PASS with --record; every own check passes; EM 73.2%; IR 0.52%; MBIST 51.4 mW EM 51.4%
