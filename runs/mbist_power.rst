@@ -11,19 +11,20 @@ channels drain. The memory BIST run must not draw more. It makes at most two
 macro accesses a cycle, the same as the flush, but its clock and register
 activity differ, so both were measured on one layout.
 
-Both runs read the released layout (``build/release``, the layout of commit
-fa52d1a with the RTL frozen at commit 3f802df) with the final netlist's
-activity. The flush figures come from the full sign-off run of that layout.
+Both runs read the layout of release 1.0 (``build/release-1.0``, the layout
+of commit 0b58e41 at the final outline, with the RTL frozen at commit
+3f802df) with the final netlist's activity. The flush figures come from the full sign-off run of that layout.
 The MBIST figures come from ``signoff/fws_mbist_power.toml``, which takes the
 activity of the testbench's ``+test=mbist`` run in the window between the
 figures ``mbist_start_ns`` and ``mbist_end_ns`` that the run prints (120.2 to
 393.0 us, 32,740 cycles, all seven macro groups), in the mbist mode::
 
-    signoff run signoff/fws_mbist_power.toml -D layout=build/release \
-      -D netlist=build/release --only bench,power,ir --out build/signoff/mbist_power
+    signoff run signoff/fws_mbist_power.toml -D layout=build/release-1.0 \
+      -D netlist=build/release-1.0 --only bench,power,ir --out build/signoff-1.0/mbist_power
 
 Supply electromigration was checked on the MBIST currents with the project's
-own script (``make check-em CHECKS_IR=build/signoff/mbist_power/ir``).
+own script (``make check-em CHECKS_IR=build/signoff-1.0/mbist_power/ir``).
+``make release`` runs both.
 
 2 Results
 =========
@@ -33,21 +34,21 @@ The figures of the two runs are listed below, at the typical corner.
 ==============================  ==========  ==========
 Figure                          Flush       MBIST
 ==============================  ==========  ==========
-Total power                     63.2 mW     51.2 mW
+Total power                     62.8 mW     51.4 mW
 Macro power                     9.21 mW     4.65 mW
-Clock power                     13.26 mW    13.26 mW
-Switching power                 15.9 mW     9.05 mW
-Static IR drop, worst rail      0.47%       0.41%
-Worst EM, share of the limit    83.3%       84.3%
+Clock power                     13.35 mW    13.35 mW
+Switching power                 15.4 mW     8.99 mW
+Static IR drop, worst rail      0.52%       0.48%
+Worst EM, share of the limit    73.2%       51.4%
 ==============================  ==========  ==========
 
-The MBIST run draws 19% less power than the flush, and half the macro power,
+The MBIST run draws 18% less power than the flush, and half the macro power,
 because one macro pair is accessed at a time and the data background is
-constant within a March element. Its IR drop is lower. Its worst grid
-segment, a Metal1 rail at (1487.5, 808.9) um in the descriptor table's row,
-reads 84.3% of the derated limit against 83.3% in the flush, because the
-BIST controller and the descriptor collars sit in the south band beside it.
-Both pass.
+constant within a March element. Its IR drop is lower, and so is its worst
+grid segment, a Metal1 rail at VSS (2,676.5, 967.7 um) beside the engines at
+51.4% of the derated limit, against 73.2% for the flush's worst (Metal1 at
+VDD, 2,036.5, 1,175.6 um). Both pass. On the trial outline the MBIST run had
+read 84.3% against 83.3%, at a rail beside the descriptor table.
 
 3 What was not checked
 ======================
