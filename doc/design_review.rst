@@ -130,10 +130,10 @@ holds with the fix and, where the fault was seeded into it, finds the fault
        because 0.7 ns still left 185 hold buffers. DIN is still met only with
        some wire delay (specification, section 3.3).
      - hold at slow and fast after the clock tree, with each macro's clock
-       lead measured by the project's clock check on the released layout
-       (0.63 to 1.06 ns at slow, 0.27 to 0.48 ns at fast); about 120 hold
-       buffers remain at macro inputs
-     - passed, hold +0.081 ns
+       lead measured by the project's clock check on the layout of release
+       1.0 (0.81 to 1.12 ns at slow, 0.35 to 0.48 ns at fast); hold buffers
+       remain at macro inputs
+     - passed, hold +0.079 ns
    * - R11
      - A size bar of 62,000 with the check's factor of 1.5 let 93,000 cells
        pass, and unlocked corners let a project file replace the slow corner.
