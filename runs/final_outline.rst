@@ -45,6 +45,44 @@ found every trunk net on its rule but three pieces at default width over the
 1 um pin-access allowance: 1.04 um at the ``pclk`` and ``tck`` pin bars and
 1.67 um on the ``tck`` tree's root net.
 
+Timing passed in run A. The ten worst setup endpoints in func at the slow
+corner were::
+
+    slack_ns  check      endpoint                                         startpoint
+       0.797  output     tdo                                              u_tap.tdo/Q
+       0.952  setup      g_bank[5].u_slice.u_sram.u_macro/A_DIN[45]       u_ingress.write_data[45]/Q
+       0.960  setup      g_bank[4].u_slice.u_sram.u_macro/A_DIN[45]       u_ingress.write_data[45]/Q
+       1.001  setup      u_xbar.word[52]/D                                g_bank[6].u_slice.read_select/Q
+       1.114  setup      g_bank[1].u_slice.port_addr[1]/D                 u_page_table.state[5]/Q
+       1.120  setup      g_bank[1].u_slice.capture[11]/D                  g_bank[1].u_slice.u_sram.u_macro/A_DOUT[11]
+       1.165  setup      u_ingress.u_pin.out_data[64]/D                   cache_wb_valid
+       1.183  setup      u_xbar.word[10]/D                                g_bank[5].u_slice.read_select/Q
+       1.184  setup      g_bank[5].u_slice.u_sram.u_macro/A_DIN[19]       u_ingress.write_data[19]/Q
+       1.193  setup      g_bank[4].u_slice.u_sram.u_macro/A_DIN[19]       u_ingress.write_data[19]/Q
+
+The ten worst hold endpoints in func at the fast corner were::
+
+    slack_ns  check      endpoint                                         startpoint
+       0.093  hold       g_chan[3].u_engine.g_die[0].tags[9]/SCD          g_chan[3].u_engine.g_die[1].tags[9]/Q
+       0.102  hold       g_chan[1].u_engine.g_die[1].tags[3]/SCD          g_chan[3].u_engine.g_die[1].tags[3]/Q
+       0.102  hold       g_chan[3].u_engine.g_die[0].tags[1]/SCD          g_chan[3].u_engine.g_die[1].tags[1]/Q
+       0.104  hold       u_desc_table.g_macro[0].u_sram.u_macro/A_DIN[22] u_desc_table.port_din[22]/Q
+       0.105  hold       u_desc_table.g_macro[0].u_sram.u_macro/A_DIN[47] u_desc_table.port_din[47]/Q
+       0.105  hold       g_chan[2].u_engine.g_die[1].tags[5]/SCD          g_chan[3].u_engine.g_die[1].tags[5]/Q
+       0.106  hold       g_bank[7].u_slice.u_sram.u_macro/A_DIN[46]       u_ingress.write_data[46]/Q
+       0.106  hold       u_page_table.g_page[1].page_lpa[16]/SCD          u_status.u_refetch.skid_data[44]/Q
+       0.106  hold       u_page_table.notice_lpa[3]/SCD                   u_status.u_refetch.skid_data[56]/Q
+       0.107  hold       g_bank[1].u_slice.u_sram.u_macro/A_BIST_ADDR[0]  g_bank[1].u_slice.u_collar.bist_addr[0]/Q
+
+The worst endpoints in shift were, at slow for setup and at fast for hold::
+
+    slack_ns  check      endpoint                                         startpoint
+       5.366  output     scan_out[6]                                      u_tap.tdo/Q
+       5.449  setup      u_tap.tdo/SCE                                    scan_en
+       5.642  recovery   u_tap.tdo/RESET_B                                trst_n
+       0.093  hold       g_chan[3].u_engine.g_die[0].tags[9]/SCD          g_chan[3].u_engine.g_die[1].tags[9]/Q
+       0.102  hold       g_chan[1].u_engine.g_die[1].tags[3]/SCD          g_chan[3].u_engine.g_die[1].tags[3]/Q
+
 3 Fixes
 =======
 
