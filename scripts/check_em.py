@@ -4,6 +4,7 @@
 
 import argparse
 import csv
+import fnmatch
 import glob
 import os
 import re
@@ -27,6 +28,14 @@ KIT_LEF = os.path.join(os.environ.get("PDK_ROOT", ""),
                        "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
 MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
 
+# Fill cells hold only their supply rails and no device, so they draw no
+# current and the power report may leave them out
+NO_CURRENT_MASTERS = ["sg13g2_fill_*"]
+
+# The report prints currents to four digits, so a rail row continues a pin
+# row when the two agree to this share
+SAME_CURRENT = 0.002
+
 COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
            "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 CURRENT_UNITS = {"a": 1.0e3, "ma": 1.0, "ua": 1.0e-3}
@@ -35,6 +44,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("report_dir")
 parser.add_argument("--lef", default=KIT_LEF)
+parser.add_argument("--power", required=True, help="power per instance (instances.tsv)")
+parser.add_argument("--supply-voltage", type=float, default=1.2)
 arguments = parser.parse_args()
 
 faults = []
@@ -150,6 +161,11 @@ def um_box(rect):
     return (rect.xMin() / unit, rect.yMin() / unit, rect.xMax() / unit, rect.yMax() / unit)
 
 
+# The power report names instances without the DEF's escapes
+def plain_name(inst):
+    return inst.getName().replace("\\", "")
+
+
 def box_gap(first, second):
     return max(first[0] - second[2], second[0] - first[2], first[1] - second[3], second[1] - first[3])
 
@@ -189,11 +205,11 @@ def via_arrays(placed, spacing):
     return list(arrays.values())
 
 
-# Grid wires are judged. The solver also places nodes on the supply pins of
-# cells and macros, whose metal belongs to their own layouts; those rows are
-# placed and counted but not judged.
+# Grid wires and vias, and the supply pin shapes of cells and macros with
+# the instance that owns them
 wires = {}
 vias = {}
+macro_names = set()
 for net in supply_nets:
     wire_index, via_index = ShapeIndex(), ShapeIndex()
     placed = defaultdict(list)
@@ -202,7 +218,7 @@ for net in supply_nets:
             box = um_box(sbox)
             if not sbox.isVia():
                 wire_index.add(sbox.getTechLayer().getName(), box,
-                               (min(box[2] - box[0], box[3] - box[1]), "grid"))
+                               (min(box[2] - box[0], box[3] - box[1]), "grid", None))
                 continue
             via = sbox.getBlockVia() or sbox.getTechVia()
             cuts = defaultdict(int)
@@ -217,12 +233,71 @@ for net in supply_nets:
             via_index.add(cut_layer, tuple(array["box"]), array)
 
     for iterm in net.getITerms():
+        owner = plain_name(iterm.getInst())
+        if iterm.getInst().isBlock():
+            macro_names.add(owner)
         for layer, rect in iterm.getGeometries():
             if layer.getType() == "ROUTING":
                 box = um_box(rect)
-                wire_index.add(layer.getName(), box, (min(box[2] - box[0], box[3] - box[1]), "pin"))
+                wire_index.add(layer.getName(), box, (min(box[2] - box[0], box[3] - box[1]), "pin", owner))
     wires[net.getName()] = wire_index
     vias[net.getName()] = via_index
+
+# ----------------------------------------------------------------------------
+# Power per instance
+# ----------------------------------------------------------------------------
+
+if arguments.supply_voltage <= 0:
+    give_up(f"supply voltage {arguments.supply_voltage} V is not positive")
+try:
+    stream = open(arguments.power, newline="")
+except OSError as error:
+    give_up(f"cannot read the power report: {error}")
+own_current = {}
+with stream:
+    reader = csv.reader(stream, delimiter="\t")
+    header = [field.strip() for field in next(reader, [])]
+    if "instance" not in header or "total_w" not in header:
+        give_up(f"{arguments.power}: header has no instance and total_w columns")
+    name_column, power_column = header.index("instance"), header.index("total_w")
+    negative = []
+    for line, row in enumerate(reader, start=2):
+        if not row:
+            continue
+        try:
+            if len(row) != len(header):
+                raise ValueError
+            watts = float(row[power_column])
+        except ValueError:
+            fault(f"{arguments.power}:{line}: cannot read {' '.join(row)}")
+            continue
+        if watts < 0:
+            negative.append(row[name_column])
+        own_current[row[name_column]] = watts / arguments.supply_voltage * 1e3
+    if negative:
+        fault(f"{arguments.power} gives negative power for {len(negative)} instances, first {negative[0]}")
+if not own_current:
+    give_up(f"{arguments.power} names no instance")
+print(f"Power of {len(own_current)} instances from {arguments.power}, at {arguments.supply_voltage} V")
+
+missing = []
+exempt = defaultdict(int)
+layout_names = set()
+for inst in block.getInsts():
+    name = plain_name(inst)
+    layout_names.add(name)
+    if name in own_current:
+        continue
+    master = inst.getMaster().getName()
+    if any(fnmatch.fnmatch(master, pattern) for pattern in NO_CURRENT_MASTERS):
+        exempt[master] += 1
+    else:
+        missing.append(name)
+if missing:
+    fault(f"{len(missing)} instances are missing from the power report, first {missing[0]}")
+strangers = [name for name in own_current if name not in layout_names]
+if strangers:
+    fault(f"{len(strangers)} instances of the power report are not in the layout, first {strangers[0]}")
 
 # ----------------------------------------------------------------------------
 # Current reports
@@ -276,6 +351,8 @@ def nearest_array(index, cut_layer, points):
 
 worst = {}
 pin_worst = {}
+pins_over = defaultdict(int)
+pin_rows_seen = []
 supply_names = {net.getName() for net in supply_nets}
 for path in sorted(glob.glob(os.path.join(arguments.report_dir, "*.current.csv"))):
     if os.path.basename(path)[:-len(".current.csv")] not in supply_names:
@@ -286,6 +363,10 @@ def judge(layer, kind, ratio, figure, where):
     table = pin_worst if kind == "pin" else worst
     if layer not in table or ratio > table[layer][1]:
         table[layer] = (kind, ratio, figure, where)
+
+
+def on_grid(index, layer, point):
+    return any(payload[1] == "grid" for _, payload in index.holding(layer, [point]))
 
 
 for net in supply_nets:
@@ -306,7 +387,8 @@ for net in supply_nets:
         segments = 0
         unplaced = []
         used_vias = []
-        pin_rows = 0
+        pin_rows = []
+        grid_ends = defaultdict(list)
         nearby = 0
         side_by_side = defaultdict(list)
         for line, row in enumerate(reader, start=2):
@@ -332,8 +414,8 @@ for net in supply_nets:
                     fault(f"{path}:{line}: {problem}")
                     continue
                 held = wires[name].holding(layer0, points)
-                shapes = [payload for _, payload in held]
                 grid = [(payload[0], box) for box, payload in held if payload[1] == "grid"]
+                pins = [payload[0] for _, payload in held if payload[1] == "pin"]
                 if grid:
                     width, box = max(grid)
                     kind = "grid"
@@ -341,19 +423,22 @@ for net in supply_nets:
                     start, end = sorted((points[0][along], points[1][along]))
                     if end > start:
                         side_by_side[(layer0, box)].append((start, end, current))
-                elif shapes:
-                    width, kind = max(width for width, _ in shapes), "pin"
+                elif pins:
+                    width, kind = max(pins), "pin"
                 else:
                     ends = [[payload for _, payload in wires[name].holding(layer0, [point])]
                             for point in points]
                     if not all(ends):
                         unplaced.append(line)
                         continue
-                    width = min(max(width for width, _ in end) for end in ends)
-                    kind = "grid" if any(k == "grid" for end in ends for _, k in end) else "pin"
-                density = current / width
+                    width = min(max(payload[0] for payload in end) for end in ends)
+                    kind = "grid" if any(payload[1] == "grid" for end in ends for payload in end) else "pin"
                 if kind == "pin":
-                    pin_rows += 1
+                    pin_rows.append((layer0, points, current, width))
+                    continue
+                for point in points:
+                    grid_ends[(layer0, point)].append((current, width))
+                density = current / width
                 judge(layer0, kind, density / limit,
                       f"{density:.3f} mA/um over {width:.2f} um", f"{name} {points[0]} {points[1]}")
                 continue
@@ -404,6 +489,58 @@ for net in supply_nets:
                           f"{name} strap ({box[0]:.2f}, {box[1]:.2f}) ({box[2]:.2f}, {box[3]:.2f}) "
                           f"from {place:.2f} to {following:.2f}")
 
+        # Pin rows. The solver joins all shapes of one instance's supply pin
+        # through its terminal node at almost no resistance, so a rail's
+        # current between two vias can run through pin stubs and their
+        # terminals instead of along the rail. Such a row carries more than
+        # its instances draw and goes on, directly or through more such
+        # rows, along the rail with the same current. It is judged at the
+        # rail's width. Every other pin row is judged at the width of the
+        # pin shape that holds it.
+        judged_pins = []
+        for layer, points, current, width in pin_rows:
+            off_grid = [point for point in points if not on_grid(wires[name], layer, point)]
+            owners = sorted({payload[2] for point in (off_grid or points)
+                             for _, payload in wires[name].holding(layer, [point]) if payload[1] == "pin"})
+            own = max((own_current.get(owner, 0.0) for owner in owners), default=0.0) * PEAK_MARGIN
+            judged_pins.append([layer, points, current, width, owners, own, None])
+        changed = True
+        while changed:
+            changed = False
+            for row in judged_pins:
+                layer, points, current, _, _, own, rail = row
+                if rail is not None or current <= own:
+                    continue
+                for point in points:
+                    for other, other_width in grid_ends.get((layer, point), []):
+                        if abs(other - current) <= SAME_CURRENT * current:
+                            rail = max(rail or 0.0, other_width)
+                if rail is not None:
+                    row[6] = rail
+                    changed = True
+                    for point in points:
+                        grid_ends[(layer, point)].append((current, rail))
+
+        through_rail = 0
+        for layer, points, current, width, owners, own, rail in judged_pins:
+            limit, _ = limit_of(layer)
+            owner_text = owners[0] if owners else "no instance"
+            if len(owners) > 1:
+                owner_text += f" and {len(owners) - 1} more"
+            where = f"{name} {points[0]} {points[1]} at {owner_text}"
+            if rail is not None:
+                through_rail += 1
+                density = current / rail
+                judge(layer, "grid", density / limit,
+                      f"{density:.3f} mA/um over {rail:.2f} um, rail", where)
+            else:
+                density = current / width
+                judge(layer, "pin", density / limit, f"{density:.3f} mA/um over {width:.2f} um", where)
+                pins_over[layer] += 1 if density > limit else 0
+            pin_rows_seen.append((current, name, owner_text, own, "rail" if rail is not None else "pin",
+                                  rail if rail is not None else width, density / limit, layer, points,
+                                  any(owner in macro_names for owner in owners)))
+
         if segments == 0:
             fault(f"{path} holds no segment")
         if unplaced:
@@ -421,7 +558,55 @@ for net in supply_nets:
                   f"{name} {'/'.join(sorted(record['names']))} at ({(x0 + x1) / 2:.2f}, {(y0 + y1) / 2:.2f})")
         print(f"{name}: {segments} rows from {path}, {len(used_vias)} via arrays, "
               f"{nearby} via rows placed by the nearest array, "
-              f"{pin_rows} rows on cell and macro pins")
+              f"{len(pin_rows)} rows on cell and macro pins, {through_rail} of them carrying a rail's current")
+
+# ----------------------------------------------------------------------------
+# Supply pins of cells and macros
+# ----------------------------------------------------------------------------
+
+# Each instance's own current is taken through the narrowest shape of each
+# of its supply pins, which bounds the current in any part of the pin
+narrowest = {}
+
+
+def pin_widths(mterm):
+    key = (mterm.getMaster().getName(), mterm.getName())
+    if key not in narrowest:
+        widths = {}
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if box.isVia() or layer is None or layer.getType() != "ROUTING":
+                    continue
+                width = min(box.getDX(), box.getDY()) / tech.getDbUnitsPerMicron()
+                widths[layer.getName()] = min(width, widths.get(layer.getName(), width))
+        narrowest[key] = widths
+    return narrowest[key]
+
+
+supply_pins = {}
+for net in supply_nets:
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        name = plain_name(inst)
+        current = own_current.get(name, 0.0) * PEAK_MARGIN
+        widths = pin_widths(iterm.getMTerm())
+        if not widths:
+            fault(f"supply pin {iterm.getMTerm().getName()} of {inst.getMaster().getName()} has no routing shape")
+            continue
+        for layer, width in widths.items():
+            limit, problem = limit_of(layer)
+            if problem:
+                fault(problem)
+                continue
+            ratio = current / width / limit
+            if name not in supply_pins or ratio > supply_pins[name][5]:
+                supply_pins[name] = (inst.getMaster().getName(), net.getName(), layer,
+                                     current / PEAK_MARGIN, width, ratio, inst.isBlock())
+for name, (master, net_name, layer, current, width, ratio, _) in supply_pins.items():
+    if ratio > 1.0:
+        fault(f"{name} ({master}) draws {current * 1e3:.2f} uA, {ratio:.1%} of the derated limit "
+              f"over its {width:.3f} um {layer} {net_name} pin shape")
 
 # ----------------------------------------------------------------------------
 # Result
@@ -429,31 +614,69 @@ for net in supply_nets:
 
 print()
 print(f"Current x {PEAK_MARGIN}, limit {DESIGN_SHARE * LIFETIME_SHARE:.0%} of the LEF's DC value")
-print(f"{'layer':<10} {'kind':<5} {'worst':>8}  {'figure':<32} place")
+print(f"{'layer':<10} {'kind':<5} {'worst':>8}  {'figure':<38} place")
 for net_layer in tech.getLayers():
     layer = net_layer.getName()
     if layer in worst:
         kind, ratio, figure, where = worst[layer]
-        print(f"{layer:<10} {kind:<5} {ratio:8.1%}  {figure:<32} {where}")
+        print(f"{layer:<10} {kind:<5} {ratio:8.1%}  {figure:<38} {where}")
         if ratio > 1.0:
             fault(f"{layer} at {ratio:.1%} of its derated limit ({where})")
 
-# Supply pins of cells and macros are their own layouts' metal, so they are
-# shown and not judged
 if pin_worst:
     print()
-    print("Supply pins of cells and macros, not judged")
+    print("Solver rows on cell and macro pins, at the width of the pin shape")
     for net_layer in tech.getLayers():
         layer = net_layer.getName()
         if layer in pin_worst:
             kind, ratio, figure, where = pin_worst[layer]
-            print(f"{layer:<10} {kind:<5} {ratio:8.1%}  {figure:<32} {where}")
+            print(f"{layer:<10} {kind:<5} {ratio:8.1%}  {figure:<38} {where}")
+            if ratio > 1.0:
+                fault(f"{pins_over[layer]} solver rows on {layer} pins over the derated limit, "
+                      f"worst {ratio:.1%} ({where})")
+
+row_header = (f"{'net':<5} {'row uA':>9} {'own uA':>9} {'judged':<6} {'width um':>9} {'ratio':>8}  "
+              f"{'layer':<8} instance and place")
+for title, on_macros in (("cell", False), ("macro", True)):
+    rows = sorted((row for row in pin_rows_seen if row[9] == on_macros), reverse=True)[:10]
+    if not rows:
+        continue
+    print()
+    print(f"Largest solver rows on {title} pins (currents as reported, ratio at x {PEAK_MARGIN})")
+    print(row_header)
+    for current, net_name, owner, own, kind, width, ratio, layer, points, _ in rows:
+        print(f"{net_name:<5} {current / PEAK_MARGIN * 1e3:9.2f} {own / PEAK_MARGIN * 1e3:9.2f} {kind:<6} "
+              f"{width:9.3f} {ratio:8.1%}  {layer:<8} {owner} {points[0]} {points[1]}")
+
+cells = [(values[3], name) + values for name, values in supply_pins.items() if not values[6]]
+macros = [(values[5], name) + values for name, values in supply_pins.items() if values[6]]
+pin_header = (f"{'instance':<48} {'master':<32} {'net':<5} {'layer':<8} {'own uA':>9} "
+              f"{'width um':>9} {'ratio':>8}")
+for title, table in ((f"Cell supply pins, ten largest own currents at {arguments.supply_voltage} V",
+                      sorted(cells, reverse=True)[:10]),
+                     ("Macro supply pins", sorted(macros, reverse=True))):
+    if not table:
+        continue
+    print()
+    print(title)
+    print(pin_header)
+    for _, name, master, net_name, layer, current, width, ratio, _ in table:
+        print(f"{name:<48} {master:<32} {net_name:<5} {layer:<8} {current * 1e3:9.2f} {width:9.3f} {ratio:8.1%}")
+print()
+print(f"{len(supply_pins)} instances with supply pins judged, {len(missing)} missing from the power report"
+      + "".join(f", {count} {master} without power by nature" for master, count in sorted(exempt.items())))
 
 if not worst:
     fault("no segment was judged")
+if not supply_pins:
+    fault("no supply pin of a cell or macro was judged")
 top_layer = max(worst, key=lambda layer: worst[layer][1]) if worst else None
 figure = (f"worst {worst[top_layer][1]:.1%} of the derated limit, on {top_layer} at {worst[top_layer][3]}"
           if worst else "nothing judged")
+if supply_pins:
+    top_pin = max(supply_pins, key=lambda name: supply_pins[name][5])
+    master, net_name, layer, _, _, ratio, _ = supply_pins[top_pin]
+    figure += f"; supply pins worst {ratio:.1%}, {top_pin} ({master}) on {net_name} {layer}"
 if faults:
     print(f"check_em FAIL: {len(faults)} faults, {figure}")
     sys.exit(1)

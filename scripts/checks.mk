@@ -15,12 +15,15 @@ CHECKS_TOML    := python3 -c 'import sys, tomllib; data = tomllib.load(open(sys.
 CHECKS_DEF     ?= $(shell $(CHECKS_TOML) signoff/fws.toml '__import__("string").Template(data["files"]["def"]).substitute(data.get("vars", {}))')
 CHECKS_NETLIST ?= $(basename $(CHECKS_DEF)).v
 CHECKS_IR      ?= $(CHECKS_SIGNOFF)/ir
+# Power from the sign-off run that wrote the currents, so an MBIST run's
+# currents are read with its own power
+CHECKS_POWER   ?= $(dir $(patsubst %/,%,$(CHECKS_IR)))power/instances.tsv
 CHECKS_CORNERS ?= $(shell $(CHECKS_TOML) signoff/fws.limits.toml '" ".join(c["name"] for c in data["corner"])')
 CHECKS_MODES   ?= $(shell $(CHECKS_TOML) signoff/fws.toml '" ".join(m["name"] + "=" + m["sdc"][0] for m in data["mode"])')
 
 CLOCK_RUNS := $(foreach corner,$(CHECKS_CORNERS),$(foreach mode,$(CHECKS_MODES),check-clocks-$(corner)-$(firstword $(subst =, ,$(mode)))))
 
-.PHONY: own-checks check-em check-taps check-clocks $(CLOCK_RUNS) check-scan-sim check-xcheck \
+.PHONY: own-checks check-em check-taps check-clocks $(CLOCK_RUNS) check-clocks-spacing check-scan-sim check-xcheck check-xcheck-netlist \
         checks-selftest
 
 # ----------------------------------------------------------------------------
@@ -57,7 +60,7 @@ endef
 # ----------------------------------------------------------------------------
 
 check-em:
-	$(call checks_run,check_em,$(CHECKS_PYTHON) scripts/check_em.py $(CHECKS_DEF) $(CHECKS_IR))
+	$(call checks_run,check_em,$(CHECKS_PYTHON) scripts/check_em.py $(CHECKS_DEF) $(CHECKS_IR) --power $(CHECKS_POWER))
 
 check-taps:
 	$(call checks_run,check_taps,$(CHECKS_PYTHON) scripts/check_taps.py $(CHECKS_DEF))
@@ -74,20 +77,28 @@ $(foreach corner,$(CHECKS_CORNERS),$(foreach mode,$(CHECKS_MODES),$(eval $(call 
 check-clocks:
 	@$(CHECKS_MAKE) -k $(CLOCK_RUNS)
 
+# The trunks' spacing to their neighbours depends on the layout alone, so it
+# runs once, not per corner and mode
+check-clocks-spacing:
+	$(call checks_run,check_clocks_spacing,env CLOCK_SPACING=1 CLOCK_DEF=$(CHECKS_DEF) $(CHECKS_TCL) scripts/check_clocks.tcl)
+
 check-scan-sim:
 	$(call checks_make,scan_sim,scan-sim NETLIST=$(CHECKS_NETLIST))
 
 check-xcheck:
 	$(call checks_make,xcheck,xcheck)
 
+check-xcheck-netlist:
+	$(call checks_make,xcheck_netlist,xcheck-netlist NETLIST=$(CHECKS_NETLIST))
+
 # Every check runs even when an earlier one fails, and each leaves one line
 # in the summary
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/*.result $(CHECKS_DIR)/summary.txt
-	@$(CHECKS_MAKE) -k check-em check-taps $(CLOCK_RUNS) check-scan-sim check-xcheck; \
+	@$(CHECKS_MAKE) -k check-em check-taps $(CLOCK_RUNS) check-clocks-spacing check-scan-sim check-xcheck check-xcheck-netlist; \
 	status=$$?; \
-	for name in check_em check_taps $(subst -,_,$(CLOCK_RUNS)) scan_sim xcheck; do \
+	for name in check_em check_taps $(subst -,_,$(CLOCK_RUNS)) check_clocks_spacing scan_sim xcheck xcheck_netlist; do \
 	  if [ -f $(CHECKS_DIR)/$$name.result ]; then cat $(CHECKS_DIR)/$$name.result; \
 	  else printf '%-40s %s  %s\n' $$name FAIL "did not run"; fi; \
 	done > $(CHECKS_DIR)/summary.txt; \
@@ -100,14 +111,19 @@ own-checks:
 
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 CHECK_CASES  := tests/cases/checks
+EM_CASE       = $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(1) --power $(or $(2),$(CHECK_CASES)/power.tsv)
 CLOCK_CASE    = env CLOCK_CORNER=slow_1p08V_125C CLOCK_SPEF=none CLOCK_DEF=$(1) CLOCK_SDC=$(2) CLOCK_TRUNK_PORTS=clk \
                 $(CHECKS_TCL) scripts/check_clocks.tcl
+SPACING_CASE  = env CLOCK_SPACING=1 CLOCK_DEF=$(1) CLOCK_TRUNK_PORTS=clk $(CHECKS_TCL) scripts/check_clocks.tcl
 
 SELFTEST_CASES := selftest-em-good selftest-em-over selftest-em-parallel selftest-em-unplaced \
-                  selftest-em-missing selftest-em-header \
+                  selftest-em-missing selftest-em-header selftest-em-pin-power selftest-em-pin-missing \
+                  selftest-em-pin-row \
                   selftest-taps-good selftest-taps-narrow selftest-taps-keepout selftest-taps-count \
                   selftest-clocks-good selftest-clocks-trunk selftest-clocks-repeater \
-                  selftest-clocks-slew selftest-clocks-lead
+                  selftest-clocks-slew selftest-clocks-lead \
+                  selftest-clocks-spacing-good selftest-clocks-spacing-wire selftest-clocks-spacing-patch \
+                  selftest-clocks-spacing-strap selftest-clocks-spacing-fill
 
 .PHONY: $(SELFTEST_CASES)
 
@@ -136,14 +152,14 @@ endef
 
 selftest-em-good:
 	$(call selftest,$@,pass,worst 81.2% of the derated limit$(comma) on Metal1 at VDD,\
-	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(CHECK_CASES)/ir)
+	  $(call EM_CASE,$(CHECK_CASES)/ir))
 
 selftest-em-over:
 	@mkdir -p $(SELFTEST_DIR)/em_over
 	@cp $(CHECK_CASES)/ir/VSS.current.csv $(SELFTEST_DIR)/em_over/
 	$(call bad_copy,$(CHECK_CASES)/ir/VDD.current.csv,$(SELFTEST_DIR)/em_over/VDD.current.csv,2s/2.000e-02$$/6.000e-02/)
 	$(call selftest,$@,fail,TopMetal2 at 111.6% of its derated limit,\
-	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(SELFTEST_DIR)/em_over)
+	  $(call EM_CASE,$(SELFTEST_DIR)/em_over))
 
 # Two rows side by side in one strap, each under the limit and over it together
 selftest-em-parallel:
@@ -151,28 +167,47 @@ selftest-em-parallel:
 	@cp $(CHECK_CASES)/ir/VSS.current.csv $(SELFTEST_DIR)/em_parallel/
 	$(call bad_copy,$(CHECK_CASES)/ir/VDD.current.csv,$(SELFTEST_DIR)/em_parallel/VDD.current.csv,s/80.0000$(comma)1.600e-02$$/80.0000$(comma)2.400e-02/)
 	$(call selftest,$@,fail,TopMetal1 at 114.3% of its derated limit,\
-	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(SELFTEST_DIR)/em_parallel)
+	  $(call EM_CASE,$(SELFTEST_DIR)/em_parallel))
 
 selftest-em-unplaced:
 	@mkdir -p $(SELFTEST_DIR)/em_unplaced
 	@cp $(CHECK_CASES)/ir/VSS.current.csv $(SELFTEST_DIR)/em_unplaced/
 	$(call bad_copy,$(CHECK_CASES)/ir/VDD.current.csv,$(SELFTEST_DIR)/em_unplaced/VDD.current.csv,$$aTopMetal2$(comma)395.0$(comma)5.0$(comma)TopMetal2$(comma)395.0$(comma)9.0$(comma)1.0e-03)
 	$(call selftest,$@,fail,1 rows lie on no VDD shape,\
-	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(SELFTEST_DIR)/em_unplaced)
+	  $(call EM_CASE,$(SELFTEST_DIR)/em_unplaced))
 
 selftest-em-missing:
 	@mkdir -p $(SELFTEST_DIR)/em_missing
 	@rm -f $(SELFTEST_DIR)/em_missing/*.csv
 	@cp $(CHECK_CASES)/ir/VDD.current.csv $(SELFTEST_DIR)/em_missing/
 	$(call selftest,$@,fail,no current report for VSS,\
-	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(SELFTEST_DIR)/em_missing)
+	  $(call EM_CASE,$(SELFTEST_DIR)/em_missing))
 
 selftest-em-header:
 	@mkdir -p $(SELFTEST_DIR)/em_header
 	@cp $(CHECK_CASES)/ir/VSS.current.csv $(SELFTEST_DIR)/em_header/
 	$(call bad_copy,$(CHECK_CASES)/ir/VDD.current.csv,$(SELFTEST_DIR)/em_header/VDD.current.csv,1s/Current/Power/)
 	$(call selftest,$@,fail,header is,\
-	  $(CHECKS_PYTHON) scripts/check_em.py $(CHECK_CASES)/grid.def $(SELFTEST_DIR)/em_header)
+	  $(call EM_CASE,$(SELFTEST_DIR)/em_header))
+
+selftest-em-pin-power:
+	$(call bad_copy,$(CHECK_CASES)/power.tsv,$(SELFTEST_DIR)/em_pin_power.tsv,/^drive_buffer/s/6.0e-06$$/1.2e-04/)
+	$(call selftest,$@,fail,drive_buffer .sg13g2_buf_1. draws 100.00 uA$(comma) 142.9% of the derated limit,\
+	  $(call EM_CASE,$(CHECK_CASES)/ir,$(SELFTEST_DIR)/em_pin_power.tsv))
+
+selftest-em-pin-missing:
+	$(call bad_copy,$(CHECK_CASES)/power.tsv,$(SELFTEST_DIR)/em_pin_missing.tsv,/^drive_inverter/d)
+	$(call selftest,$@,fail,1 instances are missing from the power report$(comma) first drive_inverter,\
+	  $(call EM_CASE,$(CHECK_CASES)/ir,$(SELFTEST_DIR)/em_pin_missing.tsv))
+
+# The pin row into the stub of drive_buffer passes only at the rail's width,
+# which it takes while the rail beside it carries the same current
+selftest-em-pin-row:
+	@mkdir -p $(SELFTEST_DIR)/em_pin_row
+	@cp $(CHECK_CASES)/ir/VSS.current.csv $(SELFTEST_DIR)/em_pin_row/
+	$(call bad_copy,$(CHECK_CASES)/ir/VDD.current.csv,$(SELFTEST_DIR)/em_pin_row/VDD.current.csv,s/202.5000$(comma)150.0000$(comma)8.000e-05$$/202.5000$(comma)150.0000$(comma)7.000e-05/)
+	$(call selftest,$@,fail,1 solver rows on Metal1 pins over the derated limit$(comma) worst 109.9%,\
+	  $(call EM_CASE,$(SELFTEST_DIR)/em_pin_row))
 
 selftest-taps-good:
 	$(call selftest,$@,pass,check_taps PASS,$(CHECKS_PYTHON) scripts/check_taps.py $(CHECK_CASES)/grid.def)
@@ -215,5 +250,33 @@ selftest-clocks-lead:
 	$(call selftest,$@,fail,after its slice,\
 	  $(call CLOCK_CASE,$(SELFTEST_DIR)/clock_lead.def,$(CHECK_CASES)/clock.sdc))
 
+# Neighbours at twice the minimum spacing pass, at 0.42 um edge to edge and
+# at 0.424 um corner to corner
+selftest-clocks-spacing-good:
+	$(call selftest,$@,pass,check_clocks PASS: trunk spacing of clk$(comma) 2 nets.*nearest neighbour 0.420 um,\
+	  $(call SPACING_CASE,$(CHECK_CASES)/clock_spacing.def))
+
+selftest-clocks-spacing-wire:
+	$(call bad_copy,$(CHECK_CASES)/clock_spacing.def,$(SELFTEST_DIR)/clock_spacing_wire.def,s/( 500720 2000 ) ( 500720 10000 )/( 500600 2000 ) ( 500600 10000 )/)
+	$(call selftest,$@,fail,trunk clk on Metal4 at \(500.350$(comma) 6.000\): net din at 0.300 um,\
+	  $(call SPACING_CASE,$(SELFTEST_DIR)/clock_spacing_wire.def))
+
+# The router's patches are read from the DEF text
+selftest-clocks-spacing-patch:
+	$(call bad_copy,$(CHECK_CASES)/clock_spacing.def,$(SELFTEST_DIR)/clock_spacing_patch.def,s/RECT ( -100 620 100 900 )/RECT ( -100 500 100 900 )/)
+	$(call selftest,$@,fail,trunk clk_spine on Metal5 at \(540.000$(comma) 24.350\): net q0 at 0.300 um,\
+	  $(call SPACING_CASE,$(SELFTEST_DIR)/clock_spacing_patch.def))
+
+# A strap over the trunk touches it: distance 0
+selftest-clocks-spacing-strap:
+	$(call bad_copy,$(CHECK_CASES)/clock_spacing.def,$(SELFTEST_DIR)/clock_spacing_strap.def,s/( 480000 15000 ) ( 580000 15000 )/( 480000 12600 ) ( 580000 12600 )/)
+	$(call selftest,$@,fail,trunk clk on Metal5 at .*: VDD strap at 0.000 um,\
+	  $(call SPACING_CASE,$(SELFTEST_DIR)/clock_spacing_strap.def))
+
 checks-selftest:
 	@$(CHECKS_MAKE) -k $(SELFTEST_CASES)
+
+selftest-clocks-spacing-fill:
+	$(call bad_copy,$(CHECK_CASES)/clock_spacing.def,$(SELFTEST_DIR)/clock_spacing_fill.def,s/RECT ( 505000 12620 ) ( 506000 13620 )/RECT ( 505000 12500 ) ( 506000 13500 )/)
+	$(call selftest,$@,fail,trunk clk on Metal5 at .*: fill at 0.300 um,\
+	  $(call SPACING_CASE,$(SELFTEST_DIR)/clock_spacing_fill.def))

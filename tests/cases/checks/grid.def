@@ -16,6 +16,11 @@ VIAS 6 ;
     - via5_6_10000_440_1_2_840_840 + VIARULE viagen56 + CUTSIZE 420 420  + LAYERS Metal5 TopVia1 TopMetal1  + CUTSPACING 420 420  + ENCLOSURE 100 100 4370 420  + ROWCOL 1 2  ;
     - via6_7_10000_10000_5_5_1960_1960 + VIARULE viagen67 + CUTSIZE 900 900  + LAYERS TopMetal1 TopVia2 TopMetal2  + CUTSPACING 1060 1060  + ENCLOSURE 630 500 500 630  + ROWCOL 5 5  ;
 END VIAS
+COMPONENTS 3 ;
+    - drive_inverter sg13g2_inv_1 + PLACED ( 190000 146220 ) N ;
+    - drive_buffer sg13g2_buf_1 + PLACED ( 200000 146220 ) N ;
+    - filler_0 sg13g2_fill_1 + PLACED ( 210000 146220 ) N ;
+END COMPONENTS
 PINS 2 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT + LAYER TopMetal2 ( -6000 -14000 ) ( 6000 14000 ) + FIXED ( 50000 186000 ) N
@@ -31,7 +36,7 @@ PINS 2 ;
       + PORT + LAYER TopMetal2 ( -6000 -14000 ) ( 6000 14000 ) + FIXED ( 270000 14000 ) N ;
 END PINS
 SPECIALNETS 2 ;
-    - VDD ( PIN VDD ) + USE POWER
+    - VDD ( PIN VDD ) ( drive_inverter VDD ) ( drive_buffer VDD ) ( filler_0 VDD ) + USE POWER
       + ROUTED TopMetal1 10000 + SHAPE STRIPE ( 50000 100000 ) ( 50000 200000 )
       NEW TopMetal1 10000 + SHAPE STRIPE ( 150000 0 ) ( 150000 200000 )
       NEW TopMetal1 10000 + SHAPE STRIPE ( 250000 0 ) ( 250000 200000 )
@@ -127,7 +132,7 @@ SPECIALNETS 2 ;
       NEW Metal3 0 + SHAPE STRIPE ( 150000 150000 ) via3_4_10000_440_1_2_410_410
       NEW Metal4 0 + SHAPE STRIPE ( 150000 150000 ) via4_5_10000_440_1_2_410_410
       NEW Metal5 0 + SHAPE STRIPE ( 150000 150000 ) via5_6_10000_440_1_2_840_840 ;
-    - VSS ( PIN VSS ) + USE GROUND
+    - VSS ( PIN VSS ) ( drive_inverter VSS ) ( drive_buffer VSS ) ( filler_0 VSS ) + USE GROUND
       + ROUTED TopMetal1 10000 + SHAPE STRIPE ( 70000 120000 ) ( 70000 200000 )
       NEW TopMetal1 10000 + SHAPE STRIPE ( 170000 0 ) ( 170000 200000 )
       NEW TopMetal1 10000 + SHAPE STRIPE ( 270000 0 ) ( 270000 200000 )
