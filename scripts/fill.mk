@@ -1,0 +1,76 @@
+# ============================================================================
+# fill.mk   Metal and Activ fill of the hand-off GDS
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs and folders
+# ----------------------------------------------------------------------------
+
+# Another layout is filled by naming it, as in
+#   make fill FILL_IN=build/release-1.0/final.gds FILL_OUT=build/fill-work/fws_top_filled.gds
+FILL_IN      ?= build/release/final.gds
+FILL_WORK    ?= build/fill-work
+FILL_OUT     ?= $(FILL_WORK)/fws_top_filled.gds
+FILL_KEEPOUT ?= $(FUSE_KEEPOUT)
+FILL_MACROS  ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+FILL_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+FILL_TIMEOUT ?= 7200
+
+# Kit fill runs at once; the script's own process, which cuts the tiles
+# while they run, takes a fourth core
+FILL_JOBS    ?= 3
+
+FILL_RUN = timeout $(FILL_TIMEOUT) $(FILL_PYTHON) scripts/fill_gds.py
+
+.PHONY: fill fill-selftest
+
+# ----------------------------------------------------------------------------
+# Filled GDS
+# ----------------------------------------------------------------------------
+
+# A GDS that fails a check is kept beside the output for a look, never in
+# its place
+fill:
+	@[ -n "$(FILL_KEEPOUT)" ] || { echo "fill: no keep-out, FUSE_KEEPOUT is not set"; exit 1; }
+	@mkdir -p $(FILL_WORK)
+	@rm -f $(FILL_OUT) $(FILL_OUT).failed
+	@$(FILL_RUN) $(FILL_IN) $(FILL_OUT) --keepout "$(FILL_KEEPOUT)" $(addprefix --macro ,$(FILL_MACROS)) \
+	  --work $(FILL_WORK)/run --jobs $(FILL_JOBS) > $(FILL_WORK)/fill.log 2>&1; status=$$?; \
+	grep -v '^kit fill tile' $(FILL_WORK)/fill.log; \
+	if [ $$status -eq 0 ] && grep -q '^fill_gds PASS' $(FILL_WORK)/fill.log; then exit 0; fi; \
+	[ -f $(FILL_OUT) ] && mv $(FILL_OUT) $(FILL_OUT).failed; \
+	echo "fill: FAIL (exit $$status), see $(FILL_WORK)/fill.log"; exit 1
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Small dies with a Metal3 wire: one as it should be, one with a stale
+# Metal3 filler square inside the keep-out, and one under a TopMetal2 plate
+# that leaves no room for TopMetal2 fill. Each shape is LAYER/DATATYPE/x0,y0,x1,y1.
+FILL_CASES = $(FILL_WORK)/selftest
+FILL_CASE  = $(FILL_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); \
+  top = layout.create_cell("fill_case"); \
+  top.shapes(layout.layer(189, 4)).insert(db.DBox(0, 0, 120, 100).to_itype(layout.dbu)); \
+  [top.shapes(layout.layer(int(spec.split("/")[0]), int(spec.split("/")[1]))).insert( \
+    db.DBox(*(float(value) for value in spec.split("/")[2].split(","))).to_itype(layout.dbu)) \
+   for spec in sys.argv[2:]]; \
+  layout.write(sys.argv[1])'
+FILL_CASE_RUN = $(FILL_RUN) --keepout "0 0 30 30" --jobs 2
+
+fill-selftest:
+	rm -rf $(FILL_CASES)
+	mkdir -p $(FILL_CASES)
+	$(FILL_CASE) $(FILL_CASES)/good.gds 30/0/40,40,80,41
+	$(FILL_CASE) $(FILL_CASES)/keepout.gds 30/0/40,40,80,41 30/22/10,10,12,12
+	$(FILL_CASE) $(FILL_CASES)/covered.gds 30/0/40,40,80,41 134/0/0,0,120,100
+	$(FILL_CASE_RUN) --work $(FILL_CASES)/good $(FILL_CASES)/good.gds $(FILL_CASES)/good_filled.gds \
+	  > $(FILL_CASES)/good.log 2>&1 || { cat $(FILL_CASES)/good.log; exit 1; }
+	grep -m1 '^fill_gds PASS' $(FILL_CASES)/good.log
+	if $(FILL_CASE_RUN) --work $(FILL_CASES)/keepout $(FILL_CASES)/keepout.gds $(FILL_CASES)/keepout_filled.gds \
+	  > $(FILL_CASES)/keepout.log 2>&1; then echo "the fill check passed fill in the keep-out"; exit 1; fi
+	grep -m1 '^FAIL: Metal3 fill (30/22) has 1 shapes in the keep-out' $(FILL_CASES)/keepout.log
+	if $(FILL_CASE_RUN) --work $(FILL_CASES)/covered $(FILL_CASES)/covered.gds $(FILL_CASES)/covered_filled.gds \
+	  > $(FILL_CASES)/covered.log 2>&1; then echo "the fill check passed a layer without fill"; exit 1; fi
+	grep -m1 '^FAIL: no fill on TopMetal2' $(FILL_CASES)/covered.log
+	@echo "fill-selftest: the script fails on fill in the keep-out and on a layer left without fill, as it should"

@@ -1,0 +1,256 @@
+# ============================================================================
+# fill_cap.py   Estimated fill coupling on a report's worst path
+# ============================================================================
+
+import os
+import re
+import sys
+
+import klayout.db as db
+
+if len(sys.argv) < 4:
+    print("usage: fill_cap.py DEF FILLED_GDS TIMING_REPORT...")
+    sys.exit(1)
+def_file, gds_file, reports = sys.argv[1], sys.argv[2], sys.argv[3:]
+
+LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+          "TopMetal1": 126, "TopMetal2": 134}
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+rules_file = os.path.join(platform, "IHP_rcx_patterns.rules")
+tech_lef = os.path.join(platform, "lef", "sg13g2_tech.lef")
+fill_macro = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout",
+                          "tech", "macros", "sg13g2_filler_Metal.lym")
+
+
+def fail(text):
+    print("fill_cap FAIL: " + text)
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Per-um figures from the kit
+# ----------------------------------------------------------------------------
+
+# Window: the kit macro's fill-to-fill distance on each layer
+with open(fill_macro) as stream:
+    window = {f"Metal{number}": float(value) for number, value in
+              re.findall(r"'distance_m(\d)' => ([\d.]+)", stream.read())}
+
+# Added capacitance of one side faced by fill: the extraction rules' total
+# (coupling plus fringe) of a wire whose neighbour is at 0.42 um, the
+# closest that the macro places fill, less that of the same wire with its
+# neighbour far away. The largest difference over the rules' layer contexts
+# is used, and fill is taken as grounded, so the figure is an upper bound.
+NEAREST_FILL = 0.42
+figure = {}
+with open(rules_file) as stream:
+    text = stream.read()
+for number, context, rows in re.findall(
+        r"^Metal (\d) ((?:OVER|UNDER)[ \d]*(?:UNDER \d+)?)\nDIST count \d+ width [\d.]+\n(.*?)END DIST",
+        text, re.S | re.M):
+    table = [tuple(float(value) for value in row.split()) for row in rows.strip().splitlines()]
+    totals = {row[0]: row[1] + row[2] for row in table if row[0] >= NEAREST_FILL}
+    if NEAREST_FILL not in totals:
+        continue
+    added = (totals[NEAREST_FILL] - min(totals.values())) * 1000.0
+    name = f"Metal{number}"
+    if added > figure.get(name, (0.0, ""))[0]:
+        figure[name] = (added, f"Metal {number} {context.strip()}")
+if not figure:
+    fail(f"no coupling tables read from {rules_file}")
+
+widths = {}
+with open(tech_lef) as stream:
+    layer = None
+    for line in stream:
+        words = line.split()
+        if words[:1] == ["LAYER"] and len(words) == 2:
+            layer = words[1]
+        elif words[:1] == ["WIDTH"] and layer in LAYERS and layer not in widths:
+            widths[layer] = float(words[1])
+
+# ----------------------------------------------------------------------------
+# Worst path of each report
+# ----------------------------------------------------------------------------
+
+STAGE = re.compile(r"^\s+(\d+)\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[\^v]\s+(\S+)(?:\s+\((\S+)\))?\s*$")
+WIRE = re.compile(r"^\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[\^v]\s+\S+ \(\S+\)\s*$")
+paths = []
+for report in reports:
+    with open(report) as stream:
+        blocks = stream.read().split("Startpoint: ")[1:]
+    if not blocks:
+        fail(f"no path in {report}")
+    scored = []
+    for block in blocks:
+        slack = re.search(r"(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", block)
+        kind = re.search(r"Path Type: (max|min)", block)
+        if not slack or not kind:
+            fail(f"a path in {report} has no slack or type")
+        scored.append((float(slack.group(1)), kind.group(1), block))
+    slack, kind, block = min(scored, key=lambda entry: entry[0])
+    start = block.split()[0]
+    section = "launch clock"
+    stages = []
+    for line in block.splitlines():
+        if "data arrival time" in line:
+            section = "capture clock"
+        if "data required time" in line:
+            break
+        match = STAGE.match(line)
+        if match:
+            fanout, cap, delay, pin, cell = match.groups()
+            instance, _, pin_name = pin.rpartition("/")
+            key = ("PIN", pin) if cell == "in" else (instance, pin_name)
+            stages.append([section, key, float(cap), float(delay)])
+        # The wire delay to the next pin grows with the net's load as well
+        wire = WIRE.match(line)
+        if wire and stages and not match:
+            stages[-1][3] += float(wire.group(1))
+        if section == "launch clock" and re.search(r"\s" + re.escape(start) + r"/\S+ \(", line):
+            section = "data"
+    paths.append((report, kind, slack, start, stages))
+
+# ----------------------------------------------------------------------------
+# Routed wires of those nets
+# ----------------------------------------------------------------------------
+
+wanted = {stage[1] for path in paths for stage in path[4]}
+nets = {}
+rule_widths = {}
+units = 1000.0
+with open(def_file) as stream:
+    section = None
+    statement = []
+    for line in stream:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("NONDEFAULTRULES"):
+            section = "rules"
+        elif line.startswith("NETS"):
+            section = "nets"
+        elif line.startswith("END "):
+            section = None
+        elif section:
+            statement.append(line)
+            if line.rstrip().endswith(";"):
+                text = " ".join(statement).replace("\\", "")
+                statement = []
+                if section == "rules":
+                    for layer, width in re.findall(r"LAYER (\S+) WIDTH (\d+)", text):
+                        rule_widths.setdefault(text.split()[1], {})[layer] = float(width) / units
+                    continue
+                head = text.split("+", 1)[0]
+                pins = set(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+                found = pins & wanted
+                if found:
+                    rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
+                    routed = text.split("+ ROUTED", 1)[1] if "+ ROUTED" in text else ""
+                    nets[text.split()[1]] = (found, rule.group(1) if rule else None,
+                                             re.sub(r"\+ [A-Z]+.*$", "", routed))
+
+net_of = {pin: name for name, (found, rule, routed) in nets.items() for pin in found}
+missing = wanted - set(net_of)
+if missing:
+    fail(f"no routed net in {def_file} for {sorted(missing)[:3]}")
+
+# ----------------------------------------------------------------------------
+# Fill beside each wire
+# ----------------------------------------------------------------------------
+
+layout = db.Layout()
+layout.read(gds_file)
+top = layout.top_cell()
+scale = units * layout.dbu
+
+
+def faced_length(layer, box, horizontal):
+    index = layout.find_layer(LAYERS[layer], 22)
+    if index is None:
+        return 0.0
+    found = db.Region(top.begin_shapes_rec_touching(index, box)) & db.Region(box)
+    spans = sorted((polygon.bbox().left, polygon.bbox().right) if horizontal else
+                   (polygon.bbox().bottom, polygon.bbox().top) for polygon in found.each())
+    length, end = 0, None
+    for low, high in spans:
+        low = max(low, end) if end is not None else low
+        if high > low:
+            length += high - low
+        end = high if end is None else max(end, high)
+    return length * layout.dbu
+
+
+measured = {}
+for name, (found, rule, routed) in nets.items():
+    lengths = {}
+    for piece in routed.split("NEW"):
+        words = piece.split()
+        if not words:
+            continue
+        layer = words[0]
+        piece = re.sub(r"RECT \([^)]*\)", "", piece)
+        points = []
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece):
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+        width = rule_widths.get(rule, {}).get(layer, widths.get(layer, 0.2))
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            if (x0, y0) == (x1, y1):
+                continue
+            if layer not in figure or layer not in window:
+                fail(f"net {name} has wire on {layer}, which has no coupling figure or fill window")
+            x0, x1 = sorted((x0 / units, x1 / units))
+            y0, y1 = sorted((y0 / units, y1 / units))
+            half = width / 2
+            reach = half + window[layer]
+            if y0 == y1:
+                sides = [db.DBox(x0, y0 + half, x1, y0 + reach), db.DBox(x0, y0 - reach, x1, y0 - half)]
+            else:
+                sides = [db.DBox(x0 + half, y0, x0 + reach, y1), db.DBox(x0 - reach, y0, x0 - half, y1)]
+            faced = sum(faced_length(layer, side.to_itype(layout.dbu), y0 == y1) for side in sides)
+            total, beside = lengths.get(layer, (0.0, 0.0))
+            lengths[layer] = (total + (x1 - x0) + (y1 - y0), beside + faced)
+    measured[name] = lengths
+
+# ----------------------------------------------------------------------------
+# Estimate
+# ----------------------------------------------------------------------------
+
+print("Per-um figures (added capacitance of one side faced by fill, upper bound):")
+for layer in sorted(figure):
+    print(f"  {layer:7s} {figure[layer][0] * 1000:6.2f} aF/um   fill window {window.get(layer, 0):.2f} um   "
+          f"rules table '{figure[layer][1]}'")
+
+for report, kind, slack, start, stages in paths:
+    print(f"\n{'setup' if kind == 'max' else 'hold'} path from {start}, slack {slack:+.4f} ns ({report})")
+    print(f"  {'section':14s} {'net':34s} {'wire um':>9s} {'faced um':>9s} {'added fF':>9s} "
+          f"{'net fF':>8s} {'delay ns':>9s} {'bound ps':>9s}  faced/wire um by layer")
+    totals = {}
+    bounds = []
+    for section, key, cap, delay in stages:
+        name = net_of[key]
+        lengths = measured[name]
+        wire = sum(total for total, beside in lengths.values())
+        faced = sum(beside for total, beside in lengths.values())
+        added = sum(beside * figure[layer][0] for layer, (total, beside) in lengths.items())
+        bound = delay * added / cap * 1000.0 if cap > 0 else 0.0
+        bounds.append(bound)
+        totals.setdefault(section, [0.0, 0.0])
+        totals[section][0] += added
+        totals[section][1] += bound
+        by_layer = " ".join(f"{layer.replace('Metal', 'M')} {beside:.1f}/{total:.1f}"
+                            for layer, (total, beside) in sorted(lengths.items()))
+        print(f"  {section:14s} {name[:34]:34s} {wire:9.1f} {faced:9.1f} {added:9.3f} "
+              f"{cap:8.2f} {delay:9.4f} {bound:9.2f}  {by_layer}")
+    for section, (added, bound) in totals.items():
+        print(f"  {section}: +{added:.3f} fF, stage delay at most +{bound:.2f} ps")
+    # Setup loses at most what the launch clock and data gain, hold at most
+    # what the capture clock gains. Nets on both clock paths are left out,
+    # since pessimism removal cancels what they add to either.
+    common = ({key for section, key, cap, delay in stages if section == "launch clock"} &
+              {key for section, key, cap, delay in stages if section == "capture clock"})
+    losing = ("launch clock", "data") if kind == "max" else ("capture clock",)
+    loss = sum(bounds[index] for index, stage in enumerate(stages)
+               if stage[0] in losing and stage[1] not in common)
+    print(f"  {len(common)} nets shared by both clock paths left out")
+    print(f"  estimate: slack {slack:+.4f} ns loses at most {loss:.2f} ps to fill coupling")
