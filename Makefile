@@ -4,10 +4,12 @@
 
 PYTHON_OR   ?= openroad -python -exit
 SIGNOFF_OUT ?= build/signoff
+ECO_CHECKS  ?= build/checks-eco
 
 .DEFAULT_GOAL := gds
 
 include flow/config.mk
+ECO_DIR ?= $(FLOW_DIR)/eco
 include tools/pnr.mk
 -include tools/synth.mk
 -include tools/sim.mk
@@ -17,8 +19,9 @@ include tools/pnr.mk
 -include ci.mk
 -include handoff.mk
 -include scripts/docs.mk
+-include scripts/fill.mk
 
-.PHONY: floorplan place ci-flow early check-floorplan cts global-route route gds signoff \
+.PHONY: floorplan place ci-flow early check-floorplan cts global-route route eco gds signoff \
         layout-image clean-flow handoff release FORCE
 
 # ----------------------------------------------------------------------------
@@ -55,12 +58,14 @@ $(eval $(call stage,7_cts,flow/clock_repair.tcl,7_1_tree))
 $(eval $(call stage,8_1_global,flow/global_route.tcl,7_cts))
 $(eval $(call stage,8_route,flow/route.tcl,8_1_global))
 $(eval $(call stage,9_final,flow/finish.tcl,8_route))
+$(eval $(call stage,10_eco,flow/eco.tcl,9_final,,$(ECO_DIR)/fill_shapes.txt))
 
 floorplan: $(FLOW_DIR)/5_grid.odb
 place:     $(FLOW_DIR)/6_2_place.odb
 cts:       $(FLOW_DIR)/7_cts.odb
 global-route: $(FLOW_DIR)/8_1_global.odb
 route:     $(FLOW_DIR)/8_route.odb
+eco:       $(ECO_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Hand-off and sign-off
@@ -71,27 +76,54 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/merge_gds.py
 
 gds: $(FLOW_DIR)/final.gds
 
+# Release 1.1 is an ECO on the release 1.0 layout. The kit's fill is made on
+# the released GDS, its metal goes into the ECO's database, and the ECO's GDS
+# is streamed from that database with the Activ and GatPoly fill added.
+export ECO_FILL = $(ECO_DIR)/fill_shapes.txt
+ECO_FILL_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+$(ECO_DIR)/start_filled.gds: $(FLOW_DIR)/final.gds scripts/fill_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/fill_gds.py $< $@ --keepout "$(FUSE_KEEPOUT)" $(addprefix --macro ,$(ECO_FILL_MACROS)) \
+	  --work $(ECO_DIR)/fill-work --jobs 3 > $(ECO_DIR)/fill.log 2>&1 || \
+	  { grep FAIL $(ECO_DIR)/fill.log | head -20; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_DIR)/fill.log
+
+$(ECO_DIR)/fill_shapes.txt: $(ECO_DIR)/start_filled.gds scripts/fill_shapes.py
+	$(PYTHON_EXE) scripts/fill_shapes.py $< $@ --keepout "$(FUSE_KEEPOUT)" || { rm -f $@; exit 1; }
+
+$(ECO_DIR)/final.gds: $(FLOW_DIR)/10_eco.odb $(ECO_DIR)/start_filled.gds scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_DIR)/final.def $@ --front-fill $(ECO_DIR)/start_filled.gds
+
 # The project's own checks read the sign-off run's currents and parasitics,
-# so they follow it; both run even when the first one fails
-signoff: $(FLOW_DIR)/final.gds
+# so they follow it. Release 1.0 is signed off first, then its ECO; every
+# run and check goes on when an earlier one fails.
+signoff: $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds
 	signoff run signoff/fws.toml --out $(SIGNOFF_OUT)/fws; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  signoff run signoff/fws_eco.toml --out $(SIGNOFF_OUT)/fws_eco || status=1; \
+	  $(MAKE) --no-print-directory own-checks CHECKS_DEF=$(ECO_DIR)/final.def \
+	    CHECKS_NETLIST=$(ECO_DIR)/final.v CHECKS_SIGNOFF=$(SIGNOFF_OUT)/fws_eco \
+	    CHECKS_DIR=$(ECO_CHECKS) || status=1; \
+	  exit $$status
 
 # CI takes the flow through global placement and its checks
 ci-flow: $(FLOW_DIR)/6_1_global.odb
 
-# A release freezes a copy of the layout and the synthesized netlist, runs
-# sign-off on it with --record, then the own checks, and the MBIST power run
-# with its own supply electromigration check
+# A release freezes a copy of the ECO's layout, the layout that it started
+# from and the synthesized netlist, runs the ECO's sign-off on it with
+# --record, then the own checks, and the MBIST power run with its own supply
+# electromigration check
 RELEASE_DIR    ?= build/release
 RELEASE_CHECKS ?= build/checks-release
 
-release: $(FLOW_DIR)/final.gds
+release: $(ECO_DIR)/final.gds
 	rm -rf $(RELEASE_DIR)
-	mkdir -p $(RELEASE_DIR)
-	cp $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_NETLIST) $(RELEASE_DIR)/
-	signoff run signoff/fws.toml -D layout=$(RELEASE_DIR) -D netlist=$(RELEASE_DIR) --record \
-	  --out $(SIGNOFF_OUT)/release; status=$$?; \
+	mkdir -p $(RELEASE_DIR)/start
+	cp $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(FLOW_NETLIST) $(RELEASE_DIR)/
+	cp $(FLOW_DIR)/final.def $(RELEASE_DIR)/start/
+	signoff run signoff/fws_eco.toml -D layout=$(RELEASE_DIR) -D start=$(RELEASE_DIR)/start \
+	  -D netlist=$(RELEASE_DIR) --record --out $(SIGNOFF_OUT)/release; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks CHECKS_DEF=$(RELEASE_DIR)/final.def \
 	    CHECKS_SIGNOFF=$(SIGNOFF_OUT)/release CHECKS_DIR=$(RELEASE_CHECKS) || status=1; \
 	  signoff run signoff/fws_mbist_power.toml -D layout=$(RELEASE_DIR) -D netlist=$(RELEASE_DIR) \

@@ -15,3 +15,19 @@ fws,setup_slack_ns,0.466085
 fws,synth_cells,35739
 fws,timed_endpoints,79257
 fws,wire_length_um,4.00305e+06
+fws-eco,bench_ingress_mbps,960.04
+fws-eco,bench_mbist_end_ns,393043
+fws-eco,bench_mbist_start_ns,120207
+fws-eco,cell_area_um2,821822
+fws-eco,core_area_um2,5.56057e+06
+fws-eco,die_area_um2,5.6454e+06
+fws-eco,excepted_endpoints,632
+fws-eco,exceptions,20
+fws-eco,hold_slack_ns,0.079041
+fws-eco,max_delays_ns,8.333
+fws-eco,period_ns,8.333
+fws-eco,power_mw,62.8496
+fws-eco,setup_slack_ns,0.466085
+fws-eco,synth_cells,35739
+fws-eco,timed_endpoints,79257
+fws-eco,wire_length_um,4.00305e+06
