@@ -277,7 +277,8 @@ None of them is kept in the repository.
 =====================================  =====================================================================
 View                                   Content
 =====================================  =====================================================================
-``fws_top.gds``                        the block merged with the kit's cells and the 14 macros
+``fws_top.gds``                        the block merged with the kit's cells and the 14 macros, with the
+                                       kit's fill (release 1.1)
 ``fws_top.lef``                        abstract: outline, pins with their layers, supply taps, and
                                        obstructions on every layer from Metal1 to TopMetal2 over the
                                        outline, with the fuse keep-out left free of every shape
@@ -312,6 +313,24 @@ IR and EM reports  static drop and grid current at the peak workload    dynamic 
                    taps
 =================  ===================================================  ==================================================
 
+Release 1.1 is delivered filled. The kit's own fill scripts fill Activ,
+GatPoly and Metal1 to TopMetal2 in the block's top cell, with no fill in the
+fuse keep-out and none over the memories on Activ, GatPoly and Metal1 to
+Metal4. The metal fill is also held in the block's database, so its DEF and
+SPEF carry it as fill. The top must not fill the block's area again. With
+this fill the kit's density rules are not met on Activ and Metal1 to
+Metal5: the global densities are 30.8% and 24.7% to 31.9% against a minimum
+of 35%, and 46 windows of 800 um in the logic half and over the keep-out lie
+under 25%. The chip's fill and the fuse bank must make up the density in
+those windows, or the fill must be redone.
+
+The sign-off extraction does not count the fill, so the block's timing
+figures are those without it. By an estimate from the filled GDS, with a
+grounded neighbour at 0.42 um, the fill adds 0.62 fF to the worst setup
+path's data wires and 6.8 fF to its launch clock, for at most 6.5 ps of
+its +0.466 ns of slack, and 0.05 fF to the worst hold path, whose +0.079 ns
+stay.
+
 10 Models and estimates
 =======================
 
@@ -328,8 +347,12 @@ electromigration figures, rests on the typical corner, on the macros' own
 Liberty energies and on activity from a simulation without cell delays, so
 glitch power is left out and these figures are estimates. The macros enter
 the IR analysis as currents at their supply pins, and their internal grid is
-not analyzed. The electromigration check judges the block's grid and not the
-supply pins of cells and macros.
+not analyzed. The electromigration check judges the block's grid and each
+cell's and macro's own current through the narrowest shape of its supply
+pins (worst 73.7% of the derated limit, a 16x clock buffer). The solver's
+current report routes a row rail's current through the pin nodes of the
+cells along it, which read up to 121.5% at a stub's width; that current
+flows in the 0.44 um rail, where it reads 71.8%.
 
 11 Netlist verification
 =======================

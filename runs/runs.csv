@@ -20,3 +20,4 @@ final_place,0b58e41,6_2_place,0.732,0.000,-0.689,,,2728965,rows 1 um from the ke
 final_global,0b58e41,8_1_global,0.748,0.000,0.100,0,,2764750,doubled trunks; 16x roots; pin bars on the 5 nm grid
 final_route,0b58e41,8_route,0.766,0.000,0.065,0,0,2764750,router check 0; antennas 0; utilization 52.9%; own clock check passes
 release_1.0,0b58e41,final,0.466,0.000,0.079,0,0,,SIGNOFF PASS with --record; every own check passes; EM 73.2%; IR 0.52%; MBIST 51.4 mW EM 51.4%
+eco_1.1,c68a453,10_eco,0.466,0.000,0.079,0,0,2764750,kit metal fill in the database (463111 boxes); router check 0; every check but the kit density rules passes (12 density rules open); own checks pass
