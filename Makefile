@@ -76,18 +76,32 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/merge_gds.py
 
 gds: $(FLOW_DIR)/final.gds
 
-# Release 1.1 is an ECO on the release 1.0 layout. The kit's fill is made on
-# the released GDS, its metal goes into the ECO's database, and the ECO's GDS
-# is streamed from that database with the Activ and GatPoly fill added.
+# Release 1.1 is an ECO on the release 1.0 layout. The fill is made on the
+# released GDS in three steps: the own fill of the south-west density window
+# (800 um, the kit's window), which the keep-out takes 55% of, the kit's
+# fill over the whole die, and the own fill of the gaps that the kit's fill
+# leaves. Its metal goes into the ECO's database, and the ECO's GDS is
+# streamed from that database with the Activ and GatPoly fill added.
 export ECO_FILL = $(ECO_DIR)/fill_shapes.txt
 ECO_FILL_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+ECO_FILL_FIRST = 0 0 800 800
+ECO_FILL_ARGS = --keepout "$(FUSE_KEEPOUT)" $(addprefix --macro ,$(ECO_FILL_MACROS))
 
-$(ECO_DIR)/start_filled.gds: $(FLOW_DIR)/final.gds scripts/fill_gds.py
+$(ECO_DIR)/first_filled.gds: $(FLOW_DIR)/final.gds scripts/fill_gaps.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/fill_gds.py $< $@ --keepout "$(FUSE_KEEPOUT)" $(addprefix --macro ,$(ECO_FILL_MACROS)) \
-	  --work $(ECO_DIR)/fill-work --jobs 3 > $(ECO_DIR)/fill.log 2>&1 || \
-	  { grep FAIL $(ECO_DIR)/fill.log | head -20; rm -f $@; exit 1; }
+	$(PYTHON_EXE) scripts/fill_gaps.py $< $@ $(ECO_FILL_ARGS) --first "$(ECO_FILL_FIRST)" --jobs 8 \
+	  > $(ECO_DIR)/fill_first.log 2>&1 || { grep FAIL $(ECO_DIR)/fill_first.log | head -20; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_DIR)/fill_first.log
+
+$(ECO_DIR)/kit_filled.gds: $(ECO_DIR)/first_filled.gds scripts/fill_gds.py
+	$(PYTHON_EXE) scripts/fill_gds.py $< $@ $(ECO_FILL_ARGS) --work $(ECO_DIR)/fill-work --jobs 3 \
+	  > $(ECO_DIR)/fill.log 2>&1 || { grep FAIL $(ECO_DIR)/fill.log | head -20; rm -f $@; exit 1; }
 	@tail -n 1 $(ECO_DIR)/fill.log
+
+$(ECO_DIR)/start_filled.gds: $(ECO_DIR)/kit_filled.gds scripts/fill_gaps.py
+	$(PYTHON_EXE) scripts/fill_gaps.py $< $@ $(ECO_FILL_ARGS) --jobs 8 \
+	  > $(ECO_DIR)/fill_gaps.log 2>&1 || { grep FAIL $(ECO_DIR)/fill_gaps.log | head -20; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_DIR)/fill_gaps.log
 
 $(ECO_DIR)/fill_shapes.txt: $(ECO_DIR)/start_filled.gds scripts/fill_shapes.py
 	$(PYTHON_EXE) scripts/fill_shapes.py $< $@ --keepout "$(FUSE_KEEPOUT)" || { rm -f $@; exit 1; }

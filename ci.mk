@@ -19,12 +19,13 @@ ci-function:
 	  -j $(CI_JOBS) --out $(CI_OUT)/function
 
 # ----------------------------------------------------------------------------
-# Model tests, unit tests, the four-state check and the own checks on bad inputs
+# Model tests, unit tests, the four-state check, and the own checks and the
+# fill on bad inputs
 # ----------------------------------------------------------------------------
 
 ci-units:
 	python3 -m pytest -q tests
-	$(MAKE) --no-print-directory test-units xcheck checks-selftest
+	$(MAKE) --no-print-directory test-units xcheck checks-selftest fill-selftest FILL_WORK=build/ci/fill
 
 # ----------------------------------------------------------------------------
 # Layout through global placement, its checks, equivalence and early sign-off

@@ -21,25 +21,40 @@ FILL_TIMEOUT ?= 7200
 FILL_JOBS    ?= 3
 
 FILL_RUN = timeout $(FILL_TIMEOUT) $(FILL_PYTHON) scripts/fill_gds.py
+GAPS_RUN = timeout $(FILL_TIMEOUT) $(FILL_PYTHON) scripts/fill_gaps.py
 
-.PHONY: fill fill-selftest
+# The kit's density window (800 um) at the die's south-west corner, which
+# the keep-out takes 55% of, is filled ahead of the kit's fill
+FILL_FIRST   ?= 0 0 800 800
+
+.PHONY: fill fill-selftest gaps-selftest
 
 # ----------------------------------------------------------------------------
 # Filled GDS
 # ----------------------------------------------------------------------------
 
-# A GDS that fails a check is kept beside the output for a look, never in
-# its place
+# Three steps: the own fill of the south-west window, the kit's fill over
+# the whole die, the own fill of the gaps that the kit's fill leaves. A GDS
+# that fails a check is kept beside the output for a look, never in its place.
+FILL_ARGS = --keepout "$(FILL_KEEPOUT)" $(addprefix --macro ,$(FILL_MACROS))
+
 fill:
 	@[ -n "$(FILL_KEEPOUT)" ] || { echo "fill: no keep-out, FUSE_KEEPOUT is not set"; exit 1; }
 	@mkdir -p $(FILL_WORK)
 	@rm -f $(FILL_OUT) $(FILL_OUT).failed
-	@$(FILL_RUN) $(FILL_IN) $(FILL_OUT) --keepout "$(FILL_KEEPOUT)" $(addprefix --macro ,$(FILL_MACROS)) \
+	@$(GAPS_RUN) $(FILL_IN) $(FILL_WORK)/first_filled.gds $(FILL_ARGS) --first "$(FILL_FIRST)" --jobs 8 \
+	  > $(FILL_WORK)/fill_first.log 2>&1 || { cat $(FILL_WORK)/fill_first.log; echo "fill: FAIL in the first step"; exit 1; }
+	@tail -n 1 $(FILL_WORK)/fill_first.log
+	@$(FILL_RUN) $(FILL_WORK)/first_filled.gds $(FILL_WORK)/kit_filled.gds $(FILL_ARGS) \
 	  --work $(FILL_WORK)/run --jobs $(FILL_JOBS) > $(FILL_WORK)/fill.log 2>&1; status=$$?; \
 	grep -v '^kit fill tile' $(FILL_WORK)/fill.log; \
-	if [ $$status -eq 0 ] && grep -q '^fill_gds PASS' $(FILL_WORK)/fill.log; then exit 0; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^fill_gds PASS' $(FILL_WORK)/fill.log; then \
+	  echo "fill: FAIL in the kit's fill (exit $$status), see $(FILL_WORK)/fill.log"; exit 1; fi
+	@$(GAPS_RUN) $(FILL_WORK)/kit_filled.gds $(FILL_OUT) $(FILL_ARGS) --jobs 8 \
+	  > $(FILL_WORK)/fill_gaps.log 2>&1; status=$$?; cat $(FILL_WORK)/fill_gaps.log; \
+	if [ $$status -eq 0 ] && grep -q '^fill_gaps PASS' $(FILL_WORK)/fill_gaps.log; then exit 0; fi; \
 	[ -f $(FILL_OUT) ] && mv $(FILL_OUT) $(FILL_OUT).failed; \
-	echo "fill: FAIL (exit $$status), see $(FILL_WORK)/fill.log"; exit 1
+	echo "fill: FAIL in the gap fill (exit $$status), see $(FILL_WORK)/fill_gaps.log"; exit 1
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -74,3 +89,31 @@ fill-selftest:
 	  > $(FILL_CASES)/covered.log 2>&1; then echo "the fill check passed a layer without fill"; exit 1; fi
 	grep -m1 '^FAIL: no fill on TopMetal2' $(FILL_CASES)/covered.log
 	@echo "fill-selftest: the script fails on fill in the keep-out and on a layer left without fill, as it should"
+	$(MAKE) --no-print-directory gaps-selftest
+
+# The gap fill on small dies that the kit's fill has filled: one as it
+# should be, one with a stale Metal3 filler square in the keep-out, one with
+# a filler square 0.3 um from a Metal3 wire, and one that the kit's fill has
+# not run on
+GAPS_KIT = 8/22/100,90,101,91 10/22/100,90,101,91 30/22/100,90,101,91 50/22/100,90,101,91 \
+           67/22/100,90,101,91 1/22/100,80,103.4,83.4
+GAPS_CASE_RUN = $(GAPS_RUN) --keepout "0 0 30 30" --jobs 2
+
+gaps-selftest:
+	rm -rf $(FILL_CASES)/gaps
+	mkdir -p $(FILL_CASES)/gaps
+	$(FILL_CASE) $(FILL_CASES)/gaps/good.gds 30/0/40,40,80,41 $(GAPS_KIT)
+	$(FILL_CASE) $(FILL_CASES)/gaps/keepout.gds 30/0/40,40,80,41 $(GAPS_KIT) 30/22/10,10,12,12
+	$(FILL_CASE) $(FILL_CASES)/gaps/near.gds 30/0/40,40,80,41 $(GAPS_KIT) 30/22/50,41.3,52,43.3
+	$(FILL_CASE) $(FILL_CASES)/gaps/unfilled.gds 30/0/40,40,80,41
+	$(GAPS_CASE_RUN) $(FILL_CASES)/gaps/good.gds $(FILL_CASES)/gaps/good_filled.gds \
+	  > $(FILL_CASES)/gaps/good.log 2>&1 || { cat $(FILL_CASES)/gaps/good.log; exit 1; }
+	grep -m1 '^fill_gaps PASS' $(FILL_CASES)/gaps/good.log
+	for case in keepout near unfilled; do \
+	  if $(GAPS_CASE_RUN) $(FILL_CASES)/gaps/$$case.gds $(FILL_CASES)/gaps/$${case}_filled.gds \
+	    > $(FILL_CASES)/gaps/$$case.log 2>&1; then echo "the gap fill passed the bad input $$case"; exit 1; fi; \
+	done
+	grep -m1 '^FAIL: Metal3 fill (30/22) lies in the keep-out' $(FILL_CASES)/gaps/keepout.log
+	grep -m1 '^FAIL: Metal3 fill has 1 places closer than 0.42 um to drawn Metal3' $(FILL_CASES)/gaps/near.log
+	grep -m1 "^FAIL: no kit fill on Metal1 (8/22): run the kit's fill first" $(FILL_CASES)/gaps/unfilled.log
+	@echo "gaps-selftest: the gap fill fails on fill in the keep-out, fill near a wire and a layout without the kit's fill, as it should"
