@@ -14,7 +14,8 @@
 #   metal (Metal1 to Metal5), Process specification section 5.18:
 #     boxes of 1.0 to 5.0 um (MFil.a1, MFil.a2), 0.42 um from any other
 #     fill (MFil.b) and from drawn metal (MFil.c), 0.6 um from metal wider
-#     than 10 um (Mn.f), 1.0 um from TRANS (MFil.d)
+#     than 10 um (Mn.f), 1.0 um from TRANS (MFil.d); on Metal4 and Metal5
+#     1.0 um from the routes, for timing
 #   Activ, section 5.6:
 #     boxes of 1.0 to 5.0 um (AFil.a1, AFil.a), 0.42 um from any other
 #     Activ (AFil.b, AFil.c1), 1.1 um from Cont and GatPoly (AFil.c),
@@ -78,6 +79,12 @@ SIZES = [(5.0, 5.0), (5.0, 2.5), (5.0, 1.5), (2.5, 2.5), (3.0, 1.0), (1.0, 1.0)]
 
 METAL_SPACE = 0.42        # MFil.b, MFil.c
 WIDE_METAL = 10.0         # Mn.f
+# On Metal4 and Metal5, which carry the long routes and the clock trees,
+# the gap fill keeps 1.0 um from every route, more than the rules ask, so
+# that its coupling on them stays small; there the density has room for it.
+# On Metal2 and Metal3 the density needs the rules' distance.
+ROUTE_WIDTH = 1.0
+ROUTE_SPACE = {50: 1.0, 67: 1.0}
 WIDE_SPACE = 0.60
 TRANS_SPACE = 1.0         # MFil.d, AFil.e
 ACTIV_SPACE = 0.42        # AFil.b, AFil.c1
@@ -168,6 +175,11 @@ def blocked(layer, window):
     if layer in METAL:
         metal = layer_region(layer, window)
         region.insert(metal.sized(um(METAL_SPACE)))
+        if layer in ROUTE_SPACE:
+            # Routes and their vias are the shapes under 1 um wide; straps,
+            # the memories' pins and fill are wider
+            wide_shapes = metal.sized(-um(ROUTE_WIDTH / 2)).sized(um(ROUTE_WIDTH / 2)) & metal
+            region.insert((metal - wide_shapes).sized(um(ROUTE_SPACE[layer])))
         wide = metal.sized(-um(WIDE_METAL / 2)).sized(um(WIDE_METAL / 2)) & metal
         region.insert(wide.sized(um(WIDE_SPACE)))
     else:
