@@ -18,8 +18,6 @@ LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 rules_file = os.path.join(platform, "IHP_rcx_patterns.rules")
 tech_lef = os.path.join(platform, "lef", "sg13g2_tech.lef")
-fill_macro = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout",
-                          "tech", "macros", "sg13g2_filler_Metal.lym")
 
 
 def fail(text):
@@ -31,16 +29,13 @@ def fail(text):
 # Per-um figures from the kit
 # ----------------------------------------------------------------------------
 
-# Window: the kit macro's fill-to-fill distance on each layer
-with open(fill_macro) as stream:
-    window = {f"Metal{number}": float(value) for number, value in
-              re.findall(r"'distance_m(\d)' => ([\d.]+)", stream.read())}
-
 # Added capacitance of one side faced by fill: the extraction rules' total
-# (coupling plus fringe) of a wire whose neighbour is at 0.42 um, the
-# closest that the macro places fill, less that of the same wire with its
-# neighbour far away. The largest difference over the rules' layer contexts
-# is used, and fill is taken as grounded, so the figure is an upper bound.
+# (coupling plus fringe) of a wire whose neighbour is at a distance, less
+# that of the same wire with its neighbour far away, in the rules' distance
+# steps from 0.42 um, the closest that fill comes. Fill whose nearest edge
+# lies between two steps takes the nearer step's figure. The layer context
+# with the largest figure at 0.42 um is used, and fill is taken as
+# grounded, so the figure is an upper bound.
 NEAREST_FILL = 0.42
 figure = {}
 with open(rules_file) as stream:
@@ -52,10 +47,12 @@ for number, context, rows in re.findall(
     totals = {row[0]: row[1] + row[2] for row in table if row[0] >= NEAREST_FILL}
     if NEAREST_FILL not in totals:
         continue
-    added = (totals[NEAREST_FILL] - min(totals.values())) * 1000.0
+    far = min(totals.values())
+    added = (totals[NEAREST_FILL] - far) * 1000.0
     name = f"Metal{number}"
     if added > figure.get(name, (0.0, ""))[0]:
-        figure[name] = (added, f"Metal {number} {context.strip()}")
+        bands = [(distance, (total - far) * 1000.0) for distance, total in sorted(totals.items())]
+        figure[name] = (added, f"Metal {number} {context.strip()}", bands)
 if not figure:
     fail(f"no coupling tables read from {rules_file}")
 
@@ -88,28 +85,30 @@ for report in reports:
         if not slack or not kind:
             fail(f"a path in {report} has no slack or type")
         scored.append((float(slack.group(1)), kind.group(1), block))
-    slack, kind, block = min(scored, key=lambda entry: entry[0])
-    start = block.split()[0]
-    section = "launch clock"
-    stages = []
-    for line in block.splitlines():
-        if "data arrival time" in line:
-            section = "capture clock"
-        if "data required time" in line:
-            break
-        match = STAGE.match(line)
-        if match:
-            fanout, cap, delay, pin, cell = match.groups()
-            instance, _, pin_name = pin.rpartition("/")
-            key = ("PIN", pin) if cell == "in" else (instance, pin_name)
-            stages.append([section, key, float(cap), float(delay)])
-        # The wire delay to the next pin grows with the net's load as well
-        wire = WIRE.match(line)
-        if wire and stages and not match:
-            stages[-1][3] += float(wire.group(1))
-        if section == "launch clock" and re.search(r"\s" + re.escape(start) + r"/\S+ \(", line):
-            section = "data"
-    paths.append((report, kind, slack, start, stages))
+    # Every path of the report is estimated; the table is printed for the
+    # worst one
+    for order, (slack, kind, block) in enumerate(sorted(scored, key=lambda entry: entry[0])):
+        start = block.split()[0]
+        section = "launch clock"
+        stages = []
+        for line in block.splitlines():
+            if "data arrival time" in line:
+                section = "capture clock"
+            if "data required time" in line:
+                break
+            match = STAGE.match(line)
+            if match:
+                fanout, cap, delay, pin, cell = match.groups()
+                instance, _, pin_name = pin.rpartition("/")
+                key = ("PIN", pin) if cell == "in" else (instance, pin_name)
+                stages.append([section, key, float(cap), float(delay)])
+            # The wire delay to the next pin grows with the net's load as well
+            wire = WIRE.match(line)
+            if wire and stages and not match:
+                stages[-1][3] += float(wire.group(1))
+            if section == "launch clock" and re.search(r"\s" + re.escape(start) + r"/\S+ \(", line):
+                section = "data"
+        paths.append((report, kind, slack, start, stages, order == 0))
 
 # ----------------------------------------------------------------------------
 # Routed wires of those nets
@@ -197,19 +196,29 @@ for name, (found, rule, routed) in nets.items():
         for (x0, y0), (x1, y1) in zip(points, points[1:]):
             if (x0, y0) == (x1, y1):
                 continue
-            if layer not in figure or layer not in window:
-                fail(f"net {name} has wire on {layer}, which has no coupling figure or fill window")
+            if layer not in figure:
+                fail(f"net {name} has wire on {layer}, which has no coupling figure")
             x0, x1 = sorted((x0 / units, x1 / units))
             y0, y1 = sorted((y0 / units, y1 / units))
             half = width / 2
-            reach = half + window[layer]
-            if y0 == y1:
-                sides = [db.DBox(x0, y0 + half, x1, y0 + reach), db.DBox(x0, y0 - reach, x1, y0 - half)]
-            else:
-                sides = [db.DBox(x0 + half, y0, x0 + reach, y1), db.DBox(x0 - reach, y0, x0 - half, y1)]
-            faced = sum(faced_length(layer, side.to_itype(layout.dbu), y0 == y1) for side in sides)
-            total, beside = lengths.get(layer, (0.0, 0.0))
-            lengths[layer] = (total + (x1 - x0) + (y1 - y0), beside + faced)
+            bands = figure[layer][2]
+            covered = []
+            for distance, _ in bands:
+                reach = half + distance
+                if y0 == y1:
+                    sides = [db.DBox(x0, y0 + half, x1, y0 + reach), db.DBox(x0, y0 - reach, x1, y0 - half)]
+                else:
+                    sides = [db.DBox(x0 + half, y0, x0 + reach, y1), db.DBox(x0 - reach, y0, x0 - half, y1)]
+                covered.append(sum(faced_length(layer, side.to_itype(layout.dbu), y0 == y1) for side in sides))
+            # Length whose nearest fill lies in each step, taken at the
+            # step's nearer distance
+            added = 0.0
+            for index in range(len(bands) - 1):
+                added += (covered[index + 1] - covered[index]) * bands[index][1]
+            if covered[0] > 0:
+                fail(f"net {name} has fill closer than {bands[0][0]} um on {layer}")
+            total, beside, extra = lengths.get(layer, (0.0, 0.0, 0.0))
+            lengths[layer] = (total + (x1 - x0) + (y1 - y0), beside + covered[-1], extra + added)
     measured[name] = lengths
 
 # ----------------------------------------------------------------------------
@@ -218,32 +227,37 @@ for name, (found, rule, routed) in nets.items():
 
 print("Per-um figures (added capacitance of one side faced by fill, upper bound):")
 for layer in sorted(figure):
-    print(f"  {layer:7s} {figure[layer][0] * 1000:6.2f} aF/um   fill window {window.get(layer, 0):.2f} um   "
-          f"rules table '{figure[layer][1]}'")
+    steps = ", ".join(f"{distance:g} um {value * 1000:.1f}" for distance, value in figure[layer][2])
+    print(f"  {layer:7s} aF/um at {steps}   rules table '{figure[layer][1]}'")
 
-for report, kind, slack, start, stages in paths:
-    print(f"\n{'setup' if kind == 'max' else 'hold'} path from {start}, slack {slack:+.4f} ns ({report})")
-    print(f"  {'section':14s} {'net':34s} {'wire um':>9s} {'faced um':>9s} {'added fF':>9s} "
+summary = {}
+for report, kind, slack, start, stages, worst in paths:
+    text = []
+
+    def show(line=""):
+        text.append(line)
+    show(f"\n{'setup' if kind == 'max' else 'hold'} path from {start}, slack {slack:+.4f} ns ({report})")
+    show(f"  {'section':14s} {'net':34s} {'wire um':>9s} {'faced um':>9s} {'added fF':>9s} "
           f"{'net fF':>8s} {'delay ns':>9s} {'bound ps':>9s}  faced/wire um by layer")
     totals = {}
     bounds = []
     for section, key, cap, delay in stages:
         name = net_of[key]
         lengths = measured[name]
-        wire = sum(total for total, beside in lengths.values())
-        faced = sum(beside for total, beside in lengths.values())
-        added = sum(beside * figure[layer][0] for layer, (total, beside) in lengths.items())
+        wire = sum(total for total, beside, extra in lengths.values())
+        faced = sum(beside for total, beside, extra in lengths.values())
+        added = sum(extra for total, beside, extra in lengths.values())
         bound = delay * added / cap * 1000.0 if cap > 0 else 0.0
         bounds.append(bound)
         totals.setdefault(section, [0.0, 0.0])
         totals[section][0] += added
         totals[section][1] += bound
         by_layer = " ".join(f"{layer.replace('Metal', 'M')} {beside:.1f}/{total:.1f}"
-                            for layer, (total, beside) in sorted(lengths.items()))
-        print(f"  {section:14s} {name[:34]:34s} {wire:9.1f} {faced:9.1f} {added:9.3f} "
+                            for layer, (total, beside, extra) in sorted(lengths.items()))
+        show(f"  {section:14s} {name[:34]:34s} {wire:9.1f} {faced:9.1f} {added:9.3f} "
               f"{cap:8.2f} {delay:9.4f} {bound:9.2f}  {by_layer}")
     for section, (added, bound) in totals.items():
-        print(f"  {section}: +{added:.3f} fF, stage delay at most +{bound:.2f} ps")
+        show(f"  {section}: +{added:.3f} fF, stage delay at most +{bound:.2f} ps")
     # Setup loses at most what the launch clock and data gain, hold at most
     # what the capture clock gains. Nets on both clock paths are left out,
     # since pessimism removal cancels what they add to either.
@@ -252,5 +266,21 @@ for report, kind, slack, start, stages in paths:
     losing = ("launch clock", "data") if kind == "max" else ("capture clock",)
     loss = sum(bounds[index] for index, stage in enumerate(stages)
                if stage[0] in losing and stage[1] not in common)
-    print(f"  {len(common)} nets shared by both clock paths left out")
-    print(f"  estimate: slack {slack:+.4f} ns loses at most {loss:.2f} ps to fill coupling")
+    show(f"  {len(common)} nets shared by both clock paths left out")
+    show(f"  estimate: slack {slack:+.4f} ns loses at most {loss:.2f} ps to fill coupling")
+    summary.setdefault(report, []).append((slack - loss / 1000.0, slack, loss, start, worst, text))
+
+# The table of the worst path, and of the path with the least slack at the
+# bound where that is another
+for report, rows in summary.items():
+    least = min(rows, key=lambda row: row[0])
+    for row in rows:
+        if row[4] or row is least:
+            print("\n".join(row[5]))
+
+print()
+for report, rows in summary.items():
+    left, slack, loss, start = min(rows, key=lambda row: row[0])[:4]
+    short = sum(1 for row in rows if row[0] < 0)
+    print(f"{report}: {len(rows)} paths; least slack left at the bound {left:+.4f} ns "
+          f"(from {start}, {slack:+.4f} ns less at most {loss:.2f} ps); {short} paths under 0 at the bound")
