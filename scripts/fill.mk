@@ -93,8 +93,8 @@ fill-selftest:
 
 # The gap fill on small dies that the kit's fill has filled: one as it
 # should be, one with a stale Metal3 filler square in the keep-out, one with
-# a filler square 0.3 um from a Metal3 wire, and one that the kit's fill has
-# not run on
+# a filler square 0.3 um from a Metal3 wire, one that the kit's fill has
+# not run on, and one with a filler square off the 5 nm grid
 GAPS_KIT = 8/22/100,90,101,91 10/22/100,90,101,91 30/22/100,90,101,91 50/22/100,90,101,91 \
            67/22/100,90,101,91 1/22/100,80,103.4,83.4
 GAPS_CASE_RUN = $(GAPS_RUN) --keepout "0 0 30 30" --jobs 2
@@ -106,14 +106,16 @@ gaps-selftest:
 	$(FILL_CASE) $(FILL_CASES)/gaps/keepout.gds 30/0/40,40,80,41 $(GAPS_KIT) 30/22/10,10,12,12
 	$(FILL_CASE) $(FILL_CASES)/gaps/near.gds 30/0/40,40,80,41 $(GAPS_KIT) 30/22/50,41.3,52,43.3
 	$(FILL_CASE) $(FILL_CASES)/gaps/unfilled.gds 30/0/40,40,80,41
+	$(FILL_CASE) $(FILL_CASES)/gaps/offgrid.gds 30/0/40,40,80,41 $(GAPS_KIT) 30/22/50.002,60,52.002,62
 	$(GAPS_CASE_RUN) $(FILL_CASES)/gaps/good.gds $(FILL_CASES)/gaps/good_filled.gds \
 	  > $(FILL_CASES)/gaps/good.log 2>&1 || { cat $(FILL_CASES)/gaps/good.log; exit 1; }
 	grep -m1 '^fill_gaps PASS' $(FILL_CASES)/gaps/good.log
-	for case in keepout near unfilled; do \
+	for case in keepout near unfilled offgrid; do \
 	  if $(GAPS_CASE_RUN) $(FILL_CASES)/gaps/$$case.gds $(FILL_CASES)/gaps/$${case}_filled.gds \
 	    > $(FILL_CASES)/gaps/$$case.log 2>&1; then echo "the gap fill passed the bad input $$case"; exit 1; fi; \
 	done
 	grep -m1 '^FAIL: Metal3 fill (30/22) lies in the keep-out' $(FILL_CASES)/gaps/keepout.log
 	grep -m1 '^FAIL: Metal3 fill has 1 places closer than 0.42 um to drawn Metal3' $(FILL_CASES)/gaps/near.log
 	grep -m1 "^FAIL: no kit fill on Metal1 (8/22): run the kit's fill first" $(FILL_CASES)/gaps/unfilled.log
-	@echo "gaps-selftest: the gap fill fails on fill in the keep-out, fill near a wire and a layout without the kit's fill, as it should"
+	grep -m1 '^FAIL: Metal3 fill has [0-9]* corners off the 5 nm grid' $(FILL_CASES)/gaps/offgrid.log
+	@echo "gaps-selftest: the gap fill fails on fill in the keep-out, fill near a wire, a layout without the kit's fill and fill off the grid, as it should"

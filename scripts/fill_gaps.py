@@ -132,17 +132,26 @@ def um(value):
 # within CONTEXT of it, more than the widest spacing and half the wide-metal
 # width, and keeps its boxes half the fill spacing inside its edges, so that
 # boxes of two tiles stand the fill spacing apart.
+# Every edge and box lies on the drawing grid of 5 nm (Process
+# specification, section 3.1), so tile edges are rounded to it.
 TILE = 400.0
 CONTEXT = 12.0
+GRID = 0.005
 columns = max(1, round(die.width() / TILE))
 rows = max(1, round(die.height() / TILE))
+
+
+def on_grid(value):
+    return round(value / GRID) * GRID
+
+
 tiles = []
 for row in range(rows):
     for column in range(columns):
-        tiles.append(db.DBox(die.left + die.width() * column / columns,
-                             die.bottom + die.height() * row / rows,
-                             die.left + die.width() * (column + 1) / columns,
-                             die.bottom + die.height() * (row + 1) / rows))
+        tiles.append(db.DBox(on_grid(die.left + die.width() * column / columns),
+                             on_grid(die.bottom + die.height() * row / rows),
+                             on_grid(die.left + die.width() * (column + 1) / columns),
+                             on_grid(die.bottom + die.height() * (row + 1) / rows)))
 
 
 def layer_region(layer, window, datatypes=None):
@@ -209,7 +218,7 @@ def fill_tile(task):
         owned &= first
     if owned.empty() or owned.width() < 2 * space * dbu or owned.height() < 2 * space * dbu:
         return layer, [], time.time() - begun
-    owned = owned.to_itype(dbu).enlarged(-(space // 2 + 1), -(space // 2 + 1))
+    owned = owned.to_itype(dbu).enlarged(-(space // 2), -(space // 2))
     area = db.Region(owned) - blocked(layer, window)
     # A box lies wholly in the free area; each size's pattern keeps the
     # fill spacing between its boxes, and what a size leaves for the next
@@ -271,6 +280,10 @@ def check_layer(layer):
         for box in macro_boxes:
             if not (fill & db.Region(box.to_itype(dbu))).is_empty():
                 found.append(f"{name} fill ({layer}/{FILL}) lies over the macro at {box}")
+    offgrid = fill.grid_check(um(GRID), um(GRID))
+    if not offgrid.is_empty():
+        found.append(f"{name} fill has {offgrid.count()} corners off the {GRID * 1000:g} nm grid, such as "
+                     f"{list(offgrid.each())[0].first.bbox().to_dtype(dbu)}")
     wide = fill.with_bbox_max(um(5.0) + 1, None)
     if not wide.is_empty():
         found.append(f"{name} fill has {wide.count()} boxes over 5 um, such as {list(wide.each())[0].bbox().to_dtype(dbu)}")
