@@ -313,23 +313,27 @@ IR and EM reports  static drop and grid current at the peak workload    dynamic 
                    taps
 =================  ===================================================  ==================================================
 
-Release 1.1 is delivered filled. The kit's own fill scripts fill Activ,
-GatPoly and Metal1 to TopMetal2 in the block's top cell, with no fill in the
-fuse keep-out and none over the memories on Activ, GatPoly and Metal1 to
-Metal4. The metal fill is also held in the block's database, so its DEF and
-SPEF carry it as fill. The top must not fill the block's area again. With
-this fill the kit's density rules are not met on Activ and Metal1 to
-Metal5: the global densities are 30.8% and 24.7% to 31.9% against a minimum
-of 35%, and 46 windows of 800 um in the logic half and over the keep-out lie
-under 25%. The chip's fill and the fuse bank must make up the density in
-those windows, or the fill must be redone.
+Release 1.1 is delivered filled, in the block's top cell, on Activ,
+GatPoly and Metal1 to TopMetal2, with no fill in the fuse keep-out and none
+over the memories on Activ, GatPoly and Metal1 to Metal4. The fill is the
+kit's own fill scripts' with the project's fill of the gaps that they leave,
+made to the kit's fill rules; the south-west window is filled by the latter
+first. On Metal4 and Metal5 the gap fill keeps 1.0 um from every route. The
+metal fill is also held in the block's database, so its DEF carries it as
+fill. The top must not fill the block's area again.
+
+With this fill every metal density rule of the kit passes (global 38.2% to 49.1% on Metal1 to Metal5, and no window of 800 um under 25%).
+Activ does not: it is 32.1% global against 35%, and 13.6% and 24.88% in the
+two 800 um windows that the keep-out reaches, against 25%. The chip's fuse
+bank in the keep-out and the chip's own fill must make up the Activ density
+in those windows and over the die.
 
 The sign-off extraction does not count the fill, so the block's timing
-figures are those without it. By an estimate from the filled GDS, with a
-grounded neighbour at 0.42 um, the fill adds 0.62 fF to the worst setup
-path's data wires and 6.8 fF to its launch clock, for at most 6.5 ps of
-its +0.466 ns of slack, and 0.05 fF to the worst hold path, whose +0.079 ns
-stay.
+figures are those without it. By an upper-bound estimate (fill taken as
+grounded, at the extraction rules' figure for its distance, each stage's
+delay scaled with its load), the fill takes at most 86 ps of the worst
+setup path's +0.466 ns, leaves each of the 25 worst setup paths +0.380 ns or
+more, and takes at most 1.6 ps of the worst hold path's +0.079 ns.
 
 10 Models and estimates
 =======================

@@ -7,22 +7,47 @@ Release 1.1 ECO: trunk spacing and fill
 
 Release 1.1 is an ECO on the release 1.0 routed layout (commit 0b58e41),
 which make rebuilds from the frozen RTL and scripts. The ECO stage
-(``flow/eco.tcl``) reads that database, adds the kit's metal fill as fill
-shapes and writes the ECO's database, DEF and netlist. Its GDS is streamed
-from that DEF, with the kit's Activ and GatPoly fill cells added. One run
-judged it.
+(``flow/eco.tcl``) reads that database, adds the metal fill as fill shapes
+and writes the ECO's database, DEF and netlist. Its GDS is streamed from
+that DEF, with the Activ and GatPoly fill cells added. Three runs judged
+it.
 
-* ``make release`` in the working copy, with the release 1.0 stages of
-  commit 0b58e41 as the start, at commit 7e18770 plus the ECO and fill
-  scripts of commits 573f89d and c68a453: the fill, the ECO stage, the
-  ECO's sign-off with ``--record`` (``signoff/fws_eco.toml``, 54 minutes in
-  all), the own checks on the ECO's layout and the MBIST power run with its
-  EM check.
+* Run 1, ``make release`` in the working copy at commit c68a453, with the
+  kit's fill alone: the ECO's sign-off with ``--record``
+  (``signoff/fws_eco.toml``, 54 minutes in all) passed 29 checks and failed
+  ``drc`` on 12 of the kit's density rules. Every own check passed.
+* Run 2, ``make release`` in the working copy at commit 73a4a47, with the
+  fill in three steps (section 4): 29 checks passed, LVS clean with the
+  fill (1,252 s), the frozen check and the goals passed; ``drc`` failed on
+  the two open Activ density rules and on the kit's off-grid rules of every
+  filler layer (11,012 Activ and 28,860 to 115,032 metal markers). The gap
+  fill's tiles had edges at sevenths of the die width, and boxes aligned to
+  a tile's edge left the 5 nm grid. Tile edges are now on the grid, and the
+  gap fill checks every corner (commit 9d57bbb). Every metal density rule
+  passed (Metal4 38.56%, Metal5 45.21%).
+* Run 3, ``make release`` in the working copy at commit 9d57bbb:
+  SIGNOFF OPEN, 29 checks passed
+  and ``drc`` open on the two Activ density rules listed in
+  ``signoff/pending`` alone (off-grid and every other rule of the decks
+  passing), LVS clean (1,288 s), the frozen check 8 of 8 and the ECO's
+  goals 7 of 7. Every own check passed on the ECO's layout: EM 73.2% (grid)
+  and 73.7% (cell supply pins), MBIST EM 51.4%, taps, clock trees at three
+  corners, trunk spacing (nearest 0.495 um), scan shift (26 of 26) and the
+  four-state check on the ECO's netlist. The run took 80 minutes.
+* ``make handoff`` on run 3's copy (commit 8bf060d, whose index accepts the
+  start DEF that an ECO run also reads): 32 views, with the keep-out check
+  passing on the filled GDS (shapes on 44 GDS layers, none in the keep-out)
+  and the stand-alone constraints passing in every mode and corner.
 
-The sign-off run passed 29 checks and failed ``drc`` on the kit's density
-rules alone, which stand in ``signoff/pending``. A ``make signoff`` from a
-clean clone and a ``--release`` run of the ECO's configuration were not
-run for release 1.1.
+``make signoff`` from a clean clone of commit 9d57bbb with an empty build
+folder and HOME: it was started after run 3. Its release 1.0
+part gave SIGNOFF PASS (30 checks) with every own check passing; its ECO
+part had passed 28 checks, LVS among them, and was in its DRC run when this
+record was written.
+
+A ``--release`` run of the ECO's configuration was not made: it passes
+nothing that is open, and the two Activ density rules stand open in
+``signoff/pending``.
 
 2 Trunk spacing
 ===============
@@ -100,83 +125,147 @@ a rail row whose neighbour differs by exactly the cell's own 1.84 uA).
 4 Fill and density
 ==================
 
-The kit's ``filler.py`` runs in place from the PDK on a copy of the GDS
-framed by a scratch seal ring, with no-fill markers over the fuse keep-out
-and, on Activ, GatPoly and Metal1 to Metal4, over the memories. The first
-ECO put fill over the memories, and the router's check of the ECO database
-gave 4,126 shorts, all inside the memories' obstructions on Metal1, Metal2
-and Metal4; the markers over the memories removed them. The metal fill
-(463,111 boxes) goes into the database, so the routing check, LVS and the
-own checks see it. Activ and GatPoly fill run in 20 tiles on the kit's
-global grid, since its macro works flat and would need about 47 GB over
-the whole die. The fill takes 10 to 11 minutes.
+Run 1 used the kit's ``filler.py`` alone, run in place from the PDK on a
+copy of the GDS framed by a scratch seal ring, with no-fill markers over
+the fuse keep-out and, on Activ, GatPoly and Metal1 to Metal4, over the
+memories. The first try put fill over the memories, and the router's check
+of the ECO database gave 4,126 shorts, all inside the memories'
+obstructions on Metal1, Metal2 and Metal4; the markers over the memories
+removed them. Activ and GatPoly fill run in 20 tiles on the kit's global
+grid, since its macro works flat and would need about 47 GB over the whole
+die. That fill left 12 density rules failing:
 
-The table gives the global densities that the sign-off run's density deck
-read on the filled GDS.
+=========  ===========  ===============  =====
+Layer      Run 1 (kit)  Run 3 (3 steps)  Limit
+=========  ===========  ===============  =====
+Activ      30.83%       32.09%             35%
+GatPoly    23.76%       23.76%             15%
+Metal1     24.70%       49.10%            35%
+Metal2     29.17%       38.22%            35%
+Metal3     27.78%       43.39%            35%
+Metal4     28.37%       38.56%            35%
+Metal5     31.87%       45.21%            35%
+TopMetal1  40.69%       40.69%            25%
+TopMetal2  35.21%       35.21%            25%
+=========  ===========  ===============  =====
 
-=========  ========  =====  ========
-Layer      Density   Limit  Result
-=========  ========  =====  ========
-Activ      30.83%    35%    fails
-GatPoly    23.76%    15%    passes
-Metal1     24.70%    35%    fails
-Metal2     29.17%    35%    fails
-Metal3     27.78%    35%    fails
-Metal4     28.37%    35%    fails
-Metal5     31.87%    35%    fails
-TopMetal1  40.69%    25%    passes
-TopMetal2  35.21%    25%    passes
-=========  ========  =====  ========
+Run 1's local rules failed in 2 Activ windows and in 10, 5, 9, 12 and 8
+windows on Metal1 to Metal5, all in the logic half of the die and over the
+keep-out.
 
-The local rules fail in 2 Activ windows and 10, 5, 9, 12 and 8 windows on
-Metal1 to Metal5, all in the logic half of the die and over the keep-out.
-The kit's fill places each square only where a whole pitch box is free
-(2.5 um on Metal1 and Metal2, 3 um above), so it never lands in the 2.5 um
-gap between the rails of the filler rows, or between routes, and its
-distances are fixed in batch mode. The keep-out, which must stay empty, is
-55% of the south-west window. These faults were not fixed; they stand in
-``signoff/pending`` with their figures, and the fix at their cause (a fill
-that reaches the narrow gaps, or more drawn metal) is open.
+Cause. A probe of the layout (free area after each layer's shapes grown by
+0.42 um, opened by the 1 um minimum fill width) found 28% of the die free
+on Metal1 and 14% to 37% on Metal2 to Metal5 after the kit's fill. The kit's
+macro places its squares on fixed pitches (3.5 um every 5 um on Metal1 and
+Metal2, 4 um every 6 um above, and 1 um squares every 2.5 um in what is
+left), only where a whole pitch box is free, and in batch mode those
+distances are fixed. The 2.5 um between the supply rails of the filler
+rows, and the lanes between routes, are narrower than a pitch box, so they
+stayed empty: the kit's Metal1 fill was 0.65% of the die.
+
+Fix: ``scripts/fill_gaps.py`` fills what the kit's fill leaves, with boxes
+of 1 to 5 um aligned to each free area, largest first, at the fill rules'
+spacings (Process specification, sections 5.6 and 5.18: 0.42 um to metal
+and to other fill, 0.6 um to metal wider than 10 um, and on Activ 1.1 um to
+GatPoly and Cont and 1.0 um to the wells' edges), tile by tile. The fill is
+made in three steps:
+
+1. the own fill of the south-west 800 um window, the kit's density window,
+   ahead of the kit's fill, since the keep-out takes 54.8% of it and the
+   kit's pitch there could not reach 25% on Metal2 (20.2% in a trial);
+2. the kit's ``filler.py`` over the whole die, as in run 1;
+3. the own fill of the gaps that the kit's fill leaves.
+
+The gap fill checks its output: no box in the keep-out or over a memory on
+the layers that its abstract obstructs, none over 5 um or under 1 um, none
+closer than the spacing to other fill or to a drawn shape of its layer. It
+fails on three bad inputs (a filler square in the keep-out, one 0.3 um from
+a wire, and a layout that the kit's fill has not run on), in CI. Two faults
+were found and mended on the way: boxes aligned to two parts of one free
+area could stand closer than the spacing (now each box is kept only if it
+clears every box kept before it), and boxes on a memory's edge touched its
+obstruction, which the router's check read as 1,665 shorts (the memories
+and the keep-out now keep the fill spacing).
+
+Lining every route with fill at 0.42 um took much of the setup margin in
+the estimate of section 5, so on Metal4 and Metal5, which carry the long
+crossbar routes and the clock trees and had density to spare, the gap fill
+keeps 1.0 um from every route (the shapes under 1 um wide).
+
+Run 3's density: Metal1 to Metal5 at 38.22% to 49.10% global, none over the 60% maximum, and no metal window of 800 um under 25% or over 75%; Activ at 32.09%. The rules that stay open, in
+``signoff/pending``:
+
+* AFil.g, global Activ 32.1%: the keep-out (6.2% of the die) must stay
+  empty; the memories (34.5%) carry 35.2% Activ of their own; the rest of
+  the die holds 33.7% and would need 38.5%. Its rows are cells and filler
+  cells (``sg13g2_fill_8``, whose own Activ and GatPoly cover 28% and 37% of
+  a filler row), which leave no place 1.1 um from GatPoly and 1.0 um from a
+  well's edge, and the channels carry the kit's and the gap fill's Activ
+  (about 158,000 um2). A probe of a filler row found no free area at all.
+* AFil.g2, two windows: the south-west one at 13.6%, 54.8% of which is the
+  keep-out, and the one east of it at 24.88%, 762 um2 short, 17.8% of which
+  is keep-out.
+
+Closing these needs Activ where the block has no room for it: the chip's
+fuse bank in the keep-out, or filler cells with more Activ in the rows.
 
 5 Timing with fill
 ==================
 
-The sign-off extraction does not count the fill, and the ECO's slack equals
-release 1.0's. An estimate of the fill's coupling, made from the filled GDS
-with the platform extraction rules' figure for a neighbour at 0.42 um (43.5
-to 46.8 aF a micron and side, taken as grounded), is given below. It is an
-estimate, not a sign-off figure.
+The sign-off extraction does not count fill, so the ECO's slack equals
+release 1.0's. ``scripts/fill_cap.py`` estimates the fill's cost on each
+path of the sign-off run's setup and hold reports: for every wire of the
+path's nets it measures the length that fill faces within each of the
+platform extraction rules' distance steps (0.42 to 2.52 um), takes the
+rules' added capacitance of a neighbour at that distance (46.8 aF/um at
+0.42 um and 14.4 aF/um at 1.05 um on Metal5), counts fill as grounded and
+scales each stage's delay with its load. The figure is an upper bound, an
+estimate and not a sign-off figure. Setup counts the launch clock and the
+data, hold the capture clock, and nets on both clock paths are left out.
 
-======  =========  ===================================  ==========  =========
-Path    Slack      Wire faced by fill                   Added       Left
-======  =========  ===================================  ==========  =========
-Setup   +0.466 ns  data 13.5 of 5,100 um; launch clock  0.62 fF,    +0.459 ns
-                                                        6.8 fF
-Hold    +0.079 ns  data only                            0.05 fF     +0.079 ns
-======  =========  ===================================  ==========  =========
+==================  ===================  ===================  ===================
+Fill                Worst setup path     Least setup left     Worst hold path
+                    (+0.466 ns)          of the 25 paths      (+0.079 ns)
+==================  ===================  ===================  ===================
+Kit alone (run 1)   6.5 ps (first form   not estimated        0.05 fF, 0 ps
+                    of the estimate)
+Gaps at 0.42 um     226 ps               +0.094 ns            3.1 ps
+Run 3               86 ps                +0.380 ns            1.6 ps
+==================  ===================  ===================  ===================
+
+The paths are those of release 1.0's sign-off run: the func mode's 25
+slow-corner setup paths and 20 fast-corner hold paths. The second row is
+the gap fill at the rules' 0.42 um from every route (commit faddcc5); there
+the estimate took up to 577 ps from one setup path of +0.671 ns, through a
+launch clock trunk with 801 um of Metal4 faced by fill over 1,111 um (both
+sides) and a data net with 1,932 um of Metal5 faced over 1,688 um, which
+led to the 1.0 um from routes on Metal4 and Metal5. In run 3 the worst setup path's data nets gain 13.3 fF and its
+launch clock 10.5 fF, and no path of the 25 goes under +0.380 ns at the
+bound.
 
 6 Before and after
 ==================
 
-The table compares release 1.0 with the ECO.
+The table compares release 1.0 with ECO runs 1 and 3.
 
-===============================  ===============  ===============
-Figure                           Release 1.0      Release 1.1 ECO
-===============================  ===============  ===============
-Trunk shapes under 0.42 um       0 (not measured  0, nearest
-                                 before)          0.495 um
-Worst supply pin row             121.5% (listed)  71.8% (rail)
-Worst cell supply pin            not judged       73.7%
-Fill shapes in the database      0                463,111
-Density faults                   not run          12 rules
-Router check violations          0                0
-Setup and hold slack             +0.466, +0.079   +0.466, +0.079
-EM, flush and MBIST              73.2%, 51.4%     73.2%, 51.4%
-IR drop                          0.52%            0.52%
-Cells added, moved, resized      --               0, 0, 0
-===============================  ===============  ===============
+===============================  ===============  ===============  ===============
+Figure                           Release 1.0      ECO run 1        ECO run 3
+===============================  ===============  ===============  ===============
+Trunk shapes under 0.42 um       0 (not measured  0, nearest       0, nearest
+                                 before)          0.495 um         0.495 um
+Worst supply pin row             121.5% (listed)  71.8% (rail)     71.8% (rail)
+Worst cell supply pin            not judged       73.7%            73.7%
+Fill shapes in the database      0                463,111          1,256,744
+Density faults                   not run          12 rules         2 rules (Activ)
+Router check violations          0                0                0
+Setup and hold slack             +0.466, +0.079   +0.466, +0.079   +0.466, +0.079
+Fill cost on setup, estimate     --               6.5 ps           86 ps
+EM, flush and MBIST              73.2%, 51.4%     73.2%, 51.4%     73.2%, 51.4%
+IR drop                          0.52%            0.52%            0.52%
+Cells added, moved, resized      --               0, 0, 0          0, 0, 0
+===============================  ===============  ===============  ===============
 
-The frozen check found no change to ports, netlist, clock tree, placement,
-base layers, pins, pin order or outline, and counted one rerouted net,
-while the signal and supply wiring sections of the two DEFs are the same
-text.
+In both runs the frozen check found no change to ports, netlist, clock
+tree, placement, base layers, pins, pin order or outline, and counted one
+rerouted net, while the signal and supply wiring sections of the start and
+the ECO DEF are the same text.

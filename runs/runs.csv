@@ -21,3 +21,5 @@ final_global,0b58e41,8_1_global,0.748,0.000,0.100,0,,2764750,doubled trunks; 16x
 final_route,0b58e41,8_route,0.766,0.000,0.065,0,0,2764750,router check 0; antennas 0; utilization 52.9%; own clock check passes
 release_1.0,0b58e41,final,0.466,0.000,0.079,0,0,,SIGNOFF PASS with --record; every own check passes; EM 73.2%; IR 0.52%; MBIST 51.4 mW EM 51.4%
 eco_1.1,c68a453,10_eco,0.466,0.000,0.079,0,0,2764750,kit metal fill in the database (463111 boxes); router check 0; every check but the kit density rules passes (12 density rules open); own checks pass
+eco_1.1_run2,73a4a47,final,0.466,0.000,0.079,0,0,2764750,fill in three steps (1256737 metal boxes in the database); router check 0; LVS clean with fill; every metal density rule passes; drc fails the kit's off-grid rules on every filler layer (gap fill off the 5 nm grid at tile edges) and the two open Activ density rules
+eco_1.1_run3,9d57bbb,final,0.466,0.000,0.079,0,0,2764750,fill in three steps on the 5 nm grid (1256744 metal boxes in the database); router check 0; SIGNOFF OPEN with drc open on the two Activ density rules alone; every metal density rule passes; LVS clean; every own check passes; make handoff passes
