@@ -40,10 +40,11 @@ it.
   and the stand-alone constraints passing in every mode and corner.
 
 ``make signoff`` from a clean clone of commit 9d57bbb with an empty build
-folder and HOME: it was started after run 3. Its release 1.0
-part gave SIGNOFF PASS (30 checks) with every own check passing; its ECO
-part had passed 28 checks, LVS among them, and was in its DRC run when this
-record was written.
+folder and HOME: 122 minutes. Release 1.0 gave SIGNOFF PASS
+(30 checks, the record among them) with every own check passing. The ECO
+gave SIGNOFF OPEN: 30 checks passed (the frozen check, the goals and the
+record among them) and ``drc`` is open on the two Activ density rules
+alone. Every own check passed on the ECO's layout.
 
 A ``--release`` run of the ECO's configuration was not made: it passes
 nothing that is open, and the two Activ density rules stand open in
