@@ -20,12 +20,12 @@ ci-function:
 
 # ----------------------------------------------------------------------------
 # Model tests, unit tests, the four-state check, and the own checks and the
-# fill on bad inputs
+# fill and the Activ budget on bad inputs
 # ----------------------------------------------------------------------------
 
 ci-units:
 	python3 -m pytest -q tests
-	$(MAKE) --no-print-directory test-units xcheck checks-selftest fill-selftest FILL_WORK=build/ci/fill
+	$(MAKE) --no-print-directory test-units xcheck checks-selftest fill-selftest activ-selftest FILL_WORK=build/ci/fill
 
 # ----------------------------------------------------------------------------
 # Layout through global placement, its checks, equivalence and early sign-off

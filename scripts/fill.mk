@@ -119,3 +119,53 @@ gaps-selftest:
 	grep -m1 "^FAIL: no kit fill on Metal1 (8/22): run the kit's fill first" $(FILL_CASES)/gaps/unfilled.log
 	grep -m1 '^FAIL: Metal3 fill has [0-9]* corners off the 5 nm grid' $(FILL_CASES)/gaps/offgrid.log
 	@echo "gaps-selftest: the gap fill fails on fill in the keep-out, fill near a wire, a layout without the kit's fill and fill off the grid, as it should"
+
+# ----------------------------------------------------------------------------
+# Activ budget
+# ----------------------------------------------------------------------------
+
+# Where the filled layout's Activ lies (keep-out, memories, rest of the
+# die), what the kit's Activ density minimums would ask of the rest, and how
+# much the filler and decap sites hold. It explains the density figures of
+# the sign-off run and judges nothing. Another layout is read by naming it,
+# as in make activ-budget ACTIV_GDS=build/release/final.gds
+KIT_CELLS_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+KIT_DRC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+ACTIV_GDS    ?= build/release/final.gds
+ACTIV_OUT    ?= $(dir $(ACTIV_GDS))activ_budget.txt
+ACTIV_RUN     = timeout $(FILL_TIMEOUT) $(FILL_PYTHON) scripts/activ_budget.py \
+                --cells $(KIT_CELLS_GDS) --rules $(KIT_DRC_RULES)
+
+.PHONY: activ-budget activ-selftest
+
+activ-budget:
+	@[ -n "$(FILL_KEEPOUT)" ] || { echo "activ-budget: no keep-out, FUSE_KEEPOUT is not set"; exit 1; }
+	$(ACTIV_RUN) $(ACTIV_GDS) --keepout "$(FILL_KEEPOUT)" $(addprefix --macro ,$(FILL_MACROS)) \
+	  > $(ACTIV_OUT).new 2>&1; status=$$?; cat $(ACTIV_OUT).new; \
+	if [ $$status -eq 0 ] && tail -n 1 $(ACTIV_OUT).new | grep -q '^activ_budget done'; then \
+	  mv $(ACTIV_OUT).new $(ACTIV_OUT); else echo "activ-budget: FAIL, see $(ACTIV_OUT).new"; exit 1; fi
+
+# A small layout as it should be, and three bad inputs: a keep-out that
+# reaches outside the die, no filler cell and no Activ
+ACTIV_CASES = $(FILL_WORK)/activ
+ACTIV_CASE  = $(FILL_PYTHON) scripts/activ_budget_case.py
+
+activ-selftest:
+	rm -rf $(ACTIV_CASES)
+	mkdir -p $(ACTIV_CASES)
+	$(ACTIV_CASE) $(ACTIV_CASES)/good.gds
+	$(ACTIV_CASE) $(ACTIV_CASES)/no_filler.gds no-filler
+	$(ACTIV_CASE) $(ACTIV_CASES)/no_activ.gds no-activ
+	$(ACTIV_RUN) $(ACTIV_CASES)/good.gds --keepout "0 0 30 30" --macro MEM > $(ACTIV_CASES)/good.log 2>&1 || \
+	  { cat $(ACTIV_CASES)/good.log; exit 1; }
+	grep -m1 '^activ_budget done' $(ACTIV_CASES)/good.log
+	if $(ACTIV_RUN) $(ACTIV_CASES)/good.gds --keepout "150 0 250 50" --macro MEM > $(ACTIV_CASES)/outside.log 2>&1; \
+	  then echo "the Activ budget passed a keep-out outside the die"; exit 1; fi
+	grep -m1 '^FAIL: the keep-out 150 0 250 50 is empty or reaches outside the die' $(ACTIV_CASES)/outside.log
+	if $(ACTIV_RUN) $(ACTIV_CASES)/no_filler.gds --keepout "0 0 30 30" --macro MEM > $(ACTIV_CASES)/no_filler.log 2>&1; \
+	  then echo "the Activ budget passed a layout without filler cells"; exit 1; fi
+	grep -m1 '^FAIL: no filler or decap cell' $(ACTIV_CASES)/no_filler.log
+	if $(ACTIV_RUN) $(ACTIV_CASES)/no_activ.gds --keepout "0 0 30 30" --macro MEM > $(ACTIV_CASES)/no_activ.log 2>&1; \
+	  then echo "the Activ budget passed a layout without Activ"; exit 1; fi
+	grep -m1 '^FAIL: the layout holds no Activ' $(ACTIV_CASES)/no_activ.log
+	@echo "activ-selftest: the Activ budget fails on a keep-out outside the die, a layout without filler cells and one without Activ, as it should"
