@@ -58,7 +58,8 @@ $(eval $(call stage,7_cts,flow/clock_repair.tcl,7_1_tree))
 $(eval $(call stage,8_1_global,flow/global_route.tcl,7_cts))
 $(eval $(call stage,8_route,flow/route.tcl,8_1_global))
 $(eval $(call stage,9_final,flow/finish.tcl,8_route))
-$(eval $(call stage,10_eco,flow/eco.tcl,9_final,,$(ECO_DIR)/fill_shapes.txt))
+$(eval $(call stage,10_0_decap,flow/decap.tcl,9_final))
+$(eval $(call stage,10_eco,flow/eco.tcl,10_0_decap,,$(ECO_DIR)/fill_shapes.txt))
 
 floorplan: $(FLOW_DIR)/5_grid.odb
 place:     $(FLOW_DIR)/6_2_place.odb
@@ -76,18 +77,24 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/merge_gds.py
 
 gds: $(FLOW_DIR)/final.gds
 
-# Release 1.1 is an ECO on the release 1.0 layout. The fill is made on the
-# released GDS in three steps: the own fill of the south-west density window
-# (800 um, the kit's window), which the keep-out takes 55% of, the kit's
-# fill over the whole die, and the own fill of the gaps that the kit's fill
-# leaves. Its metal goes into the ECO's database, and the ECO's GDS is
-# streamed from that database with the Activ and GatPoly fill added.
+# Release 1.1 is an ECO on the release 1.0 layout. Its first stage puts
+# decap cells into the rows' filler sites, for the kit's Activ density. The
+# fill is made on the GDS of that stage in three steps: the own fill of the
+# south-west density window (800 um, the kit's window), which the keep-out
+# takes 55% of, the kit's fill over the whole die, and the own fill of the
+# gaps that the kit's fill leaves. Its metal goes into the ECO's database,
+# and the ECO's GDS is streamed from that database with the Activ and
+# GatPoly fill added.
 export ECO_FILL = $(ECO_DIR)/fill_shapes.txt
 ECO_FILL_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 ECO_FILL_FIRST = 0 0 800 800
 ECO_FILL_ARGS = --keepout "$(FUSE_KEEPOUT)" $(addprefix --macro ,$(ECO_FILL_MACROS))
 
-$(ECO_DIR)/first_filled.gds: $(FLOW_DIR)/final.gds scripts/fill_gaps.py
+$(ECO_DIR)/decap.gds: $(FLOW_DIR)/10_0_decap.odb scripts/merge_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW_DIR)/10_0_decap.def $@
+
+$(ECO_DIR)/first_filled.gds: $(ECO_DIR)/decap.gds scripts/fill_gaps.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/fill_gaps.py $< $@ $(ECO_FILL_ARGS) --first "$(ECO_FILL_FIRST)" --jobs 8 \
 	  > $(ECO_DIR)/fill_first.log 2>&1 || { grep FAIL $(ECO_DIR)/fill_first.log | head -20; rm -f $@; exit 1; }

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 9_final 1
+load_stage 10_0_decap 1
 
 set stage   10_eco
 set eco_dir $flow_dir/eco
@@ -15,9 +15,10 @@ file mkdir $eco_dir
 # ----------------------------------------------------------------------------
 
 # The trunk spacing and the cell supply pins of the released layout were
-# measured and hold, so no cell and no wire changes. The ECO adds the kit's
-# metal fill, made on the released GDS, so that the database, its DEF and
-# every check that reads them hold the fill that the GDS carries.
+# measured and hold, so no wire changes, and the stage before this one only
+# put decap cells into the filler sites. The ECO adds the kit's metal fill,
+# made on the GDS of that stage, so that the database, its DEF and every
+# check that reads them hold the fill that the GDS carries.
 set start_fills [llength [[block] getFills]]
 if {$start_fills > 0} {
   flow_fail "the start layout already holds $start_fills fill shapes"

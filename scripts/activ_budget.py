@@ -137,9 +137,10 @@ for name, region in parts:
 
 # AFil.g: what the rest would need with the keep-out empty and the memories as they are
 need = global_min * die_area - split["memories"][1] - split["keep-out"][1]
+short = need - split["rest"][1]
 print(f"AFil.g: for {global_min:.0%} the rest would need {need:,.0f} um2 of Activ, "
       f"{need / split['rest'][0]:.1%} of its area, against {split['rest'][1] / split['rest'][0]:.1%} now "
-      f"({need - split['rest'][1]:,.0f} um2 more)")
+      + (f"({short:,.0f} um2 short)" if short > 0 else f"({-short:,.0f} um2 to spare)"))
 
 # The kit's cells: Activ over the cell outline
 cells = db.Layout()

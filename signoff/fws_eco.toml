@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # The ECO starts from the release 1.0 routed layout, which make rebuilds
-# from the frozen RTL and scripts, and changes only metal
+# from the frozen RTL and scripts. It puts decap cells into the rows'
+# filler sites and adds fill; no other cell and no signal wire changes.
 include = ["signoff/fws.limits.toml", "signoff/fws_constraints.toml"]
 name    = "fws-eco"
 design  = "design.json"
@@ -24,8 +25,8 @@ gds   = "$layout/final.gds"
 
 [frozen]
 start  = "$start/final.def"
-keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only ECO on the released layout: trunk neighbours are routed again and the GDS is filled"
+keep   = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "an ECO on the released layout that moves no cell: the filler sites take decap cells, for the kit's Activ density minimum, and the GDS is filled; base_layers is left out since the filler sites change"
 
 # --------------------------------------------------------------------------
 # Goals of the ECO
