@@ -58,7 +58,7 @@ $(eval $(call stage,7_cts,flow/clock_repair.tcl,7_1_tree))
 $(eval $(call stage,8_1_global,flow/global_route.tcl,7_cts))
 $(eval $(call stage,8_route,flow/route.tcl,8_1_global))
 $(eval $(call stage,9_final,flow/finish.tcl,8_route))
-$(eval $(call stage,10_0_decap,flow/decap.tcl,9_final))
+$(eval $(call stage,10_0_decap,flow/decap.tcl,9_final,ECO_DECAP_KEEP_FILL))
 $(eval $(call stage,10_eco,flow/eco.tcl,10_0_decap,,$(ECO_DIR)/fill_shapes.txt))
 
 floorplan: $(FLOW_DIR)/5_grid.odb
@@ -88,6 +88,8 @@ gds: $(FLOW_DIR)/final.gds
 export ECO_FILL = $(ECO_DIR)/fill_shapes.txt
 ECO_FILL_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 ECO_FILL_FIRST = 0 0 800 800
+# The window that the first step fills keeps fill cells in its rows
+export ECO_DECAP_KEEP_FILL = $(ECO_FILL_FIRST)
 ECO_FILL_ARGS = --keepout "$(FUSE_KEEPOUT)" $(addprefix --macro ,$(ECO_FILL_MACROS))
 
 $(ECO_DIR)/decap.gds: $(FLOW_DIR)/10_0_decap.odb scripts/merge_gds.py

@@ -12,9 +12,10 @@ set stage 10_0_decap
 # filled by sg13g2_fill_8, whose Activ covers 28.8% of its outline and
 # whose GatPoly leaves no place for Activ fill. sg13g2_decap_4 covers 40.8%.
 # The filler cells are taken out and their sites filled again, with decap
-# cells wherever four sites are free and fill cells in what is left. No
-# other cell moves, and no signal wire changes: signal routing starts on
-# Metal2, and the decap cells' Metal1 lies inside their outlines.
+# cells wherever four sites are free and fill cells in what is left, except
+# in the south-west density window (below). No other cell moves, and no
+# signal wire changes: signal routing starts on Metal2, and the decap
+# cells' Metal1 lies inside their outlines.
 set spacers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1 sg13g2_decap_8 sg13g2_decap_4}
 set refill  {sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -62,6 +63,30 @@ if {[dict size $left_counts] > 0} {
 }
 
 filler_placement $refill -prefix ECO_FILL_
+
+# The south-west density window, which the keep-out takes 55% of, keeps
+# fill cells: its Activ stays under the kit's minimum whatever its rows
+# hold, and its Metal1 reaches the minimum only with fill between the
+# rails, where a decap cell has its own Metal1 (20.95% with decap cells
+# against 25%). A decap cell there becomes a fill cell of its width.
+lassign $::env(ECO_DECAP_KEEP_FILL) x0 y0 x1 y1
+set fill_4 [[ord::get_db] findMaster sg13g2_fill_4]
+set kept 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_decap_4"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [dbu $x1] && [$box xMax] > [dbu $x0] &&
+      [$box yMin] < [dbu $y1] && [$box yMax] > [dbu $y0]} {
+    $inst swapMaster $fill_4
+    incr kept
+  }
+}
+puts "fill cells kept in ($x0 $y0 $x1 $y1): $kept decap sites"
+if {$kept == 0} {
+  flow_fail "no filler site in ($x0 $y0 $x1 $y1), which should keep fill cells"
+}
 connect_supplies
 
 lassign [spacer_sites $spacers] end_counts end_area
