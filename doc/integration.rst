@@ -322,11 +322,18 @@ first. On Metal4 and Metal5 the gap fill keeps 1.0 um from every route. The
 metal fill is also held in the block's database, so its DEF carries it as
 fill. The top must not fill the block's area again.
 
-With this fill every metal density rule of the kit passes (global 38.2% to 49.1% on Metal1 to Metal5, and no window of 800 um under 25%).
-Activ does not: it is 32.1% global against 35%, and 13.6% and 24.88% in the
-two 800 um windows that the keep-out reaches, against 25%. The chip's fuse
-bank in the keep-out and the chip's own fill must make up the Activ density
-in those windows and over the die.
+The rows' filler sites hold the kit's decap cells (``sg13g2_decap_4``,
+256,394 of them, with fill cells in the sites under four wide), except in
+the south-west 800 um window, whose rows keep fill cells. The decap cells
+sit between VDD and VSS and add to the block's supply decoupling; they
+appear in the supply netlist and carry no signal.
+
+With this fill every metal density rule of the kit passes (global 38.2% to
+45.2% on Metal1 to Metal5, and no window of 800 um under 25%), and so does
+the global Activ rule (35.98% against 35%). One Activ window does not: the
+south-west one at the die's corner, at 12.70% against 25%, since the
+keep-out takes 54.8% of it. The chip's fuse bank in the keep-out, or the
+chip's own fill there, must make up the Activ density of that window.
 
 The sign-off extraction does not count the fill, so the block's timing
 figures are those without it. By an upper-bound estimate (fill taken as
@@ -355,8 +362,9 @@ not analyzed. The electromigration check judges the block's grid and each
 cell's and macro's own current through the narrowest shape of its supply
 pins (worst 73.7% of the derated limit, a 16x clock buffer). The solver's
 current report routes a row rail's current through the pin nodes of the
-cells along it, which read up to 121.5% at a stub's width; that current
-flows in the 0.44 um rail, where it reads 71.8%.
+cells along it, which read up to 121.5% at a stub's width in release 1.0;
+that current flows in the 0.44 um rail, where it reads 72.3% in release 1.1
+(the tables above).
 
 11 Netlist verification
 =======================

@@ -6,11 +6,12 @@ Release 1.1 ECO: trunk spacing and fill
 ======
 
 Release 1.1 is an ECO on the release 1.0 routed layout (commit 0b58e41),
-which make rebuilds from the frozen RTL and scripts. The ECO stage
-(``flow/eco.tcl``) reads that database, adds the metal fill as fill shapes
-and writes the ECO's database, DEF and netlist. Its GDS is streamed from
-that DEF, with the Activ and GatPoly fill cells added. Three runs judged
-it.
+which make rebuilds from the frozen RTL and scripts. Since run 4 its first
+stage (``flow/decap.tcl``) puts decap cells into the rows' filler sites
+(section 4.1). The ECO stage (``flow/eco.tcl``) then adds the metal fill,
+made on the GDS of that stage, as fill shapes and writes the ECO's
+database, DEF and netlist. Its GDS is streamed from that DEF, with the
+Activ and GatPoly fill cells added. Four runs judged it.
 
 * Run 1, ``make release`` in the working copy at commit c68a453, with the
   kit's fill alone: the ECO's sign-off with ``--record``
@@ -34,6 +35,32 @@ it.
   and 73.7% (cell supply pins), MBIST EM 51.4%, taps, clock trees at three
   corners, trunk spacing (nearest 0.495 um), scan shift (26 of 26) and the
   four-state check on the ECO's netlist. The run took 80 minutes.
+* Run 4, ``make release`` in the working copy at commit c62942c, with the
+  decap stage (section 4.1), into ``build/release-1.1d`` and
+  ``build/signoff-1.1d``: its first sign-off was stopped by the machine
+  running out of memory, with a second sign-off run beside it, after 26
+  checks had passed and with ``lvs``, ``routing``, ``drc`` and the goals
+  unfinished; the MBIST run (51.48 mW, its EM check 56.5%) and the own
+  checks went on. The sign-off run was then made again on the
+  same copy (``-j 4``, with ``--record``, 72 minutes): SIGNOFF OPEN, 29
+  checks passed and ``drc`` open on one rule, AFil.g2 in the south-west
+  window (12.70%), listed in ``signoff/pending``; LVS clean with the decap
+  cells and the fill (1,226 s), the frozen check 7 of 7 (base layers left
+  out, section 4.1) and the ECO's goals 7 of 7 (no cell added, removed,
+  moved or resized: the sign-off counts no filler or decap cell). Setup
+  +0.466 ns and hold +0.079 ns as before, power 62.95 mW (leakage of the
+  decap cells 0.1 mW), IR drop 0.526%. Every own check passed on the ECO's
+  layout, run again after that sign-off run: EM 72.3% (grid, the rail row
+  of section 3) and 73.7% (cell supply pins), MBIST EM 56.5%, taps, clock
+  trees at three corners, trunk spacing (nearest 0.495 um), scan shift (26
+  of 26) and the four-state check on the ECO's netlist. The solver row
+  still judged at a pin's width reads 95.5%, between a cell's pin and a
+  decap cell's (91.3% in run 3).
+* ``make handoff`` on run 4's copy (``HANDOFF_LAYOUT=build/release-1.1d``):
+  32 views, the keep-out check passing on the filled GDS with the decap
+  cells (shapes on 44 GDS layers, none in the keep-out), the stand-alone
+  constraints passing in every mode and corner, and the index naming the
+  OPEN sign-off run of that layout.
 * ``make handoff`` on run 3's copy (commit 8bf060d, whose index accepts the
   start DEF that an ECO run also reads): 32 views, with the keep-out check
   passing on the filled GDS (shapes on 44 GDS layers, none in the keep-out)
@@ -46,8 +73,20 @@ gave SIGNOFF OPEN: 30 checks passed (the frozen check, the goals and the
 record among them) and ``drc`` is open on the two Activ density rules
 alone. Every own check passed on the ECO's layout.
 
+``make signoff`` from a clean clone of commit c62942c with an empty build
+folder and HOME rebuilt release 1.0 and the ECO, the decap stage included,
+in 23 minutes, with the same DEF and netlist as run 4 (sha256 of the ECO's
+DEF dfdb13d870db86cb in both; the two GDS files differ only in the time
+stamps of their library and structure headers, 375 of 14,103,026
+records). Release 1.0 gave SIGNOFF PASS (30
+checks, the record among them) and every own check passed. Its ECO
+sign-off was stopped once, with run 4's beside it and the machine short of
+memory, and was made again in that clone by the ``make signoff`` recipe's
+own commands (``-j 4``); that run had not ended when this record was
+written.
+
 A ``--release`` run of the ECO's configuration was not made: it passes
-nothing that is open, and the two Activ density rules stand open in
+nothing that is open, and the south-west Activ window stands open in
 ``signoff/pending``.
 
 2 Trunk spacing
@@ -193,22 +232,87 @@ the estimate of section 5, so on Metal4 and Metal5, which carry the long
 crossbar routes and the clock trees and had density to spare, the gap fill
 keeps 1.0 um from every route (the shapes under 1 um wide).
 
-Run 3's density: Metal1 to Metal5 at 38.22% to 49.10% global, none over the 60% maximum, and no metal window of 800 um under 25% or over 75%; Activ at 32.09%. The rules that stay open, in
-``signoff/pending``:
+Run 3's density: Metal1 to Metal5 at 38.22% to 49.10% global, none over
+the 60% maximum, and no metal window of 800 um under 25% or over 75%;
+Activ at 32.09% global, and 13.6% and 24.88% in the two 800 um windows that
+the keep-out reaches most (AFil.g and AFil.g2 failing).
 
-* AFil.g, global Activ 32.1%: the keep-out (6.2% of the die) must stay
-  empty; the memories (34.5%) carry 35.2% Activ of their own; the rest of
-  the die holds 33.7% and would need 38.5%. Its rows are cells and filler
-  cells (``sg13g2_fill_8``, whose own Activ and GatPoly cover 28% and 37% of
-  a filler row), which leave no place 1.1 um from GatPoly and 1.0 um from a
-  well's edge, and the channels carry the kit's and the gap fill's Activ
-  (about 158,000 um2). A probe of a filler row found no free area at all.
-* AFil.g2, two windows: the south-west one at 13.6%, 54.8% of which is the
-  keep-out, and the one east of it at 24.88%, 762 um2 short, 17.8% of which
-  is keep-out.
+4.1 Decap cells in the filler sites
+-----------------------------------
 
-Closing these needs Activ where the block has no room for it: the chip's
-fuse bank in the keep-out, or filler cells with more Activ in the rows.
+``scripts/activ_budget.py`` (``make activ-budget``) splits a filled GDS's
+Activ into the keep-out, the memories and the rest of the die, gives what
+the kit's Activ minimums would ask of the rest, and lists the filler and
+decap cells with their Activ inside their outlines. It judges nothing; the
+sign-off run's density rules do. It fails on three bad inputs in CI. On
+run 3's GDS::
+
+    die 5,645,400 um2, Activ 1,811,882 um2 (32.09%)
+    part           area um2  of die    Activ um2   Activ
+    keep-out        350,464    6.2%            0    0.0%
+    memories      1,945,315   34.5%      684,811   35.2%
+    rest          3,349,621   59.3%    1,127,071   33.6%
+    AFil.g: for 35% the rest would need 1,291,079 um2 of Activ, 38.5% of its
+            area, against 33.6% now (164,008 um2 short)
+    sg13g2_fill_8     140,666     14.52       4.18   28.8%
+    filler and decap sites: 2,160,324 um2 (38.3% of the die) holding 615,302 um2 of Activ (28.5%)
+
+Cause. The filler sites are 38.3% of the die, and ``sg13g2_fill_8``, which
+fills most of them, covers 28.8% of its outline with Activ (a strip on its
+NMOS side and the rails' ties) and 36% with a GatPoly plate, which keeps
+Activ fill 1.1 um away. The kit's ``sg13g2_decap_4`` is as wide as
+``sg13g2_fill_4``, half a ``sg13g2_fill_8``, and covers 40.8% with Activ.
+
+Fix: the ECO's first stage, ``flow/decap.tcl`` (stage ``10_0_decap``),
+takes the filler cells out of the 1.0 database and fills their sites again
+with ``sg13g2_decap_4`` wherever four sites are free and ``sg13g2_fill_2``
+and ``sg13g2_fill_1`` in what is left. It fails if any other cell moved,
+changed or went, or if the filler sites' area changed, and runs the router's
+check (0 violations). Signal routing starts on Metal2, so no wire changes.
+The fill is then made on the GDS of that stage. In a first try every filler
+site took a decap cell: Activ reached 36.60% global and 32.98% in the
+window east of the keep-out, but the south-west window's Metal1 fell to
+20.95% against 25% (M1Fil.h), since the decap cells' own Metal1 (43% of
+their outline) stands where the gap fill had filled between the rails.
+That window, which the keep-out takes 54.8% of, keeps fill cells
+(``sg13g2_fill_4`` in each decap site, 33,674 of them), since its Activ
+stays under 25% whatever its rows hold. The kit's density deck on run 4's
+GDS (``run_drc.py --density_only``, 15 minutes) then gave::
+
+    Activ      Density % = 35.98%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 23.41%  [Min = 15.00%]
+    Metal1     Density % = 41.51%  [Min = 35.00%,  Max = 60.00%]
+    Metal2 to TopMetal2 as in run 3
+    AFil.g2  window (0.000,0.000) - (800.000,800.000)  ratio_percent 12.696  limit 25.000 (min)
+
+and no other rule failing. The Activ budget of run 4's GDS::
+
+    die 5,645,400 um2, Activ 2,031,068 um2 (35.98%)
+    rest          3,349,621   59.3%    1,346,258   40.2%
+    AFil.g: ... 38.5% of its area, against 40.2% now (55,178 um2 to spare)
+    sg13g2_decap_4    256,394      7.26       2.96   40.8%
+    sg13g2_fill_4      33,674      7.26       1.91   26.4%
+    window (0,0): keep-out 54.8%, memories 3.8%, Activ 12.70%; for 25% its rest
+                  would need 57.0% Activ, against 27.4% now
+    window (400,0): keep-out 17.8%, memories 11.1%, Activ 29.08%; ...
+
+The decap cells were placed after routing, which the flow's own note at
+its fill step warns of (decap cells breaking M1.b). A space check of
+Metal1 at 0.18 um over the whole GDS with a decap cell in every filler
+site found no fault. The kit's DRC deck on that GDS (``run_drc.py`` table
+by table, 37 tables, without density; its extra rules were stopped after
+100 minutes unfinished) found nothing but 13,056 Metal1 pin corners off the
+5 nm grid inside a 512x64 memory, which are the memory's own and which the
+sign-off run's ``drc`` did not report on release 1.0 either. The sign-off
+run's ``drc`` judges run 4's GDS in full (section 1).
+
+One rule stays open, in ``signoff/pending``: AFil.g2 in the south-west
+window, at 12.70%. The keep-out stays empty on all layers, so the rest of
+that window would need 57.0% Activ, more than any filler or decap cell of
+the kit (42.1% at most) or the kit's Activ fill pattern can hold. It closes
+only with the fuse bank's own Activ in the chip, or with a floorplan that
+keeps cells out of the rest of that window and fills it densely, which
+moves cells and so is no ECO of release 1.0.
 
 5 Timing with fill
 ==================
@@ -247,26 +351,36 @@ bound.
 6 Before and after
 ==================
 
-The table compares release 1.0 with ECO runs 1 and 3.
+The table compares release 1.0 with ECO runs 1, 3 and 4.
 
-===============================  ===============  ===============  ===============
-Figure                           Release 1.0      ECO run 1        ECO run 3
-===============================  ===============  ===============  ===============
-Trunk shapes under 0.42 um       0 (not measured  0, nearest       0, nearest
-                                 before)          0.495 um         0.495 um
-Worst supply pin row             121.5% (listed)  71.8% (rail)     71.8% (rail)
-Worst cell supply pin            not judged       73.7%            73.7%
-Fill shapes in the database      0                463,111          1,256,744
-Density faults                   not run          12 rules         2 rules (Activ)
-Router check violations          0                0                0
-Setup and hold slack             +0.466, +0.079   +0.466, +0.079   +0.466, +0.079
-Fill cost on setup, estimate     --               6.5 ps           86 ps
-EM, flush and MBIST              73.2%, 51.4%     73.2%, 51.4%     73.2%, 51.4%
-IR drop                          0.52%            0.52%            0.52%
-Cells added, moved, resized      --               0, 0, 0          0, 0, 0
-===============================  ===============  ===============  ===============
+===============================  ===============  ===============  ===============  ===============
+Figure                           Release 1.0      ECO run 1        ECO run 3        ECO run 4
+===============================  ===============  ===============  ===============  ===============
+Trunk shapes under 0.42 um       0 (not measured  0, nearest       0, nearest       0, nearest
+                                 before)          0.495 um         0.495 um         0.495 um
+Worst supply pin row             121.5% (listed)  71.8% (rail)     71.8% (rail)     72.3% (rail)
+Worst cell supply pin            not judged       73.7%            73.7%            73.7%
+Filler sites with decap cells    0                0                0                256,394 of
+                                                                                    310,697
+Fill shapes in the database      0                463,111          1,256,744        1,143,895
+Activ, global                    not run          30.83%           32.09%           35.98%
+Density faults                   not run          12 rules         2 rules (Activ)  1 window (Activ)
+Router check violations          0                0                0                0
+Setup and hold slack             +0.466, +0.079   +0.466, +0.079   +0.466, +0.079   +0.466, +0.079
+Fill cost on setup, estimate     --               6.5 ps           86 ps            86 ps
+EM, flush and MBIST              73.2%, 51.4%     73.2%, 51.4%     73.2%, 51.4%     72.3%, 56.5%
+IR drop                          0.52%            0.52%            0.52%            0.526%
+Power, flush                     62.85 mW         not recorded     62.85 mW         62.95 mW
+Cells added, moved, resized      --               0, 0, 0          0, 0, 0          0, 0, 0
+===============================  ===============  ===============  ===============  ===============
 
-In both runs the frozen check found no change to ports, netlist, clock
+In runs 1 and 3 the frozen check found no change to ports, netlist, clock
 tree, placement, base layers, pins, pin order or outline, and counted one
 rerouted net, while the signal and supply wiring sections of the start and
-the ECO DEF are the same text.
+the ECO DEF are the same text. In run 4 it found no change to ports,
+netlist, clock tree, placement, pins, pin order or outline; base layers are
+left out of its table, since the filler sites take decap cells (a trial
+with them in gave 439,470 changes, every one a filler cell). The ECO's
+fill estimate of section 5 was run again on run 4's DEF and GDS with the
+same reports and gave the same figures (86.33 ps and 1.63 ps), since the
+paths' wires lie on Metal2 to Metal5, where the fill did not change.

@@ -23,3 +23,4 @@ release_1.0,0b58e41,final,0.466,0.000,0.079,0,0,,SIGNOFF PASS with --record; eve
 eco_1.1,c68a453,10_eco,0.466,0.000,0.079,0,0,2764750,kit metal fill in the database (463111 boxes); router check 0; every check but the kit density rules passes (12 density rules open); own checks pass
 eco_1.1_run2,73a4a47,final,0.466,0.000,0.079,0,0,2764750,fill in three steps (1256737 metal boxes in the database); router check 0; LVS clean with fill; every metal density rule passes; drc fails the kit's off-grid rules on every filler layer (gap fill off the 5 nm grid at tile edges) and the two open Activ density rules
 eco_1.1_run3,9d57bbb,final,0.466,0.000,0.079,0,0,2764750,fill in three steps on the 5 nm grid (1256744 metal boxes in the database); router check 0; SIGNOFF OPEN with drc open on the two Activ density rules alone; every metal density rule passes; LVS clean; every own check passes; make handoff passes
+eco_1.1_run4,c62942c,final,0.466,0.000,0.079,0,0,2764750,decap cells in the filler sites outside the south-west window (256394 sg13g2_decap_4); Activ 35.98% global; router check 0; LVS clean; SIGNOFF OPEN with drc open on the south-west Activ window alone (12.70%); own checks pass; first sign-off stopped by the machine running out of memory and made again

@@ -26,7 +26,7 @@ fws-eco,exceptions,20
 fws-eco,hold_slack_ns,0.079041
 fws-eco,max_delays_ns,8.333
 fws-eco,period_ns,8.333
-fws-eco,power_mw,62.8496
+fws-eco,power_mw,62.951
 fws-eco,setup_slack_ns,0.466085
 fws-eco,synth_cells,35739
 fws-eco,timed_endpoints,79257
