@@ -82,8 +82,11 @@ records). Release 1.0 gave SIGNOFF PASS (30
 checks, the record among them) and every own check passed. Its ECO
 sign-off was stopped once, with run 4's beside it and the machine short of
 memory, and was made again in that clone by the ``make signoff`` recipe's
-own commands (``-j 4``); that run had not ended when this record was
-written.
+own commands (``-j 4``, 87 minutes with its own checks): SIGNOFF OPEN,
+30 checks passed (the frozen check, the goals and the record among them),
+LVS clean, and ``drc`` open on AFil.g2 in the south-west window alone.
+Every own check passed on the ECO's layout (EM 72.3%, taps, clock trees at
+three corners, trunk spacing, scan shift and the four-state check).
 
 A ``--release`` run of the ECO's configuration was not made: it passes
 nothing that is open, and the south-west Activ window stands open in
