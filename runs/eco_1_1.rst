@@ -80,8 +80,9 @@ DEF dfdb13d870db86cb in both; the two GDS files differ only in the time
 stamps of their library and structure headers, 375 of 14,103,026
 records). Release 1.0 gave SIGNOFF PASS (30
 checks, the record among them) and every own check passed. Its ECO
-sign-off was stopped once, with run 4's beside it and the machine short of
-memory, and was made again in that clone by the ``make signoff`` recipe's
+sign-off was stopped twice while run 4's ran beside it, to keep the two
+from exhausting the memory, and was made again in that clone by the
+``make signoff`` recipe's
 own commands (``-j 4``, 87 minutes with its own checks): SIGNOFF OPEN,
 30 checks passed (the frozen check, the goals and the record among them),
 LVS clean, and ``drc`` open on AFil.g2 in the south-west window alone.
