@@ -9,7 +9,7 @@
 SYNTH_DIR     ?= build/synth
 SYNTH_THREADS ?= 8
 SYNTH_PKG     ?= rtl/fws_pkg.sv
-SYNTH_SDC     ?= constraints/fws_func.sdc
+SYNTH_SDC     ?= constraints/fws_synth.sdc
 
 KIT_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -27,7 +27,6 @@ set_dont_use -quiet {
   sg13g2_IOPad*
   sg13g2_lgcp_1
   sg13g2_sighold
-  sg13g2_slgcp_1
   sg13g2_dfrbp_2
   sg13g2_sdf*
 }
@@ -64,8 +63,13 @@ set_path_margin 1.6 -to [get_cells {u_die_arbiter.tokens* u_die_arbiter.pointer*
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# Load enables become clock gates with a scan enable, which the gate takes
+# from scan_en. Eight registers at most share a gate, the kit's fanout limit,
+# so that layout builds no tree behind it.
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
+
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # ----------------------------------------------------------------------------
 # Reports and netlist
