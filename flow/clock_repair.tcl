@@ -190,7 +190,7 @@ puts [exec cat $report_dir/$stage.macro_clock.rpt]
 # ----------------------------------------------------------------------------
 
 repair_timing -setup
-repair_timing -hold -hold_margin 0.10
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 connect_supplies
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 set platform   $::env(PLATFORM_DIR)
+set flow_scripts [file dirname [file normalize [info script]]]
 set flow_dir   $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 
@@ -47,8 +48,8 @@ proc corner_libraries {corner} {
 }
 
 proc set_wire_values {} {
-  global platform
-  source $platform/setRC.tcl
+  global platform flow_scripts
+  source $flow_scripts/wire_model.tcl
   set_routing_layers -signal $::env(SIGNAL_LAYERS)
 }
 

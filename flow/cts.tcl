@@ -36,6 +36,64 @@ clock_tree_synthesis \
   -apply_ndr none
 
 # ----------------------------------------------------------------------------
+# Clock gates without a tree
+# ----------------------------------------------------------------------------
+
+# A gate from synthesis drives eight registers at most, yet the tree builder
+# put one more buffer behind nearly every gate, beside its registers. Where
+# these lie close together, the gate takes the buffer's place and drives
+# them itself: its output slew stays under 0.12 ns at typical up to 25 fF.
+set gate_reach   40.0
+set gate_fanout  8
+set gate_buffers 0
+set gates {}
+foreach inst [[block] getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set buffer_net [[$buffer findITerm X] getNet]
+  set sinks [lsearch -all -inline -not -exact [$buffer_net getITerms] [$buffer findITerm X]]
+  if {[llength $sinks] > $gate_fanout || [llength [$buffer_net getBTerms]] > 0} {
+    continue
+  }
+  set box [$buffer getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach sink $sinks {
+    set box [$sink getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  if {[microns [expr {$x1 - $x0 + $y1 - $y0}]] > $gate_reach} {
+    continue
+  }
+  $gate setLocation {*}[$buffer getLocation]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $gated_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+  incr gate_buffers
+}
+puts "clock gates: $gate_buffers buffers taken out behind them"
+
+# ----------------------------------------------------------------------------
 # Root buffers at the clock pins
 # ----------------------------------------------------------------------------
 

@@ -27,9 +27,9 @@ global_route -keep_to_tracks -congestion_report_file $report_dir/$stage.congesti
 # Global routes detour round the macros, and some nets grow past the slew
 # and load limits that placement met
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.10
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 connect_supplies
 global_route -start_incremental

@@ -19,12 +19,14 @@ detailed_route \
   -top_routing_layer    $::env(TOP_SIGNAL_LAYER) \
   -droute_time_limit    5400
 
-# Extracted wires differ from the global route's estimate, mostly in hold
-set extraction_rules $platform/rcx_patterns.rules
+# Extracted wires differ from the global route's estimate, mostly in hold.
+# The rules are the slow-corner copy that the wire model writes. The global
+# route left 0.05 ns of hold margin, and the extraction here follows
+# sign-off's to 5 ps, so repair starts only under 0.02 ns: at 0.05 it
+# padded hundreds of ends that met.
 set_extraction_rules_file $extraction_rules
-repair_routed_timing -hold_margin 0.05 \
-  -extract_args [list -ext_model_file $extraction_rules] \
-  -design_args  {-slew_margin 10 -cap_margin 10}
+repair_routed_timing -hold_margin 0.02 \
+  -extract_args [list -ext_model_file $extraction_rules]
 connect_supplies
 
 set antennas [check_antennas -report_file $report_dir/$stage.antenna.rpt]
@@ -54,6 +56,6 @@ check_constraints $stage
 
 save_stage $stage
 
-extract_parasitics -for_timing
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_stage_timing $stage
 report_design_area > $report_dir/$stage.area.rpt
