@@ -4,12 +4,12 @@
 
 PYTHON_OR   ?= openroad -python -exit
 SIGNOFF_OUT ?= build/signoff
-ECO_CHECKS  ?= build/checks-eco
+FILLED_CHECKS ?= build/checks-filled
 
 .DEFAULT_GOAL := gds
 
 include flow/config.mk
-ECO_DIR ?= $(FLOW_DIR)/eco
+FILLED_DIR ?= $(FLOW_DIR)/filled
 include tools/pnr.mk
 -include tools/synth.mk
 -include tools/sim.mk
@@ -21,7 +21,7 @@ include tools/pnr.mk
 -include scripts/docs.mk
 -include scripts/fill.mk
 
-.PHONY: floorplan place ci-flow early check-floorplan cts global-route route eco gds signoff \
+.PHONY: floorplan place ci-flow early check-floorplan cts global-route route filled gds signoff \
         layout-image clean-flow handoff release FORCE
 
 # ----------------------------------------------------------------------------
@@ -31,7 +31,7 @@ include tools/pnr.mk
 # A stage runs again only when the content of its inputs changes: its
 # script, the shared flow and constraint files, its settings and the key of
 # the stage before it. Dates do not count.
-STAGE_SHARED = flow/common.tcl $(wildcard $(FLOW_CONSTRAINTS)/*.sdc)
+STAGE_SHARED = flow/common.tcl flow/wire_model.tcl $(wildcard $(FLOW_CONSTRAINTS)/*.sdc)
 
 # $(call stage,NAME,SCRIPT,PREVIOUS,SETTINGS,INPUTS)
 define stage
@@ -58,15 +58,15 @@ $(eval $(call stage,7_cts,flow/clock_repair.tcl,7_1_tree))
 $(eval $(call stage,8_1_global,flow/global_route.tcl,7_cts))
 $(eval $(call stage,8_route,flow/route.tcl,8_1_global))
 $(eval $(call stage,9_final,flow/finish.tcl,8_route))
-$(eval $(call stage,10_0_decap,flow/decap.tcl,9_final,ECO_DECAP_KEEP_FILL))
-$(eval $(call stage,10_eco,flow/eco.tcl,10_0_decap,,$(ECO_DIR)/fill_shapes.txt))
+$(eval $(call stage,10_0_decap,flow/decap.tcl,9_final,DECAP_KEEP_FILL))
+$(eval $(call stage,10_1_fill,flow/fill.tcl,10_0_decap,,$(FILLED_DIR)/fill_shapes.txt))
 
 floorplan: $(FLOW_DIR)/5_grid.odb
 place:     $(FLOW_DIR)/6_2_place.odb
 cts:       $(FLOW_DIR)/7_cts.odb
 global-route: $(FLOW_DIR)/8_1_global.odb
 route:     $(FLOW_DIR)/8_route.odb
-eco:       $(ECO_DIR)/final.gds
+filled:    $(FILLED_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Hand-off and sign-off
@@ -77,76 +77,76 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_final.odb scripts/merge_gds.py
 
 gds: $(FLOW_DIR)/final.gds
 
-# Release 1.1 is an ECO on the release 1.0 layout. Its first stage puts
-# decap cells into the rows' filler sites, for the kit's Activ density. The
-# fill is made on the GDS of that stage in three steps: the own fill of the
-# south-west density window (800 um, the kit's window), which the keep-out
-# takes 55% of, the kit's fill over the whole die, and the own fill of the
-# gaps that the kit's fill leaves. Its metal goes into the ECO's database,
-# and the ECO's GDS is streamed from that database with the Activ and
-# GatPoly fill added.
-export ECO_FILL = $(ECO_DIR)/fill_shapes.txt
-ECO_FILL_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
-ECO_FILL_FIRST = 0 0 800 800
+# The filled layout. Its first stage puts decap cells into the rows' filler
+# sites, for the kit's Activ density. The fill is made on the GDS of that
+# stage in three steps: the own fill of the south-west density window
+# (800 um, the kit's window), which the keep-out takes 55% of, the kit's
+# fill over the whole die, and the own fill of the gaps that the kit's fill
+# leaves. Its metal goes into the database of the last stage, and the
+# delivered GDS is streamed from that database with the Activ and GatPoly
+# fill added.
+export FILL_SHAPES = $(FILLED_DIR)/fill_shapes.txt
 # The window that the first step fills keeps fill cells in its rows
-export ECO_DECAP_KEEP_FILL = $(ECO_FILL_FIRST)
-ECO_FILL_ARGS = --keepout "$(FUSE_KEEPOUT)" $(addprefix --macro ,$(ECO_FILL_MACROS))
+export DECAP_KEEP_FILL = $(FILL_FIRST)
+FILLED_ARGS = --keepout "$(FUSE_KEEPOUT)" $(addprefix --macro ,$(FILL_MACROS))
 
-$(ECO_DIR)/decap.gds: $(FLOW_DIR)/10_0_decap.odb scripts/merge_gds.py
+$(FILLED_DIR)/decap.gds: $(FLOW_DIR)/10_0_decap.odb scripts/merge_gds.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW_DIR)/10_0_decap.def $@
 
-$(ECO_DIR)/first_filled.gds: $(ECO_DIR)/decap.gds scripts/fill_gaps.py
+$(FILLED_DIR)/first_filled.gds: $(FILLED_DIR)/decap.gds scripts/fill_gaps.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/fill_gaps.py $< $@ $(ECO_FILL_ARGS) --first "$(ECO_FILL_FIRST)" --jobs 8 \
-	  > $(ECO_DIR)/fill_first.log 2>&1 || { grep FAIL $(ECO_DIR)/fill_first.log | head -20; rm -f $@; exit 1; }
-	@tail -n 1 $(ECO_DIR)/fill_first.log
+	$(PYTHON_EXE) scripts/fill_gaps.py $< $@ $(FILLED_ARGS) --first "$(FILL_FIRST)" --jobs 8 \
+	  > $(FILLED_DIR)/fill_first.log 2>&1 || { grep FAIL $(FILLED_DIR)/fill_first.log | head -20; rm -f $@; exit 1; }
+	@tail -n 1 $(FILLED_DIR)/fill_first.log
 
-$(ECO_DIR)/kit_filled.gds: $(ECO_DIR)/first_filled.gds scripts/fill_gds.py
-	$(PYTHON_EXE) scripts/fill_gds.py $< $@ $(ECO_FILL_ARGS) --work $(ECO_DIR)/fill-work --jobs 3 \
-	  > $(ECO_DIR)/fill.log 2>&1 || { grep FAIL $(ECO_DIR)/fill.log | head -20; rm -f $@; exit 1; }
-	@tail -n 1 $(ECO_DIR)/fill.log
+$(FILLED_DIR)/kit_filled.gds: $(FILLED_DIR)/first_filled.gds scripts/fill_gds.py
+	$(PYTHON_EXE) scripts/fill_gds.py $< $@ $(FILLED_ARGS) --work $(FILLED_DIR)/fill-work --jobs 3 \
+	  > $(FILLED_DIR)/fill.log 2>&1 || { grep FAIL $(FILLED_DIR)/fill.log | head -20; rm -f $@; exit 1; }
+	@tail -n 1 $(FILLED_DIR)/fill.log
 
-$(ECO_DIR)/start_filled.gds: $(ECO_DIR)/kit_filled.gds scripts/fill_gaps.py
-	$(PYTHON_EXE) scripts/fill_gaps.py $< $@ $(ECO_FILL_ARGS) --jobs 8 \
-	  > $(ECO_DIR)/fill_gaps.log 2>&1 || { grep FAIL $(ECO_DIR)/fill_gaps.log | head -20; rm -f $@; exit 1; }
-	@tail -n 1 $(ECO_DIR)/fill_gaps.log
+$(FILLED_DIR)/start_filled.gds: $(FILLED_DIR)/kit_filled.gds scripts/fill_gaps.py
+	$(PYTHON_EXE) scripts/fill_gaps.py $< $@ $(FILLED_ARGS) --jobs 8 \
+	  > $(FILLED_DIR)/fill_gaps.log 2>&1 || { grep FAIL $(FILLED_DIR)/fill_gaps.log | head -20; rm -f $@; exit 1; }
+	@tail -n 1 $(FILLED_DIR)/fill_gaps.log
 
-$(ECO_DIR)/fill_shapes.txt: $(ECO_DIR)/start_filled.gds scripts/fill_shapes.py
+$(FILLED_DIR)/fill_shapes.txt: $(FILLED_DIR)/start_filled.gds scripts/fill_shapes.py
 	$(PYTHON_EXE) scripts/fill_shapes.py $< $@ --keepout "$(FUSE_KEEPOUT)" || { rm -f $@; exit 1; }
 
-$(ECO_DIR)/final.gds: $(FLOW_DIR)/10_eco.odb $(ECO_DIR)/start_filled.gds scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_DIR)/final.def $@ --front-fill $(ECO_DIR)/start_filled.gds
+$(FILLED_DIR)/final.gds: $(FLOW_DIR)/10_1_fill.odb $(FILLED_DIR)/start_filled.gds scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(FILLED_DIR)/final.def $@ --front-fill $(FILLED_DIR)/start_filled.gds
 
 # The project's own checks read the sign-off run's currents and parasitics,
-# so they follow it. Release 1.0 is signed off first, then its ECO; every
-# run and check goes on when an earlier one fails.
-signoff: $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds
-	signoff run signoff/fws.toml --out $(SIGNOFF_OUT)/fws; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  signoff run signoff/fws_eco.toml --out $(SIGNOFF_OUT)/fws_eco || status=1; \
-	  $(MAKE) --no-print-directory own-checks CHECKS_DEF=$(ECO_DIR)/final.def \
-	    CHECKS_NETLIST=$(ECO_DIR)/final.v CHECKS_SIGNOFF=$(SIGNOFF_OUT)/fws_eco \
-	    CHECKS_DIR=$(ECO_CHECKS) || status=1; \
+# so they follow it, and the MBIST run's power and supply electromigration
+# come last. Every run and check goes on when an earlier one fails.
+SIGNOFF_CONFIG ?= signoff/fws_1_2.toml
+
+signoff: $(FILLED_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fws; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks CHECKS_DEF=$(FILLED_DIR)/final.def \
+	    CHECKS_NETLIST=$(FILLED_DIR)/final.v CHECKS_SIGNOFF=$(SIGNOFF_OUT)/fws \
+	    CHECKS_DIR=$(FILLED_CHECKS) || status=1; \
+	  signoff run signoff/fws_mbist_power.toml -D layout=$(FILLED_DIR) \
+	    --only bench,power,ir --out $(SIGNOFF_OUT)/mbist_power || status=1; \
+	  $(MAKE) --no-print-directory check-em CHECKS_DEF=$(FILLED_DIR)/final.def \
+	    CHECKS_IR=$(SIGNOFF_OUT)/mbist_power/ir CHECKS_DIR=$(FILLED_CHECKS)-mbist || status=1; \
 	  exit $$status
 
 # CI takes the flow through global placement and its checks
 ci-flow: $(FLOW_DIR)/6_1_global.odb
 
-# A release freezes a copy of the ECO's layout, the layout that it started
-# from and the synthesized netlist, runs the ECO's sign-off on it with
-# --record, then the own checks, and the MBIST power run with its own supply
-# electromigration check
+# A release freezes a copy of the filled layout and the synthesized
+# netlist, runs the sign-off on it with --record, then the own checks, and
+# the MBIST power run with its own supply electromigration check
 RELEASE_DIR    ?= build/release
 RELEASE_CHECKS ?= build/checks-release
 
-release: $(ECO_DIR)/final.gds
+release: $(FILLED_DIR)/final.gds
 	rm -rf $(RELEASE_DIR)
-	mkdir -p $(RELEASE_DIR)/start
-	cp $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(FLOW_NETLIST) $(RELEASE_DIR)/
-	cp $(FLOW_DIR)/final.def $(RELEASE_DIR)/start/
-	signoff run signoff/fws_eco.toml -D layout=$(RELEASE_DIR) -D start=$(RELEASE_DIR)/start \
-	  -D netlist=$(RELEASE_DIR) --record --out $(SIGNOFF_OUT)/release; status=$$?; \
+	mkdir -p $(RELEASE_DIR)
+	cp $(FILLED_DIR)/final.def $(FILLED_DIR)/final.gds $(FILLED_DIR)/final.v $(FLOW_NETLIST) $(RELEASE_DIR)/
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(RELEASE_DIR) -D netlist=$(RELEASE_DIR) \
+	  --record --out $(SIGNOFF_OUT)/release; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks CHECKS_DEF=$(RELEASE_DIR)/final.def \
 	    CHECKS_SIGNOFF=$(SIGNOFF_OUT)/release CHECKS_DIR=$(RELEASE_CHECKS) || status=1; \
 	  signoff run signoff/fws_mbist_power.toml -D layout=$(RELEASE_DIR) -D netlist=$(RELEASE_DIR) \
@@ -165,8 +165,10 @@ CHECK_DEF   ?= $(FLOW_DIR)/$(CHECK_STAGE).def
 # Each stage writes its DEF beside its database
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
+# A routed layout is read as it is
 check-floorplan: $(CHECK_DEF)
-	$(PYTHON_OR) scripts/check_floorplan.py $(CHECK_DEF)
+	$(if $(filter 6_1_global,$(CHECK_STAGE)),,UTILIZATION_OFFSET=0) \
+	  $(PYTHON_OR) scripts/check_floorplan.py $(CHECK_DEF)
 
 early: $(FLOW_DIR)/6_1_global.odb
 	signoff run signoff/fws.toml --early $(FLOW_DIR)/6_1_global.def \

@@ -61,11 +61,13 @@ export TRUNK_RULE       ?= 1
 # Targets held by the floorplan check
 # ----------------------------------------------------------------------------
 
-# Standard cells and macros over the core less the keep-out, in percent. The
-# check reads the first placement, which lies about 1.2 points under the
-# routed layout, before repair and the trees.
+# Standard cells and macros over the core less the keep-out, in percent, in
+# the routed layout. The check reads the first placement, before repair, the
+# trees and the clock gates' buffers, and adds what these took in the last
+# routed layout.
 export UTILIZATION_TARGET    = 53.0
 export UTILIZATION_TOLERANCE = 1.5
+export UTILIZATION_OFFSET   ?= 1.4
 
 # ----------------------------------------------------------------------------
 # Settings that key each stage

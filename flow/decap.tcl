@@ -1,5 +1,5 @@
 # ============================================================================
-# decap.tcl   Release 1.1 ECO: decap cells in the rows' filler sites
+# decap.tcl   Decap cells in the rows' filler sites
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -62,14 +62,14 @@ if {[dict size $left_counts] > 0} {
   flow_fail "filler cells left after their removal: $left_counts"
 }
 
-filler_placement $refill -prefix ECO_FILL_
+filler_placement $refill -prefix FILL_
 
 # The south-west density window, which the keep-out takes 55% of, keeps
 # fill cells: its Activ stays under the kit's minimum whatever its rows
 # hold, and its Metal1 reaches the minimum only with fill between the
 # rails, where a decap cell has its own Metal1 (20.95% with decap cells
 # against 25%). A decap cell there becomes a fill cell of its width.
-lassign $::env(ECO_DECAP_KEEP_FILL) x0 y0 x1 y1
+lassign $::env(DECAP_KEEP_FILL) x0 y0 x1 y1
 set fill_4 [[ord::get_db] findMaster sg13g2_fill_4]
 set kept 0
 foreach inst [[block] getInsts] {

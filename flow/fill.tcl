@@ -1,31 +1,30 @@
 # ============================================================================
-# eco.tcl   Release 1.1 ECO on the release 1.0 routed layout
+# fill.tcl   Metal fill into the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 10_0_decap 1
 
-set stage   10_eco
-set eco_dir $flow_dir/eco
-file mkdir $eco_dir
+set stage      10_1_fill
+set filled_dir $flow_dir/filled
+file mkdir $filled_dir
 
 # ----------------------------------------------------------------------------
 # Metal fill
 # ----------------------------------------------------------------------------
 
-# The trunk spacing and the cell supply pins of the released layout were
-# measured and hold, so no wire changes, and the stage before this one only
-# put decap cells into the filler sites. The ECO adds the kit's metal fill,
-# made on the GDS of that stage, so that the database, its DEF and every
-# check that reads them hold the fill that the GDS carries.
+# The stage before this one only put decap cells into the filler sites, and
+# no wire changes here. The kit's metal fill, made on the GDS of that stage,
+# goes into the database, so that its DEF and every check that reads it
+# hold the fill that the GDS carries.
 set start_fills [llength [[block] getFills]]
 if {$start_fills > 0} {
   flow_fail "the start layout already holds $start_fills fill shapes"
 }
 
 set tech [ord::get_db_tech]
-set stream [open $::env(ECO_FILL)]
+set stream [open $::env(FILL_SHAPES)]
 set fills 0
 while {[gets $stream line] >= 0} {
   lassign $line layer_name x0 y0 x1 y1
@@ -38,9 +37,9 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 if {$fills == 0} {
-  flow_fail "no fill shape in $::env(ECO_FILL)"
+  flow_fail "no fill shape in $::env(FILL_SHAPES)"
 }
-puts "fill: $fills shapes from $::env(ECO_FILL)"
+puts "fill: $fills shapes from $::env(FILL_SHAPES)"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -62,13 +61,13 @@ set drc [regexp -all -line {^violation type:} [read $stream]]
 close $stream
 puts "router check: $drc violations"
 if {$drc > 0} {
-  flow_fail "$drc violations in the router's check of the ECO layout"
+  flow_fail "$drc violations in the router's check of the filled layout"
 }
 
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------
 
-write_verilog $eco_dir/final.v
-write_def     $eco_dir/final.def
+write_verilog $filled_dir/final.v
+write_def     $filled_dir/final.def
 save_stage $stage
