@@ -120,9 +120,10 @@ $(FILLED_DIR)/final.gds: $(FLOW_DIR)/10_1_fill.odb $(FILLED_DIR)/start_filled.gd
 # so they follow it, and the MBIST run's power and supply electromigration
 # come last. Every run and check goes on when an earlier one fails.
 SIGNOFF_CONFIG ?= signoff/fws_1_2.toml
+SIGNOFF_ARGS   ?=
 
 signoff: $(FILLED_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/fws; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fws; status=$$?; \
 	  $(MAKE) --no-print-directory own-checks CHECKS_DEF=$(FILLED_DIR)/final.def \
 	    CHECKS_NETLIST=$(FILLED_DIR)/final.v CHECKS_SIGNOFF=$(SIGNOFF_OUT)/fws \
 	    CHECKS_DIR=$(FILLED_CHECKS) || status=1; \
