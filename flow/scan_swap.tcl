@@ -51,4 +51,40 @@ if {$swapped == 0 || $plain > 0} {
   flow_fail "scan swap left $plain plain flip-flops after $swapped swaps"
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates in shift
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the clock gates that it infers low, so
+# their registers would miss every shift clock. Each such gate takes
+# scan_en, as the gates of the RTL do, and the tie cells that are left with
+# no load go.
+set gates_tied 0
+set dead_ties  {}
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SCE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_en} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+    flow_fail "clock gate [$inst getName] takes its test enable from [$net getName]"
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_en
+  if {[llength [$net getITerms]] == 1} {
+    lappend dead_ties [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+  incr gates_tied
+}
+foreach tie [lsort -unique $dead_ties] {
+  odb::dbInst_destroy $tie
+}
+puts "scan swap: $gates_tied clock gates take scan_en, [llength [lsort -unique $dead_ties]] ties removed"
+
 save_stage 4_scan
