@@ -126,6 +126,18 @@ foreach port $clock_ports {
   $root setLocation $x $y
   $root setPlacementStatus PLACED
   lappend root_buffers $port $root
+
+  # A test clock mux behind the root moves to the next row, beside the root's
+  # output. Left where the placer put it, its input took a 1.5 um jog on
+  # Metal3 at default width, round the trunks of other nets.
+  foreach iterm [[[$root findITerm X] getNet] getITerms] {
+    set mux [$iterm getInst]
+    if {[string match *_mux.u_cell [$mux getName]]} {
+      set row_step [[$mux getMaster] getHeight]
+      $mux setLocation $x [expr {$north ? $y - $row_step : $y + $row_step}]
+      $mux setPlacementStatus PLACED
+    }
+  }
 }
 detailed_placement
 connect_supplies
