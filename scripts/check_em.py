@@ -35,6 +35,7 @@ NO_CURRENT_MASTERS = ["sg13g2_fill_*"]
 # The report prints currents to four digits, so a rail row continues a pin
 # row when the two agree to this share
 SAME_CURRENT = 0.002
+NEGLIGIBLE_W = 1e-9
 
 COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
            "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
@@ -261,6 +262,7 @@ with stream:
         give_up(f"{arguments.power}: header has no instance and total_w columns")
     name_column, power_column = header.index("instance"), header.index("total_w")
     negative = []
+    negligible = []
     for line, row in enumerate(reader, start=2):
         if not row:
             continue
@@ -271,11 +273,19 @@ with stream:
         except ValueError:
             fault(f"{arguments.power}:{line}: cannot read {' '.join(row)}")
             continue
-        if watts < 0:
+        # The antenna diodes' internal power tables give a few pW below
+        # zero, which draws no supply current; anything larger is a fault
+        if watts < -NEGLIGIBLE_W:
             negative.append(row[name_column])
+        elif watts < 0:
+            negligible.append(row[name_column])
+            watts = 0.0
         own_current[row[name_column]] = watts / arguments.supply_voltage * 1e3
     if negative:
         fault(f"{arguments.power} gives negative power for {len(negative)} instances, first {negative[0]}")
+    if negligible:
+        print(f"{len(negligible)} instances under 0 W by less than {NEGLIGIBLE_W:g} W, taken as 0, "
+              f"first {negligible[0]}")
 if not own_current:
     give_up(f"{arguments.power} names no instance")
 print(f"Power of {len(own_current)} instances from {arguments.power}, at {arguments.supply_voltage} V")
@@ -495,7 +505,8 @@ for net in supply_nets:
         # terminals instead of along the rail. Such a row carries more than
         # its instances draw and goes on, directly or through more such
         # rows, along the rail with the same current. It is judged at the
-        # rail's width. Every other pin row is judged at the width of the
+        # rail's width, as is one that crosses a rail with more than its
+        # instances draw. Every other pin row is judged at the width of the
         # pin shape that holds it.
         judged_pins = []
         for layer, points, current, width in pin_rows:
@@ -515,6 +526,18 @@ for net in supply_nets:
                     for other, other_width in grid_ends.get((layer, point), []):
                         if abs(other - current) <= SAME_CURRENT * current:
                             rail = max(rail or 0.0, other_width)
+                # A row whose ends lie off a rail on either side of it, and
+                # that carries more than its instances draw, takes the rail's
+                # current across it through the terminal. Where cells along
+                # the rail add their own current no single rail row matches
+                # it, and the row takes the width of the rail that it crosses.
+                on_rail = [any(payload[1] == "grid" for _, payload in wires[name].holding(layer, [point]))
+                           for point in points]
+                if rail is None and current > own * (1.0 + SAME_CURRENT) and not any(on_rail):
+                    middle = tuple((a + b) / 2.0 for a, b in zip(*points))
+                    for _, payload in wires[name].holding(layer, [middle]):
+                        if payload[1] == "grid":
+                            rail = max(rail or 0.0, payload[0])
                 if rail is not None:
                     row[6] = rail
                     changed = True
