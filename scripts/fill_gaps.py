@@ -80,8 +80,9 @@ SIZES = [(5.0, 5.0), (5.0, 2.5), (5.0, 1.5), (2.5, 2.5), (3.0, 1.0), (1.0, 1.0)]
 METAL_SPACE = 0.42        # MFil.b, MFil.c
 WIDE_METAL = 10.0         # Mn.f
 # On Metal4 and Metal5, which carry the long routes and the clock trees,
-# the gap fill keeps 1.0 um from every route, more than the rules ask, so
-# that its coupling on them stays small; there the density has room for it.
+# the gap fill keeps 1.0 um from every route outside the south-west window,
+# more than the rules ask, so that its coupling on them stays small; there
+# the density has room for it.
 # On Metal2 and Metal3 the density needs the rules' distance.
 ROUTE_WIDTH = 1.0
 ROUTE_SPACE = {50: 1.0, 67: 1.0}
@@ -184,7 +185,9 @@ def blocked(layer, window):
     if layer in METAL:
         metal = layer_region(layer, window)
         region.insert(metal.sized(um(METAL_SPACE)))
-        if layer in ROUTE_SPACE:
+        # The south-west window, which the keep-out takes 55% of, needs the
+        # rules' distance on these layers too to reach 25% Metal4
+        if layer in ROUTE_SPACE and first is None:
             # Routes and their vias are the shapes under 1 um wide; straps,
             # the memories' pins and fill are wider
             wide_shapes = metal.sized(-um(ROUTE_WIDTH / 2)).sized(um(ROUTE_WIDTH / 2)) & metal
