@@ -278,7 +278,7 @@ None of them is kept in the repository.
 View                                   Content
 =====================================  =====================================================================
 ``fws_top.gds``                        the block merged with the kit's cells and the 14 macros, with the
-                                       kit's fill (release 1.1)
+                                       kit's fill
 ``fws_top.lef``                        abstract: outline, pins with their layers, supply taps, and
                                        obstructions on every layer from Metal1 to TopMetal2 over the
                                        outline, with the fuse keep-out left free of every shape
@@ -313,34 +313,39 @@ IR and EM reports  static drop and grid current at the peak workload    dynamic 
                    taps
 =================  ===================================================  ==================================================
 
-Release 1.1 is delivered filled, in the block's top cell, on Activ,
-GatPoly and Metal1 to TopMetal2, with no fill in the fuse keep-out and none
-over the memories on Activ, GatPoly and Metal1 to Metal4. The fill is the
-kit's own fill scripts' with the project's fill of the gaps that they leave,
-made to the kit's fill rules; the south-west window is filled by the latter
-first. On Metal4 and Metal5 the gap fill keeps 1.0 um from every route. The
-metal fill is also held in the block's database, so its DEF carries it as
-fill. The top must not fill the block's area again.
+The block is delivered filled, in its top cell, on Activ, GatPoly and
+Metal1 to TopMetal2, with no fill in the fuse keep-out and none over the
+memories on Activ, GatPoly and Metal1 to Metal4. The fill is the kit's own
+fill scripts' with the project's fill of the gaps that they leave, made to
+the kit's fill rules; the south-west window is filled by the latter first,
+at the rules' distance from every route. Elsewhere on Metal4 and Metal5 the
+gap fill keeps 1.0 um from every route. The metal fill is also held in the
+block's database, so its DEF carries it as fill. The top must not fill the
+block's area again.
 
 The rows' filler sites hold the kit's decap cells (``sg13g2_decap_4``,
-256,394 of them, with fill cells in the sites under four wide), except in
-the south-west 800 um window, whose rows keep fill cells. The decap cells
-sit between VDD and VSS and add to the block's supply decoupling; they
-appear in the supply netlist and carry no signal.
+266,145 of them in release 1.2, with fill cells in the sites under four
+wide), except in the south-west 800 um window, whose rows keep fill cells.
+The decap cells sit between VDD and VSS and add to the block's supply
+decoupling; they appear in the supply netlist and carry no signal.
 
-With this fill every metal density rule of the kit passes (global 38.2% to
-45.2% on Metal1 to Metal5, and no window of 800 um under 25%), and so does
-the global Activ rule (35.98% against 35%). One Activ window does not: the
-south-west one at the die's corner, at 12.70% against 25%, since the
-keep-out takes 54.8% of it. The chip's fuse bank in the keep-out, or the
-chip's own fill there, must make up the Activ density of that window.
+With this fill every metal density rule of the kit passes (global 38.5% to 45.4% on
+Metal1 to Metal5, and no window of 800 um under 25%), and so does the global
+Activ rule (36.03% against 35%). One Activ window does not: the south-west
+one at the die's corner, at 13.19% against 25% (84,407 of 640,000 um2),
+since the keep-out takes 54.8% of it. For that window to meet the kit's
+25% in the chip, the keep-out's contents (the fuse bank and the chip's fill
+there) must hold at least 75,593 um2 of Activ, 21.6% of the keep-out's
+350,464 um2.
 
 The sign-off extraction does not count the fill, so the block's timing
 figures are those without it. By an upper-bound estimate (fill taken as
 grounded, at the extraction rules' figure for its distance, each stage's
-delay scaled with its load), the fill takes at most 86 ps of the worst
-setup path's +0.466 ns, leaves each of the 25 worst setup paths +0.380 ns or
-more, and takes at most 1.6 ps of the worst hold path's +0.079 ns.
+delay scaled with its load), made on release 1.2 before the south-west
+window's fill moved to the rules' distance, the fill takes at most 61 ps of
+the worst setup path's +0.896 ns, leaves each of the 25 worst setup paths
++0.835 ns or more, and takes at most 7.4 ps of the worst hold path's
++0.051 ns.
 
 10 Models and estimates
 =======================
@@ -360,11 +365,12 @@ glitch power is left out and these figures are estimates. The macros enter
 the IR analysis as currents at their supply pins, and their internal grid is
 not analyzed. The electromigration check judges the block's grid and each
 cell's and macro's own current through the narrowest shape of its supply
-pins (worst 73.7% of the derated limit, a 16x clock buffer). The solver's
-current report routes a row rail's current through the pin nodes of the
-cells along it, which read up to 121.5% at a stub's width in release 1.0;
-that current flows in the 0.44 um rail, where it reads 72.3% in release 1.1
-(the tables above).
+pins (worst 59.1% of the derated limit in release 1.2). The solver's
+current report routes a rail's current through the pin nodes of the cells
+along it. Such a row is judged at the 0.44 um rail's width where its current
+goes on along the rail or crosses the rail between two rail nodes (worst
+72.8% in release 1.2, 128.2% at the pin's width), and at the pin's width
+otherwise (the tables above).
 
 11 Netlist verification
 =======================

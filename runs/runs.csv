@@ -24,3 +24,14 @@ eco_1.1,c68a453,10_eco,0.466,0.000,0.079,0,0,2764750,kit metal fill in the datab
 eco_1.1_run2,73a4a47,final,0.466,0.000,0.079,0,0,2764750,fill in three steps (1256737 metal boxes in the database); router check 0; LVS clean with fill; every metal density rule passes; drc fails the kit's off-grid rules on every filler layer (gap fill off the 5 nm grid at tile edges) and the two open Activ density rules
 eco_1.1_run3,9d57bbb,final,0.466,0.000,0.079,0,0,2764750,fill in three steps on the 5 nm grid (1256744 metal boxes in the database); router check 0; SIGNOFF OPEN with drc open on the two Activ density rules alone; every metal density rule passes; LVS clean; every own check passes; make handoff passes
 eco_1.1_run4,c62942c,final,0.466,0.000,0.079,0,0,2764750,decap cells in the filler sites outside the south-west window (256394 sg13g2_decap_4); Activ 35.98% global; router check 0; LVS clean; SIGNOFF OPEN with drc open on the south-west Activ window alone (12.70%); own checks pass; first sign-off stopped by the machine running out of memory and made again
+r12_gating,bd751a4,8_route,0.784,0.000,0.082,0,0,2728940,working copy: synthesis with clock gates (538 inferred) on the 1.0 flow; 40720 placed instances; sign-off power 49.56 mW (power check alone)
+r12_ties,bd751a4,8_route,0.803,0.000,0.071,0,0,2725601,working copy: ties shared 8 a tie and held (1744 to 232); 39592 instances
+r12_no_placer_repair,bd751a4,8_route,0.886,0.000,0.100,0,0,2729827,working copy: timing-driven placement without its own repair; later repair added as much (4232 load buffers) and 1473 hold buffers; rejected
+r12_read_data,bd751a4,8_route,0.662,0.000,0.061,0,0,2723874,working copy: the 864 macro read-data nets held unbuffered after their capture registers moved to the pins; 39444 instances
+r12_fitted_wires,bd751a4,8_1_global,-0.223,-0.223,0.100,0,,,working copy: estimates fitted per layer to the sign-off extraction; global route read -0.223 on the crossbar read path (1912 um routed for 479 um apart) and stopped at the stage gate; rejected
+r12_scaled_wires,bd751a4,8_route,0.648,0.000,0.103,0,0,2731629,working copy: platform estimates and extraction at the slow corner (capacitance x 1.12) with the technology's via resistances; 40519 instances
+r12_margins,bd751a4,8_route,0.621,0.000,0.060,0,0,2734514,working copy: repair slew and load margins 10% to 0 and hold margin 0.10 to 0.05 before routing; area within run-to-run spread
+r12_gate_buffers,bd751a4,8_route,0.650,0.000,0.065,0,0,2722802,working copy: 37 gate-driven buffers taken out behind clock gates (sinks within 40 um); 39193 instances
+r12_high_effort,bd751a4,8_route,0.650,0.000,0.095,0,0,2733385,working copy: synthesis at high effort (logic 182685 um2 against 187876) with route hold margin 0.05; 1619 hold buffers, 458 of them from one end at +0.050
+r12_route_hold,dcbb249,8_route,0.828,0.000,0.050,0,0,2729813,route hold margin 0.02: 143 hold buffers at routing; sign-off (partial) setup +0.901 hold +0.038 power 51.69 mW; own scan shift simulation fails (clock gates' test enable tied low)
+r12_final,dd56907,8_route,0.826,0.000,0.071,0,0,2721996,clock gates take scan_en, test clock muxes beside their roots; router check 0; scan shift passes; 39007 instances; 52.3% utilization

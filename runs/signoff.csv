@@ -15,6 +15,22 @@ fws,setup_slack_ns,0.466085
 fws,synth_cells,35739
 fws,timed_endpoints,79257
 fws,wire_length_um,4.00305e+06
+fws-1.2,bench_ingress_mbps,960.04
+fws-1.2,bench_mbist_end_ns,393043
+fws-1.2,bench_mbist_start_ns,120207
+fws-1.2,cell_area_um2,779067
+fws-1.2,core_area_um2,5.56057e+06
+fws-1.2,die_area_um2,5.6454e+06
+fws-1.2,excepted_endpoints,720
+fws-1.2,exceptions,20
+fws-1.2,hold_slack_ns,0.051457
+fws-1.2,max_delays_ns,8.333
+fws-1.2,period_ns,8.333
+fws-1.2,power_mw,50.7775
+fws-1.2,setup_slack_ns,0.895751
+fws-1.2,synth_cells,28588
+fws-1.2,timed_endpoints,81241
+fws-1.2,wire_length_um,3.82377e+06
 fws-eco,bench_ingress_mbps,960.04
 fws-eco,bench_mbist_end_ns,393043
 fws-eco,bench_mbist_start_ns,120207
