@@ -56,11 +56,12 @@ for report in args.signoff:
     layouts = {path: value for path, value in inputs.items() if path.endswith(".def")}
     if not layouts:
         fault(f"{report} records no layout")
-    # An ECO's run also reads the layout it started from, which its frozen
-    # check compares with: a DEF in a start folder is that, and is not the
-    # layout that the run judged
+    # A run with a frozen check also reads the layout it is held to: a DEF
+    # in a start folder, or a frame committed under signoff/, is that, and
+    # is not the layout that the run judged
     judged = {path: value for path, value in layouts.items()
-              if os.path.basename(os.path.dirname(path)) != "start"}
+              if os.path.basename(os.path.dirname(path)) != "start"
+              and not path.startswith("signoff/")}
     if layouts and not judged:
         fault(f"{report} records only start layouts: {' '.join(layouts)}")
     for path, value in judged.items():
