@@ -685,6 +685,10 @@ in the registers' clock pins.
   supply EM check, whose pin row crossing a rail read 128.2% at a pin's
   width. The run of
   commit 7a7e5d6 followed.
+* ``make handoff`` on that layout first stopped at its index, which took
+  the frozen check's frame for the layout that the sign-off run judged.
+  With the index corrected (commit a1f7f08) it built the 32 views, and the
+  keep-out and constraint tests of every mode and corner passed.
 * The trunk spacing check now holds trunk shapes within 1.0 um of the
   trunk's own cell pins, the router's pin access, to the layer's spacing,
   as the width check allows for them. On release 1.2 two such gaps read
