@@ -217,7 +217,11 @@ while waiting or running:
         if os.path.exists(result):
             os.remove(result)
         log = open(os.path.join(args.work, name + ".log"), "w")
-        process = subprocess.Popen(command(source, result, skipped), env=environment,
+        # The kit's cell library writes and then deletes one file of a fixed
+        # name in the temporary folder, which jobs side by side raced for
+        scratch = os.path.join(os.path.abspath(args.work), name + ".tmp")
+        os.makedirs(scratch, exist_ok=True)
+        process = subprocess.Popen(command(source, result, skipped), env=dict(environment, TMPDIR=scratch),
                                    stdout=log, stderr=subprocess.STDOUT)
         running.append((name, result, part, process, log, time.time()))
     time.sleep(1)
