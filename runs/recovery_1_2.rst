@@ -697,7 +697,9 @@ in the registers' clock pins.
 * The supply EM check judges a pin row that crosses a rail, with more
   current than its instances draw, at the rail's width. On release 1.2 one
   such row carried 89.7 uA at a buffer beside a via column (72.8% at the
-  rail's width, 128.2% at the pin's).
+  rail's width, 128.2% at the pin's). Neither this rule nor the trunk
+  checks' pin access has a bad-input case of its own; every earlier bad
+  case of both checks still fails.
 * The fill's timing cost on release 1.2 was estimated by
   ``scripts/fill_cap.py`` on the first clean clone's layout (fill before
   the south-west change): at most 61 ps on the worst setup path (+0.896 ns),
