@@ -119,7 +119,7 @@ $(FILLED_DIR)/final.gds: $(FLOW_DIR)/10_1_fill.odb $(FILLED_DIR)/start_filled.gd
 # The project's own checks read the sign-off run's currents and parasitics,
 # so they follow it, and the MBIST run's power and supply electromigration
 # come last. Every run and check goes on when an earlier one fails.
-SIGNOFF_CONFIG ?= signoff/fws_1_2.toml
+SIGNOFF_CONFIG ?= signoff/fws_1_3.toml
 SIGNOFF_ARGS   ?=
 
 signoff: $(FILLED_DIR)/final.gds

@@ -11,9 +11,9 @@
 # ----------------------------------------------------------------------------
 
 # Handshake and held bus from the APB slave into the register file
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Handshake and held bus from the register file back to the APB slave
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Asynchronous clocks, the bound above holds the path
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Asynchronous clocks, the bound above holds the path
@@ -24,9 +24,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # ----------------------------------------------------------------------------
 
 # Start toggle from the TAP into the MBIST controller
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # Quasi-static MBIST status and core ready into the TAP
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # Asynchronous clocks, the bound above holds the path
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # Asynchronous clocks, the bound above holds the path

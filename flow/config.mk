@@ -13,6 +13,10 @@ export FLOW_CONSTRAINTS ?= constraints
 export FLOW_MODES       ?= func shift mbist
 export FLOW_THREADS  ?= 8
 
+# Core clock period in ns, read by the constraints: 7.142 (140 MHz) for the
+# faster grade that this flow builds; 8.333 (120 MHz) is the base grade
+export FWS_CLK_PERIOD ?= 7.142
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -73,7 +77,7 @@ export UTILIZATION_OFFSET   ?= 1.4
 # Settings that key each stage
 # ----------------------------------------------------------------------------
 
-COMMON_SETTINGS     = FLOW_CONSTRAINTS FLOW_MODES SIGNAL_LAYERS
+COMMON_SETTINGS     = FLOW_CONSTRAINTS FLOW_MODES SIGNAL_LAYERS FWS_CLK_PERIOD
 floorplan_settings  = DIE_AREA CORE_AREA FUSE_KEEPOUT
 scan_settings       = SCAN_CHAINS SYNC_FIRST_STAGE
 tree_settings       = TRUNK_RULE
