@@ -35,7 +35,7 @@ SYNTH_KEYED := $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl \
 # touched file does not start a new synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ gatesyn --version; sha256sum $(SYNTH_KEYED); } > $@.new
+	@{ gatesyn --version; echo FWS_CLK_PERIOD=$(FWS_CLK_PERIOD); sha256sum $(SYNTH_KEYED); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/fws_top.v: $(SYNTH_DIR)/inputs.sha256
