@@ -29,6 +29,68 @@ repair_routed_timing -hold_margin 0.02 \
   -extract_args [list -ext_model_file $extraction_rules]
 connect_supplies
 
+# ----------------------------------------------------------------------------
+# Trunk spacing at pin access
+# ----------------------------------------------------------------------------
+
+# The router draws its way into a pin at the default rule, so a neighbour
+# may pass a trunk's access piece at the layer's own spacing, under the
+# trunk rule's twice that. The trunk spacing measure runs on the routed
+# layout; each neighbour that it names gets a rule of doubled spacing on
+# Metal4 and Metal5 and is routed again, so it keeps clear of the trunk's
+# access as of every other trunk shape.
+proc trunk_spacing_shortfalls {def} {
+  global flow_scripts
+  set check [file join [file dirname $flow_scripts] scripts check_clocks.tcl]
+  catch {exec env CLOCK_SPACING=1 CLOCK_DEF=$def openroad -no_splash -exit -threads 2 $check 2>@1} output
+  if {![regexp -line {^check_clocks (PASS|FAIL)} $output]} {
+    flow_fail "the trunk spacing measure gave no result: [lindex [split $output \n] end]"
+  }
+  set nets {}
+  foreach {- kind name} [regexp -all -inline -line {^FAIL: trunk \S+ on \S+ at [^:]*: (net|VDD|VSS|fill)\s*(\S*)} $output] {
+    if {$kind ne "net"} {
+      flow_fail "a $kind shape lies within the trunk rule's spacing: [lindex [regexp -inline -line {^FAIL: .*} $output] 0]"
+    }
+    lappend nets [string map {\\ {}} $name]
+  }
+  if {[regexp -line {^check_clocks FAIL} $output] && [llength $nets] == 0} {
+    flow_fail "trunk spacing measure: [lindex [regexp -inline -line {^check_clocks FAIL.*} $output] 0]"
+  }
+  return [lsort -unique $nets]
+}
+
+create_ndr -name trunk_neighbour -spacing {Metal4 *2 Metal5 *2}
+set spacing_round 0
+while {1} {
+  write_def $report_dir/$stage.spacing.def
+  set neighbours [trunk_spacing_shortfalls $report_dir/$stage.spacing.def]
+  puts "trunk spacing: [llength $neighbours] neighbours under twice the minimum spacing [join $neighbours {, }]"
+  if {[llength $neighbours] == 0} {
+    break
+  }
+  if {[incr spacing_round] > 3} {
+    flow_fail "neighbours of the clock trunks stay under twice the minimum spacing after 3 rounds"
+  }
+  global_route -start_incremental
+  foreach name $neighbours {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      flow_fail "the trunk spacing measure names net $name, which the design lacks"
+    }
+    assign_ndr -ndr trunk_neighbour -net $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -output_drc           $report_dir/$stage.spacing_drc.rpt \
+    -bottom_routing_layer Metal2 \
+    -top_routing_layer    $::env(TOP_SIGNAL_LAYER) \
+    -droute_time_limit    1800
+}
+file delete $report_dir/$stage.spacing.def
+
 set antennas [check_antennas -report_file $report_dir/$stage.antenna.rpt]
 puts "antenna violations: $antennas"
 if {$antennas > 0} {
