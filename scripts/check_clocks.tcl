@@ -387,11 +387,7 @@ proc neighbour {layer x1 y1 x2 y2 owner kind label} {
         if {$closer} {
           set ::near($key) [list $distance [expr {($gx1 + $gx2) / 2.0}] [expr {($gy1 + $gy2) / 2.0}] $kind]
         }
-        if {$distance < $limit && [lindex $::access_shape $index]
-            && $distance >= $limit / $::trunk_factor} {
-          incr ::access_places
-          set ::access_nearest [expr {min($::access_nearest, $distance)}]
-        } elseif {$distance < $limit} {
+        if {$distance < $limit} {
           shortfall $key $kind $distance $gx1 $gy1 $gx2 $gy2
         }
       }
@@ -476,37 +472,10 @@ proc measure_trunk_spacing {} {
     }
   }
 
-  # The router reaches a cell pin at the default rule, as the width check
-  # allows for: trunk shapes within the pin access length of one of their
-  # net's cell pins are held to the layer's own spacing
-  set reach [expr {round($::pin_access_um * $dbu)}]
-  set pin_boxes {}
-  foreach trunk_port $trunk_ports {
-    foreach net [trunk_nets $trunk_port] {
-      foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        dict lappend pin_boxes [$net getName] [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-      }
-    }
-  }
-  set ::access_shape {}
-  foreach shape $::trunk_shapes {
-    lassign $shape name - x1 y1 x2 y2
-    set access 0
-    if {[dict exists $pin_boxes $name]} {
-      foreach box [dict get $pin_boxes $name] {
-        lassign $box bx1 by1 bx2 by2
-        if {$bx1 <= $x1 && $x2 <= $bx2 && $by1 <= $y1 && $y2 <= $by2} {
-          set access 1
-          break
-        }
-      }
-    }
-    lappend ::access_shape $access
-  }
-  set ::access_places 0
-  set ::access_nearest inf
+  # The specification's trunk rule names no exemption at pins: a trunk
+  # shape at a pin's access is held to twice the minimum spacing like the
+  # rest of the trunk (the width check alone allows the router's first,
+  # narrow segment at a pin)
   set index 0
   foreach shape $::trunk_shapes {
     lassign $shape - layer x1 y1 x2 y2
@@ -719,9 +688,7 @@ proc measure_trunk_spacing {} {
     }
     exit 1
   }
-  set access_text [expr {$::access_places == 0 ? "" : [format ", %d pin-access gaps at the layer's own spacing, nearest %s um" \
-    $::access_places [um $::access_nearest]]}]
-  puts "check_clocks PASS: $run, $nearest_text, none under twice the minimum spacing ([join $limit_text {, }])$access_text"
+  puts "check_clocks PASS: $run, $nearest_text, none under twice the minimum spacing ([join $limit_text {, }])"
   exit 0
 }
 
