@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import csv
 import fnmatch
 import glob
@@ -35,6 +36,15 @@ NO_CURRENT_MASTERS = ["sg13g2_fill_*"]
 # The report prints currents to four digits, so a rail row continues a pin
 # row when the two agree to this share
 SAME_CURRENT = 0.002
+
+# A pin row that crosses a rail takes the rail's width only where a row of
+# that rail, within this distance of the crossing, carries its excess. The
+# solver sends a rail's current through the terminals of the cells along
+# it, so rail rows beside a crossing can carry almost nothing while the
+# same current runs a few um away (release 1.2: 73 uA across a decap cell
+# and the cell above it, 76 uA on the rail 3.5 um west, and no rail row
+# over 5.2 uA along the 18 um of rail east of that).
+RAIL_REACH = 20.0
 NEGLIGIBLE_W = 1e-9
 
 COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
@@ -515,7 +525,27 @@ for net in supply_nets:
                              for _, payload in wires[name].holding(layer, [point]) if payload[1] == "pin"})
             own = max((own_current.get(owner, 0.0) for owner in owners), default=0.0) * PEAK_MARGIN
             judged_pins.append([layer, points, current, width, owners, own, None])
+        # Rail rows by rail, sorted along it, for the crossing rule: spans
+        # are short, so those that reach a point start within the longest
+        # span and the reach before it
+        rail_spans = {}
+
+        def rail_current_near(layer, box, point):
+            key = (layer, box)
+            if key not in rail_spans:
+                spans = sorted(side_by_side.get(key, []))
+                longest = max((end - start for start, end, _ in spans), default=0.0)
+                rail_spans[key] = ([start for start, _, _ in spans], spans, longest)
+            starts, spans, longest = rail_spans[key]
+            along = point[0] if box[2] - box[0] >= box[3] - box[1] else point[1]
+            first = bisect.bisect_left(starts, along - RAIL_REACH - longest)
+            last = bisect.bisect_right(starts, along + RAIL_REACH)
+            return max((current for start, end, current in spans[first:last]
+                        if start - RAIL_REACH <= along <= end + RAIL_REACH), default=0.0)
+
         changed = True
+        not_rails = set()
+        crossed = {}
         while changed:
             changed = False
             for row in judged_pins:
@@ -533,11 +563,27 @@ for net in supply_nets:
                 # it, and the row takes the width of the rail that it crosses.
                 on_rail = [any(payload[1] == "grid" for _, payload in wires[name].holding(layer, [point]))
                            for point in points]
+                # The excess must be the rail's: a rail row of that rail
+                # within RAIL_REACH of the crossing carries at least the
+                # row's current beyond its instances' own. A row whose
+                # excess no rail row carries is judged at the pin's width.
+                # The rails that a row crosses do not change from one pass
+                # to the next, so each row is measured once
                 if rail is None and current > own * (1.0 + SAME_CURRENT) and not any(on_rail):
-                    middle = tuple((a + b) / 2.0 for a, b in zip(*points))
-                    for _, payload in wires[name].holding(layer, [middle]):
-                        if payload[1] == "grid":
-                            rail = max(rail or 0.0, payload[0])
+                    if id(row) not in crossed:
+                        crossed[id(row)] = None
+                        middle = tuple((a + b) / 2.0 for a, b in zip(*points))
+                        excess = current - own
+                        for box, payload in wires[name].holding(layer, [middle]):
+                            if payload[1] != "grid":
+                                continue
+                            carried = rail_current_near(layer, box, middle)
+                            if carried >= excess * (1.0 - SAME_CURRENT):
+                                crossed[id(row)] = max(crossed[id(row)] or 0.0, payload[0])
+                            else:
+                                not_rails.add(id(row))
+                    if crossed[id(row)] is not None:
+                        rail = max(rail or 0.0, crossed[id(row)])
                 if rail is not None:
                     row[6] = rail
                     changed = True
@@ -581,7 +627,9 @@ for net in supply_nets:
                   f"{name} {'/'.join(sorted(record['names']))} at ({(x0 + x1) / 2:.2f}, {(y0 + y1) / 2:.2f})")
         print(f"{name}: {segments} rows from {path}, {len(used_vias)} via arrays, "
               f"{nearby} via rows placed by the nearest array, "
-              f"{len(pin_rows)} rows on cell and macro pins, {through_rail} of them carrying a rail's current")
+              f"{len(pin_rows)} rows on cell and macro pins, {through_rail} of them carrying a rail's current, "
+              f"{sum(1 for row in judged_pins if id(row) in not_rails and row[6] is None)} crossings of a rail "
+              f"whose rows do not carry the excess")
 
 # ----------------------------------------------------------------------------
 # Supply pins of cells and macros
