@@ -118,12 +118,12 @@ SPACING_CASE  = env CLOCK_SPACING=1 CLOCK_DEF=$(1) CLOCK_TRUNK_PORTS=clk $(CHECK
 
 SELFTEST_CASES := selftest-em-good selftest-em-over selftest-em-parallel selftest-em-unplaced \
                   selftest-em-missing selftest-em-header selftest-em-pin-power selftest-em-pin-missing \
-                  selftest-em-pin-row \
+                  selftest-em-pin-row selftest-em-pin-cross \
                   selftest-taps-good selftest-taps-narrow selftest-taps-keepout selftest-taps-count \
                   selftest-clocks-good selftest-clocks-trunk selftest-clocks-repeater \
                   selftest-clocks-slew selftest-clocks-lead \
                   selftest-clocks-spacing-good selftest-clocks-spacing-wire selftest-clocks-spacing-patch \
-                  selftest-clocks-spacing-strap selftest-clocks-spacing-fill
+                  selftest-clocks-spacing-strap selftest-clocks-spacing-fill selftest-clocks-spacing-access
 
 .PHONY: $(SELFTEST_CASES)
 
@@ -209,6 +209,20 @@ selftest-em-pin-row:
 	$(call selftest,$@,fail,1 solver rows on Metal1 pins over the derated limit$(comma) worst 109.9%,\
 	  $(call EM_CASE,$(SELFTEST_DIR)/em_pin_row))
 
+# A pin row that crosses the rail between the stubs of two cells, one in
+# each row, with more current than the rail's rows beside it carry: the
+# excess is not the rail's, so the row is judged at the stub's width
+# (at the rail's width it would pass)
+selftest-em-pin-cross:
+	@mkdir -p $(SELFTEST_DIR)/em_pin_cross/ir
+	@cp $(CHECK_CASES)/ir/VSS.current.csv $(SELFTEST_DIR)/em_pin_cross/ir/
+	$(call bad_copy,$(CHECK_CASES)/grid.def,$(SELFTEST_DIR)/em_pin_cross/grid.def,s/^COMPONENTS 3 ;/COMPONENTS 4 ;/;s/^\(    - drive_buffer sg13g2_buf_1 .*\)$$/\1\n    - upper_buffer sg13g2_buf_1 + PLACED ( 200000 150000 ) FS ;/;s/( drive_buffer VDD )/( drive_buffer VDD ) ( upper_buffer VDD )/;s/( drive_buffer VSS )/( drive_buffer VSS ) ( upper_buffer VSS )/)
+	$(call bad_copy,$(CHECK_CASES)/power.tsv,$(SELFTEST_DIR)/em_pin_cross/power.tsv,$$aupper_buffer\tsg13g2_buf_1\t4.0e-06\t2.0e-06\t1.0e-10\t6.0e-06)
+	$(call bad_copy,$(CHECK_CASES)/ir/VDD.current.csv,$(SELFTEST_DIR)/em_pin_cross/ir/VDD.current.csv,$$aMetal1$(comma)200.9000$(comma)149.6650$(comma)Metal1$(comma)200.9000$(comma)150.5000$(comma)9.600e-05)
+	$(call selftest,$@,fail,1 solver rows on Metal1 pins over the derated limit$(comma) worst 13,\
+	  $(CHECKS_PYTHON) scripts/check_em.py $(SELFTEST_DIR)/em_pin_cross/grid.def $(SELFTEST_DIR)/em_pin_cross/ir \
+	    --power $(SELFTEST_DIR)/em_pin_cross/power.tsv)
+
 selftest-taps-good:
 	$(call selftest,$@,pass,check_taps PASS,$(CHECKS_PYTHON) scripts/check_taps.py $(CHECK_CASES)/grid.def)
 
@@ -280,3 +294,10 @@ selftest-clocks-spacing-fill:
 	$(call bad_copy,$(CHECK_CASES)/clock_spacing.def,$(SELFTEST_DIR)/clock_spacing_fill.def,s/RECT ( 505000 12620 ) ( 506000 13620 )/RECT ( 505000 12500 ) ( 506000 13500 )/)
 	$(call selftest,$@,fail,trunk clk on Metal5 at .*: fill at 0.300 um,\
 	  $(call SPACING_CASE,$(SELFTEST_DIR)/clock_spacing_fill.def))
+
+# A neighbour at 0.33 um of the router's narrow access piece at the pin of
+# the trunk's first buffer: the trunk rule names no exemption at pins
+selftest-clocks-spacing-access:
+	$(call bad_copy,$(CHECK_CASES)/clock_spacing.def,$(SELFTEST_DIR)/clock_spacing_access.def,s/NEW Metal4 ( 521000 12000 ) ( 521000 20800 )/NEW Metal4 ( 521000 12000 ) ( 521000 19600 ) NEW Metal4 TAPER ( 521000 19600 ) ( 521000 20800 )/;s/( u_out A ) + USE SIGNAL ;/( u_out A ) + USE SIGNAL + ROUTED Metal4 ( 520500 21375 ) ( 521500 21375 ) ;/)
+	$(call selftest,$@,fail,trunk clk on Metal4 at .*: net q2 at 0.330 um,\
+	  $(call SPACING_CASE,$(SELFTEST_DIR)/clock_spacing_access.def))
