@@ -70,6 +70,35 @@ with open(tech_lef) as stream:
 # Worst path of each report
 # ----------------------------------------------------------------------------
 
+# A stage's delay is scaled with its load, which bounds a cell's added
+# delay. A macro's clock to output is mostly its own access time (6.4 ns of
+# 6.6 ns at slow), so for a macro stage the bound is the steepest slope of
+# its output delay tables against load, in ns/pF (ps/fF), times the added
+# load.
+MACRO_LIBS = {cell: os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.ref/sg13g2_sram/lib",
+                                 f"{cell}_slow_1p08V_125C.lib")
+              for cell in ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist")}
+macro_slope = {}
+for cell, path in MACRO_LIBS.items():
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"no Liberty of {cell}: {error}")
+    steepest = 0.0
+    for loads, values in re.findall(
+            r"cell_(?:rise|fall)\(\w+\) \{\s*index_1\(\"[^\"]*\"\);\s*index_2\(\"([^\"]*)\"\);\s*values \(([^;]*)\);",
+            text):
+        load = [float(value) for value in loads.split(",")]
+        for row in re.findall(r"\"([^\"]*)\"", values):
+            delay = [float(value) for value in row.split(",")]
+            if len(delay) != len(load):
+                fail(f"a delay table of {cell} has {len(delay)} values for {len(load)} loads")
+            steepest = max(steepest, max((delay[i + 1] - delay[i]) / (load[i + 1] - load[i])
+                                         for i in range(len(load) - 1)))
+    if steepest <= 0.0:
+        fail(f"no output delay table read from {path}")
+    macro_slope[cell] = steepest
+
 STAGE = re.compile(r"^\s+(\d+)\s+([\d.]+)\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[\^v]\s+(\S+)(?:\s+\((\S+)\))?\s*$")
 WIRE = re.compile(r"^\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[\^v]\s+\S+ \(\S+\)\s*$")
 paths = []
@@ -101,7 +130,7 @@ for report in reports:
                 fanout, cap, delay, pin, cell = match.groups()
                 instance, _, pin_name = pin.rpartition("/")
                 key = ("PIN", pin) if cell == "in" else (instance, pin_name)
-                stages.append([section, key, float(cap), float(delay)])
+                stages.append([section, key, float(cap), float(delay), cell or ""])
             # The wire delay to the next pin grows with the net's load as well
             wire = WIRE.match(line)
             if wire and stages and not match:
@@ -241,13 +270,16 @@ for report, kind, slack, start, stages, worst in paths:
           f"{'net fF':>8s} {'delay ns':>9s} {'bound ps':>9s}  faced/wire um by layer")
     totals = {}
     bounds = []
-    for section, key, cap, delay in stages:
+    for section, key, cap, delay, cell in stages:
         name = net_of[key]
         lengths = measured[name]
         wire = sum(total for total, beside, extra in lengths.values())
         faced = sum(beside for total, beside, extra in lengths.values())
         added = sum(extra for total, beside, extra in lengths.values())
-        bound = delay * added / cap * 1000.0 if cap > 0 else 0.0
+        if cell in macro_slope:
+            bound = macro_slope[cell] * added
+        else:
+            bound = delay * added / cap * 1000.0 if cap > 0 else 0.0
         bounds.append(bound)
         totals.setdefault(section, [0.0, 0.0])
         totals[section][0] += added
@@ -261,8 +293,8 @@ for report, kind, slack, start, stages, worst in paths:
     # Setup loses at most what the launch clock and data gain, hold at most
     # what the capture clock gains. Nets on both clock paths are left out,
     # since pessimism removal cancels what they add to either.
-    common = ({key for section, key, cap, delay in stages if section == "launch clock"} &
-              {key for section, key, cap, delay in stages if section == "capture clock"})
+    common = ({stage[1] for stage in stages if stage[0] == "launch clock"} &
+              {stage[1] for stage in stages if stage[0] == "capture clock"})
     losing = ("launch clock", "data") if kind == "max" else ("capture clock",)
     loss = sum(bounds[index] for index, stage in enumerate(stages)
                if stage[0] in losing and stage[1] not in common)
