@@ -22,7 +22,7 @@ gds   = "$layout/final.gds"
 # The window is the BIST run itself, from the accepted start to the last
 # status poll that read BUSY
 [power]
-workload = "test=mbist +period_ns=7.142"
+workload = "test=mbist,period_ns=7.142"
 mode     = "mbist"
 from_ns  = "mbist_start_ns"
 to_ns    = "mbist_end_ns"
