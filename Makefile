@@ -172,7 +172,7 @@ check-floorplan: $(CHECK_DEF)
 	  $(PYTHON_OR) scripts/check_floorplan.py $(CHECK_DEF)
 
 early: $(FLOW_DIR)/6_1_global.odb
-	signoff run signoff/fws.toml --early $(FLOW_DIR)/6_1_global.def \
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_1_global.def \
 	  --out $(SIGNOFF_OUT)/early
 
 # ----------------------------------------------------------------------------

@@ -14,8 +14,10 @@ ci: ci-function ci-units ci-layout
 # Function: lock, design description, testbench, coverage and mutants
 # ----------------------------------------------------------------------------
 
+# The configuration of the current release, whose design file sets the
+# bench's clock period
 ci-function:
-	signoff run signoff/fws.toml --only lock,design,bench,coverage,mutants \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_JOBS) --out $(CI_OUT)/function
 
 # ----------------------------------------------------------------------------
