@@ -23,6 +23,33 @@ generated again whenever the layout changes.
    :start-after: .. sources-start
    :end-before: .. sources-end
 
+The block comes in two grades with the same outline, keep-out, ports, pin
+shapes and pin order, so the chip's floorplan takes either: release 1.2 at
+120 MHz and release 1.3 at 140 MHz. The generated tables of these notes
+are those of release 1.3. The two grades' main figures are listed below
+(release 1.2 from the clean clone of commit 7a7e5d6, release 1.3 from the
+run named above).
+
+==========================================  ====================  ====================
+Figure                                      1.2 (120 MHz)         1.3 (140 MHz)
+==========================================  ====================  ====================
+``clk`` period in func and mbist            8.333 ns              7.142 ns
+Write-back throughput                       960.04 MB/s           1,120.13 MB/s
+Setup slack, slow corner, every mode        +0.896 ns             +0.444 ns
+Hold slack, every corner and mode           +0.051 ns             +0.018 ns
+Scan shift setup (25 MHz)                   +4.56 ns              +4.44 ns
+Power of the full flush, typical            50.78 mW              59.19 mW
+Power of the MBIST run                      32.57 mW              38.07 mW
+Static IR drop at peak power                0.508%                0.539%
+Supply EM, grid and pins (flush)            77.5%, 59.1%          67.9%, 88.1%
+Supply EM, MBIST run                        57.3%                 54.2%
+Mean ``clk`` arrival at the registers,      2.161 ns              2.825 ns
+slow
+Standard cell area                          779,067 um2           781,194 um2
+Placed instances, fill and decap left out   39,007                39,015
+Activ in the south-west window              13.19%                13.04%
+==========================================  ====================  ====================
+
 2 Outline and keep-out
 ======================
 
@@ -62,7 +89,8 @@ other, and every crossing between them is synchronized inside the block.
 =========  ===============  =========================================================
 Pin        Frequency        Requirement
 =========  ===============  =========================================================
-``clk``    120 MHz          jitter within the uncertainty below, 25 MHz in scan shift
+``clk``    120 MHz; 140     jitter within the uncertainty below, 25 MHz in scan shift
+           MHz in 1.3
 ``pclk``   50 MHz           jitter within the uncertainty below
 ``tck``    20 MHz           jitter within the uncertainty below, falling edge at half
                             the period
@@ -250,7 +278,7 @@ register.
 
 Memory BIST runs March C- over all 14 macros. A run is accepted only with
 the core idle, holds the write-back port not ready for its 33,547 cycles
-(0.28 ms at 120 MHz) and overwrites every macro, so it must run with no page
+(0.28 ms at 120 MHz, 0.24 ms at 140 MHz) and overwrites every macro, so it must run with no page
 held. A start while the core is busy sets REFUSED and changes nothing else.
 It is run from APB or from the TAP as below.
 
@@ -324,28 +352,31 @@ block's database, so its DEF carries it as fill. The top must not fill the
 block's area again.
 
 The rows' filler sites hold the kit's decap cells (``sg13g2_decap_4``,
-266,145 of them in release 1.2, with fill cells in the sites under four
-wide), except in the south-west 800 um window, whose rows keep fill cells.
+264,863 of them in release 1.3 and 266,145 in 1.2, with fill cells in the
+sites under four wide), except in the south-west 800 um window, whose rows keep fill cells.
 The decap cells sit between VDD and VSS and add to the block's supply
 decoupling; they appear in the supply netlist and carry no signal.
 
-With this fill every metal density rule of the kit passes (global 38.5% to 45.4% on
-Metal1 to Metal5, and no window of 800 um under 25%), and so does the global
-Activ rule (36.03% against 35%). One Activ window does not: the south-west
-one at the die's corner, at 13.19% against 25% (84,407 of 640,000 um2),
-since the keep-out takes 54.8% of it. For that window to meet the kit's
-25% in the chip, the keep-out's contents (the fuse bank and the chip's fill
-there) must hold at least 75,593 um2 of Activ, 21.6% of the keep-out's
-350,464 um2.
+With this fill every metal density rule of the kit passes (release 1.3:
+global 38.5% to 45.7% on Metal1 to Metal5, and no window of 800 um under
+25%), and so does the global Activ rule (36.01% against 35%). One Activ
+window does not: the south-west one at the die's corner, at 13.04% against
+25% in release 1.3 (83,425 of 640,000 um2; 13.19% in 1.2), since the
+keep-out takes 54.8% of it. For that window to meet the kit's 25% in the
+chip, the keep-out's contents (the fuse bank and the chip's fill there)
+must hold at least 76,575 um2 of Activ (75,593 um2 for 1.2), 21.8% of the
+keep-out's 350,464 um2.
 
 The sign-off extraction does not count the fill, so the block's timing
-figures are those without it. By an upper-bound estimate (fill taken as
-grounded, at the extraction rules' figure for its distance, each stage's
-delay scaled with its load), made on release 1.2 before the south-west
-window's fill moved to the rules' distance, the fill takes at most 61 ps of
-the worst setup path's +0.896 ns, leaves each of the 25 worst setup paths
-+0.835 ns or more, and takes at most 7.4 ps of the worst hold path's
-+0.051 ns.
+figures are those without it. By an upper-bound estimate on release 1.3's
+final fill (fill taken as grounded, at the extraction rules' figure for its
+distance, each cell stage's delay scaled with its load and each macro stage
+bounded by the steepest slope of its Liberty delay tables), the fill takes
+at most 114 ps of the worst setup path's +0.444 ns, leaves each of the 25
+worst setup paths +0.329 ns or more, and takes at most 17.6 ps of the worst
+hold path's +0.018 ns, which leaves +0.0007 ns on the port path from
+``cache_dirty_lpa[24]``. Release 1.2's estimate, made before its last
+change of fill, was 61 ps of +0.896 ns and 7.4 ps of +0.051 ns.
 
 10 Models and estimates
 =======================
@@ -365,12 +396,12 @@ glitch power is left out and these figures are estimates. The macros enter
 the IR analysis as currents at their supply pins, and their internal grid is
 not analyzed. The electromigration check judges the block's grid and each
 cell's and macro's own current through the narrowest shape of its supply
-pins (worst 59.1% of the derated limit in release 1.2). The solver's
-current report routes a rail's current through the pin nodes of the cells
-along it. Such a row is judged at the 0.44 um rail's width where its current
-goes on along the rail or crosses the rail between two rail nodes (worst
-72.8% in release 1.2, 128.2% at the pin's width), and at the pin's width
-otherwise (the tables above).
+pins (worst 88.1% of the derated limit in release 1.3 at 140 MHz, 59.1% in
+1.2). The solver's current report routes a rail's current through the pin
+nodes of the cells along it. Such a row is judged at the 0.44 um rail's
+width where its current goes on along the rail, or where it crosses the
+rail between two rail nodes and a rail row within 20 um of the crossing
+carries its excess, and at the pin's width otherwise (the tables above).
 
 11 Netlist verification
 =======================

@@ -35,3 +35,8 @@ r12_gate_buffers,bd751a4,8_route,0.650,0.000,0.065,0,0,2722802,working copy: 37 
 r12_high_effort,bd751a4,8_route,0.650,0.000,0.095,0,0,2733385,working copy: synthesis at high effort (logic 182685 um2 against 187876) with route hold margin 0.05; 1619 hold buffers, 458 of them from one end at +0.050
 r12_route_hold,dcbb249,8_route,0.828,0.000,0.050,0,0,2729813,route hold margin 0.02: 143 hold buffers at routing; sign-off (partial) setup +0.901 hold +0.038 power 51.69 mW; own scan shift simulation fails (clock gates' test enable tied low)
 r12_final,dd56907,8_route,0.826,0.000,0.071,0,0,2721996,clock gates take scan_en, test clock muxes beside their roots; router check 0; scan shift passes; 39007 instances; 52.3% utilization
+r13_12_timed,c65b2b3,signoff timing,0.167,0.000,0.051,,,779067,release 1.2's filled layout (commit 7a7e5d6) timed at 7.142 ns by signoff/fws_1_3.toml --only timing; every path class meets; worst the MBIST collar's fail register of bank 3
+r13_spacing_12,e465ea3,8_route,,,,,0,,the route stage's trunk spacing round on release 1.2's routed database: net2620 routed again under doubled spacing on Metal4 and Metal5; no shortfall left
+r13_first,e465ea3,8_route,0.450,0.000,0.029,0,0,781194,synthesis and layout at 7.142 ns; sign-off of the unfilled route +0.444 and +0.018; 39015 instances; 52.2% utilization; 1059 hold buffers; no trunk neighbour under 0.42 um
+r13_full,10a6d46,signoff filled,0.444,0.000,0.018,0,0,781194,first full sign-off of the filled layout: drc open on the south-west Activ window alone (13.04%) and no recorded run; 29 checks passed; every own check passed (EM 67.9% grid and 88.1% pins); MBIST power run stopped on its workload's name
+r13_mbist,af21cf2,signoff mbist power,,,,,,781194,MBIST power run of r13_full's layout with the workload's name fixed: 38.07 mW at 7.142 ns; IR 0.332%; own EM check 54.2% grid and 88.1% pins

@@ -31,6 +31,22 @@ fws-1.2,setup_slack_ns,0.895751
 fws-1.2,synth_cells,28588
 fws-1.2,timed_endpoints,81241
 fws-1.2,wire_length_um,3.82377e+06
+fws-1.3,bench_ingress_mbps,1120.13
+fws-1.3,bench_mbist_end_ns,337363
+fws-1.3,bench_mbist_start_ns,103107
+fws-1.3,cell_area_um2,781194
+fws-1.3,core_area_um2,5.56057e+06
+fws-1.3,die_area_um2,5.6454e+06
+fws-1.3,excepted_endpoints,728
+fws-1.3,exceptions,20
+fws-1.3,hold_slack_ns,0.018273
+fws-1.3,max_delays_ns,7.142
+fws-1.3,period_ns,7.142
+fws-1.3,power_mw,59.1908
+fws-1.3,setup_slack_ns,0.44362
+fws-1.3,synth_cells,29016
+fws-1.3,timed_endpoints,81241
+fws-1.3,wire_length_um,3.69271e+06
 fws-eco,bench_ingress_mbps,960.04
 fws-eco,bench_mbist_end_ns,393043
 fws-eco,bench_mbist_start_ns,120207
