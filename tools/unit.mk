@@ -65,7 +65,7 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 
 UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-skid-buffer unit-mbist unit-sizes
 
-.PHONY: test-units $(UNIT_TESTS) xcheck xcheck-bad xcheck-netlist scan-sim
+.PHONY: test-units $(UNIT_TESTS) unit-page-table-mutant xcheck xcheck-bad xcheck-netlist scan-sim
 
 # Every bench runs even when an earlier one fails
 test-units:
@@ -79,6 +79,25 @@ unit-arbiter:
 
 unit-page-table:
 	$(call unit_run,fws_page_table$(UNIT_TAG),fws_page_table_tb,$(PAGE_TABLE_FILES))
+
+# The sign-off's mutant 110 at 140 MHz: the cancel kind is not set when a
+# page's fill ends. The locked bench leaves it alive; the page table's unit
+# test must fail on that copy, with the cancel it misses.
+PAGE_TABLE_M110 := $(UNIT_DIR)/mutants/fws_page_table_m110.sv
+
+unit-page-table-mutant:
+	@mkdir -p $(dir $(PAGE_TABLE_M110))
+	@sed "/? FULL : RELEASE;/{n;s/cancel_kind\[b\] <= 1'b1;/\/\/ mutant 110: no cancel kind at the fill's end/}" \
+	  rtl/fws_page_table.sv > $(PAGE_TABLE_M110)
+	@! cmp -s rtl/fws_page_table.sv $(PAGE_TABLE_M110) || { echo "mutant 110: the copy equals the RTL"; exit 1; }
+	@timeout $(UNIT_TIMEOUT) $(UNIT_SIM) --top fws_page_table_tb \
+	  $(subst rtl/fws_page_table.sv,$(PAGE_TABLE_M110),$(PAGE_TABLE_FILES)) \
+	  > $(UNIT_DIR)/fws_page_table_m110.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL .*no cancel event for a page canceled while filling' $(UNIT_DIR)/fws_page_table_m110.log; then \
+	  echo "unit-page-table-mutant: mutant 110 fails the page table's unit test as it should (exit $$status)"; \
+	else \
+	  echo "unit-page-table-mutant: mutant 110 should fail with a missed cancel while filling, exit $$status"; exit 1; \
+	fi
 
 unit-chan-engine:
 	$(call unit_run,fws_chan_engine$(UNIT_TAG),fws_chan_engine_tb,$(ENGINE_FILES))
