@@ -79,8 +79,8 @@ one and is not changed; the page table's unit test, written from the
 specification (``make unit-page-table``), passes on the RTL and fails on a
 copy of ``rtl/fws_page_table.sv`` whose line 364, the cancel kind's update
 at the fill's end, is taken out ("no cancel event for a page canceled
-while filling" and four more failures). The copy was run by hand in the
-simulator with the unit test's file list; it is not a make target.
+while filling" and four more failures). ``make unit-page-table-mutant``
+makes that copy and runs it, and CI runs it with the unit tests.
 
 2 What limits the clock at 7.142 ns
 ===================================
