@@ -6,6 +6,7 @@
     "rtl/fws_reset_sync.sv",
     "rtl/fws_clock_gate.sv",
     "rtl/fws_clock_mux.sv",
+    "rtl/fws_revision.sv",
     "rtl/fws_sram_512x64.sv",
     "rtl/fws_sram_256x48.sv",
     "rtl/fws_skid_buffer.sv",

@@ -27,6 +27,17 @@ module fws_csr
 
   localparam logic [31:0] BLOCK_ID = 32'h4657_5301;
 
+  // The revision field is drawn by revision cells, so that a metal change
+  // can set it
+  logic [7:0] revision;
+
+  fws_revision #(
+    .WIDTH (8),
+    .VALUE (BLOCK_ID[7:0])
+  ) u_revision (
+    .value (revision)
+  );
+
   localparam logic [3:0] REG_ID              = 4'h0;
   localparam logic [3:0] REG_CTRL            = 4'h1;
   localparam logic [3:0] REG_STATUS          = 4'h2;
@@ -492,7 +503,7 @@ module fws_csr
 
   always_comb begin
     unique case (decode_index)
-      REG_ID:              global_word = BLOCK_ID;
+      REG_ID:              global_word = {BLOCK_ID[31:8], revision};
       REG_CTRL:            global_word = {31'd0, ingress_enable};
       REG_STATUS:          global_word = {7'd0, sts.tags_in_use, 15'd0, sts.core_idle};
       REG_IRQ_STATUS:      global_word = {27'd0, irq_status};

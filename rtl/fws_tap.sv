@@ -25,6 +25,17 @@ module fws_tap
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
   localparam logic [31:0] IDCODE          = 32'h1F5A_5001;
 
+  // The version field is drawn by revision cells, so that a metal change
+  // can set it
+  logic [3:0] version;
+
+  fws_revision #(
+    .WIDTH (4),
+    .VALUE (IDCODE[31:28])
+  ) u_revision (
+    .value (version)
+  );
+
   localparam int DR_BITS     = 32;
   localparam int STATUS_BITS = 5 + MACROS;
 
@@ -167,7 +178,7 @@ module fws_tap
 
   always_comb begin
     unique case (ir)
-      IR_IDCODE:       dr_capture = IDCODE;
+      IR_IDCODE:       dr_capture = {version, IDCODE[27:0]};
       IR_MBIST_STATUS: dr_capture = DR_BITS'(status_word);
       default:         dr_capture = '0;
     endcase
