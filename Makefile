@@ -11,11 +11,13 @@ FILLED_CHECKS ?= build/checks-filled
 include flow/config.mk
 FILLED_DIR ?= $(FLOW_DIR)/filled
 include tools/pnr.mk
+-include scripts/tree.mk
 -include tools/synth.mk
 -include tools/sim.mk
 -include tools/unit.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/spares.mk
 -include ci.mk
 -include handoff.mk
 -include scripts/docs.mk
@@ -52,7 +54,8 @@ $(eval $(call stage,3_pins,flow/pins.tcl,2_macros))
 $(eval $(call stage,4_scan,flow/scan_swap.tcl,3_pins))
 $(eval $(call stage,5_grid,flow/grid.tcl,4_scan))
 $(eval $(call stage,6_1_global,flow/global_place.tcl,5_grid,$(scan_settings)))
-$(eval $(call stage,6_2_place,flow/place.tcl,6_1_global))
+$(eval $(call stage,6_1_spares,flow/spares.tcl,6_1_global,$(spare_settings),scripts/spare_places.py))
+$(eval $(call stage,6_2_place,flow/place.tcl,6_1_spares))
 $(eval $(call stage,7_1_tree,flow/cts.tcl,6_2_place,$(tree_settings)))
 $(eval $(call stage,7_cts,flow/clock_repair.tcl,7_1_tree))
 $(eval $(call stage,8_1_global,flow/global_route.tcl,7_cts))
@@ -119,7 +122,7 @@ $(FILLED_DIR)/final.gds: $(FLOW_DIR)/10_1_fill.odb $(FILLED_DIR)/start_filled.gd
 # The project's own checks read the sign-off run's currents and parasitics,
 # so they follow it, and the MBIST run's power and supply electromigration
 # come last. Every run and check goes on when an earlier one fails.
-SIGNOFF_CONFIG ?= signoff/fws_1_3.toml
+SIGNOFF_CONFIG ?= signoff/fws_1_4.toml
 SIGNOFF_ARGS   ?=
 
 signoff: $(FILLED_DIR)/final.gds

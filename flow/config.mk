@@ -54,12 +54,31 @@ export SCAN_CHAINS      = 8
 export SYNC_FIRST_STAGE = stage1
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every logic cell has a whole spare group within the reach (Manhattan, cell
+# origins). The places cover the logic at a smaller radius, which leaves
+# 25 um of the reach to a group's spread over two rows.
+export SPARE_REACH  = 200
+export SPARE_RADIUS = 175
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
 # Doubled width and spacing on the clock trunks; 0 builds the same trees
 # without the rule, to measure what it costs
 export TRUNK_RULE       ?= 1
+
+# Tree builder settings; an empty one leaves the builder's own choice. The
+# slew aim at the registers' clock pins (slow corner) is 0.12 ns, against
+# the builder's own 0.084 ns, which cost three more levels and 0.8 ns of
+# insertion delay.
+export TREE_MAX_SLEW        ?= 0.12
+export TREE_BUFFERS         ?=
+export TREE_BUFFER_DISTANCE ?=
+export TREE_CLUSTER_SPAN    ?=
 
 # ----------------------------------------------------------------------------
 # Targets held by the floorplan check
@@ -80,4 +99,5 @@ export UTILIZATION_OFFSET   ?= 1.4
 COMMON_SETTINGS     = FLOW_CONSTRAINTS FLOW_MODES SIGNAL_LAYERS FWS_CLK_PERIOD
 floorplan_settings  = DIE_AREA CORE_AREA FUSE_KEEPOUT
 scan_settings       = SCAN_CHAINS SYNC_FIRST_STAGE
-tree_settings       = TRUNK_RULE
+spare_settings      = SPARE_REACH SPARE_RADIUS FUSE_KEEPOUT
+tree_settings       = TRUNK_RULE TREE_MAX_SLEW TREE_BUFFERS TREE_BUFFER_DISTANCE TREE_CLUSTER_SPAN

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 6_1_global
+load_stage 6_1_spares
 
 set stage 6_2_place
 

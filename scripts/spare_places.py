@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_places.py   Places of the spare groups by greedy cover
+# ============================================================================
+
+import argparse
+import heapq
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cells", help="logic cell origins, x y in um a line")
+    parser.add_argument("blocked", help="macro and keep-out boxes, x0 y0 x1 y1 in um a line")
+    parser.add_argument("core", help="core box x0,y0,x1,y1 in um")
+    parser.add_argument("--radius", type=float, required=True)
+    parser.add_argument("--bin", type=float, default=10.0)
+    parser.add_argument("--step", type=float, default=20.0)
+    parser.add_argument("--margin", type=float, default=12.0)
+    args = parser.parse_args()
+
+    x0, y0, x1, y1 = (float(value) for value in args.core.split(","))
+    size = args.bin
+
+    def key(x, y):
+        return int((x - x0) // size), int((y - y0) // size)
+
+    bins = set()
+    for line in open(args.cells):
+        x, y = (float(value) for value in line.split())
+        bins.add(key(x, y))
+    if not bins:
+        sys.exit("FAIL: no logic cells")
+
+    blocked = [tuple(float(value) for value in line.split()) for line in open(args.blocked) if line.strip()]
+
+    def free(x, y):
+        return all(not (bx0 - args.margin < x < bx1 + args.margin and by0 - args.margin < y < by1 + args.margin)
+                   for bx0, by0, bx1, by1 in blocked)
+
+    # A bin counts as covered by a place when every point of it is in reach
+    half = size  # Manhattan way from a bin's centre to its corners
+    steps = int(args.radius // size) + 1
+
+    def covered_bins(cx, cy):
+        column, row = key(cx, cy)
+        found = []
+        for i in range(column - steps, column + steps + 1):
+            for j in range(row - steps, row + steps + 1):
+                if (i, j) in bins:
+                    centre_x = x0 + (i + 0.5) * size
+                    centre_y = y0 + (j + 0.5) * size
+                    if abs(centre_x - cx) + abs(centre_y - cy) + half <= args.radius:
+                        found.append((i, j))
+        return found
+
+    candidates = []
+    y = y0 + args.step / 2
+    while y < y1:
+        x = x0 + args.step / 2
+        while x < x1:
+            if free(x, y):
+                cover = covered_bins(x, y)
+                if cover:
+                    candidates.append(((x, y), set(cover)))
+            x += args.step
+        y += args.step
+
+    # Lazy greedy: a stale count is only ever too high
+    uncovered = set(bins)
+    heap = [(-len(cover), index) for index, (_, cover) in enumerate(candidates)]
+    heapq.heapify(heap)
+    places = []
+    while uncovered and heap:
+        count, index = heapq.heappop(heap)
+        place, cover = candidates[index]
+        fresh = len(cover & uncovered)
+        if fresh == 0:
+            continue
+        if heap and fresh < -heap[0][0]:
+            heapq.heappush(heap, (-fresh, index))
+            continue
+        places.append((place, cover))
+        uncovered -= cover
+    if uncovered:
+        sys.exit(f"FAIL: {len(uncovered)} bins of logic have no free place within {args.radius} um")
+
+    # A place whose bins all have another place is dropped, latest first
+    counts = {}
+    for _, cover in places:
+        for item in cover:
+            counts[item] = counts.get(item, 0) + 1
+    kept = []
+    for place, cover in reversed(places):
+        if all(counts[item] > 1 for item in cover):
+            for item in cover:
+                counts[item] -= 1
+        else:
+            kept.append(place)
+    for x, y in reversed(kept):
+        print(f"{x:.2f} {y:.2f}")
+
+
+if __name__ == "__main__":
+    main()
