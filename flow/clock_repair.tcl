@@ -186,6 +186,51 @@ close $lead_report
 puts [exec cat $report_dir/$stage.macro_clock.rpt]
 
 # ----------------------------------------------------------------------------
+# Slow clock edges
+# ----------------------------------------------------------------------------
+
+# The tree aims at 0.12 ns at the registers' clock pins at slow, yet a few
+# of its nets end slower, mostly at clock gates. Sign-off holds clock pins
+# to 150 ps at typical, about 0.83 times the slow corner's slew, so each
+# tree buffer whose loads see over 0.17 ns at slow takes the next size.
+set clock_slew_limit 0.17
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 0} {$round < 2} {incr round} {
+  set resized 0
+  foreach inst [[block] getInsts] {
+    set size [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $buffer_sizes] - 1 || [$inst isDoNotTouch]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] == 1} {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+    }
+    if {$worst > $clock_slew_limit} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  puts "slow clock edges: $resized tree buffers one size up"
+  if {$resized == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+connect_supplies
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Repair behind the tree
 # ----------------------------------------------------------------------------
 

@@ -29,11 +29,19 @@ foreach inst [[block] getInsts] {
 
 # Fanout 8 is the library's limit, and it binds the tree's leaves too. A
 # tree of buffers alone keeps every tap of it at the clock's own polarity.
-clock_tree_synthesis \
-  -sink_clustering_size 8 \
-  -no_inverters \
-  -max_skew 0.30 \
-  -apply_ndr none
+set tree_options [list -sink_clustering_size 8 -no_inverters -max_skew 0.30 -apply_ndr none]
+foreach {setting option} {
+  TREE_MAX_SLEW        -max_slew
+  TREE_BUFFERS         -buf_list
+  TREE_BUFFER_DISTANCE -distance_between_buffers
+  TREE_CLUSTER_SPAN    -sink_clustering_max_diameter
+} {
+  if {[info exists ::env($setting)] && $::env($setting) ne ""} {
+    lappend tree_options $option $::env($setting)
+  }
+}
+puts "tree options: $tree_options"
+clock_tree_synthesis {*}$tree_options
 
 # ----------------------------------------------------------------------------
 # Clock gates without a tree

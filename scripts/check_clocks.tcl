@@ -52,6 +52,9 @@ set macro_cells {
 
 # Trunks from the clock pins to the first buffer level
 set trunk_ports    [setting CLOCK_TRUNK_PORTS "clk pclk tck"]
+
+# Upper bound on a clock's mean arrival at its registers, as "clock ns"
+set mean_limit     [setting CLOCK_MEAN_LIMIT none]
 set trunk_layers   {Metal4 Metal5}
 set trunk_factor   2.0
 # Off-rule pieces up to this length are the router's access to a pin
@@ -873,6 +876,13 @@ foreach clock [all_clocks] {
   puts [format "%-6s %9d %8.3f %8.3f %8.3f %8.3f %9.0f %9s" $name [llength $leaves] \
     $low [mean $arrivals] $high [expr {$high - $low}] [expr {1000 * $worst_slew}] $limit_text]
   lappend figures [format "%s skew %.3f ns" $name [expr {$high - $low}]]
+  if {$mean_limit ne "none" && [lindex $mean_limit 0] eq $name} {
+    if {[mean $arrivals] > [lindex $mean_limit 1]} {
+      fault [format "clock %s mean arrival %.3f ns at the registers, over the %.3f ns limit" \
+        $name [mean $arrivals] [lindex $mean_limit 1]]
+    }
+    lappend figures [format "%s mean arrival %.3f ns" $name [mean $arrivals]]
+  }
 
   if {[info exists slew_limit($name)]} {
     set over 0

@@ -65,11 +65,17 @@ check-em:
 check-taps:
 	$(call checks_run,check_taps,$(CHECKS_PYTHON) scripts/check_taps.py $(CHECKS_DEF))
 
+# The mean arrival of clk at its registers is bounded at the slow corner in
+# func, where the port budgets and the macro leads are counted
+CLOCK_MEAN_CORNER ?= slow_1p08V_125C-func
+CLOCK_MEAN_LIMIT  ?= clk 2.2
+
 # $(call clock_run,CORNER,MODE=SDC)
 define clock_run
 check-clocks-$(1)-$(firstword $(subst =, ,$(2))):
 	$$(call checks_run,check_clocks_$(1)_$(firstword $(subst =, ,$(2))),env CLOCK_DEF=$(CHECKS_DEF) \
 	  CLOCK_CORNER=$(1) CLOCK_SDC=$(lastword $(subst =, ,$(2))) \
+	  CLOCK_MEAN_LIMIT="$(if $(filter $(CLOCK_MEAN_CORNER),$(1)-$(firstword $(subst =, ,$(2)))),$(CLOCK_MEAN_LIMIT),none)" \
 	  CLOCK_SPEF=$(CHECKS_SIGNOFF)/parasitics/$(1).spef $(CHECKS_TCL) scripts/check_clocks.tcl)
 endef
 $(foreach corner,$(CHECKS_CORNERS),$(foreach mode,$(CHECKS_MODES),$(eval $(call clock_run,$(corner),$(mode)))))
@@ -96,9 +102,9 @@ check-xcheck-netlist:
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/*.result $(CHECKS_DIR)/summary.txt
-	@$(CHECKS_MAKE) -k check-em check-taps $(CLOCK_RUNS) check-clocks-spacing check-scan-sim check-xcheck check-xcheck-netlist; \
+	@$(CHECKS_MAKE) -k check-em check-taps $(CLOCK_RUNS) check-clocks-spacing check-spares check-scan-sim check-xcheck check-xcheck-netlist; \
 	status=$$?; \
-	for name in check_em check_taps $(subst -,_,$(CLOCK_RUNS)) check_clocks_spacing scan_sim xcheck xcheck_netlist; do \
+	for name in check_em check_taps $(subst -,_,$(CLOCK_RUNS)) check_clocks_spacing check_spares scan_sim xcheck xcheck_netlist; do \
 	  if [ -f $(CHECKS_DIR)/$$name.result ]; then cat $(CHECKS_DIR)/$$name.result; \
 	  else printf '%-40s %s  %s\n' $$name FAIL "did not run"; fi; \
 	done > $(CHECKS_DIR)/summary.txt; \
@@ -120,7 +126,7 @@ SELFTEST_CASES := selftest-em-good selftest-em-over selftest-em-parallel selftes
                   selftest-em-missing selftest-em-header selftest-em-pin-power selftest-em-pin-missing \
                   selftest-em-pin-row selftest-em-pin-cross \
                   selftest-taps-good selftest-taps-narrow selftest-taps-keepout selftest-taps-count \
-                  selftest-clocks-good selftest-clocks-trunk selftest-clocks-repeater \
+                  selftest-clocks-good selftest-clocks-mean selftest-clocks-trunk selftest-clocks-repeater \
                   selftest-clocks-slew selftest-clocks-lead \
                   selftest-clocks-spacing-good selftest-clocks-spacing-wire selftest-clocks-spacing-patch \
                   selftest-clocks-spacing-strap selftest-clocks-spacing-fill selftest-clocks-spacing-access
@@ -243,6 +249,11 @@ selftest-taps-count:
 selftest-clocks-good:
 	$(call selftest,$@,pass,check_clocks PASS,$(call CLOCK_CASE,$(CHECK_CASES)/clock.def,$(CHECK_CASES)/clock.sdc))
 
+# A bound on the mean arrival below the case's own
+selftest-clocks-mean:
+	$(call selftest,$@,fail,clock clk mean arrival .* ns at the registers$(comma) over the 0.010 ns limit,\
+	  env CLOCK_MEAN_LIMIT="clk 0.010" $(call CLOCK_CASE,$(CHECK_CASES)/clock.def,$(CHECK_CASES)/clock.sdc))
+
 selftest-clocks-trunk:
 	$(call bad_copy,$(CHECK_CASES)/clock.def,$(SELFTEST_DIR)/clock_trunk.def,s/NEW Metal5 ( 500000 12000 )/NEW Metal5 TAPER ( 500000 12000 )/)
 	$(call selftest,$@,fail,on Metal5 at 0.200 um wide,\
@@ -288,7 +299,7 @@ selftest-clocks-spacing-strap:
 	  $(call SPACING_CASE,$(SELFTEST_DIR)/clock_spacing_strap.def))
 
 checks-selftest:
-	@$(CHECKS_MAKE) -k $(SELFTEST_CASES)
+	@$(CHECKS_MAKE) -k $(SELFTEST_CASES) $(SPARES_SELFTESTS)
 
 selftest-clocks-spacing-fill:
 	$(call bad_copy,$(CHECK_CASES)/clock_spacing.def,$(SELFTEST_DIR)/clock_spacing_fill.def,s/RECT ( 505000 12620 ) ( 506000 13620 )/RECT ( 505000 12500 ) ( 506000 13500 )/)
