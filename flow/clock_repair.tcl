@@ -191,31 +191,44 @@ puts [exec cat $report_dir/$stage.macro_clock.rpt]
 
 # The tree aims at 0.12 ns at the registers' clock pins at slow, yet a few
 # of its nets end slower, mostly at clock gates. Sign-off holds clock pins
-# to 150 ps at typical, about 0.83 times the slow corner's slew, so each
-# tree buffer whose loads see over 0.17 ns at slow takes the next size.
-set clock_slew_limit 0.17
+# to 150 ps at typical. On a net that the wire limits, the typical slew is
+# nearly the slow one, so each tree buffer whose loads see over 0.14 ns at
+# slow takes the next size.
+set clock_slew_limit 0.14
 set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-for {set round 0} {$round < 2} {incr round} {
-  set resized 0
-  foreach inst [[block] getInsts] {
-    set size [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
-    if {$size < 0 || $size == [llength $buffer_sizes] - 1 || [$inst isDoNotTouch]} {
-      continue
-    }
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {[llength $pin] == 1} {
-          set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
+
+proc slow_loads {net limit} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1 && [get_property $pin slew_max] > $limit} {
+        lappend loads $iterm
       }
     }
-    if {$worst > $clock_slew_limit} {
+  }
+  return $loads
+}
+
+proc clock_buffers {} {
+  set buffers {}
+  foreach inst [[block] getInsts] {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend buffers $inst
+      }
+    }
+  }
+  return $buffers
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set resized 0
+  foreach inst [clock_buffers] {
+    set size [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
+    if {$size < [llength $buffer_sizes] - 1
+        && [llength [slow_loads [[$inst findITerm X] getNet] $clock_slew_limit]] > 0} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$size + 1}]]]
       incr resized
     }
@@ -226,6 +239,38 @@ for {set round 0} {$round < 2} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# Loads that a long wire keeps slow behind the strongest buffer get a
+# repeater of their own at their centre
+set repeaters 0
+foreach inst [clock_buffers] {
+  set net [[$inst findITerm X] getNet]
+  set loads [slow_loads $net $clock_slew_limit]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set name clock_repeater_$repeaters
+  set repeater [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set repeated [odb::dbNet_create [block] ${name}_net]
+  $repeated setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $repeated
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $repeated
+  }
+  $repeater setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $repeater setPlacementStatus PLACED
+  incr repeaters
+}
+puts "slow clock edges: $repeaters repeaters at far loads"
 detailed_placement
 connect_supplies
 estimate_parasitics -placement
