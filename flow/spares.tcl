@@ -193,8 +193,11 @@ set spare_kinds {
 }
 set tie_fanout 8
 
-# Logic cells and the places that a group can't take
+# Logic cells, and the pins, whose port and hold buffers come later. A
+# pin's place, moved off the macros, is also offered as a group's place,
+# since some pins face a narrow strip of rows beside a macro.
 set logic_places {}
+set pin_places {}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
@@ -202,11 +205,26 @@ foreach inst [[block] getInsts] {
   lassign [$inst getLocation] x y
   lappend logic_places [list [microns $x] [microns $y]]
 }
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([microns [expr {([$box xMin] + [$box xMax]) / 2}]], [microns [$core xMin]]), [microns [$core xMax]])}]
+  set y [expr {min(max([microns [expr {([$box yMin] + [$box yMax]) / 2}]], [microns [$core yMin]]), [microns [$core yMax]])}]
+  lappend logic_places [free_place $x $y]
+  lappend pin_places [free_place $x $y]
+}
 set places_file  [open $flow_dir/spare_cells.txt w]
 foreach place $logic_places {
   puts $places_file $place
 }
 close $places_file
+set pins_file [open $flow_dir/spare_pins.txt w]
+foreach place $pin_places {
+  puts $pins_file $place
+}
+close $pins_file
 set blocked_file [open $flow_dir/spare_blocked.txt w]
 foreach box $blocked {
   puts $blocked_file $box
@@ -215,7 +233,8 @@ close $blocked_file
 set core_box [join [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] ,]
 set targets {}
 foreach line [split [string trim [exec python3 $flow_scripts/../scripts/spare_places.py \
-    $flow_dir/spare_cells.txt $flow_dir/spare_blocked.txt $core_box --radius $spare_radius]] \n] {
+    $flow_dir/spare_cells.txt $flow_dir/spare_blocked.txt $core_box --radius $spare_radius \
+    --extra $flow_dir/spare_pins.txt]] \n] {
   lappend targets $line
 }
 puts "spare groups: [llength $targets] places from the cover"
@@ -304,7 +323,9 @@ foreach target $targets {
 }
 legalize_groups
 
-# Cells out of reach get a group of their own, near the first of them
+# Cells out of reach get a group of their own, near the first of them. The
+# slack covers the moves of later legalization, up to 15 um seen.
+set spare_slack 15.0
 set bucket_size $spare_reach
 for {set round 0} {$round < 4} {incr round} {
   set buckets [dict create]
@@ -326,7 +347,7 @@ for {set round 0} {$round < 4} {incr round} {
           continue
         }
         foreach bounds [dict get $buckets $key] {
-          if {[bounds_reach $bounds $x $y] <= $spare_reach - 5.0} {
+          if {[bounds_reach $bounds $x $y] <= $spare_reach - $spare_slack} {
             set covered 1
             break
           }

@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--bin", type=float, default=10.0)
     parser.add_argument("--step", type=float, default=20.0)
     parser.add_argument("--margin", type=float, default=12.0)
+    parser.add_argument("--extra", help="further candidate places, x y in um a line")
     args = parser.parse_args()
 
     x0, y0, x1, y1 = (float(value) for value in args.core.split(","))
@@ -66,6 +67,13 @@ def main():
             x += args.step
         y += args.step
 
+    if args.extra:
+        for line in open(args.extra):
+            x, y = (float(value) for value in line.split())
+            cover = covered_bins(x, y)
+            if cover:
+                candidates.append(((x, y), set(cover)))
+
     # Lazy greedy: a stale count is only ever too high
     uncovered = set(bins)
     heap = [(-len(cover), index) for index, (_, cover) in enumerate(candidates)]
@@ -83,7 +91,9 @@ def main():
         places.append((place, cover))
         uncovered -= cover
     if uncovered:
-        sys.exit(f"FAIL: {len(uncovered)} bins of logic have no free place within {args.radius} um")
+        first = sorted(uncovered)[0]
+        sys.exit(f"FAIL: {len(uncovered)} bins of logic have no free place within {args.radius} um, "
+                 f"first at ({x0 + first[0] * size:.0f}, {y0 + first[1] * size:.0f})")
 
     # A place whose bins all have another place is dropped, latest first
     counts = {}
@@ -96,7 +106,39 @@ def main():
             for item in cover:
                 counts[item] -= 1
         else:
-            kept.append(place)
+            kept.append((place, cover))
+
+    # Two nearby places give way to one candidate that covers every bin
+    # that only they cover, until no pair can be merged
+    merged = True
+    while merged:
+        merged = False
+        for first in range(len(kept)):
+            for second in range(first + 1, len(kept)):
+                (ax, ay), a_cover = kept[first]
+                (bx, by), b_cover = kept[second]
+                if abs(ax - bx) + abs(ay - by) > 2 * args.radius:
+                    continue
+                alone = {item for item in a_cover | b_cover
+                         if counts[item] - (item in a_cover) - (item in b_cover) == 0}
+                middle_x, middle_y = (ax + bx) / 2, (ay + by) / 2
+                for place, cover in candidates:
+                    if abs(place[0] - middle_x) + abs(place[1] - middle_y) <= args.radius and alone <= cover:
+                        for item in a_cover:
+                            counts[item] -= 1
+                        for item in b_cover:
+                            counts[item] -= 1
+                        for item in cover:
+                            counts[item] = counts.get(item, 0) + 1
+                        kept = [entry for index, entry in enumerate(kept) if index not in (first, second)]
+                        kept.append((place, cover))
+                        merged = True
+                        break
+                if merged:
+                    break
+            if merged:
+                break
+    kept = [place for place, _ in reversed(kept)]
     for x, y in reversed(kept):
         print(f"{x:.2f} {y:.2f}")
 
