@@ -22,6 +22,8 @@ include tools/pnr.mk
 -include handoff.mk
 -include scripts/docs.mk
 -include scripts/fill.mk
+-include tools/revision.mk
+-include scripts/revision.mk
 
 .PHONY: floorplan place ci-flow early check-floorplan cts global-route route filled gds signoff \
         layout-image clean-flow handoff release FORCE
@@ -57,7 +59,7 @@ $(eval $(call stage,6_1_global,flow/global_place.tcl,5_grid,$(scan_settings)))
 $(eval $(call stage,6_1_spares,flow/spares.tcl,6_1_global,$(spare_settings),scripts/spare_places.py))
 $(eval $(call stage,6_2_place,flow/place.tcl,6_1_spares))
 $(eval $(call stage,7_1_tree,flow/cts.tcl,6_2_place,$(tree_settings)))
-$(eval $(call stage,7_cts,flow/clock_repair.tcl,7_1_tree))
+$(eval $(call stage,7_cts,flow/clock_repair.tcl,7_1_tree,CLOCK_SPACING_RULE))
 $(eval $(call stage,8_1_global,flow/global_route.tcl,7_cts))
 $(eval $(call stage,8_route,flow/route.tcl,8_1_global))
 $(eval $(call stage,9_final,flow/finish.tcl,8_route))

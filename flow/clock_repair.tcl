@@ -191,13 +191,30 @@ puts [exec cat $report_dir/$stage.macro_clock.rpt]
 
 # The tree aims at 0.12 ns at the registers' clock pins at slow, yet a few
 # of its nets end slower, mostly at clock gates. Sign-off holds clock pins
-# to 150 ps at typical. On a net that the wire limits, the typical slew is
-# nearly the slow one, so each tree buffer whose loads see over 0.14 ns at
-# slow takes the next size.
-set clock_slew_limit 0.14
+# to 150 ps at typical. On a short net the driver sets the slew, which is
+# about 0.75 times the slow corner's at typical; on a long one the wire sets
+# it, nearly the same at both. A net's loads may therefore see 0.17 ns at
+# slow where the net spans up to 100 um, and 0.14 ns beyond.
+set short_net_span   100.0
+set short_slew_limit 0.17
+set long_slew_limit  0.14
 set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-proc slow_loads {net limit} {
+proc slew_limit {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  return [expr {$span <= $::short_net_span ? $::short_slew_limit : $::long_slew_limit}]
+}
+
+proc slow_loads {net} {
+  set limit [slew_limit $net]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -223,12 +240,49 @@ proc clock_buffers {} {
   return $buffers
 }
 
+# Every tree buffer takes the smallest size that keeps its loads' slew
+# within the limit, leaves first, since most of the tree's internal power
+# is in its leaves and the largest buffers. Buffers held in place, the
+# roots and taps, keep their size.
+proc is_leaf {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set downsized 0
+set leaves {}
+set inner {}
+foreach inst [clock_buffers] {
+  if {[is_leaf $inst]} {
+    lappend leaves $inst
+  } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+    lappend inner $inst
+  }
+}
+foreach inst [concat $leaves $inner] {
+  set net [[$inst findITerm X] getNet]
+  while {[set size [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]] > 0} {
+    set before [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$size - 1}]]]
+    if {[llength [slow_loads $net]] > 0} {
+      $inst swapMaster [[ord::get_db] findMaster $before]
+      break
+    }
+    incr downsized
+  }
+}
+puts "slow clock edges: $downsized leaf buffer steps down"
+
 for {set round 0} {$round < 3} {incr round} {
   set resized 0
   foreach inst [clock_buffers] {
     set size [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
     if {$size < [llength $buffer_sizes] - 1
-        && [llength [slow_loads [[$inst findITerm X] getNet] $clock_slew_limit]] > 0} {
+        && [llength [slow_loads [[$inst findITerm X] getNet]]] > 0} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$size + 1}]]]
       incr resized
     }
@@ -245,7 +299,12 @@ for {set round 0} {$round < 3} {incr round} {
 set repeaters 0
 foreach inst [clock_buffers] {
   set net [[$inst findITerm X] getNet]
-  set loads [slow_loads $net $clock_slew_limit]
+  set loads {}
+  foreach iterm [slow_loads $net] {
+    if {![[$iterm getInst] isDoNotTouch]} {
+      lappend loads $iterm
+    }
+  }
   if {[llength $loads] == 0} {
     continue
   }
@@ -274,6 +333,25 @@ puts "slow clock edges: $repeaters repeaters at far loads"
 detailed_placement
 connect_supplies
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Spacing of the clock nets
+# ----------------------------------------------------------------------------
+
+# Most of a clock wire's capacitance lies to its neighbours, and clock nets
+# switch every cycle. Every clock net below the trunks keeps twice the
+# minimum spacing on Metal2 to Metal5, which lowers that capacitance.
+if {$::env(CLOCK_SPACING_RULE)} {
+  create_ndr -name clock_spacing -spacing {Metal2 *2 Metal3 *2 Metal4 *2 Metal5 *2}
+  set spaced 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      assign_ndr -ndr clock_spacing -net [$net getName]
+      incr spaced
+    }
+  }
+  puts "clock spacing: $spaced nets on the doubled spacing"
+}
 
 # ----------------------------------------------------------------------------
 # Repair behind the tree

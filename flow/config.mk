@@ -58,10 +58,11 @@ export SYNC_FIRST_STAGE = stage1
 # ----------------------------------------------------------------------------
 
 # Every logic cell has a whole spare group within the reach (Manhattan, cell
-# origins). The places cover the logic at a smaller radius, which leaves
-# 25 um of the reach to a group's spread over two rows.
+# origins). The places cover the logic and the pins at a smaller radius,
+# which leaves 35 um of the reach to a group's spread over two rows and to
+# the moves of later legalization.
 export SPARE_REACH  = 200
-export SPARE_RADIUS = 175
+export SPARE_RADIUS = 165
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -73,10 +74,15 @@ export TRUNK_RULE       ?= 1
 
 # Tree builder settings; an empty one leaves the builder's own choice. The
 # slew aim at the registers' clock pins (slow corner) is 0.12 ns, against
-# the builder's own 0.084 ns, which cost three more levels and 0.8 ns of
-# insertion delay.
+# the builder's own 0.084 ns, which cost seven more levels and 1.1 ns of
+# insertion delay. The 4x leaf buffer, sized down after the tree where the
+# slew allows, drew less power than the builder's own choice.
 export TREE_MAX_SLEW        ?= 0.12
 export TREE_BUFFERS         ?=
+export TREE_LEAF_BUFFER     ?= sg13g2_buf_4
+
+# Doubled spacing on every clock net below the trunks
+export CLOCK_SPACING_RULE   ?= 1
 export TREE_BUFFER_DISTANCE ?=
 export TREE_CLUSTER_SPAN    ?=
 
@@ -100,4 +106,4 @@ COMMON_SETTINGS     = FLOW_CONSTRAINTS FLOW_MODES SIGNAL_LAYERS FWS_CLK_PERIOD
 floorplan_settings  = DIE_AREA CORE_AREA FUSE_KEEPOUT
 scan_settings       = SCAN_CHAINS SYNC_FIRST_STAGE
 spare_settings      = SPARE_REACH SPARE_RADIUS FUSE_KEEPOUT
-tree_settings       = TRUNK_RULE TREE_MAX_SLEW TREE_BUFFERS TREE_BUFFER_DISTANCE TREE_CLUSTER_SPAN
+tree_settings       = TRUNK_RULE TREE_MAX_SLEW TREE_BUFFERS TREE_LEAF_BUFFER TREE_BUFFER_DISTANCE TREE_CLUSTER_SPAN

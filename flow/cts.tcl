@@ -33,6 +33,7 @@ set tree_options [list -sink_clustering_size 8 -no_inverters -max_skew 0.30 -app
 foreach {setting option} {
   TREE_MAX_SLEW        -max_slew
   TREE_BUFFERS         -buf_list
+  TREE_LEAF_BUFFER     -sink_clustering_buffer
   TREE_BUFFER_DISTANCE -distance_between_buffers
   TREE_CLUSTER_SPAN    -sink_clustering_max_diameter
 } {

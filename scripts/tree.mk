@@ -20,3 +20,23 @@ clock-tree-levels:
 	  { grep '^clock_tree_levels FAIL\|ERROR' $(TREE_OUT).log; exit 1; }
 	@sed -n '/^layout /,$$p' $(TREE_OUT).log > $(TREE_OUT)
 	@echo "clock tree of $(TREE_DB): $(TREE_OUT)"
+
+# Clock-pin slew, mean arrival and the clock power by part at one corner,
+# from a stage database and its DEF, with estimated or extracted wires
+ESTIMATE_DB     ?=
+ESTIMATE_CORNER ?= typ_1p20V_25C
+ESTIMATE_SPEF   ?= none
+ESTIMATE_OUT    ?= build/tree/clock_estimate
+
+.PHONY: clock-estimate
+
+clock-estimate:
+	@test -n "$(ESTIMATE_DB)" || { echo "clock-estimate: ESTIMATE_DB is not set"; exit 1; }
+	@mkdir -p $(dir $(ESTIMATE_OUT))
+	@ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_CORNER=$(ESTIMATE_CORNER) ESTIMATE_SPEF=$(ESTIMATE_SPEF) \
+	  ESTIMATE_POWER=$(ESTIMATE_OUT).power.tsv \
+	  $(PNR) -threads $(TREE_THREADS) -no_splash -exit scripts/clock_estimate.tcl \
+	  > $(ESTIMATE_OUT).log 2>&1 && ! grep -q 'clock_estimate FAIL\|^Error' $(ESTIMATE_OUT).log || \
+	  { grep 'FAIL\|ERROR\|^Error' $(ESTIMATE_OUT).log; exit 1; }
+	@grep '^clock pins\|^registers' $(ESTIMATE_OUT).log | tee $(ESTIMATE_OUT).txt
+	@python3 scripts/clock_power.py $(basename $(ESTIMATE_DB)).def $(ESTIMATE_OUT).power.tsv | tee -a $(ESTIMATE_OUT).txt
