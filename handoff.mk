@@ -68,6 +68,7 @@ handoff:
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(HANDOFF_MAKE) handoff-sources
 	$(HANDOFF_MAKE) -j $(HANDOFF_JOBS) handoff-views
+	$(HANDOFF_MAKE) spare-map SPARE_DEF=$(HANDOFF_DEF) SPARE_MAP=$(HANDOFF_DIR)/spare_map.csv
 	@status=0; \
 	$(HANDOFF_MAKE) -k handoff-keepout handoff-keepout-bad || status=1; \
 	$(HANDOFF_MAKE) -k -j $(HANDOFF_JOBS) handoff-sdc-check handoff-sdc-bad || status=1; \
@@ -247,6 +248,7 @@ $(HANDOFF_DIR)/index.txt:
 	  $(foreach mode,$(HANDOFF_MODES), \
 	    fws_top_$(mode).sdc="constraints/fws_$(mode).sdc written against $(HANDOFF_DEF)") \
 	  $(foreach corner,$(HANDOFF_CORNERS),fws_top_$(corner).spef=$(HANDOFF_SPEF)/$(corner).spef) \
+	  spare_map.csv="spare cells and their ties of $(HANDOFF_DEF)" \
 	  keepout_check.txt="fuse keep-out in fws_top.lef and fws_top.gds" \
 	  sdc_check.txt="constraints read alone at every corner" \
 	  $(foreach net,VDD VSS,$(foreach file,log voltage.csv current.csv, \
