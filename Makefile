@@ -187,12 +187,14 @@ early: $(FLOW_DIR)/6_1_global.odb
 IMAGE_STAGE  ?= 6_2_place
 IMAGE_FILE   ?= runs/layout.png
 IMAGE_HIDDEN ?= Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+# Instances drawn highlighted, the spare cells by default
+IMAGE_HIGHLIGHT ?= spare_*
 
 # Under about one pixel a row the viewer leaves the cells out, so the
 # picture is 1,000 pixels wide
 layout-image: $(FLOW_DIR)/$(IMAGE_STAGE).odb
 	IMAGE_DEF=$(FLOW_DIR)/$(IMAGE_STAGE).def IMAGE_PNG=$(abspath $(IMAGE_FILE)) \
-	  IMAGE_WIDTH=1000 IMAGE_HIDE="$(IMAGE_HIDDEN)" \
+	  IMAGE_WIDTH=1000 IMAGE_HIDE="$(IMAGE_HIDDEN)" IMAGE_HIGHLIGHT="$(IMAGE_HIGHLIGHT)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	  > $(FLOW_DIR)/layout_image.log 2>&1
 

@@ -19,6 +19,9 @@ proc draw_layout {} {
   foreach layer $::env(IMAGE_HIDE) {
     gui::set_display_controls "Layers/$layer" visible false
   }
+  if {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""} {
+    select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+  }
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
 }
 
