@@ -25,6 +25,8 @@ FLOW_NAMES = [
     ("remap",         "logic rebuilt by timing repair"),
     ("scan_out_gate", "scan stitching"),
     ("ANTENNA",       "antenna repair"),
+    ("spare_",        "spare cells"),
+    ("clock_repeater", "clock tree"),
 ]
 
 REPEATER   = re.compile(r"sg13g2_(buf|inv|dlygate)")
@@ -398,6 +400,9 @@ for root, members in tree_of.items():
 def classify(name):
     cell = cells[name]
     group = origin[name][1]
+    if group == "spare cells":
+        return "spare cells", ("spare ties" if "tie" in cell else "spare flip-flops" if FLOP_CELL.match(cell)
+                               else "spare gates")
     if "tie" in cell:
         return "ties", group
     if "antenna" in cell:
@@ -420,7 +425,8 @@ def classify(name):
     return "logic", group
 
 
-CLASS_ORDER = ["ties", "buffers", "clock trees", "clock gates", "flip-flops", "logic", "antenna diodes"]
+CLASS_ORDER = ["ties", "buffers", "clock trees", "clock gates", "flip-flops", "logic", "antenna diodes",
+               "spare cells"]
 category = {name: classify(name) for name in cells}
 
 flush = read_run(arguments.flush) if arguments.flush else None
