@@ -48,37 +48,58 @@ proc trunk_spacing_shortfalls {def} {
     flow_fail "the trunk spacing measure gave no result: [lindex [split $output \n] end]"
   }
   set nets {}
-  foreach {- kind name} [regexp -all -inline -line {^FAIL: trunk \S+ on \S+ at [^:]*: (net|VDD|VSS|fill)\s*(\S*)} $output] {
-    if {$kind ne "net"} {
-      flow_fail "a $kind shape lies within the trunk rule's spacing: [lindex [regexp -inline -line {^FAIL: .*} $output] 0]"
+  set supply {}
+  foreach {line trunk layer x y kind name} [regexp -all -inline -line \
+      {^FAIL: trunk (\S+) on (\S+) at \(([-0-9.]+), ([-0-9.]+)\): (net|VDD|VSS|fill)\s*(\S*).*$} $output] {
+    switch $kind {
+      net     { lappend nets [string map {\\ {}} $name] }
+      VDD     -
+      VSS     { lappend supply [list [string map {\\ {}} $trunk] $layer $x $y] }
+      default { flow_fail "a $kind shape lies within the trunk rule's spacing: $line" }
     }
-    lappend nets [string map {\\ {}} $name]
   }
-  if {[regexp -line {^check_clocks FAIL} $output] && [llength $nets] == 0} {
+  if {[regexp -line {^check_clocks FAIL} $output] && [llength $nets] == 0 && [llength $supply] == 0} {
     flow_fail "trunk spacing measure: [lindex [regexp -inline -line {^check_clocks FAIL.*} $output] 0]"
   }
-  return [lsort -unique $nets]
+  return [list [lsort -unique $nets] [lsort -unique $supply]]
 }
 
+# A neighbour under the rule is routed again with doubled spacing. The
+# router keeps a trunk at the layer's own spacing from the grid's vias, so
+# where a trunk passes a supply shape too closely, that stretch of the trunk
+# is blocked on its layer for one round and the trunk is routed again.
 create_ndr -name trunk_neighbour -spacing {Metal4 *2 Metal5 *2}
+set trunk_block 1.2
 set spacing_round 0
 while {1} {
   write_def $report_dir/$stage.spacing.def
-  set neighbours [trunk_spacing_shortfalls $report_dir/$stage.spacing.def]
+  lassign [trunk_spacing_shortfalls $report_dir/$stage.spacing.def] neighbours supply
   puts "trunk spacing: [llength $neighbours] neighbours under twice the minimum spacing [join $neighbours {, }]"
-  if {[llength $neighbours] == 0} {
+  puts "trunk spacing: [llength $supply] places of a trunk near a supply shape"
+  if {[llength $neighbours] == 0 && [llength $supply] == 0} {
     break
   }
   if {[incr spacing_round] > 3} {
-    flow_fail "neighbours of the clock trunks stay under twice the minimum spacing after 3 rounds"
+    flow_fail "the clock trunks stay under twice the minimum spacing to their neighbours after 3 rounds"
+  }
+  set blocks {}
+  set rerouted $neighbours
+  foreach place $supply {
+    lassign $place trunk layer x y
+    set box [list [dbu [expr {$x - $trunk_block}]] [dbu [expr {$y - $trunk_block}]] \
+                  [dbu [expr {$x + $trunk_block}]] [dbu [expr {$y + $trunk_block}]]]
+    lappend blocks [odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] {*}$box]
+    lappend rerouted $trunk
   }
   global_route -start_incremental
-  foreach name $neighbours {
+  foreach name [lsort -unique $rerouted] {
     set net [[block] findNet $name]
     if {$net eq "NULL"} {
       flow_fail "the trunk spacing measure names net $name, which the design lacks"
     }
-    assign_ndr -ndr trunk_neighbour -net $name
+    if {[lsearch -exact $neighbours $name] >= 0} {
+      assign_ndr -ndr trunk_neighbour -net $name
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -89,6 +110,9 @@ while {1} {
     -bottom_routing_layer Metal2 \
     -top_routing_layer    $::env(TOP_SIGNAL_LAYER) \
     -droute_time_limit    1800
+  foreach block $blocks {
+    odb::dbObstruction_destroy $block
+  }
 }
 file delete $report_dir/$stage.spacing.def
 
