@@ -40,3 +40,9 @@ r13_spacing_12,e465ea3,8_route,,,,,0,,the route stage's trunk spacing round on r
 r13_first,e465ea3,8_route,0.450,0.000,0.029,0,0,781194,synthesis and layout at 7.142 ns; sign-off of the unfilled route +0.444 and +0.018; 39015 instances; 52.2% utilization; 1059 hold buffers; no trunk neighbour under 0.42 um
 r13_full,10a6d46,signoff filled,0.444,0.000,0.018,0,0,781194,first full sign-off of the filled layout: drc open on the south-west Activ window alone (13.04%) and no recorded run; 29 checks passed; every own check passed (EM 67.9% grid and 88.1% pins); MBIST power run stopped on its workload's name
 r13_mbist,af21cf2,signoff mbist power,,,,,,781194,MBIST power run of r13_full's layout with the workload's name fixed: 38.07 mW at 7.142 ns; IR 0.332%; own EM check 54.2% grid and 88.1% pins
+r14_first,10a4d5b,8_route,0.424,0.000,0.088,0,0,,first 1.4 layout: revision pairs and 100 spare groups; tree builder's slew aim 0.12 ns; clock tree of 13 levels and 1706 buffers against 19 and 1731 with the builder's own aim; worst typical clock-pin slew estimated at 0.164 ns
+r14_slew,4d64d70,signoff filled,,,,,,,clean clone of the r14_first flow with tree buffers one size up where loads see over 0.14 ns at slow and 23 repeaters at far loads; sign-off stopped after its power check (clocks and slack passed): 14.53 mW in the clk network
+r14_sized,4d64d70,signoff filled,0.359,0.000,0.039,0,0,,4x leaves and every tree buffer sized down to the slew limit by net span (tree settings of 03ccbe1 without the spacing rule): --only power; clock 12.008 mW; flush 57.420 mW; port-register arrival 2.084 ns; spare check 88 cells beyond 200 um
+r14_spaced,4d64d70,signoff filled,0.240,0.000,0.060,0,0,,r14_sized with doubled spacing on every clock net below the trunks: --only power; clock 11.761 mW; flush 57.354 mW; own clock check mean arrival 2.208 ns over 2.2
+r14_topup,62092ee,7_2_spares,,,,,,,trial stage after the tree on a placement covered at 175 um (99 groups): 94 cells more than 190 um from a group; 13 groups added; 112 groups about 3.1% of the cells' area; not kept in the flow
+r14_release,e3c9673,signoff filled,0.207,0.000,0.053,0,0,797855,clean clone; trunk near two VDD vias rerouted once; 104 spare groups; 2008 tree buffers; SIGNOFF FAIL on the goals clock_power_mw 12.47 and power_mw 57.80 (pending rows committed after the run started); drc open on the south-west Activ window; own checks fail on supply pin EM 117.8%; pclk trunk 1.88 um on Metal3; clk mean arrival 2.486 ns; 37 cells beyond a spare group
