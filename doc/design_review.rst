@@ -224,3 +224,64 @@ fixes below are stated in the specification.
        advance), ``+test=fail`` (block and page after a fail),
        model/page_protocol.m
      - passed
+
+3 Review of the tape-out base
+=============================
+
+The plan for release 1.4 (specification, section 13) was reviewed before
+its scripts were written, and five faults were found in it. Each is listed
+below with the fix that the specification now states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 12 29 17 5
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - T1
+     - A base that came out with new identifiers would fail the locked
+       testbench, which reads ``ID`` and ``IDCODE`` in every run, on the RTL
+       and on the final netlist.
+     - breaks sign-off
+     - Release 1.4 keeps 0x46575301 and 0x1F5A5001. A later metal revision
+       changes the bench's expected values in that change's own patch, and
+       the project's revision bench reads the changed values on the changed
+       copy.
+     - ``bench`` and ``gatesim`` of the sign-off, ``make revision-test``
+     - passed
+   * - T2
+     - A spare flip-flop whose clock pin is tied is an unclocked register.
+     - breaks sign-off
+     - Spare flip-flops sit on ungated leaf nets of ``clk``, and their load
+       counts in the clock power.
+     - ``constrained`` of the sign-off, the clock walk of the spare check
+     - passed
+   * - T3
+     - A reach of 150 um needs about 119 groups, 3.3% of the cell area,
+       above the 3% that spares may take.
+     - misses a target
+     - The reach is 200 um. The groups' places come from a cover of the
+       logic and the pins (section 13.3).
+     - ``check_spares`` (coverage and area) on the final layout
+     - failed: 37 cells beyond 200 um
+   * - T4
+     - An edit of the netlist does not show that the metal and via layers
+       alone can change the revision.
+     - check cannot fail
+     - The change is made on a copy of the routed, filled layout by moving
+       wires and vias, and that copy is judged by the frozen check on the
+       base layers and by LVS.
+     - ``make revision-test``
+     - passed
+   * - T5
+     - The clock power and the released identifiers were to be judged by
+       project scripts, though the sign-off measures both.
+     - check duplicated
+     - The ``clock_power_mw`` goal of ``signoff/fws_1_4.toml`` and the
+       sign-off's gate-level runs of the bench judge them.
+     - ``goals`` and ``gatesim`` of the sign-off
+     - judged: both goals missed

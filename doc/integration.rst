@@ -26,29 +26,33 @@ generated again whenever the layout changes.
 The block comes in two grades with the same outline, keep-out, ports, pin
 shapes and pin order, so the chip's floorplan takes either: release 1.2 at
 120 MHz and release 1.3 at 140 MHz. The generated tables of these notes
-are those of release 1.3. The two grades' main figures are listed below
-(release 1.2 from the clean clone of commit 7a7e5d6, release 1.3 from the
-run named above).
+are those of release 1.3, which stays the hand-off. Release 1.4, the
+tape-out base of the 140 MHz grade with spare and revision cells (section
+12), is laid out and judged but misses targets of its own and is not
+handed off yet. The main figures are listed below (release 1.2 from the
+clean clone of commit 7a7e5d6, release 1.3 from the run named above,
+release 1.4 from the clean clone of commit e3c9673, ``runs/base_1_4.rst``).
 
-==========================================  ====================  ====================
-Figure                                      1.2 (120 MHz)         1.3 (140 MHz)
-==========================================  ====================  ====================
-``clk`` period in func and mbist            8.333 ns              7.142 ns
-Write-back throughput                       960.04 MB/s           1,120.13 MB/s
-Setup slack, slow corner, every mode        +0.896 ns             +0.444 ns
-Hold slack, every corner and mode           +0.051 ns             +0.018 ns
-Scan shift setup (25 MHz)                   +4.56 ns              +4.44 ns
-Power of the full flush, typical            50.78 mW              59.19 mW
-Power of the MBIST run                      32.57 mW              38.07 mW
-Static IR drop at peak power                0.508%                0.539%
-Supply EM, grid and pins (flush)            77.5%, 59.1%          67.9%, 88.1%
-Supply EM, MBIST run                        57.3%                 54.2%
-Mean ``clk`` arrival at the registers,      2.161 ns              2.825 ns
+==========================================  ==============  ==============  ==============
+Figure                                      1.2 (120 MHz)   1.3 (140 MHz)   1.4 (140 MHz)
+==========================================  ==============  ==============  ==============
+``clk`` period in func and mbist            8.333 ns        7.142 ns        7.142 ns
+Write-back throughput                       960.04 MB/s     1,120.13 MB/s   1,120.13 MB/s
+Setup slack, slow corner, every mode        +0.896 ns       +0.444 ns       +0.207 ns
+Hold slack, every corner and mode           +0.051 ns       +0.018 ns       +0.053 ns
+Power of the full flush, typical            50.78 mW        59.19 mW        57.80 mW
+Clock power of the flush                    12.95 mW        14.95 mW        12.47 mW
+Power of the MBIST run                      32.57 mW        38.07 mW        36.24 mW      
+Static IR drop at peak power                0.508%          0.539%          0.580%
+Supply EM, grid and pins (flush)            77.5%, 59.1%    67.9%, 88.1%    78.7%, 117.8%
+Supply EM, MBIST run                        57.3%           54.2%           69.6%, pins 117.8%
+Mean ``clk`` arrival at the registers,      2.161 ns        2.825 ns        2.486 ns
 slow
-Standard cell area                          779,067 um2           781,194 um2
-Placed instances, fill and decap left out   39,007                39,015
-Activ in the south-west window              13.19%                13.04%
-==========================================  ====================  ====================
+Standard cell area                          779,067 um2     781,194 um2     797,855 um2
+Placed instances, fill and decap left out   39,007          39,015          41,432
+Spare groups                                none            none            104
+Activ in the south-west window              13.19%          13.04%          13.04%
+==========================================  ==============  ==============  ==============
 
 2 Outline and keep-out
 ======================
@@ -421,3 +425,42 @@ among the block's pending items.
 .. include:: integration_tables.rst
    :start-after: .. checks-start
    :end-before: .. checks-end
+
+12 Metal-only changes
+=====================
+
+From release 1.4 the base layers of the block are fixed, and a later change
+must be made in the metal and via layers alone (specification, section
+13.1). Two kinds of cell make that possible.
+
+The revision cells hold the revision field of ``ID`` (bits [7:0]) and the
+version field of ``IDCODE`` (bits [31:28]). Each bit is a tie-high and a
+tie-low cell side by side, and a new revision moves the bit's net from one
+to the other. ``make revision-test`` makes such a change on a copy of the
+routed layout (bit 1 of each field, ``ID`` 0x46575303 and ``IDCODE``
+0x3F5A5001), judges the copy with the sign-off's frozen check on the base
+layers and with LVS, and reads both identifiers on the copy's netlist.
+The testbench's expected identifiers change with the revision, in that
+change's own patch.
+
+The spare cells stand in groups, each of two inverters, two NAND2, two
+NOR2, an AOI21, a MUX2, an XOR2, a buffer and two flip-flops with an
+asynchronous reset, and every logic cell has a whole group within 200 um.
+``spare_map.csv`` of the hand-off lists each spare and tie cell with its
+instance, cell, group and place. A logic fix is made as listed below.
+
+#. Pick the group nearest the logic to be changed from the spare map.
+#. Free the spare inputs that the fix needs from their tie nets
+   (``spare_NNN_low_K``, ``spare_NNN_high``) by cutting the wire at the
+   spare's pin, and wire them and the spare's output to the logic.
+#. A spare flip-flop is already clocked by an ungated leaf of ``clk``, and
+   its reset is held inactive by ``spare_NNN_high``. A register that needs
+   the core reset takes ``RESET_B`` from the reset tree's nearest buffer
+   instead.
+#. Route the changed nets again with every other wire held, run the
+   sign-off with the frozen check on the base layers against the released
+   layout, and update the testbench and the RTL to the changed function.
+
+A tie cell may feed at most eight inputs, so a freed input leaves its tie
+within the library's fanout limit. Spare flip-flops are outside the scan
+chains, so a register made from one is not scanned.
