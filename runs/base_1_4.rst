@@ -584,4 +584,8 @@ project's own folder, and ``signoff lock`` passes in the project::
     check_em                                 FAIL  2 faults, worst 69.6% of the derated limit, on Metal1
 
 ``make revision-test`` then ran in the same clone (section 5), with
-``revision-test PASS`` as its last line.
+``revision-test PASS`` as its last line, and ``make handoff`` (with the
+clone's own layout, sign-off and checks folders) built the views and the
+spare map, 1,664 spare and tie cells in 104 groups; its keep-out test and
+its constraint tests at every corner and mode passed, and its index
+carries the sign-off's FAIL and the failing EM checks.
