@@ -58,11 +58,16 @@ export SYNC_FIRST_STAGE = stage1
 # ----------------------------------------------------------------------------
 
 # Every logic cell has a whole spare group within the reach (Manhattan, cell
-# origins). The places cover the logic and the pins at a smaller radius,
-# which leaves 35 um of the reach to a group's spread over two rows and to
-# the moves of later legalization.
+# origins). The first places cover the logic, the pins and the free rows
+# within SPARE_DILATE of either at a smaller radius; the group's cells span
+# about 24 um by two rows round its place, which leaves 30 um of the reach
+# to that spread, to the cover's 10 um bins and to later moves. The free
+# rows near the logic take the buffers that the tree, port and hold repair
+# put beside it. Cells that the tree and repair put farther off get groups
+# of their own after the tree.
 export SPARE_REACH  = 200
-export SPARE_RADIUS = 165
+export SPARE_RADIUS = 170
+export SPARE_DILATE = 40
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -105,5 +110,5 @@ export UTILIZATION_OFFSET   ?= 1.4
 COMMON_SETTINGS     = FLOW_CONSTRAINTS FLOW_MODES SIGNAL_LAYERS FWS_CLK_PERIOD
 floorplan_settings  = DIE_AREA CORE_AREA FUSE_KEEPOUT
 scan_settings       = SCAN_CHAINS SYNC_FIRST_STAGE
-spare_settings      = SPARE_REACH SPARE_RADIUS FUSE_KEEPOUT
+spare_settings      = SPARE_REACH SPARE_RADIUS SPARE_DILATE FUSE_KEEPOUT
 tree_settings       = TRUNK_RULE TREE_MAX_SLEW TREE_BUFFERS TREE_LEAF_BUFFER TREE_BUFFER_DISTANCE TREE_CLUSTER_SPAN

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 7_cts 1
+load_stage 7_2_spares 1
 
 set stage 8_1_global
 

@@ -18,6 +18,12 @@ def main():
     parser.add_argument("--step", type=float, default=20.0)
     parser.add_argument("--margin", type=float, default=12.0)
     parser.add_argument("--extra", help="further candidate places, x y in um a line")
+    parser.add_argument("--occupancy", help="cell area share of 10 um bins, x0 y0 share a line: a candidate "
+                        "needs room for a group round it")
+    parser.add_argument("--room", type=float, default=0.35,
+                        help="largest mean share of the bins round a candidate")
+    parser.add_argument("--dilate", type=float, default=0.0,
+                        help="um: free bins this near a bin of logic count as logic")
     args = parser.parse_args()
 
     x0, y0, x1, y1 = (float(value) for value in args.core.split(","))
@@ -39,6 +45,21 @@ def main():
         return all(not (bx0 - args.margin < x < bx1 + args.margin and by0 - args.margin < y < by1 + args.margin)
                    for bx0, by0, bx1, by1 in blocked)
 
+    # The rows near the logic take the buffers that later stages put beside
+    # it: free bins within the dilation (Manhattan, in whole bins) join the
+    # bins to cover
+    reach = int(args.dilate // size)
+    if reach > 0:
+        near = set()
+        for column, row in bins:
+            for i in range(-reach, reach + 1):
+                for j in range(-(reach - abs(i)), reach - abs(i) + 1):
+                    near.add((column + i, row + j))
+        for column, row in near - bins:
+            centre_x, centre_y = x0 + (column + 0.5) * size, y0 + (row + 0.5) * size
+            if x0 < centre_x < x1 and y0 < centre_y < y1 and free(centre_x, centre_y):
+                bins.add((column, row))
+
     # A bin counts as covered by a place when every point of it is in reach
     half = size  # Manhattan way from a bin's centre to its corners
     steps = int(args.radius // size) + 1
@@ -55,7 +76,25 @@ def main():
                         found.append((i, j))
         return found
 
+    # A group takes two rows of about 30 um from 14 um left of its place;
+    # where the bins round a place are full, legalization scatters it
+    occupancy = {}
+    if args.occupancy:
+        for line in open(args.occupancy):
+            bin_x, bin_y, share = (float(value) for value in line.split())
+            occupancy[(round(bin_x / 10), round(bin_y / 10))] = share
+
+    def roomy(x, y):
+        if not args.occupancy:
+            return True
+        shares = [occupancy.get((i, j), 0.0)
+                  for i in range(int((x - 15) // 10), int((x + 25) // 10) + 1)
+                  for j in range(int((y - 5) // 10), int((y + 10) // 10) + 1)]
+        return sum(shares) / len(shares) <= args.room
+
+    # Crowded candidates serve only bins that no roomy one reaches
     candidates = []
+    crowded = []
     y = y0 + args.step / 2
     while y < y1:
         x = x0 + args.step / 2
@@ -63,7 +102,7 @@ def main():
             if free(x, y):
                 cover = covered_bins(x, y)
                 if cover:
-                    candidates.append(((x, y), set(cover)))
+                    (candidates if roomy(x, y) else crowded).append(((x, y), set(cover)))
             x += args.step
         y += args.step
 
@@ -76,20 +115,28 @@ def main():
 
     # Lazy greedy: a stale count is only ever too high
     uncovered = set(bins)
-    heap = [(-len(cover), index) for index, (_, cover) in enumerate(candidates)]
-    heapq.heapify(heap)
     places = []
-    while uncovered and heap:
-        count, index = heapq.heappop(heap)
-        place, cover = candidates[index]
-        fresh = len(cover & uncovered)
-        if fresh == 0:
-            continue
-        if heap and fresh < -heap[0][0]:
-            heapq.heappush(heap, (-fresh, index))
-            continue
-        places.append((place, cover))
-        uncovered -= cover
+
+    def greedy(pool):
+        nonlocal uncovered
+        heap = [(-len(cover), index) for index, (_, cover) in enumerate(pool)]
+        heapq.heapify(heap)
+        while uncovered and heap:
+            count, index = heapq.heappop(heap)
+            place, cover = pool[index]
+            fresh = len(cover & uncovered)
+            if fresh == 0:
+                continue
+            if heap and fresh < -heap[0][0]:
+                heapq.heappush(heap, (-fresh, index))
+                continue
+            places.append((place, cover))
+            uncovered -= cover
+
+    greedy(candidates)
+    if uncovered:
+        greedy(crowded)
+        candidates += crowded
     if uncovered:
         first = sorted(uncovered)[0]
         sys.exit(f"FAIL: {len(uncovered)} bins of logic have no free place within {args.radius} um, "

@@ -1,0 +1,121 @@
+# ============================================================================
+# spare_topup.tcl   Spare groups for cells that the tree and repair added
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 7_cts 1
+
+set stage 7_2_spares
+source $flow_scripts/spare_groups.tcl
+
+# ----------------------------------------------------------------------------
+# Groups in place
+# ----------------------------------------------------------------------------
+
+set members [dict create]
+foreach inst [[block] getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] - index]} {
+    dict lappend members $index $inst
+  }
+}
+set groups {}
+foreach index [lsort [dict keys $members]] {
+  lappend groups [list [dict get $members $index] {}]
+}
+set placed_groups [llength $groups]
+if {$placed_groups == 0} {
+  flow_fail "no spare groups in the layout"
+}
+
+# ----------------------------------------------------------------------------
+# Clocks of new spare registers
+# ----------------------------------------------------------------------------
+
+# The tree is built, so a new group's registers join the nearest ungated
+# leaf of clk that has room under the fanout limit
+proc ungated {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [[block] getInsts] {
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      set leaf 0
+    }
+    if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf && [ungated $net]} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $net [microns $x] [microns $y]]
+  }
+}
+puts "spare top-up: [llength $leaves] ungated leaves of clk"
+
+proc spare_clock_net {x y} {
+  set best {}
+  foreach leaf $::leaves {
+    lassign $leaf net leaf_x leaf_y
+    if {[llength [$net getITerms]] > 7} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no ungated leaf of clk has room for a spare register"
+  }
+  return [lindex $best 1]
+}
+
+# ----------------------------------------------------------------------------
+# Cover of the cells that the tree and repair added
+# ----------------------------------------------------------------------------
+
+# The tree builder puts buffers where no logic stood, and repair adds port
+# and hold buffers at the pins. The slack leaves room for the hold buffers
+# of the routing stages.
+set logic_places {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend logic_places [list [microns $x] [microns $y]]
+}
+cover_rounds $logic_places 10.0
+set added [lrange $groups $placed_groups end]
+set spare_area [fix_groups $added]
+connect_supplies
+puts [format "spare top-up: %d groups added, %.0f um2" [llength $added] $spare_area]
+
+check_placement
+check_supplies
+check_constraints $stage
+
+estimate_parasitics -placement
+report_stage_timing $stage
+save_stage $stage
