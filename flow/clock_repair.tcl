@@ -198,7 +198,11 @@ puts [exec cat $report_dir/$stage.macro_clock.rpt]
 set short_net_span   100.0
 set short_slew_limit 0.17
 set long_slew_limit  0.14
-set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A 16x buffer's own current reaches 118% of the derated limit of its
+# 0.26 um Metal1 supply pin (supply EM check, flush at 140 MHz with the
+# peak margin), against a target of 80%, mostly its internal and
+# short-circuit current. Tree buffers below the roots stop at 8x.
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 proc slew_limit {net} {
   set xs {}
@@ -252,6 +256,16 @@ proc is_leaf {inst} {
   }
   return 1
 }
+
+set capped 0
+foreach inst [clock_buffers] {
+  if {[[$inst getMaster] getName] eq "sg13g2_buf_16" && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    incr capped
+  }
+}
+puts "slow clock edges: $capped tree buffers from 16x to 8x"
+estimate_parasitics -placement
 
 set downsized 0
 set leaves {}
@@ -333,6 +347,72 @@ puts "slow clock edges: $repeaters repeaters at far loads"
 detailed_placement
 connect_supplies
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Load of a tree buffer
+# ----------------------------------------------------------------------------
+
+# An 8x buffer's own current follows its load: on the routed tree of the
+# first 1.4 layout, 0.32 pF at placement drew 58.7 uA (80.6% of the pin's
+# derated limit) and 0.21 to 0.26 pF drew 45 to 51 uA. A tree buffer whose
+# net holds more than 0.28 pF at placement gets a twin beside it, fed from
+# the same net, which takes the half of its loads on the far side of the
+# longer span.
+set clock_load_limit 0.28e-12
+set twins 0
+for {set round 0} {$round < 3} {incr round} {
+  set split 0
+  foreach inst [clock_buffers] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set load [[sta::find_net [$net getName]] capacitance [sta::cmd_corner] max]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$load <= $clock_load_limit || [llength $loads] < 2} {
+      continue
+    }
+    set xs [lmap entry $loads {lindex $entry 1}]
+    set ys [lmap entry $loads {lindex $entry 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set name clock_twin_$twins
+    set twin [odb::dbInst_create [block] [$inst getMaster] $name]
+    set twin_net [odb::dbNet_create [block] ${name}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    set x 0
+    set y 0
+    foreach entry $moved {
+      lassign $entry iterm load_x load_y
+      $iterm disconnect
+      $iterm connect $twin_net
+      incr x $load_x
+      incr y $load_y
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    $twin setLocation [expr {($inst_x + $x / [llength $moved]) / 2}] [expr {($inst_y + $y / [llength $moved]) / 2}]
+    $twin setPlacementStatus PLACED
+    incr twins
+    incr split
+  }
+  puts "tree loads: $split buffers over [expr {$clock_load_limit * 1e12}] pF split, round $round"
+  if {$split == 0} {
+    break
+  }
+  detailed_placement
+  connect_supplies
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Spacing of the clock nets

@@ -27,6 +27,7 @@ FLOW_NAMES = [
     ("ANTENNA",       "antenna repair"),
     ("spare_",        "spare cells"),
     ("clock_repeater", "clock tree"),
+    ("clock_twin",    "clock tree"),
 ]
 
 REPEATER   = re.compile(r"sg13g2_(buf|inv|dlygate)")
