@@ -67,7 +67,10 @@ proc trunk_spacing_shortfalls {def} {
 # A neighbour under the rule is routed again with doubled spacing. The
 # router keeps a trunk at the layer's own spacing from the grid's vias, so
 # where a trunk passes a supply shape too closely, that stretch of the trunk
-# is blocked on its layer for one round and the trunk is routed again.
+# is blocked for one round and the trunk is routed again. The block takes
+# the trunk's layer and every signal layer below it: blocked on its own
+# layer alone, the pclk trunk of the first 1.4 layout dropped to Metal3 for
+# 1.88 um at the default width, under the trunk rule.
 create_ndr -name trunk_neighbour -spacing {Metal4 *2 Metal5 *2}
 set trunk_block 1.2
 set spacing_round 0
@@ -88,7 +91,27 @@ while {1} {
     lassign $place trunk layer x y
     set box [list [dbu [expr {$x - $trunk_block}]] [dbu [expr {$y - $trunk_block}]] \
                   [dbu [expr {$x + $trunk_block}]] [dbu [expr {$y + $trunk_block}]]]
-    lappend blocks [odb::dbObstruction_create [block] [[[ord::get_db] getTech] findLayer $layer] {*}$box]
+    # A pin of the trunk within 2 um keeps its access: the block then
+    # takes the trunk's layer alone
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    set trunk_net [[block] findNet $trunk]
+    if {$trunk_net eq "NULL"} {
+      flow_fail "the trunk spacing measure names trunk $trunk, which the design lacks"
+    }
+    set near_pin 0
+    foreach iterm [$trunk_net getITerms] {
+      set pin_box [[$iterm getInst] getBBox]
+      if {[$pin_box xMax] > [lindex $box 0] - [dbu 2.0] && [$pin_box xMin] < [lindex $box 2] + [dbu 2.0]
+          && [$pin_box yMax] > [lindex $box 1] - [dbu 2.0] && [$pin_box yMin] < [lindex $box 3] + [dbu 2.0]} {
+        set near_pin 1
+      }
+    }
+    foreach level {2 3 4 5} {
+      set below [[[ord::get_db] getTech] findLayer Metal$level]
+      if {$below eq $tech_layer || (!$near_pin && [$below getRoutingLevel] < [$tech_layer getRoutingLevel])} {
+        lappend blocks [odb::dbObstruction_create [block] $below {*}$box]
+      }
+    }
     lappend rerouted $trunk
   }
   global_route -start_incremental
