@@ -198,11 +198,7 @@ puts [exec cat $report_dir/$stage.macro_clock.rpt]
 set short_net_span   100.0
 set short_slew_limit 0.17
 set long_slew_limit  0.14
-# A 16x buffer's own current reaches 118% of the derated limit of its
-# 0.26 um Metal1 supply pin (supply EM check, flush at 140 MHz with the
-# peak margin), against a target of 80%, mostly its internal and
-# short-circuit current. Tree buffers below the roots stop at 8x.
-set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc slew_limit {net} {
   set xs {}
@@ -257,10 +253,43 @@ proc is_leaf {inst} {
   return 1
 }
 
+# A 16x buffer's own current reached 118% of the derated limit of its
+# 0.26 um Metal1 supply pin (supply EM check, flush at 140 MHz with the
+# peak margin) on the first 1.4 layout, against a target of 80%, on a
+# level-4 buffer with a small load. Tree buffers below the top three levels
+# stop at 8x. The top levels may take 16x: they drive the trunk's long
+# nets, whose own current is mostly the switching of that wire (65% of the
+# limit at most on that layout), and capped at 8x there the repeaters that
+# their slow loads took added up to 0.7 ns to the clock of the reset
+# synchronizer (second 1.4 layout). Levels count buffers from the root.
+set top_levels 3
+proc tree_level {inst} {
+  set level 0
+  while {[$inst getPlacementStatus] ne "FIRM"} {
+    incr level
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"
+        || [set driver [$net getFirstOutput]] eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+  }
+  return $level
+}
+
+# Largest size of a tree buffer, as an index into the sizes
+proc size_cap {inst} {
+  return [expr {[tree_level $inst] <= $::top_levels ? 4 : 3}]
+}
+
+proc size_of {inst} {
+  return [lsearch -exact $::buffer_sizes [[$inst getMaster] getName]]
+}
+
 set capped 0
 foreach inst [clock_buffers] {
-  if {[[$inst getMaster] getName] eq "sg13g2_buf_16" && [$inst getPlacementStatus] ne "FIRM"} {
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  if {[$inst getPlacementStatus] ne "FIRM" && [size_of $inst] > [size_cap $inst]} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [size_cap $inst]]]
     incr capped
   }
 }
@@ -279,7 +308,7 @@ foreach inst [clock_buffers] {
 }
 foreach inst [concat $leaves $inner] {
   set net [[$inst findITerm X] getNet]
-  while {[set size [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]] > 0} {
+  while {[set size [size_of $inst]] > 0} {
     set before [[$inst getMaster] getName]
     $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$size - 1}]]]
     if {[llength [slow_loads $net]] > 0} {
@@ -291,62 +320,101 @@ foreach inst [concat $leaves $inner] {
 }
 puts "slow clock edges: $downsized leaf buffer steps down"
 
-for {set round 0} {$round < 3} {incr round} {
-  set resized 0
+# A buffer with slow loads takes the next size, up to its cap
+proc upsize_rounds {} {
+  for {set round 0} {$round < 3} {incr round} {
+    set resized 0
+    foreach inst [clock_buffers] {
+      set size [size_of $inst]
+      if {$size >= 0 && [$inst getPlacementStatus] ne "FIRM" && $size < [size_cap $inst]
+          && [llength [slow_loads [[$inst findITerm X] getNet]]] > 0} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $::buffer_sizes [expr {$size + 1}]]]
+        incr resized
+      }
+    }
+    puts "slow clock edges: $resized tree buffers one size up"
+    if {$resized == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# Loads in groups that span at most the given way (Manhattan, um), split
+# at the median of the longer side
+proc load_groups {loads span} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || [microns [expr {$dx + $dy}]] <= $span} {
+    return [list $loads]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads {
+    list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  set first  [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [load_groups $first $span] [load_groups $second $span]]
+}
+
+# Loads that a long wire keeps slow behind the strongest buffer allowed get
+# a repeater of their own at their centre, one for each group of them that
+# spans up to 150 um: one repeater for loads on both sides of a bank row
+# left its gates at 0.24 ns of clock slew at typical (second 1.4 layout)
+set repeaters 0
+proc add_repeaters {} {
+  set added 0
   foreach inst [clock_buffers] {
-    set size [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
-    if {$size < [llength $buffer_sizes] - 1
-        && [llength [slow_loads [[$inst findITerm X] getNet]]] > 0} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$size + 1}]]]
-      incr resized
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [slow_loads $net] {
+      if {![[$iterm getInst] isDoNotTouch]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    foreach group [load_groups $loads 150.0] {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set name clock_repeater_$::repeaters
+      set repeater [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_8] $name]
+      set repeated [odb::dbNet_create [block] ${name}_net]
+      $repeated setSigType CLOCK
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm X] connect $repeated
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $repeated
+      }
+      $repeater setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $repeater setPlacementStatus PLACED
+      incr ::repeaters
+      incr added
     }
   }
-  puts "slow clock edges: $resized tree buffers one size up"
-  if {$resized == 0} {
-    break
-  }
+  puts "slow clock edges: $added repeaters at far loads"
+  detailed_placement
+  connect_supplies
   estimate_parasitics -placement
 }
 
-# Loads that a long wire keeps slow behind the strongest buffer get a
-# repeater of their own at their centre
-set repeaters 0
-foreach inst [clock_buffers] {
-  set net [[$inst findITerm X] getNet]
-  set loads {}
-  foreach iterm [slow_loads $net] {
-    if {![[$iterm getInst] isDoNotTouch]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] == 0} {
-    continue
-  }
-  set x 0
-  set y 0
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    incr x $load_x
-    incr y $load_y
-  }
-  set name clock_repeater_$repeaters
-  set repeater [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_8] $name]
-  set repeated [odb::dbNet_create [block] ${name}_net]
-  $repeated setSigType CLOCK
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm X] connect $repeated
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $repeated
-  }
-  $repeater setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-  $repeater setPlacementStatus PLACED
-  incr repeaters
-}
-puts "slow clock edges: $repeaters repeaters at far loads"
-detailed_placement
-connect_supplies
-estimate_parasitics -placement
+upsize_rounds
+add_repeaters
 
 # ----------------------------------------------------------------------------
 # Load of a tree buffer
@@ -357,13 +425,13 @@ estimate_parasitics -placement
 # derated limit) and 0.21 to 0.26 pF drew 45 to 51 uA. A tree buffer whose
 # net holds more than 0.28 pF at placement gets a twin beside it, fed from
 # the same net, which takes the half of its loads on the far side of the
-# longer span.
+# longer span. The top levels' 16x buffers stay whole.
 set clock_load_limit 0.28e-12
 set twins 0
 for {set round 0} {$round < 3} {incr round} {
   set split 0
   foreach inst [clock_buffers] {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
+    if {[$inst getPlacementStatus] eq "FIRM" || [tree_level $inst] <= $top_levels} {
       continue
     }
     set net [[$inst findITerm X] getNet]
@@ -413,6 +481,77 @@ for {set round 0} {$round < 3} {incr round} {
   connect_supplies
   estimate_parasitics -placement
 }
+if {$twins > 0} {
+  upsize_rounds
+  add_repeaters
+}
+set slow 0
+foreach inst [clock_buffers] {
+  incr slow [llength [slow_loads [[$inst findITerm X] getNet]]]
+}
+puts "slow clock edges: $slow loads left over their limit"
+
+# ----------------------------------------------------------------------------
+# Early clock of the core reset synchronizer
+# ----------------------------------------------------------------------------
+
+# The release of the core reset runs from the synchronizer's last stage
+# through a buffer tree to every clk register's reset pin, the longest net
+# of the block: about 5.3 ns at slow on the first 1.4 layout and 6.2 ns on
+# the second, whose recovery checks then had 0.08 ns of slack left. The
+# last stage is clocked 0.5 ns before its own leaf, from a tree buffer
+# within 300 um by a 4x tap beside it, which gives every recovery check
+# that much more time. The first stage stays on its leaf, so the hop
+# between the two stages gains hold, and the hold repair below pads the
+# few short paths from the last stage (its scan successor and nearby reset
+# pins) that the lead leaves short.
+set reset_lead  0.50
+set reset_reach 300.0
+set sync [lsearch -all -inline -glob [lmap inst [[block] getInsts] {$inst getName}] {u_core_reset.stage2*}]
+if {[llength $sync] != 1} {
+  flow_fail "the core reset synchronizer's last stage matches [llength $sync] cells"
+}
+set sync [[block] findInst [lindex $sync 0]]
+set sync_pin "[$sync getName]/CLK"
+set sync_arrival [pin_arrival $sync_pin]
+set target [expr {$sync_arrival - $reset_lead}]
+lassign [$sync getLocation] sync_x sync_y
+set best {}
+foreach inst [clock_buffers] {
+  set net [[$inst findITerm X] getNet]
+  if {![on_core_trunk $inst] || [llength [$net getITerms]] > 8} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set distance [microns [expr {abs($x - $sync_x) + abs($y - $sync_y)}]]
+  if {$distance > $reset_reach} {
+    continue
+  }
+  # A 4x tap and its wire take about 0.2 ns at slow
+  set error [expr {abs([pin_arrival "[$inst getName]/X"] + 0.2 - $target)}]
+  if {$best eq "" || $error < [lindex $best 0]} {
+    set best [list $error $inst]
+  }
+}
+if {$best eq ""} {
+  flow_fail "no core clock buffer with room within $reset_reach um of the reset synchronizer"
+}
+set driver [lindex $best 1]
+set reset_tap [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_4] reset_sync_clock]
+set reset_net [odb::dbNet_create [block] reset_sync_clock_net]
+$reset_net setSigType CLOCK
+[$reset_tap findITerm A] connect [[$driver findITerm X] getNet]
+[$reset_tap findITerm X] connect $reset_net
+[$sync findITerm CLK] disconnect
+[$sync findITerm CLK] connect $reset_net
+$reset_tap setLocation {*}[$driver getLocation]
+$reset_tap setPlacementStatus PLACED
+set_dont_touch [$reset_tap getName]
+detailed_placement
+connect_supplies
+estimate_parasitics -placement
+puts [format "reset synchronizer: clock at %.3f ns from %.3f ns, through %s" \
+  [pin_arrival $sync_pin] $sync_arrival [$driver getName]]
 
 # ----------------------------------------------------------------------------
 # Spacing of the clock nets

@@ -28,6 +28,7 @@ FLOW_NAMES = [
     ("spare_",        "spare cells"),
     ("clock_repeater", "clock tree"),
     ("clock_twin",    "clock tree"),
+    ("reset_sync_clock", "clock tree"),
 ]
 
 REPEATER   = re.compile(r"sg13g2_(buf|inv|dlygate)")
