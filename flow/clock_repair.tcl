@@ -576,8 +576,13 @@ if {$::env(CLOCK_SPACING_RULE)} {
 # Repair behind the tree
 # ----------------------------------------------------------------------------
 
+# Hold is padded here only to 0.02 ns: the estimate of placement reads
+# hold low, and each buffer put in on it stays. At 0.05 ns the second 1.4
+# layout took 1,911 hold buffers (17,703 um2, over the area target with
+# the rest), against 932 on the first, and ended with +0.077 ns of hold at
+# sign-off; the routed stage pads to its own margin on extracted wires.
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.02
 detailed_placement
 connect_supplies
 

@@ -29,7 +29,9 @@ global_route -keep_to_tracks -congestion_report_file $report_dir/$stage.congesti
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+# Hold is padded to the routed stage's margin of 0.035 ns (see the tree
+# stage)
+repair_timing -hold -hold_margin 0.035
 detailed_placement
 connect_supplies
 global_route -start_incremental

@@ -21,7 +21,7 @@ detailed_route \
 
 # Extracted wires differ from the global route's estimate, mostly in hold.
 # The rules are the slow-corner copy that the wire model writes. The global
-# route left 0.05 ns of hold margin, and the extraction here follows
+# route left 0.035 ns of hold margin, and the extraction here follows
 # sign-off's to 5 ps. The margin of 0.035 ns covers the fill's estimated
 # cost on hold (up to 18 ps) with 10 ps to spare; at 0.05 repair padded
 # hundreds of ends that met.
