@@ -37,7 +37,7 @@ $(REVISION_DIR)/final.odb: $(REVISION_START) scripts/revision_change.tcl
 	@REVISION_DIR=$(@D) FLOW_THREADS=$(REVISION_THREADS) timeout $(PNR_TIMEOUT) \
 	  $(PNR) -threads $(REVISION_THREADS) -no_splash -exit -log $(@D)/revision_change.log \
 	  scripts/revision_change.tcl > /dev/null 2>&1; status=$$?; \
-	  grep -h "^moved net\|^cells:\|^antenna violations\|^router check\|^rule check\|^FAIL" $(@D)/revision_change.log; \
+	  grep -h "^moved net\|^fill:\|^cells:\|^antenna violations\|^router check\|^rule check\|^FAIL" $(@D)/revision_change.log; \
 	  if [ $$status -ne 0 ] || ! grep -qx "revision_change PASS" $(@D)/revision_change.log; then \
 	    grep -h "ERROR" $(@D)/revision_change.log | head -20; \
 	    echo "revision_change FAIL (exit $$status)"; rm -f $@; exit 1; \

@@ -108,6 +108,47 @@ foreach move $moves {
 }
 
 # ----------------------------------------------------------------------------
+# Fill at the new tie pins
+# ----------------------------------------------------------------------------
+
+# A metal change takes the metal fill out where its new wires go, and the
+# fill is made again round them. The fill of the second 1.4 layout put a
+# Metal2 shape right over a revision tie-high, whose output then had no
+# access point, so the fill shapes on the signal layers within 3 um of each
+# newly used tie cell are taken out before the routing.
+set fill_reach [dbu 3.0]
+set fill_layers {}
+foreach name [split $::env(SIGNAL_LAYERS) -] {
+  lappend fill_layers $name
+}
+set first_level [[[[ord::get_db] getTech] findLayer [lindex $fill_layers 0]] getRoutingLevel]
+set last_level  [[[[ord::get_db] getTech] findLayer [lindex $fill_layers end]] getRoutingLevel]
+set boxes {}
+foreach change $changes {
+  set box [[[lindex $change 1] getInst] getBBox]
+  lappend boxes [list [expr {[$box xMin] - $fill_reach}] [expr {[$box yMin] - $fill_reach}] \
+                      [expr {[$box xMax] + $fill_reach}] [expr {[$box yMax] + $fill_reach}]]
+}
+set fills_removed 0
+foreach fill [[block] getFills] {
+  set level [[$fill getTechLayer] getRoutingLevel]
+  if {$level < $first_level || $level > $last_level} {
+    continue
+  }
+  set rect [$fill getRect]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+      odb::dbFill_destroy $fill
+      incr fills_removed
+      break
+    }
+  }
+}
+puts "fill: $fills_removed shapes on [join $fill_layers { to }] within 3 um of the new tie pins taken out"
+set fills_before [expr {$fills_before - $fills_removed}]
+
+# ----------------------------------------------------------------------------
 # Reconnection
 # ----------------------------------------------------------------------------
 
