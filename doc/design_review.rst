@@ -265,9 +265,12 @@ below with the fix that the specification now states.
        above the 3% that spares may take.
      - misses a target
      - The reach is 200 um. The groups' places come from a cover of the
-       logic and the pins (section 13.3).
+       logic, the pins and the free rows near them, and a second spare
+       stage after the tree covers what the tree and repair add (section
+       13.3).
      - ``check_spares`` (coverage and area) on the final layout
-     - failed: 37 cells beyond 200 um
+     - failed on the first 1.4 layout (37 cells beyond 200 um); passed on
+       the current one (105 groups, 2.87%)
    * - T4
      - An edit of the netlist does not show that the metal and via layers
        alone can change the revision.
@@ -276,7 +279,8 @@ below with the fix that the specification now states.
        wires and vias, and that copy is judged by the frozen check on the
        base layers and by LVS.
      - ``make revision-test``
-     - passed
+     - passed on both 1.4 layouts; on the current one after the fill near
+       the new ties was taken out
    * - T5
      - The clock power and the released identifiers were to be judged by
        project scripts, though the sign-off measures both.
@@ -284,4 +288,4 @@ below with the fix that the specification now states.
      - The ``clock_power_mw`` goal of ``signoff/fws_1_4.toml`` and the
        sign-off's gate-level runs of the bench judge them.
      - ``goals`` and ``gatesim`` of the sign-off
-     - judged: both goals missed
+     - judged: the identifiers passed, the clock power goal missed

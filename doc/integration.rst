@@ -31,27 +31,28 @@ tape-out base of the 140 MHz grade with spare and revision cells (section
 12), is laid out and judged but misses targets of its own and is not
 handed off yet. The main figures are listed below (release 1.2 from the
 clean clone of commit 7a7e5d6, release 1.3 from the run named above,
-release 1.4 from the clean clone of commit e3c9673, ``runs/base_1_4.rst``).
+release 1.4 from the clean clone of commit 4ee30fb, ``runs/base_1_4.rst``,
+section 10).
 
 ==========================================  ==============  ==============  ==============
 Figure                                      1.2 (120 MHz)   1.3 (140 MHz)   1.4 (140 MHz)
 ==========================================  ==============  ==============  ==============
 ``clk`` period in func and mbist            8.333 ns        7.142 ns        7.142 ns
 Write-back throughput                       960.04 MB/s     1,120.13 MB/s   1,120.13 MB/s
-Setup slack, slow corner, every mode        +0.896 ns       +0.444 ns       +0.207 ns
-Hold slack, every corner and mode           +0.051 ns       +0.018 ns       +0.053 ns
-Power of the full flush, typical            50.78 mW        59.19 mW        57.80 mW
-Clock power of the flush                    12.95 mW        14.95 mW        12.47 mW
-Power of the MBIST run                      32.57 mW        38.07 mW        36.24 mW      
-Static IR drop at peak power                0.508%          0.539%          0.580%
-Supply EM, grid and pins (flush)            77.5%, 59.1%    67.9%, 88.1%    78.7%, 117.8%
-Supply EM, MBIST run                        57.3%           54.2%           69.6%, pins 117.8%
-Mean ``clk`` arrival at the registers,      2.161 ns        2.825 ns        2.486 ns
+Setup slack, slow corner, every mode        +0.896 ns       +0.444 ns       +0.539 ns
+Hold slack, every corner and mode           +0.051 ns       +0.018 ns       +0.064 ns
+Power of the full flush, typical            50.78 mW        59.19 mW        58.41 mW
+Clock power of the flush                    12.95 mW        14.95 mW        12.83 mW
+Power of the MBIST run                      32.57 mW        38.07 mW        36.76 mW
+Static IR drop at peak power                0.508%          0.539%          0.546%
+Supply EM, grid and pins (flush)            77.5%, 59.1%    67.9%, 88.1%    72.6%, 68.0%
+Supply EM, MBIST run                        57.3%           54.2%           70.6%, pins 68.0%
+Mean ``clk`` arrival at the registers,      2.161 ns        2.825 ns        2.910 ns
 slow
-Standard cell area                          779,067 um2     781,194 um2     797,855 um2
-Placed instances, fill and decap left out   39,007          39,015          41,432
-Spare groups                                none            none            104
-Activ in the south-west window              13.19%          13.04%          13.04%
+Standard cell area                          779,067 um2     781,194 um2     812,196 um2
+Placed instances, fill and decap left out   39,007          39,015          42,732
+Spare groups                                none            none            105
+Activ in the south-west window              13.19%          13.04%          13.06%
 ==========================================  ==============  ==============  ==============
 
 2 Outline and keep-out
@@ -438,7 +439,8 @@ version field of ``IDCODE`` (bits [31:28]). Each bit is a tie-high and a
 tie-low cell side by side, and a new revision moves the bit's net from one
 to the other. ``make revision-test`` makes such a change on a copy of the
 routed layout (bit 1 of each field, ``ID`` 0x46575303 and ``IDCODE``
-0x3F5A5001), judges the copy with the sign-off's frozen check on the base
+0x3F5A5001), after taking out the metal fill within 3 um of each newly
+used tie, judges the copy with the sign-off's frozen check on the base
 layers and with LVS, and reads both identifiers on the copy's netlist.
 The testbench's expected identifiers change with the revision, in that
 change's own patch.
@@ -457,9 +459,13 @@ instance, cell, group and place. A logic fix is made as listed below.
    its reset is held inactive by ``spare_NNN_high``. A register that needs
    the core reset takes ``RESET_B`` from the reset tree's nearest buffer
    instead.
-#. Route the changed nets again with every other wire held, run the
-   sign-off with the frozen check on the base layers against the released
-   layout, and update the testbench and the RTL to the changed function.
+#. Take the metal fill out round the pins and wires that change (the
+   revision test takes it out within 3 um of each newly used tie cell; the
+   fill of the current layout lies over some tie outputs), route the
+   changed nets again with every other wire held, make the fill again,
+   run the sign-off with the frozen check on the base layers against the
+   released layout, and update the testbench and the RTL to the changed
+   function.
 
 A tie cell may feed at most eight inputs, so a freed input leaves its tie
 within the library's fanout limit. Spare flip-flops are outside the scan

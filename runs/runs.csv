@@ -46,3 +46,7 @@ r14_sized,4d64d70,signoff filled,0.359,0.000,0.039,0,0,,4x leaves and every tree
 r14_spaced,4d64d70,signoff filled,0.240,0.000,0.060,0,0,,r14_sized with doubled spacing on every clock net below the trunks: --only power; clock 11.761 mW; flush 57.354 mW; own clock check mean arrival 2.208 ns over 2.2
 r14_topup,62092ee,7_2_spares,,,,,,,trial stage after the tree on a placement covered at 175 um (99 groups): 94 cells more than 190 um from a group; 13 groups added; 112 groups about 3.1% of the cells' area; not kept in the flow
 r14_release,e3c9673,signoff filled,0.207,0.000,0.053,0,0,797855,clean clone; trunk near two VDD vias rerouted once; 104 spare groups; 2008 tree buffers; SIGNOFF FAIL on the goals clock_power_mw 12.47 and power_mw 57.80 (pending rows committed after the run started); drc open on the south-west Activ window; own checks fail on supply pin EM 117.8%; pclk trunk 1.88 um on Metal3; clk mean arrival 2.486 ns; 37 cells beyond a spare group
+r14_cover,bd241fd,signoff filled,,,,,,,clean clone: spare cover with the free rows within 40 um of the logic and room for each group (99 groups) and a spare stage after the tree (6 more); tree buffers capped at 8x below the root with 47 repeaters; the tree builder made 1945 buffers with 2.56 to 2.71 ns of latency on this placement against 1.95 to 2.13 ns on the release's; routed setup +0.075 ns (flow) on reset recovery with the reset synchronizer's clock 0.76 ns late behind three trunk repeaters; sign-off's clock check failed 2 of 27 items (clock gates at 0.24 ns of clock slew at typical by the estimate: one repeater for loads on both sides of a bank row); stopped in drc to free the machine
+r14_trials2,bd241fd,7_cts,,,,,,,tree trials on r14_cover's placement (estimate; mean arrival slow; typical clock-pin slew; clock mW): r14_cover's own 3.413 ns 0.242 ns 14.3; top three levels kept at 16x with one repeater per 150 um group of slow loads 3.065 ns 0.147 ns 14.7; the same with 400 um groups 3.062 ns 0.147 ns 14.5 (87 repeaters; hold buffers at the tree stage unchanged at 533); with no inner buffer sized down 2.967 ns 15.7; with single-load buffers kept 3.045 ns 15.0; builder skew bound 0.5 or 0.15 ns 3.064 and 3.087 ns; on the placement before the room rule the builder's default buffer distance gave 2.747 ns and 200 or 300 um 3.593 and 5.366 ns; the layout tool's own tree repair after the sizing judged by skew 3.283 ns 0.156 ns 15.7 mW with 394 hold buffers at the tree stage against 535
+r14_lead,585944c,signoff filled,0.552,0.000,0.077,0,0,812093,clean clone seeded with r14_cover's stages to the tree (same keys): top levels at 16x, grouped repeaters, reset synchronizer clocked 0.475 ns early (reset recovery at the tree stage 0.49 to 1.23 ns); SIGNOFF FAIL on the goal cell_area_um2 812093 (1911 hold buffers, 17703 um2, against 932) beside the pending clock_power_mw 12.83 and power_mw 58.47; drc open on the south-west Activ window; own checks: EM grid 84.3% pins 67.9%, spares pass (105 groups, 2.87%, worst reach 191.2 um), clocks fail on clk mean arrival 2.904 ns and the trunk rule (a repeater on the clk trunk, a 1.40 um Metal3 access piece of clknet_1_0_0_clk, a 1.02 um one of tck's leaf)
+r14_hold,4ee30fb,signoff filled,0.539,0.000,0.064,0,0,812196,clean clone seeded like r14_lead: hold padded to 0.02 ns at the tree stage and 0.035 ns at global routing; hold buffers 527 985 and 380 at the three stages against 529 961 and 358 (1939 in all); SIGNOFF FAIL on the goal cell_area_um2 812196 beside the pending clock_power_mw 12.83 and power_mw 58.41; drc open on the south-west Activ window (13.06%); own checks: EM grid 72.6% pins 68.0% (MBIST 70.6% and 68.0%), spares pass (105 groups, 2.87%, worst reach 191.2 um), clocks fail on clk mean arrival 2.910 ns and the trunk rule (a repeater on the clk trunk, a 1.40 um Metal3 access piece, a 1.04 um tck leaf piece); MBIST run 36.76 mW; revision test pass with the fill within 3 um of the new ties taken out (test of b6ec5bb)
