@@ -50,3 +50,4 @@ r14_cover,bd241fd,signoff filled,,,,,,,clean clone: spare cover with the free ro
 r14_trials2,bd241fd,7_cts,,,,,,,tree trials on r14_cover's placement (estimate; mean arrival slow; typical clock-pin slew; clock mW): r14_cover's own 3.413 ns 0.242 ns 14.3; top three levels kept at 16x with one repeater per 150 um group of slow loads 3.065 ns 0.147 ns 14.7; the same with 400 um groups 3.062 ns 0.147 ns 14.5 (87 repeaters; hold buffers at the tree stage unchanged at 533); with no inner buffer sized down 2.967 ns 15.7; with single-load buffers kept 3.045 ns 15.0; builder skew bound 0.5 or 0.15 ns 3.064 and 3.087 ns; on the placement before the room rule the builder's default buffer distance gave 2.747 ns and 200 or 300 um 3.593 and 5.366 ns; the layout tool's own tree repair after the sizing judged by skew 3.283 ns 0.156 ns 15.7 mW with 394 hold buffers at the tree stage against 535
 r14_lead,585944c,signoff filled,0.552,0.000,0.077,0,0,812093,clean clone seeded with r14_cover's stages to the tree (same keys): top levels at 16x, grouped repeaters, reset synchronizer clocked 0.475 ns early (reset recovery at the tree stage 0.49 to 1.23 ns); SIGNOFF FAIL on the goal cell_area_um2 812093 (1911 hold buffers, 17703 um2, against 932) beside the pending clock_power_mw 12.83 and power_mw 58.47; drc open on the south-west Activ window; own checks: EM grid 84.3% pins 67.9%, spares pass (105 groups, 2.87%, worst reach 191.2 um), clocks fail on clk mean arrival 2.904 ns and the trunk rule (a repeater on the clk trunk, a 1.40 um Metal3 access piece of clknet_1_0_0_clk, a 1.02 um one of tck's leaf)
 r14_hold,4ee30fb,signoff filled,0.539,0.000,0.064,0,0,812196,clean clone seeded like r14_lead: hold padded to 0.02 ns at the tree stage and 0.035 ns at global routing; hold buffers 527 985 and 380 at the three stages against 529 961 and 358 (1939 in all); SIGNOFF FAIL on the goal cell_area_um2 812196 beside the pending clock_power_mw 12.83 and power_mw 58.41; drc open on the south-west Activ window (13.06%); own checks: EM grid 72.6% pins 68.0% (MBIST 70.6% and 68.0%), spares pass (105 groups, 2.87%, worst reach 191.2 um), clocks fail on clk mean arrival 2.910 ns and the trunk rule (a repeater on the clk trunk, a 1.40 um Metal3 access piece, a 1.04 um tck leaf piece); MBIST run 36.76 mW; revision test pass with the fill within 3 um of the new ties taken out (test of b6ec5bb)
+r14_trials3,f0e471a,7_cts,0.068,0.000,0.043,,,,tree trials on r14_hold's placement (estimate; mean arrival slow; typical clock-pin slew; clock mW; hold buffers at the tree stage): no repeater on the trunk nets (their own rule) 2.967 ns 0.146 ns 14.7 mW 518 against 3.064 ns 0.147 ns 14.7 mW 529 without; the same with tree levels counted through clock gates so that the 16x buffers behind gates are capped at 8x: 3.178 ns 15.5 mW 289 repeaters and 920 hold buffers: the gated 16x buffers are needed for their loads
