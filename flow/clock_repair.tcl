@@ -368,12 +368,20 @@ proc load_groups {loads span} {
 # Loads that a long wire keeps slow behind the strongest buffer allowed get
 # a repeater of their own at their centre, one for each group of them that
 # spans up to 150 um: one repeater for loads on both sides of a bank row
-# left its gates at 0.24 ns of clock slew at typical (second 1.4 layout)
+# left its gates at 0.24 ns of clock slew at typical (second 1.4 layout).
+# A trunk net, which carries its own rule, takes no repeater: the trunk
+# then keeps its rule from the pin to the first branch, and its next level
+# is not delayed by one more stage (a repeater on the clk trunk of the
+# second 1.4 layout was routed at the default rule; without it the
+# estimated mean arrival fell from 3.064 to 2.967 ns at slow)
 set repeaters 0
 proc add_repeaters {} {
   set added 0
   foreach inst [clock_buffers] {
     set net [[$inst findITerm X] getNet]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
     set loads {}
     foreach iterm [slow_loads $net] {
       if {![[$iterm getInst] isDoNotTouch]} {
@@ -571,6 +579,183 @@ if {$::env(CLOCK_SPACING_RULE)} {
   }
   puts "clock spacing: $spaced nets on the doubled spacing"
 }
+
+# ----------------------------------------------------------------------------
+# Scan order along the tree
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by place after the first global placement, before
+# any tree, so a hop often joins registers on two leaves of the tree whose
+# clocks differ. On the second 1.4 layout 840 of the 1,939 hold buffers sat
+# on scan hops alone (a register's scan input as their only load). Each
+# chain keeps its registers, its ends and its length, and the last register
+# stays last (it is chosen so that no chain ends on a synchronizer's first
+# stage). A chain is traced from its scan input through buffers.
+proc scan_successor {net chain visited} {
+  upvar $visited buffers
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    set pin  [[$iterm getMTerm] getName]
+    if {[string match sg13g2_sdfrbp* $cell] && $pin eq "SCD"} {
+      lappend found $inst
+    } elseif {[$inst getName] eq "scan_out_gate_$chain" && $pin eq "A"} {
+      lappend found end
+    } elseif {([string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell])
+              && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend buffers $inst
+      set found [concat $found [scan_successor [[$inst findITerm X] getNet] $chain buffers]]
+    }
+  }
+  return $found
+}
+
+# Hold across a hop fails where the capturing register is clocked later than
+# the launching one by more than the launch's clock-to-output and wire. A
+# chain may fall in clock arrival at any hop, but each rise costs hold
+# buffers once it passes that. The chain is therefore walked anew from its
+# first register: each next register is taken from the first 64 not yet
+# taken in the old order (which keeps the chain to its strips of rows), as
+# the one nearest to the last, where each ns by which its clock arrives
+# (slow) over 0.05 ns later than the last's counts as 2,000 um. On the
+# second 1.4 placement this cut the hops that rise by over 0.1 ns from 595
+# to 179 and the hold buffers of the tree stage from 523 to 346, for 12%
+# more wire between the registers (171 mm). Sorting runs of 16 registers by
+# arrival alone cut the rises to 320 but nearly doubled that wire, and a
+# window of 32 with 500 um a ns kept the wire and left 316 rises and 393
+# hold buffers.
+proc chain_metrics {order} {
+  set leaf_hops 0
+  set rises 0
+  set wire 0
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set a [lindex $order [expr {$i - 1}]]
+    set b [lindex $order $i]
+    if {[[$a findITerm CLK] getNet] ne [[$b findITerm CLK] getNet]} {
+      incr leaf_hops
+    }
+    if {[dict get $::scan_arrival $b] - [dict get $::scan_arrival $a] > 0.1} {
+      incr rises
+    }
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    incr wire [expr {abs($ax - $bx) + abs($ay - $by)}]
+  }
+  return [list $leaf_hops $rises $wire]
+}
+
+set scan_window    64
+set scan_rise_free 0.05
+set scan_rise_cost 2000.0
+proc scan_reorder {} {
+  set before {0 0 0}
+  set after  {0 0 0}
+  set buffers {}
+  set ::scan_arrival [dict create]
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set port [[block] findBTerm "scan_in\[$chain\]"]
+    set net  [$port getNet]
+    set order {}
+    set head {}
+    while {1} {
+      set next [scan_successor $net $chain buffers]
+      if {[llength $next] != 1} {
+        flow_fail "scan chain $chain: [llength $next] scan successors after [llength $order] registers"
+      }
+      set next [lindex $next 0]
+      if {$next eq "end"} {
+        break
+      }
+      if {$head eq ""} {
+        set head [[$next findITerm SCD] getNet]
+      }
+      lappend order $next
+      dict set ::scan_arrival $next [pin_arrival "[$next getName]/CLK"]
+      set net [[$next findITerm Q] getNet]
+      if {[llength $order] > 20000} {
+        flow_fail "scan chain $chain does not end"
+      }
+    }
+    set last [lindex $order end]
+    set remaining [lrange $order 1 end-1]
+    set reordered [list [lindex $order 0]]
+    while {[llength $remaining] > 0} {
+      set from [lindex $reordered end]
+      lassign [$from getLocation] fx fy
+      set from_arrival [dict get $::scan_arrival $from]
+      set best_cost  {}
+      set best_index 0
+      set index 0
+      foreach inst [lrange $remaining 0 [expr {$::scan_window - 1}]] {
+        lassign [$inst getLocation] x y
+        set rise [expr {[dict get $::scan_arrival $inst] - $from_arrival - $::scan_rise_free}]
+        set cost [expr {[microns [expr {abs($x - $fx) + abs($y - $fy)}]] + $::scan_rise_cost * max(0.0, $rise)}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+          set best_cost  $cost
+          set best_index $index
+        }
+        incr index
+      }
+      lappend reordered [lindex $remaining $best_index]
+      set remaining [lreplace $remaining $best_index $best_index]
+    }
+    lappend reordered $last
+    if {[llength $reordered] != [llength $order] || [llength [lsort -unique $reordered]] != [llength $order]} {
+      flow_fail "scan chain $chain: reordering changed its registers"
+    }
+    set before [lmap total $before part [chain_metrics $order] {expr {$total + $part}}]
+    set after  [lmap total $after  part [chain_metrics $reordered] {expr {$total + $part}}]
+    # Each scan input goes straight to its new predecessor
+    set previous $head
+    foreach inst $reordered {
+      set scan_input [$inst findITerm SCD]
+      if {[$scan_input getNet] ne $previous} {
+        $scan_input disconnect
+        $scan_input connect $previous
+      }
+      set previous [[$inst findITerm Q] getNet]
+    }
+  }
+  # Buffers of the old hops that now drive nothing go
+  set removed 0
+  set names [lsort -unique [lmap inst $buffers {$inst getName}]]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set kept {}
+    foreach name $names {
+      set inst   [[block] findInst $name]
+      set output [[$inst findITerm X] getNet]
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set changed 1
+      } else {
+        lappend kept $name
+      }
+    }
+    set names $kept
+  }
+  foreach {name figures} [list before $before after $after] {
+    lassign $figures leaf_hops rises wire
+    puts [format "scan order %s: %d hops between leaf nets, %d rising over 0.1 ns in clock arrival (slow), %.0f um between registers" \
+      $name $leaf_hops $rises [microns $wire]]
+  }
+  puts "scan order: $removed buffers of old hops taken out"
+}
+scan_reorder
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair behind the tree

@@ -148,6 +148,21 @@ foreach port $clock_ports {
     }
   }
 }
+# The test clock muxes keep the 2x size of synthesis, which the tree
+# builder may size down. Sized to 1x, the tck mux's narrow input took a
+# 1.04 um access piece on Metal2 from its trunk at the default width (second
+# 1.4 layout), while the pclk mux at 2x was reached within the trunk rule.
+set mux_master [[ord::get_db] findMaster sg13g2_mux2_2]
+foreach inst [[block] getInsts] {
+  if {[string match *_mux.u_cell [$inst getName]]} {
+    if {[[$inst getMaster] getName] ne "sg13g2_mux2_2"} {
+      puts "test clock mux [$inst getName]: [[$inst getMaster] getName] back to sg13g2_mux2_2"
+      $inst swapMaster $mux_master
+    }
+    set_dont_touch [$inst getName]
+  }
+}
+
 detailed_placement
 connect_supplies
 
