@@ -766,6 +766,8 @@ estimate_parasitics -placement
 # layout took 1,911 hold buffers (17,703 um2, over the area target with
 # the rest), against 932 on the first, and ended with +0.077 ns of hold at
 # sign-off; the routed stage pads to its own margin on extracted wires.
+# With no margin here the later stages took more (1,221 and 465 against
+# 932 and 395 in a trial on the layout of commit b87fc4d).
 repair_timing -setup
 repair_timing -hold -hold_margin 0.02
 detailed_placement

@@ -91,6 +91,18 @@ export CLOCK_SPACING_RULE   ?= 1
 export TREE_BUFFER_DISTANCE ?=
 export TREE_CLUSTER_SPAN    ?=
 
+# Upper levels of the clk tree drawn from the sinks' places (flow/tree_top.tcl):
+# taps, the trunk's repeater step in um, and the register spread in um
+# beyond which a clock gate hangs on the centre. 0 taps leaves the whole tree
+# to the builder, as released: with 24 taps the tree of the second 1.4
+# placement came out later (3.119 against 2.969 ns of estimated mean arrival
+# at slow), with 1,323 hold buffers at the tree stage against 346 and 16.9
+# against 14.9 mW of estimated clock power (record of release 1.4,
+# section 11)
+export TREE_TAPS            ?= 0
+export TREE_TRUNK_STEP      ?= 600
+export TREE_EARLY_SPAN      ?= 300
+
 # ----------------------------------------------------------------------------
 # Targets held by the floorplan check
 # ----------------------------------------------------------------------------
@@ -111,4 +123,4 @@ COMMON_SETTINGS     = FLOW_CONSTRAINTS FLOW_MODES SIGNAL_LAYERS FWS_CLK_PERIOD
 floorplan_settings  = DIE_AREA CORE_AREA FUSE_KEEPOUT
 scan_settings       = SCAN_CHAINS SYNC_FIRST_STAGE
 spare_settings      = SPARE_REACH SPARE_RADIUS SPARE_DILATE FUSE_KEEPOUT
-tree_settings       = TRUNK_RULE TREE_MAX_SLEW TREE_BUFFERS TREE_LEAF_BUFFER TREE_BUFFER_DISTANCE TREE_CLUSTER_SPAN
+tree_settings       = TRUNK_RULE TREE_MAX_SLEW TREE_BUFFERS TREE_LEAF_BUFFER TREE_BUFFER_DISTANCE TREE_CLUSTER_SPAN TREE_TAPS TREE_TRUNK_STEP TREE_EARLY_SPAN

@@ -41,7 +41,14 @@ foreach {setting option} {
     lappend tree_options $option $::env($setting)
   }
 }
-puts "tree options: $tree_options"
+# Upper levels of the clk tree drawn from the floorplan (tree_top.tcl); the
+# builder then builds below the taps, behind the gates and muxes, and the
+# other clocks
+if {[info exists ::env(TREE_TAPS)] && $::env(TREE_TAPS) > 0} {
+  source [file join [file dirname [info script]] tree_top.tcl]
+  lappend tree_options -clk_nets $build_nets
+}
+puts "tree options: [lrange $tree_options 0 15]"
 clock_tree_synthesis {*}$tree_options
 
 # ----------------------------------------------------------------------------

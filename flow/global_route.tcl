@@ -29,9 +29,16 @@ global_route -keep_to_tracks -congestion_report_file $report_dir/$stage.congesti
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-# Hold is padded to the routed stage's margin of 0.035 ns (see the tree
-# stage)
-repair_timing -hold -hold_margin 0.035
+# Hold is repaired here where it fails on the global routes' estimate, with
+# no margin: the routed stage pads to its own margin on extracted wires,
+# and buffers put in on this estimate stay. Padded to 0.035 ns here, the
+# layout of commit b87fc4d took 878 hold buffers at this stage and 339 at
+# the routed one (1,680 in all, with the cell area over its target); with
+# no margin here and 0.03 ns at the routed stage, the same tree took 932
+# and 395, and the routed layout came out 5,851 um2 smaller by the cells'
+# outlines, most of it in the setup and load repair of this stage, which
+# moves by that much with small changes (record of release 1.4, section 11)
+repair_timing -hold -hold_margin 0.0
 detailed_placement
 connect_supplies
 global_route -start_incremental

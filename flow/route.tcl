@@ -20,13 +20,12 @@ detailed_route \
   -droute_time_limit    5400
 
 # Extracted wires differ from the global route's estimate, mostly in hold.
-# The rules are the slow-corner copy that the wire model writes. The global
-# route left 0.035 ns of hold margin, and the extraction here follows
-# sign-off's to 5 ps. The margin of 0.035 ns covers the fill's estimated
-# cost on hold (up to 18 ps) with 10 ps to spare; at 0.05 repair padded
-# hundreds of ends that met.
-set_extraction_rules_file $extraction_rules
-repair_routed_timing -hold_margin 0.035 \
+# The rules are the slow-corner copy that the wire model writes, and the
+# extraction here follows sign-off's to 5 ps. Hold is padded to 0.03 ns:
+# the fill's estimated cost on hold was 9 to 18 ps on the layouts of
+# releases 1.3 and 1.4, and the target asks +0.010 ns after it. At 0.05
+# repair padded hundreds of ends that met.
+repair_routed_timing -hold_margin 0.03 \
   -extract_args [list -ext_model_file $extraction_rules]
 connect_supplies
 

@@ -88,8 +88,10 @@ proc spare_clock_net {x y} {
   if {$best eq ""} {
     flow_fail "no ungated leaf of clk has room for a spare register"
   }
+  lappend ::spare_leaves [lindex $best 1]
   return [lindex $best 1]
 }
+set spare_leaves {}
 
 # ----------------------------------------------------------------------------
 # Cover of the cells that the tree and repair added
@@ -109,6 +111,23 @@ foreach inst [[block] getInsts] {
 cover_rounds $logic_places 10.0
 set added [lrange $groups $placed_groups end]
 set spare_area [fix_groups $added]
+
+# The tree's sizing has already taken the leaves down to what their own
+# loads need, often 1x, so a leaf that takes spare registers up to 200 um
+# away is brought to 4x at least: a 1x leaf left two spare clock pins at
+# 158 ps of slew at typical, over the limit of 150 ps (clean clone of
+# commit b87fc4d)
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set resized 0
+foreach net [lsort -unique $spare_leaves] {
+  set driver [[$net getFirstOutput] getInst]
+  if {[lsearch -exact {sg13g2_buf_1 sg13g2_buf_2} [[$driver getMaster] getName]] >= 0} {
+    $driver swapMaster $leaf_master
+    incr resized
+  }
+}
+puts "spare top-up: [llength [lsort -unique $spare_leaves]] leaves take spare registers, $resized of them brought to 4x"
+detailed_placement
 connect_supplies
 puts [format "spare top-up: %d groups added, %.0f um2" [llength $added] $spare_area]
 
