@@ -30,6 +30,256 @@ repair_routed_timing -hold_margin 0.03 \
 connect_supplies
 
 # ----------------------------------------------------------------------------
+# Trunk pin access and spare reach
+# ----------------------------------------------------------------------------
+
+# The router reaches a trunk's pin at the default width, and where the
+# doubled wire cannot stand right over the pin that piece grows: on the
+# layout of commit ec1a0e0 three such pieces were 1.05 to 1.48 um long on
+# Metal3, over the clock check's 1.0 um (at a ``clk`` trunk buffer's output
+# and on the ``pclk`` and ``tck`` leaves' nets). The cell whose pin such a
+# piece reaches moves from its first place by 3 and 6 sites, one row and
+# 10 sites, each way in turn, its neighbours within 15 um may move as the legalizer needs,
+# and the trunk and the nets of every moved cell are routed again. The
+# repair of global routing also puts buffers where the spare groups placed
+# after the tree did not reach: one on that layout lay 205.1 um from its
+# nearest complete group, over the 200 um of the specification. Such a cell
+# moves toward that group until it is 6 um inside the reach. Up to eight
+# rounds; what is left is reported, and the own checks judge it.
+source [file join [file dirname [info script]] spare_groups.tcl]
+set access_limit 1.0
+# Moves in sites and rows
+set access_steps {{3 0} {-3 0} {6 0} {-6 0} {0 1} {0 -1} {10 0} {-10 0}}
+set reach_margin 6.0
+
+proc trunk_piece_kept {net layer_name shape} {
+  if {[lsearch -exact {Metal4 Metal5} $layer_name] < 0} {
+    return 0
+  }
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set width [expr {min([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+  if {$width >= 2 * [$layer getWidth]} {
+    return 1
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer_name
+            && [$box xMin] <= [$shape xMin] && [$shape xMax] <= [$box xMax]
+            && [$box yMin] <= [$shape yMin] && [$shape yMax] <= [$box yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Off-rule pieces of the trunks over the limit: {net length box}
+proc access_pieces {} {
+  set pieces {}
+  foreach port $::clock_ports {
+    foreach net [trunk_nets $port] {
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        continue
+      }
+      set paths [odb::dbWirePathItr]
+      set path  [odb::dbWirePath]
+      set piece [odb::dbWirePathShape]
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+          set shape [$piece cget -shape]
+          if {[$shape isVia]} {
+            continue
+          }
+          set layer_name [[$piece cget -layer] getName]
+          set length [microns [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]]
+          if {$length > $::access_limit && ![trunk_piece_kept $net $layer_name $shape]} {
+            lappend pieces [list $net $length [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+          }
+        }
+      }
+    }
+  }
+  return $pieces
+}
+
+# The cell of the net's pin nearest to a box
+proc nearest_pin_cell {net box} {
+  lassign $box x0 y0 x1 y1
+  set best {}
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    set dx [expr {max(0, max([$pin xMin] - $x1, $x0 - [$pin xMax]))}]
+    set dy [expr {max(0, max([$pin yMin] - $y1, $y0 - [$pin yMax]))}]
+    if {$best eq "" || $dx + $dy < [lindex $best 0]} {
+      set best [list [expr {$dx + $dy}] [$iterm getInst]]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Logic cells out of reach of every complete spare group: {inst reach bounds}
+proc out_of_reach {} {
+  set members [dict create]
+  foreach inst [[block] getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+      dict lappend members $group $inst
+    }
+  }
+  set all_bounds {}
+  dict for {group cells} $members {
+    lappend all_bounds [group_bounds $cells]
+  }
+  set far {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]]
+        || [regexp {^sg13g2_(fill_|decap_|antennanp$)} [$master getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [microns $x]
+    set y [microns $y]
+    set best {}
+    foreach bounds $all_bounds {
+      set reach [bounds_reach $bounds $x $y]
+      if {$best eq "" || $reach < [lindex $best 0]} {
+        set best [list $reach $bounds]
+      }
+    }
+    if {[lindex $best 0] > $::spare_reach - 1.0} {
+      lappend far [list $inst {*}$best]
+    }
+  }
+  return $far
+}
+
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+for {set round 0} {$round < [llength $access_steps]} {incr round} {
+  set pieces [access_pieces]
+  set far [out_of_reach]
+  foreach piece $pieces {
+    lassign $piece net length box
+    puts [format "trunk access: %s has %.2f um off the rule near (%.2f, %.2f), round %d" \
+      [$net getName] $length [microns [lindex $box 0]] [microns [lindex $box 1]] $round]
+  }
+  foreach entry $far {
+    lassign $entry inst reach
+    puts [format "spare reach: %s at %.1f um from its nearest group, round %d" [$inst getName] $reach $round]
+  }
+  if {[llength $pieces] == 0 && [llength $far] == 0} {
+    break
+  }
+  remove_fillers
+  set moved {}
+  lassign [lindex $access_steps $round] sites rows
+  set step_x [expr {$sites * $site_width}]
+  set step_y [expr {$rows * $row_height}]
+  foreach piece $pieces {
+    lassign $piece net length box
+    set inst [nearest_pin_cell $net $box]
+    if {$inst eq "" || [$inst getPlacementStatus] ni {PLACED}} {
+      puts "trunk access: [$net getName]: its pin's cell is held in place"
+      continue
+    }
+    if {![info exists first_place($inst)]} {
+      set first_place($inst) [$inst getLocation]
+    }
+    lassign $first_place($inst) x y
+    set orient {}
+    foreach row [[block] getRows] {
+      if {[lindex [$row getOrigin] 1] == $y + $step_y} {
+        set orient [$row getOrient]
+      }
+    }
+    if {$orient eq ""} {
+      continue
+    }
+    $inst setLocation [expr {$x + $step_x}] [expr {$y + $step_y}]
+    $inst setOrient $orient
+    lappend moved $inst $net
+  }
+  foreach entry $far {
+    lassign $entry inst reach bounds
+    lassign $bounds x0 y0 x1 y1
+    lassign [$inst getLocation] x y
+    set cx [dbu [expr {($x0 + $x1) / 2.0}]]
+    set cy [dbu [expr {($y0 + $y1) / 2.0}]]
+    set way [expr {abs($cx - $x) + abs($cy - $y)}]
+    set share [expr {min(1.0, [dbu [expr {$reach - $spare_reach + $reach_margin}]] / double(max(1, $way)))}]
+    $inst setLocation [expr {round($x + $share * ($cx - $x))}] [expr {round($y + $share * ($cy - $y))}]
+    lappend moved $inst {}
+  }
+  # The moved cells and their neighbours within 15 um are legalized, the
+  # rest hold their places; every cell that the legalizer moves has its
+  # nets routed again
+  set windows {}
+  foreach {inst net} $moved {
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - [dbu 15.0]}] [expr {[$box yMin] - [dbu 15.0]}] \
+                          [expr {[$box xMax] + [dbu 15.0]}] [expr {[$box yMax] + [dbu 15.0]}]]
+  }
+  set held {}
+  set before [dict create]
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set free 0
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set free 1
+        break
+      }
+    }
+    if {$free || [lsearch -exact $moved $inst] >= 0} {
+      dict set before $inst [list $x $y]
+    } else {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {inst place} $before {
+    if {[$inst getLocation] ne $place && [lsearch -exact $moved $inst] < 0} {
+      lappend moved $inst {}
+    }
+  }
+  filler_placement $fill_masters
+  connect_supplies
+  global_route -start_incremental
+  foreach {inst net} $moved {
+    set nets [lmap iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+      $iterm getNet
+    }]
+    if {$net ne ""} {
+      lappend nets $net
+    }
+    foreach moved_net [lsort -unique $nets] {
+      if {[$moved_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$moved_net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -output_drc           $report_dir/$stage.access_drc.rpt \
+    -bottom_routing_layer Metal2 \
+    -top_routing_layer    $::env(TOP_SIGNAL_LAYER) \
+    -droute_time_limit    1800
+}
+puts "trunk access: [llength [access_pieces]] pieces over $access_limit um left; spare reach: [llength [out_of_reach]] cells out of reach left"
+
+# ----------------------------------------------------------------------------
 # Trunk spacing at pin access
 # ----------------------------------------------------------------------------
 
@@ -137,6 +387,7 @@ while {1} {
   }
 }
 file delete $report_dir/$stage.spacing.def
+
 
 set antennas [check_antennas -report_file $report_dir/$stage.antenna.rpt]
 puts "antenna violations: $antennas"
