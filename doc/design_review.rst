@@ -270,7 +270,10 @@ below with the fix that the specification now states.
        13.3).
      - ``check_spares`` (coverage and area) on the final layout
      - failed on the first 1.4 layout (37 cells beyond 200 um); passed on
-       the current one (105 groups, 2.87%)
+       the second (105 groups, 2.87%); failed on the layout of commit
+       ec1a0e0 (one buffer of global routing at 205.1 um), which the route
+       stage now moves toward its group; passed on the current one (106
+       groups, 2.92%, worst reach 192.8 um)
    * - T4
      - An edit of the netlist does not show that the metal and via layers
        alone can change the revision.
@@ -279,8 +282,9 @@ below with the fix that the specification now states.
        wires and vias, and that copy is judged by the frozen check on the
        base layers and by LVS.
      - ``make revision-test``
-     - passed on both 1.4 layouts; on the current one after the fill near
-       the new ties was taken out
+     - passed on the first, second and current 1.4 layouts and on that of
+       commit ec1a0e0; on the later ones after the fill near the new ties
+       was taken out
    * - T5
      - The clock power and the released identifiers were to be judged by
        project scripts, though the sign-off measures both.

@@ -31,28 +31,28 @@ tape-out base of the 140 MHz grade with spare and revision cells (section
 12), is laid out and judged but misses targets of its own and is not
 handed off yet. The main figures are listed below (release 1.2 from the
 clean clone of commit 7a7e5d6, release 1.3 from the run named above,
-release 1.4 from the clean clone of commit 4ee30fb, ``runs/base_1_4.rst``,
-section 10).
+release 1.4 from the clean clone of commit 6406b44, ``runs/base_1_4.rst``,
+section 11).
 
 ==========================================  ==============  ==============  ==============
 Figure                                      1.2 (120 MHz)   1.3 (140 MHz)   1.4 (140 MHz)
 ==========================================  ==============  ==============  ==============
 ``clk`` period in func and mbist            8.333 ns        7.142 ns        7.142 ns
 Write-back throughput                       960.04 MB/s     1,120.13 MB/s   1,120.13 MB/s
-Setup slack, slow corner, every mode        +0.896 ns       +0.444 ns       +0.539 ns
-Hold slack, every corner and mode           +0.051 ns       +0.018 ns       +0.064 ns
-Power of the full flush, typical            50.78 mW        59.19 mW        58.41 mW
-Clock power of the flush                    12.95 mW        14.95 mW        12.83 mW
-Power of the MBIST run                      32.57 mW        38.07 mW        36.76 mW
-Static IR drop at peak power                0.508%          0.539%          0.546%
-Supply EM, grid and pins (flush)            77.5%, 59.1%    67.9%, 88.1%    72.6%, 68.0%
-Supply EM, MBIST run                        57.3%           54.2%           70.6%, pins 68.0%
-Mean ``clk`` arrival at the registers,      2.161 ns        2.825 ns        2.910 ns
+Setup slack, slow corner, every mode        +0.896 ns       +0.444 ns       +0.645 ns
+Hold slack, every corner and mode           +0.051 ns       +0.018 ns       +0.062 ns
+Power of the full flush, typical            50.78 mW        59.19 mW        58.62 mW
+Clock power of the flush                    12.95 mW        14.95 mW        12.90 mW
+Power of the MBIST run                      32.57 mW        38.07 mW        36.79 mW
+Static IR drop at peak power                0.508%          0.539%          0.558%
+Supply EM, grid and pins (flush)            77.5%, 59.1%    67.9%, 88.1%    88.9%, 68.9%
+Supply EM, MBIST run                        57.3%           54.2%           72.8%, pins 68.9%
+Mean ``clk`` arrival at the registers,      2.161 ns        2.825 ns        2.816 ns
 slow
-Standard cell area                          779,067 um2     781,194 um2     812,196 um2
-Placed instances, fill and decap left out   39,007          39,015          42,732
-Spare groups                                none            none            105
-Activ in the south-west window              13.19%          13.04%          13.06%
+Standard cell area                          779,067 um2     781,194 um2     806,200 um2
+Placed instances, fill and decap left out   39,007          39,015          41,956
+Spare groups                                none            none            106
+Activ in the south-west window              13.19%          13.04%          13.04%
 ==========================================  ==============  ==============  ==============
 
 2 Outline and keep-out

@@ -51,3 +51,10 @@ r14_trials2,bd241fd,7_cts,,,,,,,tree trials on r14_cover's placement (estimate; 
 r14_lead,585944c,signoff filled,0.552,0.000,0.077,0,0,812093,clean clone seeded with r14_cover's stages to the tree (same keys): top levels at 16x, grouped repeaters, reset synchronizer clocked 0.475 ns early (reset recovery at the tree stage 0.49 to 1.23 ns); SIGNOFF FAIL on the goal cell_area_um2 812093 (1911 hold buffers, 17703 um2, against 932) beside the pending clock_power_mw 12.83 and power_mw 58.47; drc open on the south-west Activ window; own checks: EM grid 84.3% pins 67.9%, spares pass (105 groups, 2.87%, worst reach 191.2 um), clocks fail on clk mean arrival 2.904 ns and the trunk rule (a repeater on the clk trunk, a 1.40 um Metal3 access piece of clknet_1_0_0_clk, a 1.02 um one of tck's leaf)
 r14_hold,4ee30fb,signoff filled,0.539,0.000,0.064,0,0,812196,clean clone seeded like r14_lead: hold padded to 0.02 ns at the tree stage and 0.035 ns at global routing; hold buffers 527 985 and 380 at the three stages against 529 961 and 358 (1939 in all); SIGNOFF FAIL on the goal cell_area_um2 812196 beside the pending clock_power_mw 12.83 and power_mw 58.41; drc open on the south-west Activ window (13.06%); own checks: EM grid 72.6% pins 68.0% (MBIST 70.6% and 68.0%), spares pass (105 groups, 2.87%, worst reach 191.2 um), clocks fail on clk mean arrival 2.910 ns and the trunk rule (a repeater on the clk trunk, a 1.40 um Metal3 access piece, a 1.04 um tck leaf piece); MBIST run 36.76 mW; revision test pass with the fill within 3 um of the new ties taken out (test of b6ec5bb)
 r14_trials3,f0e471a,7_cts,0.068,0.000,0.043,,,,tree trials on r14_hold's placement (estimate; mean arrival slow; typical clock-pin slew; clock mW; hold buffers at the tree stage): no repeater on the trunk nets (their own rule) 2.967 ns 0.146 ns 14.7 mW 518 against 3.064 ns 0.147 ns 14.7 mW 529 without; the same with tree levels counted through clock gates so that the 16x buffers behind gates are capped at 8x: 3.178 ns 15.5 mW 289 repeaters and 920 hold buffers: the gated 16x buffers are needed for their loads
+r14_scanorder,b87fc4d,7_cts,,,,,,,scan order trials on r14_hold's placement at the tree stage (hops between leaf nets; hops rising over 0.1 ns in clock arrival at slow; wire between chained registers; hold buffers put in at the tree stage): stitched 3919 595 153068 um 523; registers of a leaf together over the whole chain 1559 (rises and wire not counted) 390; runs of 8 16 and 32 sorted by arrival 3474 477 247603 um 433 / 2980 320 282933 um 372 / 2640 193 323821 um 286; nearest of the next 32 at 500 um a ns 3429 316 153877 um 393; nearest of the next 32 at 2000 um a ns 3270 225 170069 um 374; nearest of the next 64 at 2000 um a ns (taken) 3218 179 171070 um 346
+r14_scan,b87fc4d,signoff filled,0.624,0.000,0.064,0,0,812073,clean clone seeded with r14_hold's stages to the placement (same keys); scan chains walked anew along the tree; no repeater on trunk nets; test clock muxes at 2x; hold buffers 1680 (312 on scan inputs alone against 840); SIGNOFF FAIL on clocks (clock slew 157.97 ps at typical on six spare clock pins of the top-up groups on 1x leaves) and on the goal cell_area_um2 812073 beside the pending clock_power_mw 12.88 and power_mw 58.53; drc open on the south-west Activ window; sign-off mean clk arrival at slow 2.652 ns against 2.737; own checks not run (stopped after the verdict)
+r14_margins,b87fc4d,8_route,,,,,,,hold margin trials from r14_scan's tree stage (hold buffers put in at the tree stage / global routing / routed stage; routed hold by the flow; cell area from the cells' outlines in the routed DEF): margins 0.02 0.035 0.035 346 977 339 +0.094 781264; the same with a setup margin of -0.3 ns at global routing identical; 0.02 none 0.035 346 99 1152 +0.093 780553; 0.02 0.0 0.03 346 959 293 +0.031 779004; 0.02 none 0.03 346 99 1071 +0.084 779795; 0.0 0.0 0.03 107 1230 465 +0.034 777841; 0.02 0.0 0.03 with the spare leaves at 4x (taken) 346 953 395 +0.092 775413
+r14_treetop,ec1a0e0,7_cts,,,,,,,upper clk tree drawn from the sinks' places on r14_hold's placement (TREE_TAPS=24 TREE_TRUNK_STEP=600 TREE_EARLY_SPAN=300; estimate: mean arrival at slow at the tree stage and after the clock repair; hold buffers at the tree stage; clock mW): builder alone with the scan order 2.605 2.969 346 14.9; drawn with halves by k-means and no early gates (first form of the script) 2.077 2.862 672 17.1; drawn as committed 2.423 3.119 1323 16.9; the page table's gates each clock 46 registers up to 1073 um from their centre; not taken
+r14_base,ec1a0e0,signoff filled,0.644,0.000,0.062,0,0,806200,clean clone seeded with r14_scan's stages to the placement (same keys; tree stage equal to r14_scan's): hold margins none at global routing and 0.03 ns at the routed stage; spare leaves at 4x; hold buffers 1689; SIGNOFF OPEN (27 passed; drc open on the south-west Activ window; goals open on the pending clock_power_mw 12.90 and power_mw 58.61; cell area met); own checks: EM grid 88.9% (Metal1 VDD rail at (175.6, 1175.6)) pins 68.9% (MBIST 72.8% and 68.9%), clocks fail on the mean clk arrival 2.811 ns and three trunk pieces at the default width (1.40 um at clkbuf_1_0_0_clk's output, 1.05 um at the pclk leaf's output, 1.48 um at the tck mux's input), spares fail on one load buffer of global routing at 205.1 um; MBIST run 36.79 mW; revision test pass; flow's routed setup +0.486 ns against the sign-off's +0.644 (the flow's worst an input port to a clock gate at +0.49, +0.848 with the slow corner alone)
+r14_accesstrial,6406b44,8_route,0.485,0.000,0.092,,0,,route stage of r14_base with the access and reach step: pieces 3 then 3 3 3 3 2 1 1 and none after eight moves' rounds (new short-lived pieces on moved cells' other nets); the spare cell in reach after the first round; routed setup and hold unchanged
+r14_access,6406b44,signoff filled,0.645,0.000,0.062,0,0,806200,clean clone seeded with r14_base's stages to global routing (same keys): route stage moved five cells (three trunk pieces and one buffer out of spare reach cured); SIGNOFF OPEN (27 passed; drc open on the south-west Activ window 13.04%; goals open on the pending clock_power_mw 12.90 and power_mw 58.62; cell area 806200 met); own checks all pass but the one fault of the clock check on the pending mean clk arrival 2.816 ns: EM grid 88.9% pins 68.9% (MBIST 72.8% and 68.9%), spares 106 groups 2.92% worst reach 192.8 um, trunks on rule in every run, spacing 0.420 um; MBIST run 36.79 mW; revision test pass (24 fill shapes out, ID 0x46575303, IDCODE 0x3F5A5001); handoff built with the spare map of 1696 cells; fill estimate leaves +0.600 ns setup and +0.052 ns hold; flow's routed setup +0.485 against +0.645
