@@ -26,7 +26,7 @@ include tools/pnr.mk
 -include scripts/revision.mk
 
 .PHONY: floorplan place ci-flow early check-floorplan cts global-route route filled gds signoff \
-        layout-image clean-flow handoff release FORCE
+        layout-image route-timing clean-flow handoff release FORCE
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -180,6 +180,22 @@ check-floorplan: $(CHECK_DEF)
 early: $(FLOW_DIR)/6_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_1_global.def \
 	  --out $(SIGNOFF_OUT)/early
+
+# ----------------------------------------------------------------------------
+# Routed timing as the sign-off times it
+# ----------------------------------------------------------------------------
+
+# One session for each mode at one corner (flow/route_timing.tcl); the stage
+# sessions hold every mode and corner together
+ROUTE_TIMING_CORNER ?= slow
+ROUTE_TIMING_FILES  := $(foreach mode,$(FLOW_MODES),$(FLOW_DIR)/reports/8_route.$(mode)_$(ROUTE_TIMING_CORNER).timing.txt)
+
+route-timing: $(ROUTE_TIMING_FILES)
+	@cat $^
+	@sort -g -k4 $^ | head -1 | awk '{print "route-timing: worst setup " $$4 " ns in " $$1 " at " $$2}'
+
+$(FLOW_DIR)/reports/8_route.%_$(ROUTE_TIMING_CORNER).timing.txt: $(FLOW_DIR)/8_route.odb flow/route_timing.tcl
+	$(call pnr_script,$(FLOW_DIR)/reports/8_route.$*_$(ROUTE_TIMING_CORNER).timing.log,flow/route_timing.tcl,ROUTE_TIMING_MODE=$* ROUTE_TIMING_CORNER=$(ROUTE_TIMING_CORNER))
 
 # ----------------------------------------------------------------------------
 # Pictures
