@@ -57,4 +57,4 @@ r14_margins,b87fc4d,8_route,,,,,,,hold margin trials from r14_scan's tree stage 
 r14_treetop,ec1a0e0,7_cts,,,,,,,upper clk tree drawn from the sinks' places on r14_hold's placement (TREE_TAPS=24 TREE_TRUNK_STEP=600 TREE_EARLY_SPAN=300; estimate: mean arrival at slow at the tree stage and after the clock repair; hold buffers at the tree stage; clock mW): builder alone with the scan order 2.605 2.969 346 14.9; drawn with halves by k-means and no early gates (first form of the script) 2.077 2.862 672 17.1; drawn as committed 2.423 3.119 1323 16.9; the page table's gates each clock 46 registers up to 1073 um from their centre; not taken
 r14_base,ec1a0e0,signoff filled,0.644,0.000,0.062,0,0,806200,clean clone seeded with r14_scan's stages to the placement (same keys; tree stage equal to r14_scan's): hold margins none at global routing and 0.03 ns at the routed stage; spare leaves at 4x; hold buffers 1689; SIGNOFF OPEN (27 passed; drc open on the south-west Activ window; goals open on the pending clock_power_mw 12.90 and power_mw 58.61; cell area met); own checks: EM grid 88.9% (Metal1 VDD rail at (175.6, 1175.6)) pins 68.9% (MBIST 72.8% and 68.9%), clocks fail on the mean clk arrival 2.811 ns and three trunk pieces at the default width (1.40 um at clkbuf_1_0_0_clk's output, 1.05 um at the pclk leaf's output, 1.48 um at the tck mux's input), spares fail on one load buffer of global routing at 205.1 um; MBIST run 36.79 mW; revision test pass; flow's routed setup +0.486 ns against the sign-off's +0.644 (the flow's worst an input port to a clock gate at +0.49, +0.848 with the slow corner alone)
 r14_accesstrial,6406b44,8_route,0.485,0.000,0.092,,0,,route stage of r14_base with the access and reach step: pieces 3 then 3 3 3 3 2 1 1 and none after eight moves' rounds (new short-lived pieces on moved cells' other nets); the spare cell in reach after the first round; routed setup and hold unchanged
-r14_access,6406b44,signoff filled,0.645,0.000,0.062,0,0,806200,clean clone seeded with r14_base's stages to global routing (same keys): route stage moved five cells (three trunk pieces and one buffer out of spare reach cured); SIGNOFF OPEN (27 passed; drc open on the south-west Activ window 13.04%; goals open on the pending clock_power_mw 12.90 and power_mw 58.62; cell area 806200 met); own checks all pass but the one fault of the clock check on the pending mean clk arrival 2.816 ns: EM grid 88.9% pins 68.9% (MBIST 72.8% and 68.9%), spares 106 groups 2.92% worst reach 192.8 um, trunks on rule in every run, spacing 0.420 um; MBIST run 36.79 mW; revision test pass (24 fill shapes out, ID 0x46575303, IDCODE 0x3F5A5001); handoff built with the spare map of 1696 cells; fill estimate leaves +0.600 ns setup and +0.052 ns hold; flow's routed setup +0.485 against +0.645
+r14_access,6406b44,signoff filled,0.645,0.000,0.062,0,0,806200,clean clone seeded with r14_base's stages to global routing (same keys): route stage moved five cells (three trunk pieces and one buffer out of spare reach cured); SIGNOFF OPEN (27 passed; drc open on the south-west Activ window 13.04%; goals open on the pending clock_power_mw 12.90 and power_mw 58.62; cell area 806200 met); own checks all pass but the one fault of the clock check on the pending mean clk arrival 2.816 ns: EM grid 88.9% pins 68.9% (MBIST 72.8% and 68.9%), spares 106 groups 2.92% worst reach 192.8 um, trunks on rule in every run, spacing 0.420 um; MBIST run 36.79 mW; revision test pass (24 fill shapes out, ID 0x46575303, IDCODE 0x3F5A5001); handoff built with the spare map of 1696 cells; fill estimate leaves +0.600 ns setup and +0.052 ns hold; flow's routed setup +0.485 against +0.645 (stage report), +0.636 one mode a session (make route-timing)
