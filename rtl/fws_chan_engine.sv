@@ -466,12 +466,29 @@ module fws_chan_engine
   // --------------------------------------------------------------------------
 
   for (genvar d = 0; d < DPC; d++) begin : g_die
-    logic record_load;
-    logic finish;
-    logic record_clk;
+    logic       record_load;
+    logic       finish;
+    logic       record_clk;
+    logic       last_beat;
+    logic [1:0] beats_owed;
+    logic       newest_last;
 
     assign record_load   = granted & (head_die == LOCAL_DIE_W'(d));
     assign finish = status_match & (status_die == LOCAL_DIE_W'(d));
+
+    // The next command of a die can be granted while the data of its last
+    // one is still on the pins, so the timer starts only on the last beat
+    // of the command that the record holds.
+    assign last_beat   = pin_last & (pin_die == LOCAL_DIE_W'(d));
+    assign newest_last = last_beat & (beats_owed == 2'd1) & ~record_load;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beats_owed <= '0;
+      end else begin
+        beats_owed <= beats_owed + {1'b0, record_load} - {1'b0, last_beat};
+      end
+    end
 
     fws_clock_gate u_gate (
       .clk         (clk),
@@ -517,7 +534,7 @@ module fws_chan_engine
           result_valid[d] <= 1'b1;
           result_fail[d]  <= done_fail;
           timer_run[d]    <= 1'b0;
-        end else if (pin_last && (pin_die == LOCAL_DIE_W'(d))) begin
+        end else if (newest_last) begin
           timer[d]     <= CHARGE_W'(1);
           timer_run[d] <= 1'b1;
         end else if (timer_run[d] && (timer[d] != {CHARGE_W{1'b1}})) begin

@@ -27,6 +27,7 @@ module fws_die_arbiter
 
   output logic                                  pick_taken,
   output logic [DIE_W-1:0]                      pick_die,
+  output logic                                  pick_ready,
   output logic [CHANNELS-1:0]                   push,
   output logic [UNIT_W-1:0]                     push_unit,
   output logic [LOCAL_DIE_W-1:0]                push_die,
@@ -82,6 +83,7 @@ module fws_die_arbiter
 
   // A unit pushed in the last cycle reaches its queue only at this edge, so
   // its channel has room only if the queue is empty
+  logic [NUM_DIES-1:0] available;
   logic [NUM_DIES-1:0] eligible;
   logic [CHANNELS-1:0] room;
 
@@ -89,13 +91,16 @@ module fws_die_arbiter
 
   always_comb begin
     for (int d = 0; d < NUM_DIES; d++) begin
-      eligible[d] = die_enabled[d]
-                  & ~die_retired[d]
-                  & ~tokens[d][TOKEN_W-1]
-                  & room[d % CHANNELS]
-                  & ~exclude[d];
+      available[d] = die_enabled[d]
+                   & ~die_retired[d]
+                   & ~tokens[d][TOKEN_W-1]
+                   & room[d % CHANNELS];
+      eligible[d]  = available[d] & ~exclude[d];
     end
   end
+
+  // A die is eligible for some unit, whatever the offered unit excludes
+  assign pick_ready = |available;
 
   // --------------------------------------------------------------------------
   // Round robin from the die after the last taken pick

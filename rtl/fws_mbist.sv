@@ -30,6 +30,11 @@ module fws_mbist
   localparam int LEAVE_CYCLES = 8;
   localparam int LEAVE_SWITCH = LEAVE_CYCLES - 3;
 
+  // A withdrawn start sets REFUSED this many cycles before BUSY falls, more
+  // than the 8.333 ns bound on the crossing into the TAP, so every tck edge
+  // that sees BUSY low also sees REFUSED high.
+  localparam int WITHDRAW_CYCLES = 4;
+
   localparam int GROUPS     = 7;
   localparam int LAST_GROUP = GROUPS - 1;
 
@@ -77,7 +82,8 @@ module fws_mbist
     BIST_SETTLE,
     BIST_ENTER,
     BIST_MARCH,
-    BIST_LEAVE
+    BIST_LEAVE,
+    BIST_WITHDRAW
   } bist_state_t;
 
   bist_state_t            state;
@@ -147,7 +153,8 @@ module fws_mbist
             state <= BIST_ENTER;
             delay <= 8'd1;
           end else if (withdraw) begin
-            state <= BIST_IDLE;
+            state <= BIST_WITHDRAW;
+            delay <= 8'(WITHDRAW_CYCLES - 1);
           end else begin
             delay <= delay - 8'd1;
           end
@@ -165,7 +172,7 @@ module fws_mbist
             delay <= 8'(LEAVE_CYCLES - 1);
           end
         end
-        BIST_LEAVE: begin
+        BIST_LEAVE, BIST_WITHDRAW: begin
           if (delay == '0) begin
             state <= BIST_IDLE;
           end else begin
@@ -282,8 +289,10 @@ module fws_mbist
   // --------------------------------------------------------------------------
 
   logic finish;
+  logic release_start;
 
-  assign finish = (state == BIST_LEAVE) && (delay == '0);
+  assign finish        = (state == BIST_LEAVE) && (delay == '0);
+  assign release_start = (state == BIST_WITHDRAW) && (delay == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,9 +301,13 @@ module fws_mbist
     end else if (accept) begin
       sts.busy <= 1'b1;
       active   <= 1'b1;
-    end else if (withdraw || finish) begin
-      sts.busy <= 1'b0;
-      active   <= 1'b0;
+    end else begin
+      if (release_start || finish) begin
+        sts.busy <= 1'b0;
+      end
+      if (withdraw || finish) begin
+        active <= 1'b0;
+      end
     end
   end
 

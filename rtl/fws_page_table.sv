@@ -40,6 +40,7 @@ module fws_page_table
   output logic [UNIT_W-1:0]                      close_unit,
   input  logic                                   pick_taken,
   input  logic [DIE_W-1:0]                       pick_die,
+  input  logic                                   pick_ready,
 
   // ---- Transfer grant, one port per engine ----
   input  logic [CHANNELS-1:0]                    grant_request,
@@ -204,20 +205,27 @@ module fws_page_table
     end
   end
 
-  // Rotate from the unit after the last one offered
+  // Rotate from the unit after the last one offered. An offer that finds no
+  // eligible die at all stays on its unit, so the unit that meets the next
+  // free queue entry is the one whose turn it is.
   logic [UNITS-1:0] above_pointer;
+  logic [UNITS-1:0] offered;
   logic [UNITS-1:0] candidate_above;
   logic [UNITS-1:0] offer_pool;
   logic [UNITS-1:0] offer_onehot;
+  logic             offer_hold;
 
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
       above_pointer[u] = (UNIT_W'(u) > offer_pointer);
+      offered[u]       = (UNIT_W'(u) == offer_pointer);
     end
   end
 
+  assign offer_hold       = close_request & ~pick_ready;
   assign candidate_above  = candidate & above_pointer;
-  assign offer_pool       = (|candidate_above) ? candidate_above : candidate;
+  assign offer_pool       = offer_hold ? offered
+                          : (|candidate_above) ? candidate_above : candidate;
   assign offer_onehot     = offer_pool & (~offer_pool + 1'b1);
   assign offer_valid_next = |candidate;
 

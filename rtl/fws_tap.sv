@@ -12,7 +12,8 @@ module fws_tap
   output logic          tdo,
   output logic          mbist_start_toggle,
   input  fws_bist_sts_t bist_sts,
-  input  logic          core_ready
+  input  logic          core_ready,
+  input  logic          core_rst_n
 );
 
   // --------------------------------------------------------------------------
@@ -112,7 +113,8 @@ module fws_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // IEEE 1149.1 updates the instruction on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -131,9 +133,11 @@ module fws_tap
   logic refused_sync;
   logic status_stable;
 
+  // The core reset clears READY at once, as it clears DONE, PASS and the
+  // fail bits, so no capture sees them change while READY still reads 1.
   fws_sync u_ready_sync (
     .clk   (tck),
-    .rst_n (trst_n),
+    .rst_n (core_rst_n),
     .d     (core_ready),
     .q     (ready_sync)
   );
@@ -152,8 +156,9 @@ module fws_tap
     .q     (refused_sync)
   );
 
-  // DONE, PASS and the fail bits change only while BUSY is high and settled,
-  // so they are captured only while the synchronized BUSY is low.
+  // DONE, PASS, REFUSED and the fail bits change only while BUSY is high, so
+  // they are captured only while the synchronized BUSY is low. A withdrawn
+  // start sets REFUSED before BUSY falls.
   assign status_stable = ready_sync && !busy_sync;
 
   logic [STATUS_BITS-1:0] status_word;
@@ -161,7 +166,7 @@ module fws_tap
   assign status_word[0]           = ready_sync;
   assign status_word[1]           = busy_sync;
   assign status_word[2]           = status_stable ? bist_sts.done : 1'b0;
-  assign status_word[3]           = refused_sync && !busy_sync;
+  assign status_word[3]           = status_stable ? refused_sync : 1'b0;
   assign status_word[4]           = status_stable ? bist_sts.pass : 1'b0;
   assign status_word[5 +: MACROS] = status_stable ? bist_sts.fail : '0;
 
@@ -215,9 +220,10 @@ module fws_tap
 
   assign start_update = (state == UPDATE_DR) && (ir == IR_MBIST_CTRL) && dr[0] && ready_sync;
 
-  // The start is a level held for one tck period, not a lasting toggle, so a
-  // TAP reset that clears it never reads as a new start in the core.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The start is a level held for one tck period from the falling edge in
+  // Update-DR, not a lasting toggle, so a TAP reset that clears it never
+  // reads as a new start in the core.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_start_toggle <= 1'b0;
     end else begin

@@ -211,7 +211,8 @@ module fws_top
     .tdo                (tdo),
     .mbist_start_toggle (mbist_start_toggle),
     .bist_sts           (bist_sts),
-    .core_ready         (core_ready)
+    .core_ready         (core_ready),
+    .core_rst_n         (core_rst_n)
   );
 
   fws_mbist u_mbist (
@@ -287,6 +288,7 @@ module fws_top
   logic [UNIT_W-1:0]            close_unit;
   logic                         pick_taken;
   logic [DIE_W-1:0]             pick_die;
+  logic                         pick_ready;
 
   // ---- Dies ----
   logic [NUM_DIES-1:0]                  die_enabled;
@@ -436,6 +438,7 @@ module fws_top
     .close_unit      (close_unit),
     .pick_taken      (pick_taken),
     .pick_die        (pick_die),
+    .pick_ready      (pick_ready),
     .grant_request   (grant_request),
     .grant_drop      (grant_drop),
     .grant_unit      (grant_unit),
@@ -500,6 +503,7 @@ module fws_top
     .charge_value (done_charge),
     .pick_taken   (pick_taken),
     .pick_die     (pick_die),
+    .pick_ready   (pick_ready),
     .push         (push),
     .push_unit    (push_unit),
     .push_die     (push_die),

@@ -135,13 +135,13 @@ reason = "start level from the TAP, through fws_sync in the MBIST controller"
 scheme = "synchroniser"
 from   = ["u_mbist.sts"]
 to     = ["u_tap.u_busy_sync.stage1", "u_tap.u_refused_sync.stage1"]
-reason = "BIST busy and refused levels, each through fws_sync in the TAP"
+reason = "BIST busy and refused levels, each through fws_sync in the TAP; a withdrawn start raises refused four clk cycles, more than the crossing's bound, before busy falls"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.sts"]
 to     = ["u_tap.dr"]
-reason = "done, pass and fail bits stand still while busy is low, and the TAP captures them only then"
+reason = "done, pass and fail bits change only while busy is high, on the clk edge at which it falls, and at a core reset; the TAP captures them only while its synchronized busy is low and its synchronized ready is high, and the core reset clears that ready synchronizer at once"
 
 # --------------------------------------------------------------------------
 # Inserted logic

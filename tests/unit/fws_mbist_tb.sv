@@ -272,15 +272,20 @@ module fws_mbist_tb;
   endtask
 
   // A start that finds the core idle, which then becomes busy within the
-  // settle time: BUSY and the port hold for that time, then REFUSED
+  // settle time: the port holds for that time, then REFUSED rises, and BUSY
+  // falls four cycles later, so the TAP never sees BUSY low before REFUSED
   task automatic withdrawn_start(string where, int busy_after);
     fws_bist_sts_t earlier;
     int            accesses;
     int            busy_cycles;
+    int            active_cycles;
+    int            refused_lead;
     bit            held_while_busy;
     earlier         = sts;
     accesses        = total_accesses();
     busy_cycles     = 0;
+    active_cycles   = 0;
+    refused_lead    = 0;
     held_while_busy = 1'b1;
     core_idle       = 1'b1;
     pulse_apb();
@@ -288,10 +293,16 @@ module fws_mbist_tb;
       if (cycle == busy_after) core_idle = 1'b0;
       @(negedge clk);
       if (sts.busy) busy_cycles++;
-      if (sts.busy && !active) held_while_busy = 1'b0;
+      if (active) active_cycles++;
+      if (sts.busy) refused_lead = sts.refused ? refused_lead + 1 : 0;
+      if (sts.busy && !active && !sts.refused) held_while_busy = 1'b0;
     end
-    check(busy_cycles >= 254 && busy_cycles <= 258,
-          $sformatf("%s: BUSY for %0d cycles, expected the 256 settle cycles", where, busy_cycles));
+    check(active_cycles >= 254 && active_cycles <= 258,
+          $sformatf("%s: write-back port held for %0d cycles, expected the 256 settle cycles", where, active_cycles));
+    check(busy_cycles == active_cycles + 4,
+          $sformatf("%s: BUSY for %0d cycles, expected the %0d held cycles and 4 more", where, busy_cycles, active_cycles));
+    check(refused_lead >= 4,
+          $sformatf("%s: REFUSED high for %0d cycles before BUSY fell, expected 4 or more", where, refused_lead));
     check(held_while_busy, $sformatf("%s: write-back port free during the settle time", where));
     check(!sts.busy && !active && sts.refused, $sformatf("%s: not refused after the settle time", where));
     check(total_accesses() == accesses, $sformatf("%s: withdrawn start accessed a macro", where));
