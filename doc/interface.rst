@@ -204,8 +204,9 @@ order. When a unit takes the pick, the picked die's count falls by its charge
 in the same cycle, and the pointer moves to that die. The pointer does not move
 in a cycle with no taken pick. After a core reset the pointer is at the last
 die, so the first pick is the lowest eligible die. A new ``TOKEN_RATE`` or
-``TOKEN_CAP`` takes effect one cycle after it is written. Die numbers
-interleave channels, so consecutive picks spread over channels.
+``TOKEN_CAP`` takes effect one cycle after it is written, and a count above a
+new ``TOKEN_CAP`` falls to it. Die numbers interleave channels, so consecutive
+picks spread over channels.
 
 A die's charge is its last measured program time in cycles (from the last data
 beat of a command to its status, saturating at 524,287 cycles, which covers
@@ -241,12 +242,12 @@ retires the die's open block, returns one refetch for each page with ``avoid``
 = 1 and the die, and sets ``PROGRAM_FAIL``. The die's next command uses the
 next block, page 0.
 
-After each program the die's page number advances by one for both planes,
-also after a single-plane program. When it reaches ``PAGES_PER_BLOCK`` the
-die moves to the next block at page 0. A die whose block passes its
-``DIE_LIMIT`` is retired: it takes no further pick, its queued units are
-dropped and their pages refetched with ``avoid`` = 1 and the die, and
-``DIE_RETIRED`` is set.
+A die's block and page advance when its program's status is accepted. The page
+number advances by one for both planes, also after a single-plane program.
+When it reaches ``PAGES_PER_BLOCK`` the die moves to the next block at page 0.
+A die whose block passes its ``DIE_LIMIT`` is retired: it takes no further
+pick, its queued units are dropped and their pages refetched with ``avoid`` =
+1 and the die, and ``DIE_RETIRED`` is set.
 
 A tag is held from the descriptor until its commit or refetch is accepted.
 Commits and refetches leave in an order that is free between pages.
@@ -260,8 +261,9 @@ filled, staged, or closed and queued. The cancel takes effect within 4 cycles
 of the notice at the pin. A canceled page is never transferred. Each canceled
 page produces one refetch with ``cancel`` = 1, and its tag stays held until
 that refetch is accepted. A page canceled while it arrives or fills has all
-its 512 beats accepted and not written. A canceled page's bank is free for the
-next page of the same unit.
+its 512 beats accepted and not written. A canceled page's bank is free for a
+later page of the same unit. Which of the unit's banks the next page takes is
+free.
 
 A page whose descriptor is accepted at the pin in the cycle of the notice or
 earlier is canceled by it. One accepted in the next cycle may be canceled or
@@ -289,18 +291,18 @@ The outcome of each case below is fixed, or its order is stated as free.
      - canceled, one refetch; the unit goes on with the other page, or is
        dropped if none is left
    * - Notice near the unit's grant (the cycle of its first bank read)
-     - a notice at the pin two or more cycles before the grant has its match
-       registered by then, which blocks the grant for one cycle, and the page
-       is canceled; a notice at the pin one cycle before the grant or later
-       changes nothing
+     - a notice at the pin exactly two cycles before the grant blocks it for
+       one cycle, and the page is canceled. One three or more cycles before
+       has already canceled the page, and the grant goes on without it. One
+       cycle before the grant or later changes nothing
    * - Notice against a page granted, in transfer, programming or awaiting commit
      - no effect; the commit returns as usual
    * - Two write-backs of one LPA
      - both are programmed and committed, each with its own ``wbn``; their
        commits may return in either order
    * - Two write-backs of one LPA in one unit (one two-plane program)
-     - both commit, from one die, in either order; the cache orders them by
-       ``wbn``
+     - both commit, from one die, plane 0 first. Which of them takes plane 0
+       is free, so the cache orders them by ``wbn``
    * - A unit whose pages avoid every die still eligible
      - the unit waits and keeps requesting the pick; other units still close
        and program
@@ -318,7 +320,8 @@ The outcome of each case below is fixed, or its order is stated as free.
      - ``pslverr`` = 1, no effect, ``prdata`` = 0
    * - TAP MBIST instructions while the core is in reset
      - ``MBIST_STATUS.ready`` reads 0 from at most three ``tck`` periods
-       after ``rst_n`` falls until the core is out of reset; a start is ignored
+       after ``rst_n`` falls until the core is out of reset. A start is
+       ignored until READY is 1 again
    * - MBIST start while a tag is in use or an engine is busy
      - refused: ``MBIST.REFUSED`` = 1, traffic goes on unchanged
    * - MBIST start while a run is busy, from APB or TAP
@@ -343,14 +346,20 @@ The rules below complete sections 3.1 to 3.7.
   is accepted to the cycle its status is accepted. A status accepted before
   the last data beat gives a charge of 0.
 * A die is retired when a fail, or a page wrap at ``PAGES_PER_BLOCK``, would
-  move it past ``DIE_LIMIT``. ``DIE_CFG`` then keeps its last block and page.
-  Its queued units are dropped when they reach the head of the channel's
-  queue, and their pages are refetched then. Until then they can be canceled
-  by a notice.
+  move it past ``DIE_LIMIT``. ``DIE_CFG`` then keeps the block and page of its
+  last program. Its queued units are dropped when they reach the head of the
+  channel's queue, and their pages are refetched then. Until then they can be
+  canceled by a notice.
 * A refetch with ``cancel`` = 1 has ``die`` = 0.
 * A unit's commits leave plane 0 first. While ``cache_commit_ready`` is low, a
   die whose program passed does not start its next program until its commits
-  have been taken from it. Refetches never wait for commits.
+  have been taken from it. Refetches never wait for the commit port.
+* While ``cache_refetch_ready`` is high, a refetch is presented within 19
+  cycles of its status at the pins, of the notice that cancels a staged or
+  queued page, or of the last beat of a page canceled in the ingress, when no
+  other commit or refetch is being formed. Each other refetch formed first
+  adds up to 8 cycles, each commit up to 4, and each descriptor accepted
+  meanwhile 1.
 * ``TAGS_IN_USE`` counts pages from the acceptance of their descriptor at the
   pin to the acceptance of their commit or refetch.
 * A status whose ``die`` is ``DIES_PER_CHANNEL`` or more is stray.
@@ -363,9 +372,15 @@ The rules below complete sections 3.1 to 3.7.
 
 Registers are 32 bits wide at word addresses. An access to an unlisted
 address, or to any register while the core is in reset, completes with
-``pslverr`` = 1 and no effect. An access takes several ``pclk`` cycles with
-``pready`` low while it crosses to the core clock. Writes to read-only fields
-are ignored; reserved bits read 0.
+``pslverr`` = 1 and no effect. An address whose bits 1:0 are not 0 is
+unlisted, and so is every address from 0x100 to 0xFFF outside the per-die
+registers of dies 0 to ``NUM_DIES`` - 1.
+
+An access takes 4 to 8 ``pclk`` cycles with ``pready`` low while it crosses to
+the core clock. A write acts in the core in one cycle of its access, before
+``pready`` rises. ``prdata`` is 0 for every write and every error. A write to
+a read-only register or field completes without error and changes nothing.
+Reserved bits read 0.
 
 4.2 Register map
 ----------------
@@ -387,7 +402,9 @@ Offset  Name                 Type  Reset         Fields
 0x014   ``IDLE_TIMEOUT``     RW    2048          [15:0] cycles without a beat
 0x018   ``TOKEN_RATE``       RW    1             [7:0] tokens added each cycle
 0x01C   ``TOKEN_CAP``        RW    16384         [18:0] largest token count
-0x020   ``PAGES_PER_BLOCK``  RW    256           [8:0] pages in a block, 1 to 256
+0x020   ``PAGES_PER_BLOCK``  RW    256           [8:0] pages in a block, 1 to 256. A
+                                                 write whose bits 8:0 are 0 or more
+                                                 than 256 leaves it unchanged
 0x024   ``CHARGE_INIT``      RW    4096          [18:0] charge before a program is measured
 0x028   ``MBIST``            RW    0             write [0] START; read [0] BUSY, [1] DONE,
                                                  [2] REFUSED, [3] PASS
@@ -406,13 +423,46 @@ Offset  Name                 Type  Reset         Fields
 0x10C   ``DIE_CHARGE`` (d)   RO    --            [18:0] charge
 ======  ===================  ====  ============  ===========================================
 
-After a core reset every die is disabled and takes no pick. Firmware loads
-each die with an erased block and a start page by writing ``DIE_CFG`` with
-LOAD = 1, which enables the die, clears RETIRED and sets its token count to 0.
-Firmware must first confirm with the sequencer that no earlier program or
-status of that die is pending, because a status that arrives for a program
-issued before the reset is stray. The same write with DISABLE = 1 disables
-the die. Staged pages wait while no die is eligible.
+After a core reset firmware loads each die with an erased block and a start
+page by writing ``DIE_CFG`` with LOAD = 1, which also clears RETIRED and sets
+the die's token count to 0. Until then the die takes no pick. Firmware must
+first confirm with the sequencer that no earlier program or status of that
+die is pending, because a status that arrives for a program issued before
+the reset is stray. ENABLED is set by LOAD and cleared by DISABLE and by a
+core reset. A retirement leaves it unchanged. A ``DIE_CFG`` write with
+DISABLE = 1 ignores LOAD, and one with neither bit set has no effect. DISABLE
+stops later picks of the die. Units already queued for it are programmed, and
+its outstanding program completes as usual. Staged pages wait while no die is
+eligible.
+
+A write of 1 clears an ``IRQ_STATUS`` bit, but an event in the same cycle
+leaves the bit set. ``MBIST_DONE`` is set in the cycle after DONE rises.
+``irq`` follows ``IRQ_STATUS`` AND ``IRQ_ENABLE`` after one ``clk`` cycle and
+the two stages of its ``pclk`` synchronizer.
+
+An event sets its ``IRQ_STATUS`` bit and its counter within 142 cycles of the
+event at the pins, and ``TAGS_IN_USE`` follows a descriptor, commit or
+refetch handshake within 2 cycles. Without other refetches to start, the
+latencies are those below, in ``clk`` cycles from the cycle of the event to
+the first cycle in which a read sees the register changed.
+
+===========================================  ===========================  ======
+Event at the pins                            Register                     Cycles
+===========================================  ===========================  ======
+descriptor, commit or refetch handshake      ``TAGS_IN_USE``              2
+commit or refetch handshake                  ``COMMITS``, ``REFETCHES``   2
+beat out of its place in the frame           ``FRAME_ERROR``              3
+stray status                                 ``STRAY_STATUS``             3
+status that retires its die                  ``DIE_RETIRED``              3
+status with ``fail`` = 1                     ``PROGRAM_FAIL``, ``FAILS``  4
+notice that cancels a staged or queued page  ``CANCELS``                  5
+last beat of a page canceled in the ingress  ``CANCELS``                  4
+===========================================  ===========================  ======
+
+``PROGRAM_FAIL``, ``FAILS`` and ``CANCELS`` change when the block starts the
+refetch of the event's pages. When the refetches of P other pages (canceled,
+dropped or failed) are started first, they change up to 2 + 4P cycles later
+than listed, so at 12 dies they change within 142 cycles of the event.
 
 Memory BIST indices are: banks 0 to 11 at bits 0 to 11, descriptor macros 0
 and 1 at bits 12 and 13.
@@ -478,25 +528,30 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer on its own clock. The minimum lengths below cover every clock,
 pipeline and handshake that a reset must clear.
 
-==========  ==================  ===========================================================
-Reset       Minimum low time    What it resets
-==========  ==================  ===========================================================
-``rst_n``   250 ns              all core logic, the register file and the core side of
-                                every crossing; all pages, tags and die state are lost
-``presetn`` 100 ns              the APB slave and its side of the register crossing
-``trst_n``  250 ns              the TAP controller and its side of the MBIST crossing
-==========  ==================  ===========================================================
+===========  ==================  ===========================================================
+Reset        Minimum low time    What it resets
+===========  ==================  ===========================================================
+``rst_n``    250 ns              all core logic, the register file and the core side of
+                                 every crossing; all pages, tags and die state are lost
+``presetn``  100 ns              the APB slave and its side of the register crossing
+``trst_n``   250 ns              the TAP controller and its side of the MBIST crossing
+===========  ==================  ===========================================================
 
 While ``rst_n`` is low and for the synchronizer's two cycles after it rises,
 no west or east port accepts a transfer: ``cache_wb_ready``,
 ``chanN_sts_ready``, ``cache_commit_valid``, ``cache_refetch_valid``,
-``chanN_cmd_valid`` and ``chanN_data_valid`` are 0. A core reset alone leaves
-the APB and TAP sides running: an APB access in progress completes with
-``pslverr`` = 1, and later accesses complete with ``pslverr`` until the core
-is out of reset. An APB reset alone abandons the access in progress and
-leaves the core running. A write whose request has already passed the core's
-two-stage synchronizer takes effect, and one that has not does not, so
-whether an abandoned write takes effect is free. A TAP reset alone puts the
-TAP in Test-Logic-Reset with IDCODE and leaves a started MBIST run to finish.
-Programs in flight at a core reset are lost to the block, and the cache keeps
-every page without a commit.
+``chanN_cmd_valid`` and ``chanN_data_valid`` are 0. With ``CTRL.ENABLE`` = 1
+and a free tag and bank, as a core reset leaves them, ``cache_wb_ready`` rises
+within 3 cycles of the core leaving reset, 5 cycles after ``rst_n`` rises.
+
+A core reset alone leaves the APB and TAP sides running. An APB access in
+progress completes with ``pslverr`` = 1, except one that the core had already
+performed, which may complete without error up to three ``pclk`` cycles after
+``rst_n`` falls. The reset clears what it wrote. Later accesses complete with
+``pslverr`` until the core is out of reset. An APB reset alone abandons the
+access in progress and leaves the core running. A write whose request has
+already passed the core's two-stage synchronizer takes effect, and one that
+has not does not, so whether an abandoned write takes effect is free. A TAP
+reset alone puts the TAP in Test-Logic-Reset with IDCODE and leaves a started
+MBIST run to finish. Programs in flight at a core reset are lost to the block,
+and the cache keeps every page without a commit.
