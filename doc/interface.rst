@@ -186,7 +186,10 @@ A unit that meets its close condition requests the die pick of section 3.3
 in every cycle, and is closed and queued in the cycle in which a pick is
 taken for it. The die must not be any ``avoid_die`` named by the unit's
 pages. Until then a one-page unit is still open and can take its second page,
-and the close condition is checked again. The pin registers, the close
+and the close condition is checked again. A closable unit is passed over only
+when its pages exclude every eligible die, so closable units take picks in
+turn. A unit that requests the pick in every cycle takes one before more than
+five other units do, unless at its turn its pages exclude every eligible die. The pin registers, the close
 request and the pick take up to four cycles, so a descriptor accepted up to
 four cycles after the idle time is reached may still join the unit, and one
 accepted later never does when a die is eligible. A closed unit waits in its
@@ -319,9 +322,8 @@ The outcome of each case below is fixed, or its order is stated as free.
    * - APB access to a core register while the core is in reset
      - ``pslverr`` = 1, no effect, ``prdata`` = 0
    * - TAP MBIST instructions while the core is in reset
-     - ``MBIST_STATUS.ready`` reads 0 from at most three ``tck`` periods
-       after ``rst_n`` falls until the core is out of reset. A start is
-       ignored until READY is 1 again
+     - ``MBIST_STATUS.ready`` reads 0 from the fall of ``rst_n`` until the
+       core is out of reset. A start is ignored until READY is 1 again
    * - MBIST start while a tag is in use or an engine is busy
      - refused: ``MBIST.REFUSED`` = 1, traffic goes on unchanged
    * - MBIST start while a run is busy, from APB or TAP
@@ -472,7 +474,9 @@ and 1 at bits 12 and 13.
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 0b0001. ``tdo`` changes on the falling edge of ``tck`` and is driven 0 outside
-the Shift-IR and Shift-DR states. The boundary register belongs to the chip,
+the Shift-IR and Shift-DR states. The instruction and the MBIST_CTRL start
+take effect on the falling edge of ``tck`` in Update-IR and Update-DR, so
+``tck`` may stop at 0 after an update. The boundary register belongs to the chip,
 so SAMPLE/PRELOAD and EXTEST select BYPASS.
 
 The instructions are listed below.
@@ -490,8 +494,9 @@ Code     Instruction       DR     Use
 others   BYPASS            1      --
 =======  ================  =====  ================================================
 
-READY is 1 when the core is out of reset. The status is captured in
-Capture-DR.
+READY is 1 when the core is out of reset, and falls when ``rst_n`` falls.
+The status is captured in Capture-DR. While READY is 0 or BUSY is 1, DONE,
+REFUSED, PASS and the fail bits read 0.
 
 6 Memory BIST
 =============
@@ -501,8 +506,8 @@ is idle: no tag in use, no page in the ingress, and every engine empty.
 Otherwise REFUSED is set at once and nothing else changes. A start that finds
 the core idle sets BUSY, holds ``cache_wb_ready`` low and checks again 256
 cycles later, because a descriptor can be accepted in the cycle of the start.
-If the core is not idle then, BUSY falls and REFUSED is set, and the earlier
-results read again. Otherwise the start is accepted: it clears
+If the core is not idle then, REFUSED is set, BUSY falls four cycles later,
+and the earlier results read again. Otherwise the start is accepted: it clears
 DONE, REFUSED, PASS and the fail bits, and runs
 March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on the six unit
 pairs of banks and then the two descriptor macros, two macros at a time. When
