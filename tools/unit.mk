@@ -59,11 +59,15 @@ MBIST_FILES := $(UNIT_COMMON) rtl/fws_sync.sv rtl/fws_mbist.sv rtl/fws_bist_coll
 
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+PORTS_FILES := tests/unit/fws_unit_pkg.sv tb/fws_tb_pkg.sv $(TOP_RTL) $(KIT_CELLS) $(KIT_SRAMS) \
+               tests/unit/fws_ports_tb.sv
+
 # ----------------------------------------------------------------------------
 # Unit tests
 # ----------------------------------------------------------------------------
 
-UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-skid-buffer unit-mbist unit-sizes
+UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-skid-buffer unit-mbist unit-sizes \
+              unit-ports
 
 .PHONY: test-units $(UNIT_TESTS) unit-page-table-mutant xcheck xcheck-bad xcheck-netlist scan-sim
 
@@ -114,6 +118,26 @@ unit-mbist:
 	$(call unit_run,fws_mbist_stuck0,fws_mbist_tb,$(MBIST_FILES) +fault=stuck +stuck_value=0 +fault_addr=0 +fault_bit=47)
 	$(call unit_run,fws_mbist_coupling_up,fws_mbist_tb,$(MBIST_FILES) +fault=coupling)
 	$(call unit_run,fws_mbist_coupling_down,fws_mbist_tb,$(MBIST_FILES) +fault=coupling +fault_addr=200 +aggressor_addr=5 +fault_bit=40)
+
+# Top-level port cases, one run and one log each, so that make -k runs
+# every case when one fails
+PORTS_RUNS := unit-ports-arbitration unit-ports-timer unit-ports-tap-update unit-ports-status
+
+.PHONY: $(PORTS_RUNS)
+
+unit-ports: $(PORTS_RUNS)
+
+unit-ports-arbitration:
+	$(call unit_run,fws_ports_arbitration,fws_ports_tb,$(PORTS_FILES) +case=arbitration)
+
+unit-ports-timer:
+	$(call unit_run,fws_ports_timer,fws_ports_tb,$(PORTS_FILES) +case=timer)
+
+unit-ports-tap-update:
+	$(call unit_run,fws_ports_tap_update,fws_ports_tb,$(PORTS_FILES) +case=tap_update)
+
+unit-ports-status:
+	$(call unit_run,fws_ports_status,fws_ports_tb,$(PORTS_FILES) +case=status)
 
 # The per-die logic must work at 3 to 6 dies a channel, so the benches that
 # depend on it also run on copies of the package at the other sizes
