@@ -138,6 +138,13 @@ to     = ["u_tap.u_busy_sync.stage1", "u_tap.u_refused_sync.stage1"]
 reason = "BIST busy and refused levels, each through fws_sync in the TAP; a withdrawn start raises refused four clk cycles, more than the crossing's bound, before busy falls"
 
 [[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2"]
+to     = ["u_tap.u_ready_sync.stage1", "u_tap.u_ready_sync.stage2"]
+modes  = ["func", "mbist"]
+reason = "the core reset clears the TAP's READY synchronizer at once; at its release both stages and core_ready are 0, so the release on tck changes no stage"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.sts"]
 to     = ["u_tap.dr"]
