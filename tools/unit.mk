@@ -69,7 +69,7 @@ PORTS_FILES := tests/unit/fws_unit_pkg.sv tb/fws_tb_pkg.sv $(TOP_RTL) $(KIT_CELL
 UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-skid-buffer unit-mbist unit-sizes \
               unit-ports
 
-.PHONY: test-units $(UNIT_TESTS) unit-page-table-mutant xcheck xcheck-bad xcheck-netlist scan-sim
+.PHONY: test-units $(UNIT_TESTS) unit-page-table-mutant unit-ports-mutant xcheck xcheck-bad xcheck-netlist scan-sim
 
 # Every bench runs even when an earlier one fails
 test-units:
@@ -138,6 +138,28 @@ unit-ports-tap-update:
 
 unit-ports-status:
 	$(call unit_run,fws_ports_status,fws_ports_tb,$(PORTS_FILES) +case=status)
+
+# Mutant 18 of the release's mutant check leaves the first stage of the TAP's
+# READY synchronizer without reset. The locked bench leaves it alive; the
+# status case must fail on that copy, where tck stops during a core reset
+# and READY reads 1 too early after it.
+PORTS_M18_SYNC := $(UNIT_DIR)/mutants/fws_sync_m18.sv
+PORTS_M18_TAP  := $(UNIT_DIR)/mutants/fws_tap_m18.sv
+
+unit-ports-mutant:
+	@mkdir -p $(dir $(PORTS_M18_SYNC))
+	@sed -e 's/^module fws_sync /module fws_sync_m18 /' -e "/stage1 <= RESET_VALUE;/d" rtl/fws_sync.sv > $(PORTS_M18_SYNC)
+	@sed -e 's/fws_sync u_ready_sync/fws_sync_m18 u_ready_sync/' rtl/fws_tap.sv > $(PORTS_M18_TAP)
+	@! cmp -s rtl/fws_tap.sv $(PORTS_M18_TAP) || { echo "mutant 18: the TAP copy equals the RTL"; exit 1; }
+	@grep -q 'stage1 <= RESET_VALUE' $(PORTS_M18_SYNC) && { echo "mutant 18: the synchronizer copy still resets stage1"; exit 1; } || true
+	@timeout $(UNIT_TIMEOUT) $(UNIT_SIM) --top fws_ports_tb \
+	  $(PORTS_M18_SYNC) $(subst rtl/fws_tap.sv,$(PORTS_M18_TAP),$(PORTS_FILES)) +case=status \
+	  > $(UNIT_DIR)/fws_ports_m18.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL .*after the core leaves reset reads READY 1' $(UNIT_DIR)/fws_ports_m18.log; then \
+	  echo "unit-ports-mutant: mutant 18 fails the status case as it should (exit $$status)"; \
+	else \
+	  echo "unit-ports-mutant: mutant 18 should fail with READY 1 after the core leaves reset, exit $$status"; exit 1; \
+	fi
 
 # The per-die logic must work at 3 to 6 dies a channel, so the benches that
 # depend on it also run on copies of the package at the other sizes
