@@ -495,8 +495,10 @@ others   BYPASS            1      --
 =======  ================  =====  ================================================
 
 READY is 1 when the core is out of reset, and falls when ``rst_n`` falls.
-The status is captured in Capture-DR. While READY is 0 or BUSY is 1, DONE,
-REFUSED, PASS and the fail bits read 0.
+After a core reset it reads 0 at a capture on either of the first two rising
+edges of ``tck`` after the core leaves reset, whether or not ``tck`` ran
+during the reset. The status is captured in Capture-DR. While READY is 0 or
+BUSY is 1, DONE, REFUSED, PASS and the fail bits read 0.
 
 6 Memory BIST
 =============

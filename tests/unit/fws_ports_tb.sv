@@ -877,11 +877,64 @@ module fws_ports_tb;
     wait_core();
   endtask
 
+  // Interface specification, sections 5 and 7.2: READY reads 0 at a capture
+  // on the first or second rising edge of tck after the core leaves reset,
+  // two clk cycles after rst_n rises, also when tck did not run during the
+  // reset. Here tck stops at 0 before rst_n falls, and its first rising edge
+  // comes resume_ns after the core leaves reset.
+  task automatic stopped_tck_reset(input int edge_index, input real resume_ns);
+    logic [31:0] value;
+
+    tap_status(value);
+    check(value[18:0] == 19'h00015, $sformatf("status: TAP reads %s before the core reset with tck stopped",
+                                              status_text(value)));
+
+    // Stop in Capture-DR or Select-DR-Scan
+    tap_step(1'b1, 1'b0);
+    if (edge_index == 1)
+      tap_step(1'b0, 1'b0);
+    tms = 1'b0;
+
+    // Minimum core reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(RST_MIN_NS);
+    rst_n = 1'b1;
+    repeat (2)
+      @(posedge clk);
+    #(resume_ns);
+
+    // Resume and capture
+    tck = 1'b1;
+    #(TCK_HALF_NS);
+    tck = 1'b0;
+    repeat (edge_index - 1)
+      tap_step(1'b0, 1'b0);
+    value = '0;
+    for (int i = 0; i < STATUS_BITS; i++) begin
+      tap_step(i == STATUS_BITS - 1, 1'b0);
+      value[i] = tap_out;
+    end
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    $display("status: tck stopped in the core reset, resumed %0.1f ns after, capture at tck edge %0d: %s",
+             resume_ns, edge_index, status_text(value));
+    check(value[18:0] == 19'h0,
+          $sformatf("status: capture on edge %0d after the core leaves reset reads %s, tck resumed %0.1f ns after",
+                    edge_index, status_text(value), resume_ns));
+
+    wait_core();
+    tap_status(value);
+    check(value[18:0] == 19'h00001, $sformatf("status: TAP reads %s once the core is out of reset",
+                                              status_text(value)));
+  endtask
+
   task automatic case_status();
     int  ready_lag;
     real offsets[$];
     real skews[$];
     real reset_offsets[$] = '{5.0, 25.0, 45.0};
+    real resume_offsets[$] = '{0.5, 60.0};
 
     apb_write(REG_IDLE_TIMEOUT, 32'd64);
     load_die(0, 10);
@@ -908,6 +961,15 @@ module fws_ports_tb;
       foreach (reset_offsets[i]) begin
         full_run(ready_lag);
         reset_capture(edge_index, reset_offsets[i]);
+        apb_write(REG_IDLE_TIMEOUT, 32'd64);
+        load_die(0, 10);
+      end
+
+    // Core resets with tck stopped
+    foreach (resume_offsets[i])
+      for (int edge_index = 1; edge_index <= 2; edge_index++) begin
+        full_run(ready_lag);
+        stopped_tck_reset(edge_index, resume_offsets[i]);
         apb_write(REG_IDLE_TIMEOUT, 32'd64);
         load_die(0, 10);
       end
