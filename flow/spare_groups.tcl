@@ -195,8 +195,8 @@ proc write_occupancy {path} {
 # Places of groups that cover the given places, by the greedy cover of
 # scripts/spare_places.py at the cover radius, with free places on a 10 um
 # grid as candidates
-proc cover_places {places} {
-  global blocked core spare_radius flow_dir flow_scripts
+proc cover_places {places radius} {
+  global blocked core flow_dir flow_scripts
   set stream [open $flow_dir/spare_round_cells.txt w]
   foreach place $places {
     puts $stream $place
@@ -210,7 +210,7 @@ proc cover_places {places} {
   write_occupancy $flow_dir/spare_round_occupancy.txt
   set core_box [join [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] ,]
   if {[catch {exec python3 $flow_scripts/../scripts/spare_places.py $flow_dir/spare_round_cells.txt \
-                 $flow_dir/spare_round_blocked.txt $core_box --radius $spare_radius --step 10 \
+                 $flow_dir/spare_round_blocked.txt $core_box --radius $radius --step 10 \
                  --occupancy $flow_dir/spare_round_occupancy.txt} output]} {
     flow_fail "spare cover of [llength $places] places: $output"
   }
@@ -222,9 +222,12 @@ proc cover_places {places} {
 }
 
 # Logic cells out of reach get groups of their own, by a cover of them, in
-# up to four rounds; the slack leaves room for later moves
+# up to four rounds; the slack leaves room for later moves. Each round
+# covers at a radius 20 um smaller, and a place whose group the legalizer
+# scattered over more than 60 by 20 um is blocked for the later rounds,
+# since a cover at the same radius picks the same crowded place again.
 proc cover_rounds {places slack} {
-  global groups spare_reach spare_radius
+  global groups spare_reach spare_radius blocked
   set bucket_size $spare_reach
   set uncovered {}
   for {set round 0} {$round < 4} {incr round} {
@@ -263,15 +266,22 @@ proc cover_rounds {places slack} {
     if {[llength $uncovered] == 0} {
       break
     }
-    set added [cover_places $uncovered]
-    puts "spare groups: [llength $uncovered] cells out of reach, round $round, [llength $added] groups added"
+    set radius [expr {$spare_radius - 20.0 * ($round + 1)}]
+    set added [cover_places $uncovered $radius]
+    puts "spare groups: [llength $uncovered] cells out of reach, round $round, [llength $added] groups added at a radius of $radius um"
     set first [llength $groups]
     foreach place $added {
       lappend groups [make_group [llength $groups] {*}$place]
     }
     legalize_groups
     foreach place $added group [lrange $groups $first end] {
-      puts "spare groups: place ([join $place {, }]) holds the group within ([join [group_bounds [lindex $group 0]] {, }])"
+      set bounds [group_bounds [lindex $group 0]]
+      puts "spare groups: place ([join $place {, }]) holds the group within ([join $bounds {, }])"
+      lassign $bounds gx0 gy0 gx1 gy1
+      if {$gx1 - $gx0 > 60.0 || $gy1 - $gy0 > 20.0} {
+        lassign $place px py
+        lappend blocked [list [expr {$px - 15.0}] [expr {$py - 15.0}] [expr {$px + 15.0}] [expr {$py + 15.0}]]
+      }
     }
   }
   foreach place $uncovered {
