@@ -458,8 +458,15 @@ for {set round 0} {$round < 3} {incr round} {
     set ys [lmap entry $loads {lindex $entry 2}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                     >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    # A held load, such as a macro's own clock buffer, stays on its driver
     set loads [lsort -integer -index $axis $loads]
-    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set moved [lmap entry [lrange $loads [expr {[llength $loads] / 2}] end] {
+      if {[[[lindex $entry 0] getInst] isDoNotTouch]} continue
+      set entry
+    }]
+    if {[llength $moved] == 0} {
+      continue
+    }
     set name clock_twin_$twins
     set twin [odb::dbInst_create [block] [$inst getMaster] $name]
     set twin_net [odb::dbNet_create [block] ${name}_net]
