@@ -68,11 +68,8 @@ set_path_margin 1.6 -to [get_cells {u_die_arbiter.tokens* u_die_arbiter.pointer*
 # so that layout builds no tree behind it.
 set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
 
-# The cells are drawn anew by any edit of the RTL, and one draw of the
-# same text came out up to 10,500 um2 larger than another, so eight draws
-# are built and the best by the estimate is kept.
 file delete -force $out_dir/stages
-synthesize -effort high -tries 8 -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # ----------------------------------------------------------------------------
 # Reports and netlist
