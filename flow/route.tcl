@@ -24,17 +24,14 @@ detailed_route \
 # extraction here follows sign-off's to 5 ps. Hold is padded to 0.03 ns:
 # the fill's estimated cost on hold was 9 to 18 ps on the layouts of
 # releases 1.3 and 1.4, and the target asks +0.010 ns after it. At 0.05
-# repair padded hundreds of ends that met. Setup is padded to the target's
-# +0.15 ns, which the stage reads about 0.02 ns below the sign-off, since
-# with no margin the repair stops at any positive slack. Area is given back
-# where setup slack exceeds that, because the cell area target leaves a few
-# thousand um2 of room.
-set setup_margin 0.15
+# repair padded hundreds of ends that met. Setup is padded to 0.20 ns, the
+# target's +0.15 ns and the fill's estimated cost of up to 0.05 ns, since
+# with no margin the repair stops at any positive slack.
+set setup_margin 0.20
 set hold_margin  0.03
-set recover_area 1
 
 source tools/route_repair.tcl
-routed_repair $setup_margin $hold_margin $extraction_rules $recover_area
+routed_repair $setup_margin $hold_margin $extraction_rules
 connect_supplies
 
 # ----------------------------------------------------------------------------

@@ -222,12 +222,13 @@ proc cover_places {places radius} {
 }
 
 # Logic cells out of reach get groups of their own, by a cover of them, in
-# up to four rounds; the slack leaves room for later moves. Each round
-# covers at a radius 20 um smaller, and a place whose group the legalizer
-# scattered over more than 60 by 20 um is blocked for the later rounds,
-# since a cover at the same radius picks the same crowded place again.
+# up to four rounds; the slack leaves room for later moves. A place whose
+# group the legalizer scattered over more than 60 by 20 um is blocked for
+# the later rounds, which cover at a radius 20 um smaller, since a cover at
+# the same radius picks the same crowded place again.
 proc cover_rounds {places slack} {
   global groups spare_reach spare_radius blocked
+  set radius $spare_radius
   set bucket_size $spare_reach
   set uncovered {}
   for {set round 0} {$round < 4} {incr round} {
@@ -266,7 +267,6 @@ proc cover_rounds {places slack} {
     if {[llength $uncovered] == 0} {
       break
     }
-    set radius [expr {$spare_radius - 20.0 * ($round + 1)}]
     set added [cover_places $uncovered $radius]
     puts "spare groups: [llength $uncovered] cells out of reach, round $round, [llength $added] groups added at a radius of $radius um"
     set first [llength $groups]
@@ -274,6 +274,7 @@ proc cover_rounds {places slack} {
       lappend groups [make_group [llength $groups] {*}$place]
     }
     legalize_groups
+    set scattered 0
     foreach place $added group [lrange $groups $first end] {
       set bounds [group_bounds [lindex $group 0]]
       puts "spare groups: place ([join $place {, }]) holds the group within ([join $bounds {, }])"
@@ -281,7 +282,11 @@ proc cover_rounds {places slack} {
       if {$gx1 - $gx0 > 60.0 || $gy1 - $gy0 > 20.0} {
         lassign $place px py
         lappend blocked [list [expr {$px - 15.0}] [expr {$py - 15.0}] [expr {$px + 15.0}] [expr {$py + 15.0}]]
+        incr scattered
       }
+    }
+    if {$scattered > 0} {
+      set radius [expr {$radius - 20.0}]
     }
   }
   foreach place $uncovered {
