@@ -32,9 +32,9 @@ r12_fitted_wires,bd751a4,8_1_global,-0.223,-0.223,0.100,0,,,working copy: estima
 r12_scaled_wires,bd751a4,8_route,0.648,0.000,0.103,0,0,2731629,working copy: platform estimates and extraction at the slow corner (capacitance x 1.12) with the technology's via resistances; 40519 instances
 r12_margins,bd751a4,8_route,0.621,0.000,0.060,0,0,2734514,working copy: repair slew and load margins 10% to 0 and hold margin 0.10 to 0.05 before routing; area within run-to-run spread
 r12_gate_buffers,bd751a4,8_route,0.650,0.000,0.065,0,0,2722802,working copy: 37 gate-driven buffers taken out behind clock gates (sinks within 40 um); 39193 instances
-r12_high_effort,bd751a4,8_route,0.650,0.000,0.095,0,0,2733385,working copy: synthesis at high effort (logic 182685 um2 against 187876) with route hold margin 0.05; 1619 hold buffers, 458 of them from one end at +0.050
+r12_high_effort,bd751a4,8_route,0.650,0.000,0.095,0,0,2733385,"working copy: synthesis at high effort (logic 182685 um2 against 187876) with route hold margin 0.05; 1619 hold buffers, 458 of them from one end at +0.050"
 r12_route_hold,dcbb249,8_route,0.828,0.000,0.050,0,0,2729813,route hold margin 0.02: 143 hold buffers at routing; sign-off (partial) setup +0.901 hold +0.038 power 51.69 mW; own scan shift simulation fails (clock gates' test enable tied low)
-r12_final,dd56907,8_route,0.826,0.000,0.071,0,0,2721996,clock gates take scan_en, test clock muxes beside their roots; router check 0; scan shift passes; 39007 instances; 52.3% utilization
+r12_final,dd56907,8_route,0.826,0.000,0.071,0,0,2721996,"clock gates take scan_en, test clock muxes beside their roots; router check 0; scan shift passes; 39007 instances; 52.3% utilization"
 r13_12_timed,c65b2b3,signoff timing,0.167,0.000,0.051,,,779067,release 1.2's filled layout (commit 7a7e5d6) timed at 7.142 ns by signoff/fws_1_3.toml --only timing; every path class meets; worst the MBIST collar's fail register of bank 3
 r13_spacing_12,e465ea3,8_route,,,,,0,,the route stage's trunk spacing round on release 1.2's routed database: net2620 routed again under doubled spacing on Metal4 and Metal5; no shortfall left
 r13_first,e465ea3,8_route,0.450,0.000,0.029,0,0,781194,synthesis and layout at 7.142 ns; sign-off of the unfilled route +0.444 and +0.018; 39015 instances; 52.2% utilization; 1059 hold buffers; no trunk neighbour under 0.42 um
@@ -48,13 +48,20 @@ r14_topup,62092ee,7_2_spares,,,,,,,trial stage after the tree on a placement cov
 r14_release,e3c9673,signoff filled,0.207,0.000,0.053,0,0,797855,clean clone; trunk near two VDD vias rerouted once; 104 spare groups; 2008 tree buffers; SIGNOFF FAIL on the goals clock_power_mw 12.47 and power_mw 57.80 (pending rows committed after the run started); drc open on the south-west Activ window; own checks fail on supply pin EM 117.8%; pclk trunk 1.88 um on Metal3; clk mean arrival 2.486 ns; 37 cells beyond a spare group
 r14_cover,bd241fd,signoff filled,,,,,,,clean clone: spare cover with the free rows within 40 um of the logic and room for each group (99 groups) and a spare stage after the tree (6 more); tree buffers capped at 8x below the root with 47 repeaters; the tree builder made 1945 buffers with 2.56 to 2.71 ns of latency on this placement against 1.95 to 2.13 ns on the release's; routed setup +0.075 ns (flow) on reset recovery with the reset synchronizer's clock 0.76 ns late behind three trunk repeaters; sign-off's clock check failed 2 of 27 items (clock gates at 0.24 ns of clock slew at typical by the estimate: one repeater for loads on both sides of a bank row); stopped in drc to free the machine
 r14_trials2,bd241fd,7_cts,,,,,,,tree trials on r14_cover's placement (estimate; mean arrival slow; typical clock-pin slew; clock mW): r14_cover's own 3.413 ns 0.242 ns 14.3; top three levels kept at 16x with one repeater per 150 um group of slow loads 3.065 ns 0.147 ns 14.7; the same with 400 um groups 3.062 ns 0.147 ns 14.5 (87 repeaters; hold buffers at the tree stage unchanged at 533); with no inner buffer sized down 2.967 ns 15.7; with single-load buffers kept 3.045 ns 15.0; builder skew bound 0.5 or 0.15 ns 3.064 and 3.087 ns; on the placement before the room rule the builder's default buffer distance gave 2.747 ns and 200 or 300 um 3.593 and 5.366 ns; the layout tool's own tree repair after the sizing judged by skew 3.283 ns 0.156 ns 15.7 mW with 394 hold buffers at the tree stage against 535
-r14_lead,585944c,signoff filled,0.552,0.000,0.077,0,0,812093,clean clone seeded with r14_cover's stages to the tree (same keys): top levels at 16x, grouped repeaters, reset synchronizer clocked 0.475 ns early (reset recovery at the tree stage 0.49 to 1.23 ns); SIGNOFF FAIL on the goal cell_area_um2 812093 (1911 hold buffers, 17703 um2, against 932) beside the pending clock_power_mw 12.83 and power_mw 58.47; drc open on the south-west Activ window; own checks: EM grid 84.3% pins 67.9%, spares pass (105 groups, 2.87%, worst reach 191.2 um), clocks fail on clk mean arrival 2.904 ns and the trunk rule (a repeater on the clk trunk, a 1.40 um Metal3 access piece of clknet_1_0_0_clk, a 1.02 um one of tck's leaf)
-r14_hold,4ee30fb,signoff filled,0.539,0.000,0.064,0,0,812196,clean clone seeded like r14_lead: hold padded to 0.02 ns at the tree stage and 0.035 ns at global routing; hold buffers 527 985 and 380 at the three stages against 529 961 and 358 (1939 in all); SIGNOFF FAIL on the goal cell_area_um2 812196 beside the pending clock_power_mw 12.83 and power_mw 58.41; drc open on the south-west Activ window (13.06%); own checks: EM grid 72.6% pins 68.0% (MBIST 70.6% and 68.0%), spares pass (105 groups, 2.87%, worst reach 191.2 um), clocks fail on clk mean arrival 2.910 ns and the trunk rule (a repeater on the clk trunk, a 1.40 um Metal3 access piece, a 1.04 um tck leaf piece); MBIST run 36.76 mW; revision test pass with the fill within 3 um of the new ties taken out (test of b6ec5bb)
+r14_lead,585944c,signoff filled,0.552,0.000,0.077,0,0,812093,"clean clone seeded with r14_cover's stages to the tree (same keys): top levels at 16x, grouped repeaters, reset synchronizer clocked 0.475 ns early (reset recovery at the tree stage 0.49 to 1.23 ns); SIGNOFF FAIL on the goal cell_area_um2 812093 (1911 hold buffers, 17703 um2, against 932) beside the pending clock_power_mw 12.83 and power_mw 58.47; drc open on the south-west Activ window; own checks: EM grid 84.3% pins 67.9%, spares pass (105 groups, 2.87%, worst reach 191.2 um), clocks fail on clk mean arrival 2.904 ns and the trunk rule (a repeater on the clk trunk, a 1.40 um Metal3 access piece of clknet_1_0_0_clk, a 1.02 um one of tck's leaf)"
+r14_hold,4ee30fb,signoff filled,0.539,0.000,0.064,0,0,812196,"clean clone seeded like r14_lead: hold padded to 0.02 ns at the tree stage and 0.035 ns at global routing; hold buffers 527 985 and 380 at the three stages against 529 961 and 358 (1939 in all); SIGNOFF FAIL on the goal cell_area_um2 812196 beside the pending clock_power_mw 12.83 and power_mw 58.41; drc open on the south-west Activ window (13.06%); own checks: EM grid 72.6% pins 68.0% (MBIST 70.6% and 68.0%), spares pass (105 groups, 2.87%, worst reach 191.2 um), clocks fail on clk mean arrival 2.910 ns and the trunk rule (a repeater on the clk trunk, a 1.40 um Metal3 access piece, a 1.04 um tck leaf piece); MBIST run 36.76 mW; revision test pass with the fill within 3 um of the new ties taken out (test of b6ec5bb)"
 r14_trials3,f0e471a,7_cts,0.068,0.000,0.043,,,,tree trials on r14_hold's placement (estimate; mean arrival slow; typical clock-pin slew; clock mW; hold buffers at the tree stage): no repeater on the trunk nets (their own rule) 2.967 ns 0.146 ns 14.7 mW 518 against 3.064 ns 0.147 ns 14.7 mW 529 without; the same with tree levels counted through clock gates so that the 16x buffers behind gates are capped at 8x: 3.178 ns 15.5 mW 289 repeaters and 920 hold buffers: the gated 16x buffers are needed for their loads
 r14_scanorder,b87fc4d,7_cts,,,,,,,scan order trials on r14_hold's placement at the tree stage (hops between leaf nets; hops rising over 0.1 ns in clock arrival at slow; wire between chained registers; hold buffers put in at the tree stage): stitched 3919 595 153068 um 523; registers of a leaf together over the whole chain 1559 (rises and wire not counted) 390; runs of 8 16 and 32 sorted by arrival 3474 477 247603 um 433 / 2980 320 282933 um 372 / 2640 193 323821 um 286; nearest of the next 32 at 500 um a ns 3429 316 153877 um 393; nearest of the next 32 at 2000 um a ns 3270 225 170069 um 374; nearest of the next 64 at 2000 um a ns (taken) 3218 179 171070 um 346
 r14_scan,b87fc4d,signoff filled,0.624,0.000,0.064,0,0,812073,clean clone seeded with r14_hold's stages to the placement (same keys); scan chains walked anew along the tree; no repeater on trunk nets; test clock muxes at 2x; hold buffers 1680 (312 on scan inputs alone against 840); SIGNOFF FAIL on clocks (clock slew 157.97 ps at typical on six spare clock pins of the top-up groups on 1x leaves) and on the goal cell_area_um2 812073 beside the pending clock_power_mw 12.88 and power_mw 58.53; drc open on the south-west Activ window; sign-off mean clk arrival at slow 2.652 ns against 2.737; own checks not run (stopped after the verdict)
 r14_margins,b87fc4d,8_route,,,,,,,hold margin trials from r14_scan's tree stage (hold buffers put in at the tree stage / global routing / routed stage; routed hold by the flow; cell area from the cells' outlines in the routed DEF): margins 0.02 0.035 0.035 346 977 339 +0.094 781264; the same with a setup margin of -0.3 ns at global routing identical; 0.02 none 0.035 346 99 1152 +0.093 780553; 0.02 0.0 0.03 346 959 293 +0.031 779004; 0.02 none 0.03 346 99 1071 +0.084 779795; 0.0 0.0 0.03 107 1230 465 +0.034 777841; 0.02 0.0 0.03 with the spare leaves at 4x (taken) 346 953 395 +0.092 775413
 r14_treetop,ec1a0e0,7_cts,,,,,,,upper clk tree drawn from the sinks' places on r14_hold's placement (TREE_TAPS=24 TREE_TRUNK_STEP=600 TREE_EARLY_SPAN=300; estimate: mean arrival at slow at the tree stage and after the clock repair; hold buffers at the tree stage; clock mW): builder alone with the scan order 2.605 2.969 346 14.9; drawn with halves by k-means and no early gates (first form of the script) 2.077 2.862 672 17.1; drawn as committed 2.423 3.119 1323 16.9; the page table's gates each clock 46 registers up to 1073 um from their centre; not taken
-r14_base,ec1a0e0,signoff filled,0.644,0.000,0.062,0,0,806200,clean clone seeded with r14_scan's stages to the placement (same keys; tree stage equal to r14_scan's): hold margins none at global routing and 0.03 ns at the routed stage; spare leaves at 4x; hold buffers 1689; SIGNOFF OPEN (27 passed; drc open on the south-west Activ window; goals open on the pending clock_power_mw 12.90 and power_mw 58.61; cell area met); own checks: EM grid 88.9% (Metal1 VDD rail at (175.6, 1175.6)) pins 68.9% (MBIST 72.8% and 68.9%), clocks fail on the mean clk arrival 2.811 ns and three trunk pieces at the default width (1.40 um at clkbuf_1_0_0_clk's output, 1.05 um at the pclk leaf's output, 1.48 um at the tck mux's input), spares fail on one load buffer of global routing at 205.1 um; MBIST run 36.79 mW; revision test pass; flow's routed setup +0.486 ns against the sign-off's +0.644 (the flow's worst an input port to a clock gate at +0.49, +0.848 with the slow corner alone)
+r14_base,ec1a0e0,signoff filled,0.644,0.000,0.062,0,0,806200,"clean clone seeded with r14_scan's stages to the placement (same keys; tree stage equal to r14_scan's): hold margins none at global routing and 0.03 ns at the routed stage; spare leaves at 4x; hold buffers 1689; SIGNOFF OPEN (27 passed; drc open on the south-west Activ window; goals open on the pending clock_power_mw 12.90 and power_mw 58.61; cell area met); own checks: EM grid 88.9% (Metal1 VDD rail at (175.6, 1175.6)) pins 68.9% (MBIST 72.8% and 68.9%), clocks fail on the mean clk arrival 2.811 ns and three trunk pieces at the default width (1.40 um at clkbuf_1_0_0_clk's output, 1.05 um at the pclk leaf's output, 1.48 um at the tck mux's input), spares fail on one load buffer of global routing at 205.1 um; MBIST run 36.79 mW; revision test pass; flow's routed setup +0.486 ns against the sign-off's +0.644 (the flow's worst an input port to a clock gate at +0.49, +0.848 with the slow corner alone)"
 r14_accesstrial,6406b44,8_route,0.485,0.000,0.092,,0,,route stage of r14_base with the access and reach step: pieces 3 then 3 3 3 3 2 1 1 and none after eight moves' rounds (new short-lived pieces on moved cells' other nets); the spare cell in reach after the first round; routed setup and hold unchanged
-r14_access,6406b44,signoff filled,0.645,0.000,0.062,0,0,806200,clean clone seeded with r14_base's stages to global routing (same keys): route stage moved five cells (three trunk pieces and one buffer out of spare reach cured); SIGNOFF OPEN (27 passed; drc open on the south-west Activ window 13.04%; goals open on the pending clock_power_mw 12.90 and power_mw 58.62; cell area 806200 met); own checks all pass but the one fault of the clock check on the pending mean clk arrival 2.816 ns: EM grid 88.9% pins 68.9% (MBIST 72.8% and 68.9%), spares 106 groups 2.92% worst reach 192.8 um, trunks on rule in every run, spacing 0.420 um; MBIST run 36.79 mW; revision test pass (24 fill shapes out, ID 0x46575303, IDCODE 0x3F5A5001); handoff built with the spare map of 1696 cells; fill estimate leaves +0.600 ns setup and +0.052 ns hold; flow's routed setup +0.485 against +0.645 (stage report), +0.636 one mode a session (make route-timing)
+r14_access,6406b44,signoff filled,0.645,0.000,0.062,0,0,806200,"clean clone seeded with r14_base's stages to global routing (same keys): route stage moved five cells (three trunk pieces and one buffer out of spare reach cured); SIGNOFF OPEN (27 passed; drc open on the south-west Activ window 13.04%; goals open on the pending clock_power_mw 12.90 and power_mw 58.62; cell area 806200 met); own checks all pass but the one fault of the clock check on the pending mean clk arrival 2.816 ns: EM grid 88.9% pins 68.9% (MBIST 72.8% and 68.9%), spares 106 groups 2.92% worst reach 192.8 um, trunks on rule in every run, spacing 0.420 um; MBIST run 36.79 mW; revision test pass (24 fill shapes out, ID 0x46575303, IDCODE 0x3F5A5001); handoff built with the spare map of 1696 cells; fill estimate leaves +0.600 ns setup and +0.052 ns hold; flow's routed setup +0.485 against +0.645 (stage report), +0.636 one mode a session (make route-timing)"
+r30_first,1a8f262,signoff partial,0.1715,0.000,0.0465,0,,812070,repaired RTL (four port repairs) from an empty build folder; synthesis 29721 cells (9822 um2 over the previous RTL's draw); route stage read +0.148 ns at a spine read path (1x buffer on a 0.16 pF wire) with no setup margin; sign-off stopped after lvs: crossings failed on the new core reset path into the TAP's READY synchronizer (then listed); slack +0.1715 setup +0.0465 hold; cell area from the size check
+r30_margin,19b0e50,signoff filled,0.3535,0.000,0.0813,0,0,813836,"r30_first's stages to global routing; route setup margin 0.20 ns (route stage +0.346); SIGNOFF FAIL on goals alone (cell area 813836 over 810000; power 58.86 and clock power 12.61 pending); drc open on the Activ window; 28 passed; mutants 48 of 50 (survivor 18 new); own checks: EM fails on two pin rows at inverter _43908_ (103.3%; grid 81.3%, pins 72.4% else), clocks fail only on the mean arrival 2.423 ns, spares 108 groups 2.95% reach 186.1 um, trunks on rule spacing 0.420, taps, scan, four-state pass; MBIST 37.11 mW EM 81.1%/72.4% pass; route-timing +0.353; fill estimate +0.271 setup +0.078 hold; flow of fb46c69 rebuilds stages 6_1_spares to 8_route to the same DEF"
+r30_tries,464bab2,8_1_global,-1.072,-5.433,0.087,,,,"best of eight synthesis draws (28894 cells, 2515743 um2, estimated 1.50 ns late): spare cover left 37 cells out of reach (crowded place chosen every round) and the tree stage stopped on a held macro clock buffer (ODB-0370), both mended; global routing missed by 1.072 ns after 23638 um2 of repair (design area 2759445); not routed"
+r30_recover,86731d6,8_route,0.346,0.000,0.089,,,,r30_margin's stages to global routing (the trial's copy kept the one-draw synthesis script); route setup margin 0.15 with area recovery: design area 2756741 against 2756765 (no gain); not taken
+r30_hold,19b0e50,8_route,0.346,0.000,0.088,,,,r30_margin's stages to global routing; routed hold margin 0.015 (set in the trial's copy of flow/route.tcl) in place of 0.03: design area 2756126 (639 um2 less; 3836 needed); not taken
+r31_seed1,06bd634,8_route,0.103,0.000,0.046,,,,"clean clone with the synthesis draw of seed 1 (29551 cells, 2520540 um2, estimated 0.60 ns late; set in the trial copy of the synthesis script): global routing +0.103 ns setup and design area 2753258 against 2755000 for the seed-0 draw (1742 um2 less, still about 330 um2 over the cell area target before the routed repair); route stage stopped: a clock trunk stayed beside a supply shape after three spacing rounds; not taken"
+r31_clean,06bd634,signoff filled,0.3535,0.000,0.0813,0,0,813836,"clean clone of commit 06bd634 (flow of fb46c69) from an empty build folder and HOME (109 minutes): the same figures as r30_margin to the last digit (runs/signoff.csv unchanged); SIGNOFF OPEN (28 passed; drc open on the Activ window 12.725%; goals open on the pending cell area 813836 and power 58.86 and clock power 12.61); own checks as r30_margin (EM fails on two pin rows at _43908_ 103.3%; clocks fail only on the mean arrival 2.423 ns); MBIST 37.106 mW EM 81.1% pass; route-timing +0.353 func and mbist +2.166 shift; revision test pass (38 fill shapes out, LVS pass, ID 0x46575303, IDCODE 0x3F5A5001); handoff 33 views with the spare map of 1728 cells"
