@@ -25,14 +25,21 @@ generated again whenever the layout changes.
 
 The block comes in two grades with the same outline, keep-out, ports, pin
 shapes and pin order, so the chip's floorplan takes either: release 1.2 at
-120 MHz and release 1.3 at 140 MHz. The generated tables of these notes
-are those of release 1.3, which stays the hand-off. Release 1.4, the
-tape-out base of the 140 MHz grade with spare and revision cells (section
-12), is laid out and judged but misses targets of its own and is not
-handed off yet. The main figures are listed below (release 1.2 from the
-clean clone of commit 7a7e5d6, release 1.3 from the run named above,
-release 1.4 from the clean clone of commit 06bd634, whose flow is that of
-commit fb46c69, with the port repairs, ``runs/ports_1_4.rst``).
+120 MHz and release 1.3 at 140 MHz. The generated tables of these notes are
+those of release 1.3, which stays the hand-off. Release 1.4, the tape-out
+base of the 140 MHz grade with spare and revision cells (section 12), is
+laid out and judged but misses targets of its own and is not handed off yet.
+Releases 1.0 to 1.3 are built from the RTL before the port repairs of
+release 1.4 and differ from the interface specification in four cases: a
+closable unit can be passed over at every queue opening while no die is
+eligible (section 3.2), the program timer can start on the last beat of the
+die's previous command (3.8), the TAP updates on the rising edge that leaves
+Update-IR and Update-DR (5), and a withdrawn MBIST start drops BUSY as it
+sets REFUSED, so MBIST_STATUS over the TAP can read the earlier DONE and
+PASS without REFUSED (6). The main figures are listed below (release 1.2
+from the clean clone of commit 7a7e5d6, release 1.3 from the run named
+above, release 1.4 from the clean clone of commit 06bd634, whose flow is
+that of commit fb46c69, with the port repairs, ``runs/ports_1_4.rst``).
 
 ==========================================  ==============  ==============  ==============
 Figure                                      1.2 (120 MHz)   1.3 (140 MHz)   1.4 (140 MHz)

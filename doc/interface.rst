@@ -359,8 +359,9 @@ The rules below complete sections 3.1 to 3.7.
 * While ``cache_refetch_ready`` is high, a refetch is presented within 19
   cycles of its status at the pins, of the notice that cancels a staged or
   queued page, or of the last beat of a page canceled in the ingress, when no
-  other commit or refetch is being formed. Each other refetch formed first
-  adds up to 8 cycles, each commit up to 4, and each descriptor accepted
+  other commit or refetch is being formed. Each other refetch whose event
+  comes before this one is presented adds up to 8 cycles, whatever the order
+  in which they leave, each commit up to 4, and each descriptor accepted
   meanwhile 1.
 * ``TAGS_IN_USE`` counts pages from the acceptance of their descriptor at the
   pin to the acceptance of their commit or refetch.
