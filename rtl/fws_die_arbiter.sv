@@ -27,7 +27,7 @@ module fws_die_arbiter
 
   output logic                                  pick_taken,
   output logic [DIE_W-1:0]                      pick_die,
-  output logic                                  pick_ready,
+  output logic [NUM_DIES-1:0]                   available,
   output logic [CHANNELS-1:0]                   push,
   output logic [UNIT_W-1:0]                     push_unit,
   output logic [LOCAL_DIE_W-1:0]                push_die,
@@ -83,7 +83,6 @@ module fws_die_arbiter
 
   // A unit pushed in the last cycle reaches its queue only at this edge, so
   // its channel has room only if the queue is empty
-  logic [NUM_DIES-1:0] available;
   logic [NUM_DIES-1:0] eligible;
   logic [CHANNELS-1:0] room;
 
@@ -99,8 +98,8 @@ module fws_die_arbiter
     end
   end
 
-  // A die is eligible for some unit, whatever the offered unit excludes
-  assign pick_ready = |available;
+  // The dies a unit could take, whatever its pages exclude, are an output:
+  // the page table offers the pick to a unit whose pages allow one of them
 
   // --------------------------------------------------------------------------
   // Round robin from the die after the last taken pick

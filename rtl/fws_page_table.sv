@@ -40,7 +40,7 @@ module fws_page_table
   output logic [UNIT_W-1:0]                      close_unit,
   input  logic                                   pick_taken,
   input  logic [DIE_W-1:0]                       pick_die,
-  input  logic                                   pick_ready,
+  input  logic [NUM_DIES-1:0]                    die_available,
 
   // ---- Transfer grant, one port per engine ----
   input  logic [CHANNELS-1:0]                    grant_request,
@@ -184,8 +184,9 @@ module fws_page_table
   // --------------------------------------------------------------------------
 
   logic [UNITS-1:0]                 candidate;
+  logic [UNITS-1:0]                 needs_window;
   logic [UNITS-1:0][NUM_DIES-1:0]   unit_exclude;
-  logic [UNIT_W-1:0]                offer_pointer;
+  logic [UNITS-1:0]                 unit_fits;
   logic [UNIT_W-1:0]                offer_unit_next;
   logic                             offer_valid_next;
   logic                             offer_valid;
@@ -197,63 +198,131 @@ module fws_page_table
       both   = is_full[2 * u] & is_full[2 * u + 1];
       single = (is_full[2 * u] & (is_free[2 * u + 1] | is_reserved[2 * u + 1]))
              | (is_full[2 * u + 1] & (is_free[2 * u] | is_reserved[2 * u]));
-      candidate[u] = ~closed[u] & (both | (single & idle_expired));
+      candidate[u]    = ~closed[u] & (both | (single & idle_expired));
+      needs_window[u] = (is_full[2 * u] & is_reserved[2 * u + 1]) | (is_full[2 * u + 1] & is_reserved[2 * u]);
       for (int d = 0; d < NUM_DIES; d++) begin
         unit_exclude[u][d] = (is_full[2 * u] & avoid[2 * u] & (avoid_die[2 * u] == DIE_W'(d)))
                            | (is_full[2 * u + 1] & avoid[2 * u + 1] & (avoid_die[2 * u + 1] == DIE_W'(d)));
       end
+      unit_fits[u] = |(die_available & ~unit_exclude[u]);
     end
   end
 
-  // Rotate from the unit after the last one offered. An offer that finds no
-  // eligible die at all stays on its unit, so the unit that meets the next
-  // free queue entry is the one whose turn it is.
-  logic [UNITS-1:0] above_pointer;
-  logic [UNITS-1:0] offered;
-  logic [UNITS-1:0] candidate_above;
-  logic [UNITS-1:0] offer_pool;
-  logic [UNITS-1:0] offer_onehot;
-  logic             offer_hold;
+  // Age order: older[v][u] is 1 when unit v has met its close condition
+  // longer than unit u. A unit that meets it in this cycle is younger than
+  // every unit that met it before, and units that meet it in the same cycle
+  // are ordered by number. Only the pairs v < u are stored.
+  logic [UNITS-1:0]              was_candidate;
+  logic [UNITS-1:0][UNITS-1:0]   age_q;
+  logic [UNITS-1:0][UNITS-1:0]   older;
 
   always_comb begin
-    for (int u = 0; u < UNITS; u++) begin
-      above_pointer[u] = (UNIT_W'(u) > offer_pointer);
-      offered[u]       = (UNIT_W'(u) == offer_pointer);
-    end
-  end
-
-  assign offer_hold       = close_request & ~pick_ready;
-  assign candidate_above  = candidate & above_pointer;
-  assign offer_pool       = offer_hold ? offered
-                          : (|candidate_above) ? candidate_above : candidate;
-  assign offer_onehot     = offer_pool & (~offer_pool + 1'b1);
-  assign offer_valid_next = |candidate;
-
-  logic [NUM_DIES-1:0] offer_exclude_next;
-
-  always_comb begin
-    offer_unit_next    = '0;
-    offer_exclude_next = '0;
-    for (int u = 0; u < UNITS; u++) begin
-      if (offer_onehot[u]) begin
-        offer_unit_next    = offer_unit_next | UNIT_W'(u);
-        offer_exclude_next = offer_exclude_next | unit_exclude[u];
+    for (int v = 0; v < UNITS; v++) begin
+      for (int u = 0; u < UNITS; u++) begin
+        if (v == u) begin
+          older[v][u] = 1'b0;
+        end else if (was_candidate[v] && was_candidate[u]) begin
+          older[v][u] = (v < u) ? age_q[v][u] : ~age_q[u][v];
+        end else if (was_candidate[v] != was_candidate[u]) begin
+          older[v][u] = was_candidate[v];
+        end else begin
+          older[v][u] = (v < u);
+        end
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      was_candidate <= '0;
+      age_q         <= '0;
+    end else begin
+      was_candidate <= candidate;
+      for (int v = 0; v < UNITS; v++) begin
+        for (int u = v + 1; u < UNITS; u++) begin
+          age_q[v][u] <= older[v][u];
+        end
+      end
+    end
+  end
+
+  // Oldest closable unit whose pages allow an available die, else the
+  // oldest closable unit. A younger unit offered ahead of an older one gets
+  // the dies not available now added to its mask, so it never takes a die
+  // that frees next and that the older unit could take. Both outcomes of
+  // the pick are formed, and the taken pick selects between them.
+  typedef struct packed {
+    logic [UNIT_W-1:0]   unit;
+    logic [NUM_DIES-1:0] exclude;
+  } offer_t;
+
+  function automatic offer_t choose_offer(input logic [UNITS-1:0] live);
+    logic [UNITS-1:0] offerable;
+    logic [UNITS-1:0] fit;
+    logic [UNITS-1:0] pool;
+    logic [UNITS-1:0] oldest;
+    logic             behind_older;
+    offer_t           result;
+    offerable = live & ~(needs_window & {UNITS{close_window}});
+    fit       = offerable & unit_fits;
+    pool      = (|fit) ? fit : (|offerable) ? offerable : candidate;
+    for (int u = 0; u < UNITS; u++) begin
+      oldest[u] = pool[u];
+      for (int v = 0; v < UNITS; v++) begin
+        if (pool[v] && older[v][u]) begin
+          oldest[u] = 1'b0;
+        end
+      end
+    end
+    result       = '0;
+    behind_older = 1'b0;
+    for (int u = 0; u < UNITS; u++) begin
+      if (oldest[u]) begin
+        result.unit    = result.unit | UNIT_W'(u);
+        result.exclude = result.exclude | unit_exclude[u];
+        for (int v = 0; v < UNITS; v++) begin
+          if (live[v] && older[v][u]) begin
+            behind_older = 1'b1;
+          end
+        end
+      end
+    end
+    if (behind_older && (|fit)) begin
+      result.exclude = result.exclude | ~die_available;
+    end
+    return result;
+  endfunction
+
+  logic [UNITS-1:0] offered;
+  offer_t           offer_kept;
+  offer_t           offer_after_pick;
+  offer_t           offer_next;
+
+  always_comb begin
+    for (int u = 0; u < UNITS; u++) begin
+      offered[u] = offer_valid & (close_unit == UNIT_W'(u));
+    end
+  end
+
+  always_comb begin
+    offer_kept       = choose_offer(candidate);
+    offer_after_pick = choose_offer(candidate & ~offered);
+  end
+
+  assign offer_next       = pick_taken ? offer_after_pick : offer_kept;
+  assign offer_unit_next  = offer_next.unit;
+  assign offer_valid_next = |candidate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       offer_valid   <= 1'b0;
-      offer_pointer <= '0;
       close_unit    <= '0;
       close_exclude <= '0;
     end else begin
       offer_valid   <= offer_valid_next;
-      close_exclude <= offer_exclude_next;
+      close_exclude <= offer_next.exclude;
       if (offer_valid_next) begin
-        offer_pointer <= offer_unit_next;
-        close_unit    <= offer_unit_next;
+        close_unit <= offer_unit_next;
       end
     end
   end

@@ -288,7 +288,7 @@ module fws_top
   logic [UNIT_W-1:0]            close_unit;
   logic                         pick_taken;
   logic [DIE_W-1:0]             pick_die;
-  logic                         pick_ready;
+  logic [NUM_DIES-1:0]          die_available;
 
   // ---- Dies ----
   logic [NUM_DIES-1:0]                  die_enabled;
@@ -438,7 +438,7 @@ module fws_top
     .close_unit      (close_unit),
     .pick_taken      (pick_taken),
     .pick_die        (pick_die),
-    .pick_ready      (pick_ready),
+    .die_available   (die_available),
     .grant_request   (grant_request),
     .grant_drop      (grant_drop),
     .grant_unit      (grant_unit),
@@ -503,7 +503,7 @@ module fws_top
     .charge_value (done_charge),
     .pick_taken   (pick_taken),
     .pick_die     (pick_die),
-    .pick_ready   (pick_ready),
+    .available    (die_available),
     .push         (push),
     .push_unit    (push_unit),
     .push_die     (push_die),

@@ -44,7 +44,7 @@ module fws_page_table_tb;
   logic [UNIT_W-1:0]                     close_unit;
   logic                                  pick_taken;
   logic [DIE_W-1:0]                      pick_die;
-  logic                                  pick_ready;
+  logic [NUM_DIES-1:0]                   die_available;
   logic [CHANNELS-1:0]                   grant_request;
   logic [CHANNELS-1:0]                   grant_drop;
   logic [CHANNELS-1:0][UNIT_W-1:0]       grant_unit;
@@ -88,7 +88,7 @@ module fws_page_table_tb;
     .close_unit      (close_unit),
     .pick_taken      (pick_taken),
     .pick_die        (pick_die),
-    .pick_ready      (pick_ready),
+    .die_available   (die_available),
     .grant_request   (grant_request),
     .grant_drop      (grant_drop),
     .grant_unit      (grant_unit),
@@ -203,7 +203,7 @@ module fws_page_table_tb;
     fill_bank       = '0;
     pick_taken      = 1'b0;
     pick_die        = '0;
-    pick_ready      = 1'b1;
+    die_available   = '1;
     grant_request   = '0;
     grant_drop      = '0;
     grant_unit      = '0;
