@@ -170,32 +170,61 @@ module fws_ports_tb;
   // ==========================================================================
 
   // Page p has write-back number p, so a commit names its page
-  longint accept_cycle   [MAX_PAGES];
-  longint commit_cycle   [MAX_PAGES];
-  int     commit_rank    [MAX_PAGES];
-  int     commit_die     [MAX_PAGES];
-  longint not_before     [MAX_PAGES];
+  longint accept_cycle    [MAX_PAGES];
+  longint commit_cycle    [MAX_PAGES];
+  int     commit_rank     [MAX_PAGES];
+  int     commit_die      [MAX_PAGES];
+  longint not_before      [MAX_PAGES];
+  int     open_acceptance [MAX_PAGES];
   int     pages_queued;
-  int     next_page;
   int     send_page;
+  bit     send_avoid;
+  int     send_avoid_die;
   int     send_beat;
   int     commits;
+
+  // A refetched page goes to the back of the send queue when resend_pages
+  // is set, and is unexpected otherwise
+  bit     resend_pages;
+
+  typedef struct {
+    int         page;
+    logic       avoid;
+    logic [4:0] avoid_die;
+  } send_t;
+
+  send_t send_queue[$];
+
+  // Each descriptor handshake, ended by the page's commit or refetch
+  typedef struct {
+    int     page;
+    logic   avoid;
+    longint accept_cycle;
+    longint end_cycle;
+    bit     committed;
+    int     commit_rank;
+    int     die;
+  } acceptance_t;
+
+  acceptance_t acceptances[$];
 
   function automatic logic [31:0] page_lpa(int page);
     return 32'h0040_0000 + 32'(page);
   endfunction
 
-  function automatic logic [63:0] beat_data(int page, int beat);
+  function automatic logic [63:0] beat_data(int page, int beat, logic avoid, logic [4:0] avoid_die);
     if (beat == 0)
-      return descriptor(page_lpa(page), 16'(page), 1'b0, 5'd0, 10'd0);
+      return descriptor(page_lpa(page), 16'(page), avoid, avoid_die, 10'd0);
     return page_word(page_lpa(page), 16'(page), beat - 1);
   endfunction
 
   // Pages go out in order, back to back, each no earlier than its cycle
   function automatic int queue_page(longint earliest);
-    not_before[pages_queued]   = earliest;
-    accept_cycle[pages_queued] = -1;
-    commit_cycle[pages_queued] = -1;
+    not_before[pages_queued]      = earliest;
+    accept_cycle[pages_queued]    = -1;
+    commit_cycle[pages_queued]    = -1;
+    open_acceptance[pages_queued] = -1;
+    send_queue.push_back('{page: pages_queued, avoid: 1'b0, avoid_die: 5'd0});
     pages_queued++;
     return pages_queued - 1;
   endfunction
@@ -203,39 +232,64 @@ module fws_ports_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       if (cache_wb_valid && cache_wb_ready) begin
-        if (send_beat == 0)
-          accept_cycle[send_page] = cycle;
+        if (send_beat == 0) begin
+          accept_cycle[send_page]    = cycle;
+          open_acceptance[send_page] = acceptances.size();
+          acceptances.push_back('{page: send_page, avoid: send_avoid, accept_cycle: cycle, end_cycle: -1,
+                                  committed: 1'b0, commit_rank: -1, die: -1});
+        end
         send_beat++;
         if (send_beat == PAGE_WORDS + 1)
           send_page = -1;
       end
-      if (send_page < 0 && next_page < pages_queued && not_before[next_page] <= cycle + 1) begin
-        send_page = next_page;
-        send_beat = 0;
-        next_page++;
+      if (send_page < 0 && send_queue.size() > 0 && not_before[send_queue[0].page] <= cycle + 1) begin
+        send_page      = send_queue[0].page;
+        send_avoid     = send_queue[0].avoid;
+        send_avoid_die = send_queue[0].avoid_die;
+        send_beat      = 0;
+        void'(send_queue.pop_front());
       end
     end
     cache_wb_valid <= send_page >= 0;
     cache_wb_desc  <= send_page >= 0 && send_beat == 0;
-    cache_wb_data  <= send_page >= 0 ? beat_data(send_page, send_beat) : 64'h0;
+    cache_wb_data  <= send_page >= 0 ? beat_data(send_page, send_beat, send_avoid, 5'(send_avoid_die)) : 64'h0;
   end
 
   // Commits and refetches are always taken
   always @(posedge clk) begin
     int page;
+    int index;
     if (cache_commit_valid && cache_commit_ready) begin
       page = int'(rec_wbn(cache_commit_data));
-      if (page >= pages_queued || commit_cycle[page] >= 0 || rec_lpa(cache_commit_data) != page_lpa(page)) begin
+      if (page >= pages_queued || commit_cycle[page] >= 0 || open_acceptance[page] < 0 ||
+          rec_lpa(cache_commit_data) != page_lpa(page)) begin
         check(1'b0, $sformatf("unexpected commit %016h", cache_commit_data));
       end else begin
-        commit_cycle[page] = cycle;
-        commit_rank[page]  = commits;
-        commit_die[page]   = int'(rec_die(cache_commit_data));
+        commit_cycle[page]             = cycle;
+        commit_rank[page]              = commits;
+        commit_die[page]               = int'(rec_die(cache_commit_data));
+        index                          = open_acceptance[page];
+        acceptances[index].end_cycle   = cycle;
+        acceptances[index].committed   = 1'b1;
+        acceptances[index].commit_rank = commits;
+        acceptances[index].die         = commit_die[page];
+        open_acceptance[page]          = -1;
       end
       commits++;
     end
     if (cache_refetch_valid && cache_refetch_ready) begin
-      check(1'b0, $sformatf("unexpected refetch %016h", cache_refetch_data));
+      page = int'(rec_wbn(cache_refetch_data));
+      if (!resend_pages || page >= pages_queued || open_acceptance[page] < 0 ||
+          rec_lpa(cache_refetch_data) != page_lpa(page) || rec_cancel(cache_refetch_data)) begin
+        check(1'b0, $sformatf("unexpected refetch %016h", cache_refetch_data));
+      end else begin
+        index                        = open_acceptance[page];
+        acceptances[index].end_cycle = cycle;
+        acceptances[index].die       = int'(rec_die(cache_refetch_data));
+        open_acceptance[page]        = -1;
+        send_queue.push_back('{page: page, avoid: rec_avoid(cache_refetch_data),
+                               avoid_die: rec_die(cache_refetch_data)});
+      end
     end
   end
 
@@ -263,6 +317,9 @@ module fws_ports_tb;
   bit early_status;
   int status_min;
   int status_max;
+
+  // Every program on a die set here fails
+  bit fail_die[NUM_DIES];
 
   function automatic int program_count(int channel);
     int count;
@@ -344,7 +401,9 @@ module fws_ports_tb;
         end
       end
       sts_valid[ch] <= sending >= 0;
-      sts_data[ch]  <= sending >= 0 ? status_word(programs[sending].local_die, 1'b0, programs[sending].id, 8'h0)
+      sts_data[ch]  <= sending >= 0 ? status_word(programs[sending].local_die,
+                                                  fail_die[global_die(ch, programs[sending].local_die)],
+                                                  programs[sending].id, 8'h0)
                                     : 16'h0;
     end
 
@@ -521,10 +580,9 @@ module fws_ports_tb;
   // Case arbitration
   // ==========================================================================
 
-  // Interface specification, sections 3.2 and 3.3, and design specification,
-  // section 2.2: an offer that is not taken passes to the next closable unit,
-  // so closable units take picks in turn. From the cycle in which a unit can
-  // close, at most five of the other units take a pick before it does.
+  // Interface specification, sections 3.2 and 3.3: closable units take
+  // picks oldest first, so from the cycle in which a unit can close, at most
+  // five of the other units take a pick before it does.
   //
   // Only the dies of channel 2 are loaded, so every pick waits for room in
   // that channel's queue of two units, which opens once a unit drain, 4,104
@@ -594,6 +652,151 @@ module fws_ports_tb;
     $display("arbitration: %0d pages, last commit in cycle %0d", pages, cycle);
     $display("arbitration: most later pages committed ahead: %0d (page %0d)", worst_later, worst_later_page);
     $display("arbitration: longest descriptor to commit: %0d cycles (page %0d)", worst_wait, worst_wait_page);
+  endtask
+
+  // ==========================================================================
+  // Case avoid
+  // ==========================================================================
+
+  // Interface specification, sections 3.2 to 3.5: every program on the
+  // failing die fails, so each page that it takes is refetched with avoid = 1
+  // and re-sent by the cache with that die as avoid_die. A re-sent page can
+  // go only to channel 1, while new pages still take the failing die.
+  // Closable units take picks oldest first, and a unit whose pages exclude
+  // every eligible die lets a younger unit take only a die that they exclude.
+  //
+  // Order bound: a page accepted later than a given acceptance is the other
+  // page of the same unit, which commits after it (plane 0 first), or sits
+  // in a unit that meets its close condition later. That unit takes a
+  // channel 1 die only after the earlier unit has taken its pick, then
+  // queues behind it on channel 1, and its data starts only after the
+  // earlier unit's data ends. A program here takes at most 400 cycles,
+  // less than a drain, so no later-accepted page commits ahead.
+  //
+  // Time bound, from descriptor to commit or refetch: a unit takes its turn
+  // of a channel in at most 4,104 + 400 + 16 = 4,520 cycles, the drain plus
+  // the previous program and its status, because the engine waits until the
+  // die is free. The failing die is alone on its channel, and a pick of it
+  // between two picks of channel 1 can send both to one die. The page and
+  // its partner fill in 1,026 cycles, with IDLE_TIMEOUT (2,048) between them
+  // when the cache runs dry. Every unit's pages allow the dies of channel 1,
+  // so at most five other units take a die that they allow first, each at
+  // one opening of channel 1, and the unit takes the sixth opening at the
+  // latest. The unit in transfer, the queued one and its own drain follow,
+  // then a program of at most 400 cycles. That is 9 x 4,520 + 1,026 + 2,048
+  // + 400 = 44,154 cycles, rounded up to 45,000 for the pin and record
+  // pipelines. Charges of at most CHARGE_INIT (4,096) recover within one
+  // turn at TOKEN_RATE 1, so tokens never hold a pick.
+  //
+  // Channel 1 programs every page in the end, at worst one page a unit,
+  // which sets the limit of the run.
+  localparam int AVOID_PAGES     = 160;
+  localparam int AVOID_CHANNEL   = 1;
+  localparam int AVOID_LATER_MAX = 0;
+  localparam int AVOID_WAIT_MAX  = 45_000;
+  localparam int CHANNEL_TURN    = 4_520;
+
+  int failing_die = 0;
+
+  task automatic case_avoid();
+    logic [31:0] value;
+    int          later;
+    int          worst_later;
+    int          worst_later_index;
+    longint      wait_length;
+    longint      worst_wait;
+    int          worst_wait_index;
+    int          refetched;
+    acceptance_t entry;
+
+    status_min   = 100;
+    status_max   = 400;
+    resend_pages = 1;
+
+    check(failing_die < NUM_DIES && failing_die % CHANNELS != AVOID_CHANNEL,
+          $sformatf("avoid: failing die %0d is outside channel %0d", failing_die, AVOID_CHANNEL));
+    fail_die[failing_die] = 1'b1;
+    load_die(failing_die, 10);
+    for (int local_die = 0; local_die < DIES_PER_CHANNEL; local_die++)
+      load_die(global_die(AVOID_CHANNEL, local_die), 10);
+
+    for (int p = 0; p < AVOID_PAGES; p++)
+      void'(queue_page(0));
+    wait_commits(AVOID_PAGES, 64'(AVOID_PAGES) * CHANNEL_TURN + AVOID_WAIT_MAX, "avoid");
+    $display("avoid: %0d pages committed in cycle %0d", commits, cycle);
+
+    // A second commit or a late refetch would still come within the time
+    // bound, so the block is checked for idle only after it
+    wait_cycles(AVOID_WAIT_MAX);
+    apb_read(REG_STATUS, value);
+    check(value[0] == 1'b1 && value[24:16] == 0,
+          $sformatf("avoid: STATUS reads IDLE %b, TAGS_IN_USE %0d at the end", value[0], value[24:16]));
+    check(send_queue.size() == 0, $sformatf("avoid: %0d pages left to re-send", send_queue.size()));
+
+    // Pages
+    for (int p = 0; p < AVOID_PAGES; p++) begin
+      if (commit_cycle[p] < 0) begin
+        check(1'b0, $sformatf("avoid: page %0d, last accepted in cycle %0d, never commits", p, accept_cycle[p]));
+        continue;
+      end
+      check(commit_die[p] % CHANNELS == AVOID_CHANNEL,
+            $sformatf("avoid: page %0d commits from die %0d", p, commit_die[p]));
+    end
+
+    // Acceptances
+    worst_later       = 0;
+    worst_later_index = 0;
+    worst_wait        = 0;
+    worst_wait_index  = 0;
+    refetched         = 0;
+    foreach (acceptances[a]) begin
+      entry = acceptances[a];
+      if (entry.end_cycle < 0) begin
+        check(1'b0, $sformatf("avoid: page %0d, accepted in cycle %0d, neither commits nor is refetched",
+                              entry.page, entry.accept_cycle));
+        continue;
+      end
+      if (!entry.committed) begin
+        refetched++;
+        check(!entry.avoid && entry.die == failing_die,
+              $sformatf("avoid: %s page %0d, accepted in cycle %0d, is refetched from die %0d",
+                        entry.avoid ? "re-sent" : "new", entry.page, entry.accept_cycle, entry.die));
+      end
+
+      // Time
+      wait_length = entry.end_cycle - entry.accept_cycle;
+      check(wait_length <= AVOID_WAIT_MAX,
+            $sformatf("avoid: page %0d, accepted in cycle %0d, %s in cycle %0d, %0d cycles later (at most %0d)",
+                      entry.page, entry.accept_cycle, entry.committed ? "commits" : "is refetched",
+                      entry.end_cycle, wait_length, AVOID_WAIT_MAX));
+      if (wait_length > worst_wait) begin
+        worst_wait       = wait_length;
+        worst_wait_index = a;
+      end
+
+      // Order
+      if (!entry.committed)
+        continue;
+      later = 0;
+      for (int b = a + 1; b < acceptances.size(); b++)
+        if (acceptances[b].committed && acceptances[b].commit_rank < entry.commit_rank)
+          later++;
+      check(later <= AVOID_LATER_MAX,
+            $sformatf("avoid: page %0d, accepted in cycle %0d, commits after %0d later pages (at most %0d)",
+                      entry.page, entry.accept_cycle, later, AVOID_LATER_MAX));
+      if (later > worst_later) begin
+        worst_later       = later;
+        worst_later_index = a;
+      end
+    end
+
+    $display("avoid: %0d acceptances, %0d refetched from die %0d", acceptances.size(), refetched, failing_die);
+    entry = acceptances[worst_wait_index];
+    $display("avoid: longest descriptor to commit or refetch: %0d cycles (page %0d, accepted in cycle %0d)",
+             worst_wait, entry.page, entry.accept_cycle);
+    entry = acceptances[worst_later_index];
+    $display("avoid: most later-accepted pages committed ahead: %0d (page %0d, accepted in cycle %0d)",
+             worst_later, entry.page, entry.accept_cycle);
   endtask
 
   // ==========================================================================
@@ -1002,22 +1205,26 @@ module fws_ports_tb;
     cache_wb_desc  = 1'b0;
     cache_wb_data  = 64'h0;
     pages_queued   = 0;
-    next_page      = 0;
     send_page      = -1;
+    send_avoid     = 1'b0;
+    send_avoid_die = 0;
     send_beat      = 0;
     commits        = 0;
     early_status   = 0;
     status_min     = 100;
     status_max     = 400;
+    resend_pages   = 0;
 
     if (!$value$plusargs("case=%s", test_case))
       test_case = "none";
     void'($value$plusargs("pages=%d", pages));
+    void'($value$plusargs("failing_die=%d", failing_die));
     case (test_case)
       "arbitration": watchdog_cycles = 100_000 + 4_000 * pages;
       "timer":       watchdog_cycles = 60_000;
       "tap_update":  watchdog_cycles = 20_000;
       "status":      watchdog_cycles = 2_000_000;
+      "avoid":       watchdog_cycles = 64'(AVOID_PAGES) * CHANNEL_TURN + 2 * AVOID_WAIT_MAX + 100_000;
       default:       watchdog_cycles = 0;
     endcase
     check(watchdog_cycles > 0, $sformatf("known case %s", test_case));
@@ -1030,6 +1237,7 @@ module fws_ports_tb;
       "timer":       case_timer();
       "tap_update":  case_tap_update();
       "status":      case_status();
+      "avoid":       case_avoid();
       default:       ;
     endcase
     $display("%s: ended in cycle %0d", test_case, cycle);
