@@ -121,7 +121,8 @@ unit-mbist:
 
 # Top-level port cases, one run and one log each, so that make -k runs
 # every case when one fails
-PORTS_RUNS := unit-ports-arbitration unit-ports-timer unit-ports-tap-update unit-ports-status
+PORTS_RUNS := unit-ports-arbitration unit-ports-timer unit-ports-tap-update unit-ports-status \
+              unit-ports-avoid unit-ports-avoid-d6
 
 .PHONY: $(PORTS_RUNS)
 
@@ -138,6 +139,22 @@ unit-ports-tap-update:
 
 unit-ports-status:
 	$(call unit_run,fws_ports_status,fws_ports_tb,$(PORTS_FILES) +case=status)
+
+unit-ports-avoid:
+	$(call unit_run,fws_ports_avoid,fws_ports_tb,$(PORTS_FILES) +case=avoid)
+
+# The avoid case again at six dies a channel, with die 12 failing. The
+# bench's package must give the same size as the design's.
+$(UNIT_DIR)/pkg/fws_tb_pkg_d%.sv: tb/fws_tb_pkg.sv
+	@mkdir -p $(@D)
+	@sed 's/DIES_PER_CHANNEL = [0-9]*;/DIES_PER_CHANNEL = $*;/' $< > $@
+	@grep -q 'DIES_PER_CHANNEL = $*;' $@ || { echo "no DIES_PER_CHANNEL in $<"; rm -f $@; exit 1; }
+
+PORTS_D6_FILES := $(patsubst rtl/fws_pkg.sv,$(UNIT_DIR)/pkg/fws_pkg_d6.sv,\
+                  $(patsubst tb/fws_tb_pkg.sv,$(UNIT_DIR)/pkg/fws_tb_pkg_d6.sv,$(PORTS_FILES)))
+
+unit-ports-avoid-d6: $(UNIT_DIR)/pkg/fws_pkg_d6.sv $(UNIT_DIR)/pkg/fws_tb_pkg_d6.sv
+	$(call unit_run,fws_ports_avoid_d6,fws_ports_tb,$(PORTS_D6_FILES) +case=avoid +failing_die=12)
 
 # Mutant 18 of the release's mutant check leaves the first stage of the TAP's
 # READY synchronizer without reset. The locked bench leaves it alive; the
