@@ -52,6 +52,17 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement
 connect_supplies
 
+# Each incremental route moves nets round the congestion that new cells
+# leave, and a weak driver can then end on a long detour: on the draw of
+# commit 340f3a9 a 1x buffer on a read mux net ended on 0.41 pF and 2.6 ns
+# of slew (-0.42 ns). Sizing alone mends it without new nets to route.
+estimate_parasitics -global_routing
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+detailed_placement
+connect_supplies
+global_route -start_incremental
+global_route -end_incremental
+
 # Fill cells only: the kit's decap cells break rule M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
