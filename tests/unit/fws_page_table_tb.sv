@@ -837,6 +837,235 @@ module fws_page_table_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Offer order of the die pick
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    int                  unit;
+    logic [NUM_DIES-1:0] exclude;
+    int                  die;
+    bit                  window;
+    bit                  revoked;
+  } offer_seen_t;
+
+  logic [NUM_DIES-1:0] dies_charged;
+
+  function automatic logic [NUM_DIES-1:0] die_mask(int die);
+    return NUM_DIES'(1) << die;
+  endfunction
+
+  task automatic offer_reset();
+    do_reset();
+    die_available = '0;
+    dies_charged  = '0;
+  endtask
+
+  // One cycle of the arbiter. The given dies are reported available, and a
+  // pick is taken for the offered unit on the lowest of them outside its
+  // exclusion. The unit is -1 in a cycle without a close request. A die
+  // that takes a pick stays unavailable until the next reset, because its
+  // charge takes its count below 0.
+  task automatic arbiter_cycle(logic [NUM_DIES-1:0] free_dies, output offer_seen_t seen);
+    logic [NUM_DIES-1:0] available;
+    available     = free_dies & ~dies_charged;
+    die_available = available;
+    #1.0;
+    seen.unit    = (close_request === 1'b1) ? int'(close_unit) : -1;
+    seen.exclude = close_exclude;
+    seen.die     = -1;
+    seen.window  = (close_window === 1'b1);
+    seen.revoked = 1'b0;
+    if (seen.unit >= 0) begin
+      for (int d = NUM_DIES - 1; d >= 0; d--) begin
+        if (available[d] && close_exclude[d] === 1'b0) seen.die = d;
+      end
+    end
+    if (seen.die >= 0) begin
+      pick_taken = 1'b1;
+      pick_die   = DIE_W'(seen.die);
+      #1.0;
+      seen.revoked = (revoke === 1'b1);
+      if (seen.revoked) begin
+        for (int p = 0; p < 2; p++) begin
+          if (bank_busy[2 * seen.unit + p] && !page_valid[2 * seen.unit + p]) bank_busy[2 * seen.unit + p] = 1'b0;
+        end
+      end
+      unit_closed[seen.unit] = 1'b1;
+      unit_die[seen.unit]    = seen.die;
+      dies_charged[seen.die] = 1'b1;
+    end
+    tick();
+    pick_taken = 1'b0;
+  endtask
+
+  // One arbiter cycle whose offer, exclusion and taken die are all known
+  task automatic offer_expect(string rule, logic [NUM_DIES-1:0] free_dies, int expect_unit,
+                              logic [NUM_DIES-1:0] expect_exclude, int expect_die);
+    offer_seen_t seen;
+    arbiter_cycle(free_dies, seen);
+    check(seen.unit == expect_unit, $sformatf("%s: offer to unit %0d, expected unit %0d", rule, seen.unit, expect_unit));
+    if (expect_unit >= 0 && seen.unit == expect_unit) begin
+      check(seen.exclude === expect_exclude,
+            $sformatf("%s: unit %0d exclusion %b, expected %b", rule, seen.unit, seen.exclude, expect_exclude));
+    end
+    check(seen.die == expect_die, $sformatf("%s: pick on die %0d, expected die %0d", rule, seen.die, expect_die));
+  endtask
+
+  // Cycles in which the offer must stay on one unit with no pick
+  task automatic hold_expect(string rule, logic [NUM_DIES-1:0] free_dies, int expect_unit,
+                             logic [NUM_DIES-1:0] expect_exclude, int cycles);
+    offer_seen_t seen;
+    int          wrong;
+    int          first_unit;
+    wrong      = 0;
+    first_unit = -2;
+    for (int c = 0; c < cycles; c++) begin
+      arbiter_cycle(free_dies, seen);
+      if (seen.unit != expect_unit || seen.exclude !== expect_exclude || seen.die >= 0) begin
+        wrong++;
+        if (first_unit == -2) first_unit = seen.unit;
+      end
+    end
+    check(wrong == 0,
+          $sformatf("%s: offer left unit %0d (exclusion %b, no pick) in %0d of %0d cycles, first to unit %0d",
+                    rule, expect_unit, expect_exclude, wrong, cycles, first_unit));
+  endtask
+
+  task automatic two_page_unit(string where, int lpa, int tag, output int unit,
+                               input bit avoid0 = 1'b0, input int die0 = 0,
+                               input bit avoid1 = 1'b0, input int die1 = 0);
+    int bank;
+    fill_page({where, ", plane 0"}, -1, lpa, tag, bank, avoid0, die0);
+    unit = bank / 2;
+    check(bank % 2 == 0, $sformatf("%s: first page of a unit in bank %0d", where, bank));
+    fill_page({where, ", plane 1"}, bank ^ 1, lpa + 1, tag + 1, bank, avoid1, die1);
+  endtask
+
+  task automatic test_offer_age();
+    int                  order [4];
+    int                  unit;
+    int                  older;
+    int                  younger;
+    int                  youngest;
+    int                  single;
+    int                  partner;
+    int                  bank;
+    int                  window_at;
+    int                  taken_unit;
+    bit                  renumbered;
+    offer_seen_t         seen;
+    logic [NUM_DIES-1:0] older_mask;
+
+    // Unit 0 is queued first and freed after the next unit fills, so that
+    // it comes back younger than a unit with a higher number
+    offer_reset();
+    die_available = '1;
+    closed_unit("age setup", 32'h0000_8000, 32'h0000_8001, 80, 81, 0, unit);
+    die_available = '0;
+    two_page_unit("age order 0", 32'h0000_8010, 82, order[0]);
+    grant_expect("age setup grant", 0, unit, 2'b11, 80, 81);
+    release_unit(unit);
+    for (int i = 1; i < 4; i++) begin
+      two_page_unit($sformatf("age order %0d", i), 32'h0000_8010 + 2 * i, 82 + 2 * i, order[i]);
+    end
+    renumbered = 1'b0;
+    for (int i = 1; i < 4; i++) begin
+      if (order[i] < order[i - 1]) renumbered = 1'b1;
+    end
+    check(renumbered, $sformatf("age setup: units filled in number order %0d %0d %0d %0d",
+                                order[0], order[1], order[2], order[3]));
+
+    // Hold with no die available
+    hold_expect("hold on the oldest closable unit with no die available", '0, order[0], '0, 16);
+
+    // Every die free: one pick a cycle, oldest first
+    taken_unit = -1;
+    for (int i = 0; i < 4; i++) begin
+      arbiter_cycle('1, seen);
+      check(seen.unit == order[i],
+            $sformatf("oldest first: pick %0d offered to unit %0d, expected unit %0d (close order %0d %0d %0d %0d)",
+                      i, seen.unit, order[i], order[0], order[1], order[2], order[3]));
+      check(seen.die >= 0 && seen.exclude === '0,
+            $sformatf("oldest first: pick %0d to unit %0d on die %0d, exclusion %b, expected a die and no exclusion",
+                      i, seen.unit, seen.die, seen.exclude));
+      if (taken_unit >= 0) begin
+        check(seen.unit >= 0 && seen.unit != taken_unit,
+              $sformatf("taken unit left out: offer to unit %0d after unit %0d took its pick, %0d closable left",
+                        seen.unit, taken_unit, 4 - i));
+      end
+      taken_unit = (seen.die >= 0) ? seen.unit : -1;
+    end
+    offer_expect("no offer once every closable unit is closed", '1, -1, '0, -1);
+
+    // Oldest unit avoids dies 5 and 7, the younger two die 7
+    offer_reset();
+    two_page_unit("lending, oldest", 32'h0000_8100, 90, older, 1'b1, 5, 1'b1, 7);
+    two_page_unit("lending, younger", 32'h0000_8110, 92, younger, 1'b1, 7);
+    two_page_unit("lending, youngest", 32'h0000_8120, 94, youngest, 1'b0, 0, 1'b1, 7);
+    older_mask = die_mask(5) | die_mask(7);
+
+    hold_expect("hold while only die 7 is available, which every closable unit excludes",
+                die_mask(7), older, older_mask, 16);
+
+    // Die 5 is available from here on, and die 2 frees one cycle later,
+    // in the younger unit's offer cycle
+    offer_expect("lending, die 5 available: offer chosen in the cycle before still on the oldest unit",
+                 die_mask(5), older, older_mask, -1);
+    offer_expect("lending: a younger unit offered ahead excludes every die not available at the choice",
+                 die_mask(5) | die_mask(2), younger, ~die_mask(5), 5);
+    offer_expect("lending: the older unit is offered next and takes die 2, which the younger unit could not take",
+                 die_mask(2), older, older_mask, 2);
+    offer_expect("lending: the last closable unit, with no older one, excludes only its own die",
+                 die_mask(2) | die_mask(3), youngest, die_mask(7), 3);
+    offer_expect("lending: no offer once every closable unit is closed", die_mask(3), -1, '0, -1);
+
+    // A one-page unit over the reservation, behind a full unit that
+    // avoids die 4
+    offer_reset();
+    two_page_unit("window, full unit", 32'h0000_8200, 96, unit, 1'b1, 4);
+    fill_page("window, one-page unit", -1, 32'h0000_8210, 98, bank);
+    single = bank / 2;
+    do_reserve("window, reserve the partner", bank ^ 1, partner);
+    idle_expired = 1'b1;
+    hold_expect("hold on the oldest closable unit with a one-page unit behind it", '0, unit, die_mask(4), 12);
+
+    // Die 4 frees in a window cycle, so the choice made there is for a
+    // cycle outside the window, in which the one-page unit cannot close
+    if (close_window !== 1'b1) begin
+      hold_expect("hold on the oldest closable unit with a one-page unit behind it", '0, unit, die_mask(4), 1);
+    end
+    check(close_window === 1'b1, "window: setup did not reach a window cycle");
+
+    // Only die 4, which the full unit avoids
+    window_at = -1;
+    for (int c = 0; c < 4 && window_at < 0; c++) begin
+      arbiter_cycle(die_mask(4), seen);
+      if (seen.unit == single) begin
+        window_at = c;
+        check(seen.window,
+              $sformatf("window: one-page unit %0d over a reservation offered in cycle %0d, outside a window cycle",
+                        single, c));
+        check(seen.exclude === ~die_mask(4) && seen.die == 4 && seen.revoked,
+              $sformatf("window: one-page unit %0d exclusion %b, die %0d, revoke %b, expected %b, die 4 and a revoke",
+                        single, seen.exclude, seen.die, seen.revoked, ~die_mask(4)));
+      end else begin
+        check(seen.unit == unit && seen.die < 0,
+              $sformatf("window: offer in cycle %0d (window %b) to unit %0d with die %0d, expected full unit %0d, no pick",
+                        c, seen.window, seen.unit, seen.die, unit));
+        check(c == 0 || !seen.window,
+              $sformatf("window: one-page unit %0d not offered in window cycle %0d with die 4 available", single, c));
+      end
+    end
+    check(window_at == 2,
+          $sformatf("window: one-page unit %0d offered in cycle %0d of 4, expected cycle 2, the next window cycle",
+                    single, window_at));
+    offer_expect("window: taken unit left out, full unit offered next", die_mask(4), unit, die_mask(4), -1);
+    offer_expect("window: full unit takes die 1", die_mask(1), unit, die_mask(4), 1);
+    idle_expired = 1'b0;
+    die_available = '1;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Random traffic with page outcome checks
   // --------------------------------------------------------------------------
 
@@ -1179,6 +1408,7 @@ module fws_page_table_tb;
     test_notice_against_grant();
     test_cancel_transitions();
     test_drop_and_release();
+    test_offer_age();
     test_random(random_cycles);
     check(target_faults == 0, $sformatf("%0d cycles with a wrong bank on offer", target_faults));
     check(close_faults == 0, $sformatf("%0d cycles with a forbidden close request", close_faults));
