@@ -69,7 +69,7 @@ PORTS_FILES := tests/unit/fws_unit_pkg.sv tb/fws_tb_pkg.sv $(TOP_RTL) $(KIT_CELL
 UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-skid-buffer unit-mbist unit-sizes \
               unit-ports
 
-.PHONY: test-units $(UNIT_TESTS) unit-page-table-mutant unit-ports-mutant xcheck xcheck-bad xcheck-netlist scan-sim
+.PHONY: test-units $(UNIT_TESTS) unit-page-table-mutant unit-page-table-offer-mutants unit-ports-mutant xcheck xcheck-bad xcheck-netlist scan-sim
 
 # Every bench runs even when an earlier one fails
 test-units:
@@ -102,6 +102,34 @@ unit-page-table-mutant:
 	else \
 	  echo "unit-page-table-mutant: mutant 110 should fail with a missed cancel while filling, exit $$status"; exit 1; \
 	fi
+
+# Two altered offers that the port benches cannot tell apart: a younger unit
+# offered ahead of an older one without the mask of the dies not available
+# at the choice, and unit-number order in place of age order. The page
+# table's unit test must fail on each copy with the rule it breaks.
+PAGE_TABLE_MASK   := $(UNIT_DIR)/mutants/fws_page_table_mask.sv
+PAGE_TABLE_NUMBER := $(UNIT_DIR)/mutants/fws_page_table_number.sv
+
+define offer_mutant
+	@timeout $(UNIT_TIMEOUT) $(UNIT_SIM) --top fws_page_table_tb \
+	  $(subst rtl/fws_page_table.sv,$(1),$(PAGE_TABLE_FILES)) > $(1:.sv=.log) 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL .*$(2)' $(1:.sv=.log); then \
+	  echo "unit-page-table-offer-mutants: $(notdir $(1)) fails with '$(2)' as it should"; \
+	else \
+	  echo "unit-page-table-offer-mutants: $(notdir $(1)) should fail with '$(2)', exit $$status"; exit 1; \
+	fi
+endef
+
+unit-page-table-offer-mutants:
+	@mkdir -p $(UNIT_DIR)/mutants
+	@sed 's/^    if (behind_older && (|fit)) begin$$/    if (1'"'"'b0) begin/' rtl/fws_page_table.sv > $(PAGE_TABLE_MASK)
+	@sed -e 's/^          older\[v\]\[u\] = (v < u) ? age_q\[v\]\[u\] : ~age_q\[u\]\[v\];$$/          older[v][u] = (v < u);/' \
+	     -e 's/^          older\[v\]\[u\] = was_candidate\[v\];$$/          older[v][u] = (v < u);/' \
+	     rtl/fws_page_table.sv > $(PAGE_TABLE_NUMBER)
+	@! cmp -s rtl/fws_page_table.sv $(PAGE_TABLE_MASK) || { echo "offer mutant: the mask copy equals the RTL"; exit 1; }
+	@test $$(diff rtl/fws_page_table.sv $(PAGE_TABLE_NUMBER) | grep -c '^>') -eq 2 || { echo "offer mutant: the order copy does not change both lines"; exit 1; }
+	$(call offer_mutant,$(PAGE_TABLE_MASK),lending: a younger unit offered ahead excludes every die not available)
+	$(call offer_mutant,$(PAGE_TABLE_NUMBER),oldest first: pick)
 
 unit-chan-engine:
 	$(call unit_run,fws_chan_engine$(UNIT_TAG),fws_chan_engine_tb,$(ENGINE_FILES))
