@@ -170,8 +170,19 @@ foreach inst [[block] getInsts] {
   }
 }
 
+foreach {port root} $root_buffers {
+  lappend root_rows $root [lindex [$root getLocation] 1]
+}
 detailed_placement
 connect_supplies
+
+# A root moved off its edge row would lengthen its pin's bar
+foreach {root row_y} $root_rows {
+  set y [lindex [$root getLocation] 1]
+  if {$y != $row_y} {
+    flow_fail "root buffer [$root getName] moved from the row at [microns $row_y] um to [microns $y] um"
+  }
+}
 
 foreach {port root} $root_buffers {
   $root setPlacementStatus FIRM

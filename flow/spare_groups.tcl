@@ -61,6 +61,24 @@ foreach inst [[block] getInsts] {
 lassign $::env(FUSE_KEEPOUT) kx0 ky0 kx1 ky1
 lappend blocked [list $kx0 $ky0 $kx1 $ky1]
 
+# The edge rows in front of each clock pin, where the tree stage puts the
+# root buffer and the test clock mux. A spare group there pushed the clk
+# root three rows in, and the pin's bar, which the frozen pins hold, grew
+# from 10.41 to 22.16 um.
+set die [[block] getDieArea]
+foreach port $::clock_ports {
+  set pin [lindex [[lindex [[[block] findBTerm $port] getBPins] 0] getBoxes] 0]
+  set pin_x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  if {[$pin yMax] >= [$die yMax]} {
+    set y0 [microns [expr {[$core yMax] - 2 * $row_height}]]
+    set y1 [microns [$core yMax]]
+  } else {
+    set y0 [microns [$core yMin]]
+    set y1 [microns [expr {[$core yMin] + 2 * $row_height}]]
+  }
+  lappend blocked [list [expr {$pin_x - 16.0}] $y0 [expr {$pin_x + 16.0}] $y1]
+}
+
 # Moves a point out of any macro or keep-out, to the nearest edge with a
 # margin of a group's spread
 proc free_place {x y {margin 12.0}} {
