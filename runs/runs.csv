@@ -65,3 +65,8 @@ r30_recover,86731d6,8_route,0.346,0.000,0.089,,,,r30_margin's stages to global r
 r30_hold,19b0e50,8_route,0.346,0.000,0.088,,,,r30_margin's stages to global routing; routed hold margin 0.015 (set in the trial's copy of flow/route.tcl) in place of 0.03: design area 2756126 (639 um2 less; 3836 needed); not taken
 r31_seed1,06bd634,8_route,0.103,0.000,0.046,,,,"clean clone with the synthesis draw of seed 1 (29551 cells, 2520540 um2, estimated 0.60 ns late; set in the trial copy of the synthesis script): global routing +0.103 ns setup and design area 2753258 against 2755000 for the seed-0 draw (1742 um2 less, still about 330 um2 over the cell area target before the routed repair); route stage stopped: a clock trunk stayed beside a supply shape after three spacing rounds; not taken"
 r31_clean,06bd634,signoff filled,0.3535,0.000,0.0813,0,0,813836,"clean clone of commit 06bd634 (flow of fb46c69) from an empty build folder and HOME (109 minutes): the same figures as r30_margin to the last digit (runs/signoff.csv unchanged); SIGNOFF OPEN (28 passed; drc open on the Activ window 12.725%; goals open on the pending cell area 813836 and power 58.86 and clock power 12.61); own checks as r30_margin (EM fails on two pin rows at _43908_ 103.3%; clocks fail only on the mean arrival 2.423 ns); MBIST 37.106 mW EM 81.1% pass; route-timing +0.353 func and mbist +2.166 shift; revision test pass (38 fill shapes out, LVS pass, ID 0x46575303, IDCODE 0x3F5A5001); handoff 33 views with the spare map of 1728 cells"
+r34_first,340f3a9,8_1_global,-0.402,-0.905,0.070,,,,"clean clone of commit 340f3a9 (oldest-first unit offer) from an empty build folder: synthesis 29752 cells (2524093.6 um2, estimated 1.64 ns late with ideal clocks); stopped at the gate of global routing: an ingress data bit behind a 1x inverter on 0.40 pF and 2.5 ns of slew after the antenna repair's incremental route; not routed"
+r34_rebuffer,340f3a9,8_1_global,-0.423,,0.070,,,,"r34_first's clone with a second buffering repair after the first incremental route (trial copy of flow/global_route.tcl): a read mux net on 0.41 pF behind a 1x buffer after the next reroute; not taken"
+r34_sizing,5112a9b,8_route,0.467,0.000,0.042,0,,807417,"clean clone of commit 5112a9b (sizing alone after the antenna repair; global routing +0.342 ns, hold +0.070 ns, 16 cells resized): route stage +0.467 ns; cell area 807417 um2 in the final database; sign-off stopped after routing: frozen failed on the clk pin's bar (22.16 um against 10.41) since a spare group took the root buffer's sites and the root was legalized three rows in"
+r34_roots,d9d992e,8_1_global,0.471,0.000,0.081,,,,"project build folder: spare groups kept off the edge rows in front of the clock pins; clk root in the edge row, pin bar 10.41 um; the tree stage's guard first stopped on a root legalized 4 um along its own row, and now compares the row alone"
+r34_clean,d9d992e,signoff filled,0.2167,0.000,0.0858,0,0,812853,"clean clone of commit d9d992e from an empty build folder and HOME (109 minutes): SIGNOFF OPEN (28 passed; drc open on the Activ window 13.11%; goals open on the pending cell area 812853, power 58.99 and clock power 12.64); own checks: clocks fail only on the mean arrival 3.126 ns, spares fail on the area 3.01% (110 groups, reach 186.2 um), EM pass (grid 81.0%, pins 79.8%), taps, trunk spacing 0.480, scan, four-state pass; MBIST 37.157 mW EM 55.6% pass; route stage and route-timing +0.208; fill estimate +0.184 setup +0.084 hold; revision test pass (39 fill shapes out, LVS pass); handoff 33 views, spare map 1760 cells"

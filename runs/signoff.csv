@@ -50,19 +50,19 @@ fws-1.3,wire_length_um,3.69271e+06
 fws-1.4,bench_ingress_mbps,1120.13
 fws-1.4,bench_mbist_end_ns,337363
 fws-1.4,bench_mbist_start_ns,103107
-fws-1.4,cell_area_um2,813836
+fws-1.4,cell_area_um2,812853
 fws-1.4,core_area_um2,5.56057e+06
 fws-1.4,die_area_um2,5.6454e+06
-fws-1.4,excepted_endpoints,548
+fws-1.4,excepted_endpoints,588
 fws-1.4,exceptions,20
-fws-1.4,hold_slack_ns,0.081319
+fws-1.4,hold_slack_ns,0.085784
 fws-1.4,max_delays_ns,7.142
 fws-1.4,period_ns,7.142
-fws-1.4,power_mw,58.8598
-fws-1.4,setup_slack_ns,0.353497
-fws-1.4,synth_cells,29707
-fws-1.4,timed_endpoints,81513
-fws-1.4,wire_length_um,3.95603e+06
+fws-1.4,power_mw,58.9903
+fws-1.4,setup_slack_ns,0.216678
+fws-1.4,synth_cells,29738
+fws-1.4,timed_endpoints,81673
+fws-1.4,wire_length_um,3.948e+06
 fws-eco,bench_ingress_mbps,960.04
 fws-eco,bench_mbist_end_ns,393043
 fws-eco,bench_mbist_start_ns,120207
