@@ -38,28 +38,28 @@ Update-IR and Update-DR (5), and a withdrawn MBIST start drops BUSY as it
 sets REFUSED, so MBIST_STATUS over the TAP can read the earlier DONE and
 PASS without REFUSED (6). The main figures are listed below (release 1.2
 from the clean clone of commit 7a7e5d6, release 1.3 from the run named
-above, release 1.4 from the clean clone of commit 06bd634, whose flow is
-that of commit fb46c69, with the port repairs, ``runs/ports_1_4.rst``).
+above, release 1.4 from the clean clone of commit d9d992e, with the port
+repairs and the oldest-first unit offer, ``runs/offer_1_4.rst``).
 
 ==========================================  ==============  ==============  ==============
 Figure                                      1.2 (120 MHz)   1.3 (140 MHz)   1.4 (140 MHz)
 ==========================================  ==============  ==============  ==============
 ``clk`` period in func and mbist            8.333 ns        7.142 ns        7.142 ns
 Write-back throughput                       960.04 MB/s     1,120.13 MB/s   1,120.13 MB/s
-Setup slack, slow corner, every mode        +0.896 ns       +0.444 ns       +0.354 ns
-Hold slack, every corner and mode           +0.051 ns       +0.018 ns       +0.081 ns
-Power of the full flush, typical            50.78 mW        59.19 mW        58.86 mW
-Clock power of the flush                    12.95 mW        14.95 mW        12.61 mW
-Power of the MBIST run                      32.57 mW        38.07 mW        37.11 mW
-Static IR drop at peak power                0.508%          0.539%          0.629%
-Supply EM, grid and pins (flush)            77.5%, 59.1%    67.9%, 88.1%    81.3%, 103.3%
-Supply EM, MBIST run                        57.3%           54.2%           81.1%, pins 72.4%
-Mean ``clk`` arrival at the registers,      2.161 ns        2.825 ns        2.423 ns
+Setup slack, slow corner, every mode        +0.896 ns       +0.444 ns       +0.217 ns
+Hold slack, every corner and mode           +0.051 ns       +0.018 ns       +0.086 ns
+Power of the full flush, typical            50.78 mW        59.19 mW        58.99 mW
+Clock power of the flush                    12.95 mW        14.95 mW        12.64 mW
+Power of the MBIST run                      32.57 mW        38.07 mW        37.16 mW
+Static IR drop at peak power                0.508%          0.539%          0.564%
+Supply EM, grid and pins (flush)            77.5%, 59.1%    67.9%, 88.1%    81.0%, 79.8%
+Supply EM, MBIST run                        57.3%           54.2%           55.6%, pins 79.8%
+Mean ``clk`` arrival at the registers,      2.161 ns        2.825 ns        3.126 ns
 slow
-Standard cell area                          779,067 um2     781,194 um2     813,836 um2
-Placed instances, fill and decap left out   39,007          39,015          42,378
-Spare groups                                none            none            108
-Activ in the south-west window              13.19%          13.04%          12.73%
+Standard cell area                          779,067 um2     781,194 um2     812,853 um2
+Placed instances, fill and decap left out   39,007          39,015          42,485
+Spare groups                                none            none            110
+Activ in the south-west window              13.19%          13.04%          13.11%
 ==========================================  ==============  ==============  ==============
 
 2 Outline and keep-out
@@ -373,12 +373,12 @@ With this fill every metal density rule of the kit passes (release 1.3:
 global 38.5% to 45.7% on Metal1 to Metal5, and no window of 800 um under
 25%), and so does the global Activ rule (36.01% against 35%). One Activ
 window does not: the south-west one at the die's corner, at 13.04% against
-25% in release 1.3 (83,425 of 640,000 um2; 13.19% in 1.2, 12.73% in 1.4
-with 81,439 um2), since the keep-out takes 54.8% of it. For that window to
+25% in release 1.3 (83,425 of 640,000 um2; 13.19% in 1.2, 13.11% in 1.4
+with 83,926 um2), since the keep-out takes 54.8% of it. For that window to
 meet the kit's 25% in the chip, the keep-out's contents (the fuse bank and
 the chip's fill there) must hold at least 76,575 um2 of Activ with release
-1.3, 21.8% of the keep-out's 350,464 um2 (75,593 um2 with 1.2, 78,561 um2
-or 22.4% with 1.4).
+1.3, 21.8% of the keep-out's 350,464 um2 (75,593 um2 with 1.2, 76,074 um2
+or 21.7% with 1.4).
 
 The sign-off extraction does not count the fill, so the block's timing
 figures are those without it. By an upper-bound estimate on release 1.3's
