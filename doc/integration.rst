@@ -30,9 +30,10 @@ those of release 1.3, which stays the hand-off. Release 1.4, the tape-out
 base of the 140 MHz grade with spare and revision cells (section 12), is
 laid out and judged but misses targets of its own and is not handed off yet.
 Releases 1.0 to 1.3 are built from the RTL before the port repairs of
-release 1.4 and differ from the interface specification in four cases: a
-closable unit can be passed over at every queue opening while no die is
-eligible (section 3.2), the program timer can start on the last beat of the
+release 1.4 and differ from the interface specification in four cases:
+closable units are offered the pick in turn in unit order, one a cycle, and
+not oldest first, so a closable unit can be passed over at every queue
+opening (section 3.2), the program timer can start on the last beat of the
 die's previous command (3.8), the TAP updates on the rising edge that leaves
 Update-IR and Update-DR (5), and a withdrawn MBIST start drops BUSY as it
 sets REFUSED, so MBIST_STATUS over the TAP can read the earlier DONE and

@@ -182,24 +182,28 @@ its other bank, and no beat has been accepted for ``IDLE_TIMEOUT`` cycles. A
 unit closed with one page is programmed single-plane. The ingress never
 targets the other bank of a closed unit.
 
-A unit that meets its close condition requests the die pick of section 3.3
-in every cycle, and is closed and queued in the cycle in which a pick is
-taken for it. The die must not be any ``avoid_die`` named by the unit's
-pages. Until then a one-page unit is still open and can take its second page,
-and the close condition is checked again. Closable units take picks oldest
-first, the oldest being the one that has met its close condition longest
-(units that meet it in the same cycle in unit order). The pick is offered to
-the oldest closable unit whose pages leave it an eligible die, and while no
-closable unit's pages do, it stays on the oldest one. A unit whose pages
-exclude every eligible die lets a younger unit take a die that they exclude,
-never one that they allow. A unit that requests the pick in every cycle
+A unit that meets its close condition requests the die pick of section 3.3 in
+every cycle, and is closed and queued in the cycle in which a pick is taken
+for it. The die must not be any ``avoid_die`` named by the unit's pages.
+Until then a one-page unit is still open and can take its second page, and
+the close condition is checked again. Closable units take picks oldest first,
+the oldest being the one that has met its close condition longest (units that
+meet it in the same cycle in unit order). A unit that loses a page to a
+notice meets its close condition anew, after every unit that met it before
+the notice. The pick is offered to the oldest closable unit whose pages leave
+it an eligible die, and while no closable unit's pages do, it stays on the
+oldest one. A unit whose pages exclude every eligible die lets a younger unit
+take a die that they exclude, never one that they allow. A one-page unit
+whose other bank the ingress holds (section 3.8) is offered the pick only in
+the cycles in which it may close, so in the others a younger unit can take a
+die that its page allows. A unit that requests the pick in every cycle
 therefore takes one before any unit that met its close condition after it
 takes a die that its pages allow, and before more than five other units take
-such a die. The pin registers, the close request and the pick take up to
-four cycles, so a descriptor accepted up to four cycles after the idle time
-is reached may still join the unit, and one accepted later never does when a
-die is eligible. A closed unit waits in its
-channel's queue, in order, until its transfer starts.
+such a die. The pin registers, the close request and the pick take up to four
+cycles, so a descriptor accepted up to four cycles after the idle time is
+reached may still join the unit, and one accepted later never does when a die
+is eligible. A closed unit waits in its channel's queue, in order, until its
+transfer starts.
 
 3.3 Die pick
 ------------
