@@ -60,7 +60,7 @@ $(eval $(call stage,6_1_spares,flow/spares.tcl,6_1_global,$(spare_settings),scri
 $(eval $(call stage,6_2_place,flow/place.tcl,6_1_spares))
 $(eval $(call stage,7_1_tree,flow/cts.tcl,6_2_place,$(tree_settings)))
 $(eval $(call stage,7_cts,flow/clock_repair.tcl,7_1_tree,CLOCK_SPACING_RULE))
-$(eval $(call stage,7_2_spares,flow/spare_topup.tcl,7_cts,$(spare_settings),flow/spare_groups.tcl))
+$(eval $(call stage,7_2_spares,flow/spare_topup.tcl,7_cts,$(spare_settings) SPARE_MOVE,flow/spare_groups.tcl))
 $(eval $(call stage,8_1_global,flow/global_route.tcl,7_2_spares))
 $(eval $(call stage,8_route,flow/route.tcl,8_1_global,$(spare_settings),flow/spare_groups.tcl tools/route_repair.tcl))
 $(eval $(call stage,9_final,flow/finish.tcl,8_route))

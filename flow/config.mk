@@ -68,6 +68,9 @@ export SYNC_FIRST_STAGE = stage1
 export SPARE_REACH  = 200
 export SPARE_RADIUS = 170
 export SPARE_DILATE = 40
+# um beyond the cover's reach over which the spare top-up may move a cell
+# toward its nearest group; 0 leaves every cell in place (flow/spare_topup.tcl)
+export SPARE_MOVE   = 0
 
 # ----------------------------------------------------------------------------
 # Clock trees

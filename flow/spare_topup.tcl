@@ -94,6 +94,96 @@ proc spare_clock_net {x y} {
 set spare_leaves {}
 
 # ----------------------------------------------------------------------------
+# Cells moved into reach
+# ----------------------------------------------------------------------------
+
+# The placement after the groups moves logic, and the repairs of placement
+# and of the tree put buffers beside long nets and ports, a few of them
+# beyond the cover's reach; on the layout of commit d9d992e the top-up gave
+# 8 groups, 1,727 um2, to 23 such cells. With SPARE_MOVE over 0, a cell
+# that drives no clock net and lies up to SPARE_MOVE um beyond the cover's
+# reach moves toward its nearest group until it is move_margin inside, a
+# register up to sink_limit only, since its clock wire grows by the move;
+# the global routing's repair then times the new places. Cells that drive a
+# clock net keep their places, and what is left gets groups of its own
+# below. The step is off (SPARE_MOVE = 0): on that layout it left one
+# top-up group in place of eight (2.81% of the logic), but the repairs
+# after it added 3,057 um2 more than before, so the routed cells came to
+# 814,399 um2 against 812,853 (runs.csv, row spare_move).
+set cover_slack 10.0
+set move_margin 6.0
+set move_limit  $::env(SPARE_MOVE)
+set sink_limit  [expr {min(12.0, $move_limit)}]
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc clocked {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+set all_bounds [lmap group $groups {group_bounds [lindex $group 0]}]
+set target [expr {$spare_reach - $cover_slack - $move_margin}]
+set moved 0
+set kept_clock 0
+set kept_far 0
+set farthest 0.0
+set movable {}
+if {$move_limit > 0} {
+  set movable [[block] getInsts]
+}
+foreach inst $movable {
+  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]
+      || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach bounds $all_bounds {
+    set reach [bounds_reach $bounds [microns $x] [microns $y]]
+    if {$best eq "" || $reach < [lindex $best 0]} {
+      set best [list $reach $bounds]
+    }
+  }
+  lassign $best reach bounds
+  if {$reach <= $spare_reach - $cover_slack} {
+    continue
+  }
+  if {[drives_clock $inst]} {
+    incr kept_clock
+    continue
+  }
+  set limit [expr {[clocked $inst] ? $sink_limit : $move_limit}]
+  if {$reach - $target > $limit} {
+    incr kept_far
+    continue
+  }
+  lassign $bounds x0 y0 x1 y1
+  set cx [dbu [expr {($x0 + $x1) / 2.0}]]
+  set cy [dbu [expr {($y0 + $y1) / 2.0}]]
+  set way [expr {abs($cx - $x) + abs($cy - $y)}]
+  set share [expr {min(1.0, [dbu [expr {$reach - $target}]] / double(max(1, $way)))}]
+  $inst setLocation [expr {round($x + $share * ($cx - $x))}] [expr {round($y + $share * ($cy - $y))}]
+  set farthest [expr {max($farthest, $reach)}]
+  incr moved
+}
+if {$moved > 0} {
+  detailed_placement
+}
+puts [format "spare top-up: %d cells moved into reach (farthest from %.1f um), %d clock drivers and %d farther cells left to the cover" \
+        $moved $farthest $kept_clock $kept_far]
+
+# ----------------------------------------------------------------------------
 # Cover of the cells that the tree and repair added
 # ----------------------------------------------------------------------------
 
@@ -108,7 +198,7 @@ foreach inst [[block] getInsts] {
   lassign [$inst getLocation] x y
   lappend logic_places [list [microns $x] [microns $y]]
 }
-cover_rounds $logic_places 10.0
+cover_rounds $logic_places $cover_slack
 set added [lrange $groups $placed_groups end]
 set spare_area [fix_groups $added]
 
