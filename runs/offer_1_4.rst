@@ -161,14 +161,24 @@ The synthesized cells are counted by the sign-off on the netlist with its
 own rules (29,738); the synthesis log gives 29,752. The mean ``clk``
 arrival grew from 2.423 to 3.126 ns at slow while the skew fell from 1.307
 to 0.923 ns and the hold buffers from 1,624 to 997; the tree's levels
-behind that change were not looked into. The supply
-pin EM figure now falls at ``clkbuf_3_0_0_clk``, a 16x buffer of the top
-three levels, and the solver rows at inverter ``_43908_`` of the earlier
-layout are gone, so that project row was taken out of
-``signoff/pending``. The spare area is over its bound by 0.01 points:
-the spare stage placed 102 groups and the top-up after the tree 8 more for
-23 cells out of reach, against 99 and 9 on the earlier layout. It stands as
-a new project row in ``signoff/pending``; no attempt to close it was made.
+behind that change were not looked into. The supply pin EM figure now falls
+at ``clkbuf_3_0_0_clk``, a 16x buffer of the top three levels, and the
+solver rows at inverter ``_43908_`` of the earlier layout are gone, so that
+project row was taken out of ``signoff/pending``. The spare area is over
+its bound by 0.01 points: the spare stage placed 102 groups and the top-up
+after the tree 8 more for 23 cells out of reach, against 99 and 9 on the
+earlier layout. It stands as a new project row in ``signoff/pending``. One
+attempt was made on this layout's stages: with ``SPARE_MOVE`` = 50 (commit
+2525cf7) the top-up moved 20 cells that drive no clock net into reach, the
+farthest from 227.1 um, and gave one group to the 3 clock drivers left, so
+the routed database held 103 groups, 2.81% of the logic, worst reach 188.0
+um. The global routing's sizing and the route stage's hold repair then came
+out differently (route stage +0.297 ns, 1,103 hold buffers against 997),
+and the routed cells rose to 814,399 um2, 1,546 um2 over this layout's, the
+spares' 1,511 um2 saving outweighed by 3,057 um2 more of repair and hold
+buffers. The step was not taken and stays off; with ``SPARE_MOVE`` = 0 the
+stages from the top-up to routing reproduce this layout exactly
+(``runs/runs.csv``, row ``spare_move``).
 
 ``runs/layout_1_4e.png`` shows the routed layout's placement with the 110
 spare groups highlighted (``make layout-image IMAGE_STAGE=9_final

@@ -70,3 +70,4 @@ r34_rebuffer,340f3a9,8_1_global,-0.423,,0.070,,,,"r34_first's clone with a secon
 r34_sizing,5112a9b,8_route,0.467,0.000,0.042,0,,807417,"clean clone of commit 5112a9b (sizing alone after the antenna repair; global routing +0.342 ns, hold +0.070 ns, 16 cells resized): route stage +0.467 ns; cell area 807417 um2 in the final database; sign-off stopped after routing: frozen failed on the clk pin's bar (22.16 um against 10.41) since a spare group took the root buffer's sites and the root was legalized three rows in"
 r34_roots,d9d992e,8_1_global,0.471,0.000,0.081,,,,"project build folder: spare groups kept off the edge rows in front of the clock pins; clk root in the edge row, pin bar 10.41 um; the tree stage's guard first stopped on a root legalized 4 um along its own row, and now compares the row alone"
 r34_clean,d9d992e,signoff filled,0.2167,0.000,0.0858,0,0,812853,"clean clone of commit d9d992e from an empty build folder and HOME (109 minutes): SIGNOFF OPEN (28 passed; drc open on the Activ window 13.11%; goals open on the pending cell area 812853, power 58.99 and clock power 12.64); own checks: clocks fail only on the mean arrival 3.126 ns, spares fail on the area 3.01% (110 groups, reach 186.2 um), EM pass (grid 81.0%, pins 79.8%), taps, trunk spacing 0.480, scan, four-state pass; MBIST 37.157 mW EM 55.6% pass; route stage and route-timing +0.208; fill estimate +0.184 setup +0.084 hold; revision test pass (39 fill shapes out, LVS pass); handoff 33 views, spare map 1760 cells"
+spare_move,2525cf7,8_route,0.297,0.000,0.085,,0,814399,"project build folder from the stages of the clean clone of commit d9d992e, with SPARE_MOVE=50: the spare top-up moved 20 cells into reach (farthest from 227.1 um) and added 1 group for 3 clock drivers in place of 8; spare check on the routed database PASS, 103 groups, 22239.1 um2, 2.81% of the logic, worst reach 188.0 um; global routing +0.379 ns, hold +0.076 ns, 623 repair buffers and 370 hold buffers against 576 and 349; route stage +0.297 ns, hold buffers 1103 against 997; cells 814399 um2 against 812853 (spares -1511, repairs and hold +3057); not taken, the setting stays 0; with SPARE_MOVE=0 the stages from the top-up to routing reproduce the layout of commit d9d992e"
