@@ -106,6 +106,12 @@ export TREE_TAPS            ?= 0
 export TREE_TRUNK_STEP      ?= 600
 export TREE_EARLY_SPAN      ?= 300
 
+# Clock gates at their registers before the tree (flow/cts.tcl): a gate whose
+# registers spread over more than GATE_SPREAD um (x plus y) gets a copy for
+# each part of them up to GATE_PART um; 0 leaves the gates as placed
+export GATE_SPREAD          ?= 0
+export GATE_PART            ?= 0
+
 # ----------------------------------------------------------------------------
 # Targets held by the floorplan check
 # ----------------------------------------------------------------------------
@@ -126,4 +132,4 @@ COMMON_SETTINGS     = FLOW_CONSTRAINTS FLOW_MODES SIGNAL_LAYERS FWS_CLK_PERIOD
 floorplan_settings  = DIE_AREA CORE_AREA FUSE_KEEPOUT
 scan_settings       = SCAN_CHAINS SYNC_FIRST_STAGE
 spare_settings      = SPARE_REACH SPARE_RADIUS SPARE_DILATE FUSE_KEEPOUT
-tree_settings       = TRUNK_RULE TREE_MAX_SLEW TREE_BUFFERS TREE_LEAF_BUFFER TREE_BUFFER_DISTANCE TREE_CLUSTER_SPAN TREE_TAPS TREE_TRUNK_STEP TREE_EARLY_SPAN
+tree_settings       = TRUNK_RULE TREE_MAX_SLEW TREE_BUFFERS TREE_LEAF_BUFFER TREE_BUFFER_DISTANCE TREE_CLUSTER_SPAN TREE_TAPS TREE_TRUNK_STEP TREE_EARLY_SPAN GATE_SPREAD GATE_PART

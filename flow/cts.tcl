@@ -24,6 +24,132 @@ foreach inst [[block] getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+
+# The placement sets a gate by its enable logic, since the clock nets do
+# not pull it. On the placement of commit d9d992e each of the page table's
+# 12 gates clocked 46 registers spread over 1,439 to 1,724 um (x plus y),
+# as the LPA registers lie by bit position across the banks, the engines'
+# record gates 22 registers over 1,011 to 1,639 um, and gates from synthesis
+# stood up to 1,148 um from the centre of their registers. The builder puts
+# a chain of buffers behind each such gate and balances every other
+# register to it. With GATE_SPREAD over 0, the registers of a gate that
+# spread over more than GATE_SPREAD um are cut at the widest gap along
+# their longer side until no part spans more than GATE_PART um, and each
+# part but the first gets a copy of the gate, fed from the gate's clock,
+# enable and test enable nets; every gate and copy then moves to the
+# register nearest its part's centre. The sign-off's equivalence checks
+# take clock gates as enables; they were not run on a layout with copies.
+# The step is off (GATE_SPREAD =
+# 0): with 600 and 300 um on that placement, 33 gates took 94 copies and the
+# estimated mean arrival at slow fell from 3.185 to 2.652 ns at global
+# routing, but the estimated clock power rose from 14.93 to 16.19 mW at
+# typical, as the builder sized the tree above the gates up, and hold took
+# 1,054 buffers against 785 (runs.csv, row gate_copies).
+proc gate_parts {sinks span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || [microns [expr {$dx + $dy}]] <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap sink $sinks {
+    list $sink [lindex [[$sink getInst] getLocation] $axis]
+  }]]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i 1] - [lindex $sorted [expr {$i - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set first  [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $sorted $cut end] {lindex $entry 0}]
+  return [concat [gate_parts $first $span] [gate_parts $second $span]]
+}
+proc part_place {sinks} {
+  set sx 0
+  set sy 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set cx [expr {$sx / [llength $sinks]}]
+  set cy [expr {$sy / [llength $sinks]}]
+  set best {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    set way [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$best eq "" || $way < [lindex $best 0]} {
+      set best [list $way $x $y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+set gate_spread [expr {[info exists ::env(GATE_SPREAD)] ? $::env(GATE_SPREAD) : 0}]
+set gate_part   [expr {[info exists ::env(GATE_PART)] ? $::env(GATE_PART) : 0}]
+if {$gate_spread > 0} {
+  set split_gates 0
+  set gate_copies 0
+  set moved_gates 0
+  foreach gate [[block] getInsts] {
+    if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set output [$gate findITerm GCLK]
+    set gated_net [$output getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+    set sinks [lsearch -all -inline -not -exact [$gated_net getITerms] $output]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set parts [gate_parts $sinks $gate_spread]
+    if {[llength $parts] > 1} {
+      set parts [gate_parts $sinks $gate_part]
+      incr split_gates
+    }
+    $gate setLocation {*}[part_place [lindex $parts 0]]
+    incr moved_gates
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      incr index
+      set copy [odb::dbInst_create [block] [$gate getMaster] "[$gate getName]_part$index"]
+      foreach pin {CLK GATE SCE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set copy_net [odb::dbNet_create [block] "[$gated_net getName]_part$index"]
+      $copy_net setSigType [$gated_net getSigType]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $part {
+        $sink disconnect
+        $sink connect $copy_net
+      }
+      $copy setLocation {*}[part_place $part]
+      $copy setPlacementStatus PLACED
+      incr gate_copies
+    }
+  }
+  detailed_placement
+  puts "clock gates: $split_gates gates split into parts of $gate_part um, $gate_copies copies, $moved_gates gates and copies at their registers"
+}
+
+# ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 
