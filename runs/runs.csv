@@ -72,3 +72,4 @@ r34_roots,d9d992e,8_1_global,0.471,0.000,0.081,,,,"project build folder: spare g
 r34_clean,d9d992e,signoff filled,0.2167,0.000,0.0858,0,0,812853,"clean clone of commit d9d992e from an empty build folder and HOME (109 minutes): SIGNOFF OPEN (28 passed; drc open on the Activ window 13.11%; goals open on the pending cell area 812853, power 58.99 and clock power 12.64); own checks: clocks fail only on the mean arrival 3.126 ns, spares fail on the area 3.01% (110 groups, reach 186.2 um), EM pass (grid 81.0%, pins 79.8%), taps, trunk spacing 0.480, scan, four-state pass; MBIST 37.157 mW EM 55.6% pass; route stage and route-timing +0.208; fill estimate +0.184 setup +0.084 hold; revision test pass (39 fill shapes out, LVS pass); handoff 33 views, spare map 1760 cells"
 spare_move,2525cf7,8_route,0.297,0.000,0.085,,0,814399,"project build folder from the stages of the clean clone of commit d9d992e, with SPARE_MOVE=50: the spare top-up moved 20 cells into reach (farthest from 227.1 um) and added 1 group for 3 clock drivers in place of 8; spare check on the routed database PASS, 103 groups, 22239.1 um2, 2.81% of the logic, worst reach 188.0 um; global routing +0.379 ns, hold +0.076 ns, 623 repair buffers and 370 hold buffers against 576 and 349; route stage +0.297 ns, hold buffers 1103 against 997; cells 814399 um2 against 812853 (spares -1511, repairs and hold +3057); not taken, the setting stays 0; with SPARE_MOVE=0 the stages from the top-up to routing reproduce the layout of commit d9d992e"
 gate_split,1001824,8_1_global,0.006,0.000,0.088,,,814874,"probe of the tree depth, stopped at global routing: per-field clock gates set in the trial's copy of the RTL (page table: LPA, tag and avoid registers of each bank behind gates of their own, 36 in place of 12; channel engine: each die record's identifier and its mask and tags behind two gates, 24 in place of 12); locked bench, coverage and mutants pass and the unit tests pass; synthesis 29938 cells (29752 before); at the tree stage latency 1.877 to 2.114 ns against 2.395 to 2.555, largest register source latency 2.74 ns against 3.47 in the skew report, 1707 tree buffers against 1730; but the LPA registers of one bank still span 192 to 1745 um, since the placement groups the LPA registers by bit position across the 12 banks (bit 0 of every bank within 24 um in x on the placement of commit d9d992e), and on that placement gates from synthesis sit up to 1148 um from the centre of their eight registers; global routing +0.006 ns on the core reset's recovery, hold buffers 1036 at the tree stage and global routing against 785, cells 814874 um2 against 811423 at the same stage of the clean clone of commit d9d992e; not taken, no layout routed"
+gate_copies,5943fe6,8_1_global,0.155,0.000,0.082,,,811920,"stages to placement of the clean clone of commit d9d992e; tree stage with GATE_SPREAD=600 GATE_PART=300: 33 gates (the page table's 12, the engines' 12 record gates, 9 from synthesis) took 94 copies, every gate and copy at the register nearest its part's centre; tree stage latency 1.932 to 2.113 ns against 2.395 to 2.555, 1702 tree buffers against 1730; estimate at global routing (make clock-estimate): mean arrival at slow 2.652 ns against 3.185, clock power at typical 16.19 mW against 14.93 (8x buffers above the gates 218 against 142, clock gates 2.27 against 2.12 mW); hold buffers 1054 against 785 by global routing; cells 811920 um2 against 811423 at that stage; not taken, the setting stays 0; with GATE_SPREAD=0 the stages from the tree to global routing reproduce the layout of commit d9d992e"
