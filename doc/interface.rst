@@ -196,13 +196,13 @@ oldest one. A unit whose pages exclude every eligible die lets a younger unit
 take a die that they exclude, never one that they allow. A one-page unit
 whose other bank the ingress holds (section 3.8) is offered the pick only in
 the cycles in which it may close, so in the others a younger unit can take a
-die that its page allows. A unit that requests the pick in every cycle
-therefore takes one before any unit that met its close condition after it
-takes a die that its pages allow, and before more than five other units take
-such a die. The pin registers, the close request and the pick take up to four
-cycles, so a descriptor accepted up to four cycles after the idle time is
-reached may still join the unit, and one accepted later never does when a die
-is eligible. A closed unit waits in its channel's queue, in order, until its
+die that its page allows. A unit that may close in every cycle therefore
+takes one before any unit that met its close condition after it takes a die
+that its pages allow, and before more than five other units take such a die.
+The pin registers, the close request and the pick take up to four cycles, so
+a descriptor accepted up to four cycles after the idle time is reached may
+still join the unit, and one accepted later never does when a die is
+eligible. A closed unit waits in its channel's queue, in order, until its
 transfer starts.
 
 3.3 Die pick
