@@ -69,7 +69,7 @@ PORTS_FILES := tests/unit/fws_unit_pkg.sv tb/fws_tb_pkg.sv $(TOP_RTL) $(KIT_CELL
 UNIT_TESTS := unit-arbiter unit-page-table unit-chan-engine unit-skid-buffer unit-mbist unit-sizes \
               unit-ports
 
-.PHONY: test-units $(UNIT_TESTS) unit-page-table-mutant unit-page-table-offer-mutants unit-ports-mutant xcheck xcheck-bad xcheck-netlist scan-sim
+.PHONY: test-units $(UNIT_TESTS) unit-page-table-two-state unit-page-table-mutant unit-page-table-offer-mutants unit-ports-mutant xcheck xcheck-bad xcheck-netlist scan-sim
 
 # Every bench runs even when an earlier one fails
 test-units:
@@ -130,6 +130,34 @@ unit-page-table-offer-mutants:
 	@test $$(diff rtl/fws_page_table.sv $(PAGE_TABLE_NUMBER) | grep -c '^>') -eq 2 || { echo "offer mutant: the order copy does not change both lines"; exit 1; }
 	$(call offer_mutant,$(PAGE_TABLE_MASK),lending: a younger unit offered ahead excludes every die not available)
 	$(call offer_mutant,$(PAGE_TABLE_NUMBER),oldest first: pick)
+
+# The page table's unit bench built for two-state simulation (X set to
+# unique values at start and on assignment) and run at three seeds; each run
+# must end with its summary and no failed check. PAGE_TABLE_RTL names the
+# page table to build, so that a mutated copy can be seen to fail.
+PAGE_TABLE_RTL      ?= rtl/fws_page_table.sv
+PAGE_TABLE_TWOSTATE := $(UNIT_DIR)/two_state$(UNIT_TAG)
+TWOSTATE_SEEDS      ?= 1 2 3
+
+unit-page-table-two-state:
+	@mkdir -p $(PAGE_TABLE_TWOSTATE)
+	@timeout $(UNIT_TIMEOUT) poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	  -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 2 \
+	  --Mdir $(PAGE_TABLE_TWOSTATE)/obj --top-module fws_page_table_tb -o bench \
+	  $(addprefix -v ,$(KIT_CELLS)) \
+	  $(subst rtl/fws_page_table.sv,$(PAGE_TABLE_RTL),$(filter-out $(KIT_CELLS),$(PAGE_TABLE_FILES))) \
+	  > $(PAGE_TABLE_TWOSTATE)/build.log 2>&1 || { tail -20 $(PAGE_TABLE_TWOSTATE)/build.log; exit 1; }
+	@status=0; \
+	for seed in $(TWOSTATE_SEEDS); do \
+	  timeout $(UNIT_TIMEOUT) $(PAGE_TABLE_TWOSTATE)/obj/bench +verilator+seed+$$seed \
+	    > $(PAGE_TABLE_TWOSTATE)/seed_$$seed.log 2>&1; run=$$?; \
+	  summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(PAGE_TABLE_TWOSTATE)/seed_$$seed.log | tail -n 1); \
+	  printf 'fws_page_table two-state seed %-3s %s\n' "$$seed" "$${summary:-no summary (exit $$run)}"; \
+	  if [ $$run -ne 0 ] || ! echo "$$summary" | grep -q ' 0 failed$$'; then \
+	    grep -m 5 '^FAIL' $(PAGE_TABLE_TWOSTATE)/seed_$$seed.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 unit-chan-engine:
 	$(call unit_run,fws_chan_engine$(UNIT_TAG),fws_chan_engine_tb,$(ENGINE_FILES))
