@@ -27,7 +27,7 @@ ci-function:
 
 ci-units:
 	python3 -m pytest -q tests
-	$(MAKE) --no-print-directory test-units unit-page-table-mutant unit-page-table-offer-mutants unit-ports-mutant xcheck checks-selftest fill-selftest activ-selftest FILL_WORK=build/ci/fill
+	$(MAKE) --no-print-directory test-units unit-page-table-two-state unit-page-table-mutant unit-page-table-offer-mutants unit-ports-mutant xcheck checks-selftest fill-selftest activ-selftest FILL_WORK=build/ci/fill
 
 # ----------------------------------------------------------------------------
 # Layout through global placement, its checks, equivalence and early sign-off
